@@ -1,0 +1,1 @@
+"""Reference model of the entropy codec block at its ports."""

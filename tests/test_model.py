@@ -1,0 +1,573 @@
+"""Tests of the reference model and of its case files."""
+
+import pathlib
+import random
+import sys
+
+import pytest
+
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(REPOSITORY))
+
+from model import av1_symbol, block, carry, engine, gen_cases, lane, vp9_bool  # noqa: E402
+from model.lane import (ABOVE_READ, ABOVE_WRITE, DECODE_BOOL, DECODE_SYMBOL,  # noqa: E402
+                        ENCODE_BOOL, ENCODE_SYMBOL, MARKER, CaseError, Lane, Request,
+                        field, set_field, tile_end, tile_start)
+
+CASES_DIR = REPOSITORY / "tests" / "cases"
+
+
+def random_entries(rnd, symbols):
+    return gen_cases.random_cdf(rnd, symbols, rnd.choice(("random", "uniform", "edge")))
+
+
+# AV1 symbol coder
+
+@pytest.mark.parametrize("adapt", [True, False], ids=["adapt", "fixed"])
+@pytest.mark.parametrize("symbols", range(2, 17))
+def test_av1_round_trip(symbols, adapt):
+    rnd = random.Random(1000 * symbols + adapt)
+    for trial in range(40):
+        cdfs = [[random_entries(rnd, symbols), 0] for _ in range(3)]
+        start = [(list(entries), count) for entries, count in cdfs]
+        sequence = []
+        for _ in range(rnd.randint(0, 120)):
+            choice = rnd.randrange(len(cdfs))
+            if rnd.random() < 0.5:
+                symbol = rnd.randrange(symbols)
+            else:
+                symbol = gen_cases.sample_symbol(rnd, cdfs[choice][0], symbols)
+            sequence.append((choice, symbol))
+
+        encoder = av1_symbol.SymbolEncoder()
+        reference = av1_symbol.ReferenceEncoder()
+        for choice, symbol in sequence:
+            entries, count = cdfs[choice]
+            encoder.encode(entries, symbols, symbol)
+            reference.encode(entries, symbols, symbol)
+            if adapt:
+                cdfs[choice] = list(av1_symbol.adapt(entries, count, symbol, symbols))
+        data = encoder.finish()
+        assert data == reference.finish()
+
+        decoder = av1_symbol.SymbolDecoder(data)
+        cdfs_decoded = [[list(entries), count] for entries, count in start]
+        for choice, symbol in sequence:
+            entries, count = cdfs_decoded[choice]
+            assert decoder.decode(entries, symbols) == symbol
+            if adapt:
+                cdfs_decoded[choice] = list(av1_symbol.adapt(entries, count, symbol, symbols))
+        assert cdfs_decoded == [list(item) for item in cdfs]
+        assert decoder.exit_conforms()
+
+
+def test_av1_bools_with_symbols():
+    rnd = random.Random(7)
+    for trial in range(200):
+        sequence = []
+        for _ in range(rnd.randint(1, 200)):
+            if rnd.random() < 0.6:
+                sequence.append(("bool", rnd.randrange(2)))
+            else:
+                symbols = rnd.randint(2, 16)
+                entries = random_entries(rnd, symbols)
+                sequence.append((entries, rnd.randrange(symbols)))
+        encoder = av1_symbol.SymbolEncoder()
+        for entries, value in sequence:
+            if entries == "bool":
+                encoder.encode_bool(value)
+            else:
+                encoder.encode(entries, len(entries) + 1, value)
+        data = encoder.finish()
+        decoder = av1_symbol.SymbolDecoder(data)
+        for entries, value in sequence:
+            if entries == "bool":
+                assert decoder.decode_bool() == value
+            else:
+                assert decoder.decode(entries, len(entries) + 1) == value
+        assert decoder.exit_conforms()
+
+
+class CountingSink(carry.CarrySink):
+    carries_over_run = 0
+
+    def push(self, value):
+        if value >> 8 and self.pending:
+            CountingSink.carries_over_run += 1
+        super().push(value)
+
+
+def test_av1_carry_over_pending_bytes():
+    rnd = random.Random(11)
+    CountingSink.carries_over_run = 0
+    entries = gen_cases.random_cdf(rnd, 16, "uniform")
+    for trial in range(60):
+        encoder, reference = av1_symbol.SymbolEncoder(), av1_symbol.ReferenceEncoder()
+        encoder.sink.__class__ = CountingSink
+        for symbol in [rnd.randrange(16) for _ in range(500)]:
+            encoder.encode(entries, 16, symbol)
+            reference.encode(entries, 16, symbol)
+        assert encoder.finish() == reference.finish()
+    assert CountingSink.carries_over_run > 0
+
+
+def straddling_bools(rnd, boundary, steps):
+    """Bools that keep the interval around one first-byte boundary, then step over it."""
+    reference = vp9_bool.ReferenceBoolEncoder()
+    sequence = []
+    while True:
+        scaled = boundary << reference.shift
+        splits = {probability: 1 + (((reference.range - 1) * probability) >> 8)
+                  for probability in range(1, 256)}
+        over = [probability for probability, split in splits.items()
+                if reference.low + split > scaled]
+        if len(sequence) >= steps and over:
+            sequence.append((rnd.choice(over), 1))
+            return sequence
+        probability = rnd.choice([probability for probability, split in splits.items()
+                                  if reference.low + split != scaled])
+        bit = int(reference.low + splits[probability] < scaled)
+        sequence.append((probability, bit))
+        reference.encode(bit, probability)
+
+
+def test_vp9_carry_over_pending_bytes():
+    # Random data carries about once in 2^16 bytes, so the carry is made on purpose.
+    rnd = random.Random(12)
+    CountingSink.carries_over_run = 0
+    for trial in range(20):
+        sequence = straddling_bools(rnd, 64, rnd.randint(40, 120))
+        sequence += [(rnd.randint(1, 255), rnd.randrange(2)) for _ in range(50)]
+        encoder, reference = vp9_bool.BoolEncoder(), vp9_bool.ReferenceBoolEncoder()
+        encoder.sink.__class__ = CountingSink
+        for probability, bit in sequence:
+            encoder.encode(bit, probability)
+            reference.encode(bit, probability)
+        data = encoder.finish()
+        assert data == reference.finish()
+        assert data[0] == 0x40
+        decoder = vp9_bool.BoolDecoder(data)
+        assert [decoder.decode(probability) for probability, _ in sequence] == \
+            [bit for _, bit in sequence]
+    assert CountingSink.carries_over_run >= 10
+
+
+def test_av1_figures():
+    # EC_PROB_SHIFT, EC_MIN_PROB and the read_bool CDF of the AV1 specification
+    assert (av1_symbol.EC_PROB_SHIFT, av1_symbol.EC_MIN_PROB) == (6, 4)
+    assert av1_symbol.BOOL_ENTRIES == (1 << 14,)
+
+    # rate = 3 + (count > 15) + (count > 31) + Min(FloorLog2(N), 2)
+    assert av1_symbol.adaptation_rate(0, 2) == 4
+    assert av1_symbol.adaptation_rate(15, 3) == 4
+    assert av1_symbol.adaptation_rate(16, 4) == 6
+    assert av1_symbol.adaptation_rate(32, 16) == 7
+
+    # An entry of 16384 moves by 1024 at count 0 and by 256 at count 32.
+    assert av1_symbol.adapt([16384], 0, 0, 2) == ([16384 + 1024], 1)
+    assert av1_symbol.adapt([16384], 32, 1, 2) == ([16384 - 256], 32)
+
+    # init_symbol of a one-byte tile reads 8 bits and leaves SymbolMaxBits = -7.
+    decoder = av1_symbol.SymbolDecoder(b"\x5a")
+    assert decoder.max_bits == -7
+    assert decoder.value == ((1 << 15) - 1) ^ (0x5A << 7)
+    assert decoder.range == 1 << 15
+
+    # An empty tile is the single terminating byte.
+    assert av1_symbol.SymbolEncoder().finish() == b"\x80"
+
+
+def test_av1_exit_check_fails_on_padding():
+    encoder = av1_symbol.SymbolEncoder()
+    for symbol in (1, 0, 1, 1):
+        encoder.encode_bool(symbol)
+    data = encoder.finish()
+    decoder = av1_symbol.SymbolDecoder(data + b"\x01")
+    for _ in range(4):
+        decoder.decode_bool()
+    assert not decoder.exit_conforms()
+
+
+# VP9 bool coder
+
+def test_vp9_round_trip():
+    rnd = random.Random(9)
+    for trial in range(400):
+        sequence = []
+        for _ in range(rnd.randint(0, 300)):
+            probability = rnd.choice((1, 255, 128, rnd.randint(1, 255)))
+            bit = gen_cases.sample_bit(rnd, probability) if rnd.random() < 0.7 else rnd.randrange(2)
+            sequence.append((probability, bit))
+        encoder = vp9_bool.BoolEncoder()
+        reference = vp9_bool.ReferenceBoolEncoder()
+        for probability, bit in sequence:
+            encoder.encode(bit, probability)
+            reference.encode(bit, probability)
+        data = encoder.finish()
+        assert data == reference.finish()
+        decoder = vp9_bool.BoolDecoder(data)
+        assert decoder.marker == 0
+        assert [decoder.decode(probability) for probability, _ in sequence] == \
+            [bit for _, bit in sequence]
+
+
+def test_vp9_figures():
+    # init_bool: BoolValue = f(8), BoolRange = 255, then the marker bool at 128.
+    assert vp9_bool.BoolDecoder(b"\x7f").marker == 0
+    assert vp9_bool.BoolDecoder(b"\x80").marker == 1
+    # Constants of the VP9 adaptation process
+    assert (vp9_bool.COEF_COUNT_SAT, vp9_bool.COEF_MAX_UPDATE_FACTOR) == (24, 112)
+    assert vp9_bool.COEF_MAX_UPDATE_FACTOR_AFTER_KEY == 128
+    assert (vp9_bool.MODE_MV_COUNT_SAT, vp9_bool.MODE_MV_MAX_UPDATE_FACTOR) == (20, 128)
+    # An empty tile: marker and flush give two zero bytes.
+    assert vp9_bool.BoolEncoder().finish() == b"\x00\x00"
+
+
+def test_merge_examples():
+    # Saved 128, current 200, twelve zeros and twelve ones, factor 112.
+    assert vp9_bool.merge_prob(128, 12, 12, 24, 112) == 128
+    assert vp9_bool.merge_prob(200, 12, 12, 24, 112) == 169
+    config = engine.Config(mode=0x01 | 0x04)
+    assert engine.merge_field((128 << 8) | 200, 12, 12, engine.COEFFICIENT, config) == 0x8080
+
+    # Rounding of the count ratio: (7 * 256 + 10) // 21 = 85, then (101 + 85) / 2
+    assert vp9_bool.merge_prob(101, 7, 14, 20, 128) == 93
+
+    # No counts: the saved probability stays.
+    assert vp9_bool.merge_prob(77, 0, 0, 20, 128) == 77
+    # Saturated count, all zeros: prob 255 with the full factor.
+    assert vp9_bool.merge_prob(1, 1000, 0, 20, 128) == (1 * 128 + 255 * 128 + 128) >> 8
+    # All ones clips to probability 1.
+    assert vp9_bool.merge_prob(255, 0, 100_000, 24, 112) == (255 * 144 + 1 * 112 + 128) >> 8
+
+    # Disabled class keeps the current probability in both halves.
+    assert engine.merge_field((128 << 8) | 200, 12, 12, engine.MODE, config) == (200 << 8) | 200
+    # After key frame the coefficient factor is 128.
+    after_key = engine.Config(mode=0x01 | 0x02 | 0x04)
+    assert engine.merge_field((100 << 8) | 9, 24, 0, engine.COEFFICIENT, after_key) == \
+        ((((100 * 128 + 255 * 128) + 128) >> 8) * 0x101)
+
+
+def vp9_lane(rows=None):
+    unit = Lane(0)
+    context = rows or [int.from_bytes(b"\x80" * 32, "big")] * lane.ROWS
+    unit.begin_tile(tile_start(True, encode=True), True, 0, context)
+    return unit
+
+
+def test_count_saturation():
+    unit = vp9_lane()
+    low = lane.in_row_count_low(2, 1)
+    unit.store[3] = lane.set_bits(unit.store[3], low, 20, (1 << 20) - 2)
+    for _ in range(3):
+        unit.request(Request(ENCODE_BOOL, (3 << 4) | 2, 1, 1))
+    assert unit.vp9_counts(3, 2) == (0, (1 << 20) - 1)
+
+    unit.counts[16 * 4 + 9] = (1 << 32) - 2
+    for _ in range(3):
+        unit.request(Request(ENCODE_BOOL, (500 << 4) | 9, 1, 0))
+    assert unit.vp9_counts(500, 9) == ((1 << 32) - 1, 0)
+
+    # Past 2^16 on a count-macro probability, and 32-bit halves kept apart
+    unit.counts[16 * 4 + 10] = (1 << 16) - 1
+    unit.request(Request(ENCODE_BOOL, (500 << 4) | 10, 1, 0))
+    unit.request(Request(ENCODE_BOOL, (500 << 4) | 10, 1, 1))
+    assert unit.counts[16 * 4 + 10] == (1 << 32) | (1 << 16)
+
+    # AV1 counts stop at 32
+    assert av1_symbol.adapt([100], 31, 0, 2)[1] == 32
+    assert av1_symbol.adapt([100], 32, 0, 2)[1] == 32
+
+
+def test_vp9_in_row_counts_layout():
+    unit = vp9_lane()
+    for prob in range(4):
+        for _ in range(prob + 1):
+            unit.request(Request(ENCODE_BOOL, (7 << 4) | prob, 0, 0))
+        for _ in range(2 * prob + 1):
+            unit.request(Request(ENCODE_BOOL, (7 << 4) | prob, 1, 1))
+    row = unit.store[7]
+    for prob in range(4):
+        assert (row >> (64 + 40 * prob)) & 0xFFFFF == prob + 1
+        assert (row >> (84 + 40 * prob)) & 0xFFFFF == 2 * prob + 1
+    assert row & 0xFFFF_FFFF_FFFF_FFFF == 0x8080_8080_8080_8080
+    assert row >> 224 == 0x8080_8080
+    with pytest.raises(CaseError):
+        unit.request(Request(ENCODE_BOOL, (7 << 4) | 4, 0, 0))
+
+
+def test_vp9_load_clears_counts():
+    rows = [(1 << 256) - 1 - 0xFFFF] * lane.ROWS
+    rows = [set_field(row, 0, 0x4040) for row in rows]
+    unit = Lane(0)
+    unit.counts = [123] * lane.COUNT_WORDS
+    unit.begin_tile(tile_start(True, encode=True), True, 0, rows)
+    assert unit.counts == [0] * lane.COUNT_WORDS
+    assert unit.store[0] & lane.IN_ROW_COUNTS == 0
+    assert unit.store[0] >> 224 == 0xFFFF_FFFF
+    assert unit.store[lane.VP9_COUNT_ROW] == rows[lane.VP9_COUNT_ROW]
+    # A later tile of the frame keeps rows and counts.
+    unit.request(Request(ENCODE_BOOL, 0, 0, 1))
+    unit.end_tile()
+    unit.begin_tile(tile_start(False, encode=True), True, 0, None)
+    assert unit.vp9_counts(0, 0) == (0, 1)
+
+
+# slot packing
+
+def slot_row(rnd, first, symbols, count):
+    size = av1_symbol.slot_size(symbols)
+    row = rnd.getrandbits(256)
+    for index in range(lane.FIELDS):
+        row = set_field(row, index, field(row, index) & 0x7FFF)
+    for index, entry in enumerate(random_entries(rnd, symbols)):
+        row = set_field(row, first + index, entry)
+    return set_field(row, first + size - 1, MARKER | count)
+
+
+@pytest.mark.parametrize("symbols", range(2, 17))
+def test_slot_packing(symbols):
+    rnd = random.Random(symbols)
+    size = av1_symbol.slot_size(symbols)
+    for first in range(0, lane.FIELDS, size):
+        for encode in (True, False):
+            row = slot_row(rnd, first, symbols, 0)
+            context = [row] * lane.ROWS
+            entries = [field(row, first + index) for index in range(symbols - 1)]
+            symbol = rnd.randrange(symbols)
+
+            coder = av1_symbol.SymbolEncoder()
+            coder.encode(entries, symbols, symbol)
+            data = coder.finish()
+
+            unit = Lane(0)
+            unit.bs_in = lane.pack_words(data)
+            unit.begin_tile(tile_start(True, encode=encode), False, 0, context)
+            mode = ENCODE_SYMBOL if encode else DECODE_SYMBOL
+            unit.request(Request(mode, (5 << 4) | first, symbols - 1, symbol if encode else 0))
+            unit.end_tile()
+            if encode:
+                assert lane.unpack_words(unit.bs_out) == data
+            else:
+                assert unit.responses == [symbol]
+
+            adapted, count = av1_symbol.adapt(entries, 0, symbol, symbols)
+            expected = row
+            for index, entry in enumerate(adapted):
+                expected = set_field(expected, first + index, entry)
+            expected = set_field(expected, first + size - 1, MARKER | count)
+            assert unit.store[5] == expected
+            assert unit.store[4] == row
+
+    if size > 2:
+        unit = Lane(0)
+        unit.begin_tile(tile_start(True, encode=True), False, 0, [slot_row(rnd, 0, symbols, 0)] * lane.ROWS)
+        with pytest.raises(CaseError):
+            unit.request(Request(ENCODE_SYMBOL, (5 << 4) | (size // 2), symbols - 1, 0))
+
+
+def test_av1_load_clears_marked_fields():
+    row = 0
+    for index in range(lane.FIELDS):
+        row = set_field(row, index, 0x8000 | (index * 0x111) if index % 3 == 0 else index * 0x777)
+    loaded = lane.av1_load_row(row)
+    for index in range(lane.FIELDS):
+        assert field(loaded, index) == (0x8000 if index % 3 == 0 else index * 0x777)
+
+
+def test_disable_cdf_update_keeps_row():
+    rnd = random.Random(3)
+    row = slot_row(rnd, 4, 4, 0)
+    unit = Lane(0)
+    unit.begin_tile(tile_start(True, encode=True), False, 1, [row] * lane.ROWS)
+    for symbol in (0, 3, 3, 1):
+        unit.request(Request(ENCODE_SYMBOL, (9 << 4) | 4, 3, symbol))
+    assert unit.store[9] == row
+
+
+# framing
+
+def test_word_packing():
+    for size in range(1, 30):
+        data = bytes(range(1, size + 1))
+        words = lane.pack_words(data)
+        assert len(words) == (size + 7) // 8
+        assert [last for last, _, _ in words] == [0] * (len(words) - 1) + [1]
+        assert [valid for _, valid, _ in words[:-1]] == [0] * (len(words) - 1)
+        assert words[-1][1] == size % 8
+        assert words[0][2] >> 56 == 1
+        assert lane.unpack_words(words) == data
+        last, valid, value = words[-1]
+        if valid:
+            junk = (1 << (8 * (8 - valid))) - 1
+            assert value & junk == 0
+            assert lane.unpack_words(words[:-1] + [(last, valid, value | junk)]) == data
+
+
+def test_request_word_fields():
+    request = Request(DECODE_BOOL, 0x1ABC, 0x9, 0x15)
+    assert request.word == (2 << 22) | (0x1ABC << 9) | (0x9 << 5) | 0x15
+    again = Request.from_word(request.word)
+    assert (again.mode, again.addr, again.size, again.symbol) == (2, 0x1ABC, 9, 0x15)
+    start = tile_start(True, update=True, encode=True, mask=0b0101)
+    assert (start.mode, start.addr, start.symbol) == (6, 0b0101, 0b111)
+
+
+def test_above_row_store():
+    unit = Lane(0)
+    unit.begin_tile(tile_start(True, encode=True), False, 0, [0] * lane.ROWS)
+    for index, value in ((0, 3), (1023, 31), (2047, 17), (8, 1), (9, 2)):
+        unit.request(Request(ABOVE_WRITE, index, 0, value))
+    for index in (0, 1023, 2047, 9, 8):
+        unit.request(Request(ABOVE_READ, index))
+    unit.request(Request(ABOVE_WRITE, 8, 0, 30))
+    unit.request(Request(ABOVE_READ, 8))
+    assert unit.responses == [3, 31, 17, 2, 1, 30]
+    with pytest.raises(CaseError):
+        unit.request(Request(ABOVE_READ, 100))
+
+
+def test_protocol_errors_are_refused():
+    unit = Lane(0)
+    unit.begin_tile(tile_start(True, encode=True), False, 0, [0x8000 << 16] * lane.ROWS)
+    with pytest.raises(CaseError):
+        unit.request(Request(DECODE_SYMBOL, 0, 1, 0))
+    with pytest.raises(CaseError):
+        unit.request(Request(ENCODE_SYMBOL, 0, 1, 2))
+
+
+# configuration and frames
+
+def test_ring_configuration():
+    assert vars(engine.Config.from_ring(())) == vars(engine.Config())
+    config = engine.Config.from_ring(engine.Config.ring_bytes(0x3D, 0x0B, [1, 0, 1, 0]))
+    assert (config.mode, config.enables, config.setup) == (0x3D, 0x0B, [1, 0, 1, 0])
+    assert config.vp9 and not config.after_key
+    assert [config.adapts(cls) for cls in range(4)] == [True, True, True, True]
+    assert not engine.Config.from_ring([0, 0, 0, 0, 0x0F, 0x25]).adapts(engine.MODE)
+    # Shift order: the first byte shifted ends in the last stage.
+    assert engine.Config.ring_bytes(1, 2, [3, 4, 5, 6]) == [6, 5, 4, 3, 2, 1]
+
+
+def test_frames_need_one_mask():
+    rnd = random.Random(5)
+    beats = engine.beats_from_rows(gen_cases.Av1Context.random(rnd, rows=range(8)).rows)
+    empty_tile = lane.pack_words(av1_symbol.SymbolEncoder().finish())
+    words = [empty_tile, empty_tile, [], []]
+
+    def frame(first_mask, second_mask):
+        return [[tile_start(True, mask=first_mask), tile_end(True)],
+                [tile_start(True, mask=second_mask), tile_end(True)], [], []]
+
+    with pytest.raises(CaseError):
+        block.run(frame(0b0011, 0b0111), words, beats)
+    with pytest.raises(CaseError):
+        block.run(frame(0b0111, 0b0111), words, beats)
+    with pytest.raises(CaseError):
+        block.run(frame(0b0011, 0b0011), words, [])
+    assert block.run(frame(0b0011, 0b0011), words, beats).ctx_out == []
+
+
+def test_update_stream_and_count_restart():
+    rnd = random.Random(6)
+    row = slot_row(rnd, 0, 2, 32)
+    row = set_field(row, 0, 16384)
+    rows = [row] * lane.ROWS
+    beats = engine.beats_from_rows(rows)
+    requests = [[tile_start(True, update=True, encode=True, mask=1),
+                 Request(ENCODE_SYMBOL, 3 << 4, 1, 0), tile_end(True)], [], [], []]
+    result = block.run(requests, [[], [], [], []], beats)
+    assert len(result.ctx_out) == engine.CONTEXT_BEATS
+    assert [last for last, _ in result.ctx_out] == [0] * 1023 + [1]
+    streamed = engine.rows_from_beats([data for _, data in result.ctx_out])
+    # count 32 in the context was cleared, so the first update moves 1024
+    assert field(streamed[3], 0) == 16384 + 1024
+    assert field(streamed[3], 1) == MARKER | 1
+    assert streamed[4] == lane.av1_load_row(row)
+
+
+def test_vp9_frame_merge_sums_lanes():
+    rows = [0] * lane.ROWS
+    rows[5] = set_field(set_field(0, 0, (128 << 8) | 200), 14, 0)
+    rows[5] = lane.set_bits(rows[5], lane.in_row_count_low(0, 0), 20, 2)
+    rows = [row if row else 0x5050 for row in rows]
+    beats = engine.beats_from_rows(rows)
+    mode = 0x01 | 0x04
+    ring = engine.Config.ring_bytes(mode, 0xF, [0] * 4)
+    requests = [[], [], [], []]
+    bits = [[0] * 5 + [1] * 6, [0] * 5 + [1] * 6]
+    for index in range(2):
+        requests[index] = [tile_start(True, encode=True, mask=0b0011)]
+        requests[index] += [Request(ENCODE_BOOL, 5 << 4, 0, bit) for bit in bits[index]]
+        requests[index] += [Request(ENCODE_BOOL, 500 << 4, 1, 1)]
+        requests[index] += [tile_end(True)]
+    result = block.run(requests, [[], [], [], []], beats, ring)
+    merged = engine.rows_from_beats([data for _, data in result.ctx_out])
+    # ten zeros and twelve ones from the lanes, the frame context's own two zeros left out
+    assert field(merged[5], 0) == 0x101 * vp9_bool.merge_prob(128, 10, 12, 24, 112)
+    assert merged[5] & lane.IN_ROW_COUNTS == 0
+    # mode class disabled: current probability kept
+    assert field(merged[500], 0) == 0x5050
+
+
+# case files
+
+def case_files(folder):
+    return sorted(path.name for path in folder.iterdir())
+
+
+def read_items(path):
+    lines = path.read_text().splitlines()
+    return lines[0], [line for line in lines[1:] if line.strip()]
+
+
+@pytest.mark.parametrize("name", sorted(gen_cases.CASES))
+def test_case_files_match_generator(name, tmp_path):
+    folder = CASES_DIR / name
+    assert folder.is_dir(), f"{folder} is missing: run python3 -m model.gen_cases"
+    gen_cases.write_case(gen_cases.CASES[name](), tmp_path)
+    assert case_files(folder) == case_files(tmp_path / name)
+    for file in case_files(folder):
+        assert (folder / file).read_text() == (tmp_path / name / file).read_text(), file
+
+
+@pytest.mark.parametrize("name", sorted(gen_cases.CASES))
+def test_case_lengths(name):
+    folder = CASES_DIR / name
+    lengths = gen_cases.read_lengths(folder)
+    expected_files = {"ring.hex", "ctx_in.hex", "ctx_out.hex"}
+    expected_files |= {f"lane{index}_{kind}.hex" for index in range(lane.LANES)
+                       for kind in ("req", "bsin", "rsp", "bsout")}
+    assert set(lengths) == expected_files
+    for file, items in lengths.items():
+        first, lines = read_items(folder / file)
+        assert first == f"// generated by model/gen_cases.py {name}"
+        assert len(lines) == items, file
+    assert lengths["ctx_in.hex"] % engine.CONTEXT_BEATS == 0
+
+
+@pytest.mark.parametrize("name", sorted(gen_cases.CASES))
+def test_case_replays_through_model(name):
+    folder = CASES_DIR / name
+
+    def values(file):
+        return [int(line, 16) for line in read_items(folder / file)[1]]
+
+    def words68(file):
+        return [(value >> 67, (value >> 64) & 7, value & ((1 << 64) - 1)) for value in values(file)]
+
+    result = block.run_words([values(f"lane{index}_req.hex") for index in range(lane.LANES)],
+                             [words68(f"lane{index}_bsin.hex") for index in range(lane.LANES)],
+                             values("ctx_in.hex"), values("ring.hex"))
+    for index in range(lane.LANES):
+        assert result.responses[index] == values(f"lane{index}_rsp.hex")
+        assert result.bs_out[index] == words68(f"lane{index}_bsout.hex")
+    assert [(last << 128) | data for last, data in result.ctx_out] == values("ctx_out.hex")
+
+
+def test_vp9_merge_case_passes_two_to_the_sixteen():
+    case = gen_cases.case_vp9_merge()
+    zeros = sum(1 for tile in case.frames[0].tiles[0] for request, _ in tile.ops
+                if request.mode in (DECODE_BOOL, ENCODE_BOOL) and request.addr == (500 << 4) | 3
+                and request.size & 1 and request.symbol == 0)
+    assert zeros > 1 << 16
