@@ -1,0 +1,272 @@
+#!/usr/bin/env python3
+"""Hold a netlist or DEF to the restricted cell list and the SLVT cap."""
+
+import argparse
+import gzip
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+SLVT_LIMIT = 0.25
+FLAVOURS = (("LVT", "_ASAP7_75t_L"), ("RVT", "_ASAP7_75t_R"), ("SLVT", "_ASAP7_75t_SL"))
+DEFAULT_MACROS = ("fakeram_256x64", "fakeram7_256x256")
+
+TOKEN = re.compile(r"""
+    (?P<space>\s+)
+  | (?P<escaped>\\\S+)
+  | (?P<name>[A-Za-z_][A-Za-z0-9_$]*)
+  | (?P<number>[0-9]*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|[0-9][0-9_]*)
+  | (?P<string>"(?:[^"\\]|\\.)*")
+  | (?P<punct>[()\[\]{}#,;:.=\-+'~&|^!?<>*/%@])
+""", re.X)
+DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "wand", "wor"}
+KEYWORDS = {
+    "always", "always_comb", "always_ff", "always_latch", "initial", "reg", "logic", "parameter",
+    "localparam", "generate", "endgenerate", "function", "task", "integer", "begin", "end", "if",
+    "case", "for", "defparam", "specify", "primitive", "genvar", "real", "time",
+}
+
+
+class ParseError(Exception):
+    pass
+
+
+def read_text(path):
+    data = Path(path).read_bytes()
+    if data[:2] == b"\x1f\x8b":
+        data = gzip.decompress(data)
+    return data.decode("utf-8")
+
+
+def strip_verilog_comments(text):
+    # keep newlines so that line numbers stay right
+    def blank(match):
+        return re.sub(r"[^\n]", " ", match.group(0))
+    text = re.sub(r"/\*.*?\*/|//[^\n]*|\(\*.*?\*\)", blank, text, flags=re.S)
+    return re.sub(r"(?m)^\s*`[^\n]*", blank, text)
+
+
+def verilog_tokens(text):
+    line = 1
+    position = 0
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            raise ParseError(f"line {line}: character {text[position]!r} not understood")
+        kind = match.lastgroup
+        value = match.group(0)
+        if kind != "space":
+            yield kind, value, line
+        line += value.count("\n")
+        position = match.end()
+
+
+def verilog_statements(text):
+    statement = []
+    depth = 0
+    for kind, value, line in verilog_tokens(strip_verilog_comments(text)):
+        if not statement and kind == "name" and value == "endmodule":
+            yield [(kind, value, line)]
+            continue
+        if value in "([{" and kind == "punct":
+            depth += 1
+        elif value in ")]}" and kind == "punct":
+            depth -= 1
+            if depth < 0:
+                raise ParseError(f"line {line}: unbalanced {value!r}")
+        if value == ";" and kind == "punct" and depth == 0:
+            yield statement
+            statement = []
+            continue
+        statement.append((kind, value, line))
+    if statement:
+        raise ParseError(f"line {statement[0][2]}: statement not closed at the end of the file")
+
+
+def skip_group(tokens, index, opening, closing):
+    """Index just past the group that opens at tokens[index]."""
+    if index >= len(tokens) or tokens[index][1] != opening:
+        line = tokens[min(index, len(tokens) - 1)][2]
+        raise ParseError(f"line {line}: expected {opening!r}")
+    depth = 0
+    while index < len(tokens):
+        if tokens[index][1] == opening:
+            depth += 1
+        elif tokens[index][1] == closing:
+            depth -= 1
+            if depth == 0:
+                return index + 1
+        index += 1
+    raise ParseError(f"line {tokens[-1][2]}: {opening!r} not closed")
+
+
+def parse_instances(tokens):
+    """Master and instance count of one instance statement."""
+    line = tokens[0][2]
+    master = tokens[0][1]
+    index = 1
+    if index < len(tokens) and tokens[index][1] == "#":
+        index = skip_group(tokens, index + 1, "(", ")")
+    count = 0
+    while True:
+        if index >= len(tokens) or tokens[index][0] not in ("name", "escaped"):
+            raise ParseError(f"line {line}: instance of {master} has no name")
+        name = tokens[index][1]
+        index += 1
+        width = 1
+        if index < len(tokens) and tokens[index][1] == "[":
+            end = skip_group(tokens, index, "[", "]")
+            bounds = [value for _, value, _ in tokens[index + 1:end - 1]]
+            if len(bounds) != 3 or bounds[1] != ":" or not (bounds[0].isdigit() and bounds[2].isdigit()):
+                raise ParseError(f"line {line}: range of instance array {name} not understood")
+            width = abs(int(bounds[0]) - int(bounds[2])) + 1
+            index = end
+        index = skip_group(tokens, index, "(", ")")
+        count += width
+        if index == len(tokens):
+            return master, count
+        if tokens[index][1] != ",":
+            raise ParseError(f"line {tokens[index][2]}: {tokens[index][1]!r} after instance {name}")
+        index += 1
+
+
+def parse_verilog(text):
+    """{module: Counter(master)} of a structural netlist."""
+    modules = {}
+    current = None
+    for tokens in verilog_statements(text):
+        if not tokens:
+            continue
+        kind, word, line = tokens[0]
+        if word == "module" and kind == "name":
+            if current is not None:
+                raise ParseError(f"line {line}: module inside module {current}")
+            if len(tokens) < 2 or tokens[1][0] not in ("name", "escaped"):
+                raise ParseError(f"line {line}: module without a name")
+            current = tokens[1][1]
+            if current in modules:
+                raise ParseError(f"line {line}: module {current} defined twice")
+            modules[current] = Counter()
+        elif word == "endmodule" and kind == "name":
+            if current is None:
+                raise ParseError(f"line {line}: endmodule without module")
+            current = None
+        elif current is None:
+            raise ParseError(f"line {line}: {word!r} outside a module")
+        elif word in DECLARATIONS or word == "assign":
+            continue
+        elif word in KEYWORDS and kind == "name":
+            raise ParseError(f"line {line}: {word!r} has no place in a gate netlist")
+        elif kind in ("name", "escaped"):
+            master, count = parse_instances(tokens)
+            modules[current][master] += count
+        else:
+            raise ParseError(f"line {line}: statement starting with {word!r} not understood")
+    if current is not None:
+        raise ParseError(f"module {current} not closed")
+    if not modules:
+        raise ParseError("no module found")
+    return modules
+
+
+def flatten(modules, top):
+    if top is None:
+        used = {master for counts in modules.values() for master in counts}
+        tops = [name for name in modules if name not in used]
+        if len(tops) != 1:
+            raise ParseError(f"cannot tell the top module among {sorted(tops)}; name it with --top")
+        top = tops[0]
+    if top not in modules:
+        raise ParseError(f"top module {top} not in the netlist")
+    total = Counter()
+
+    def visit(module, factor, path):
+        if module in path:
+            raise ParseError(f"module {module} instantiates itself")
+        for master, count in modules[module].items():
+            if master in modules:
+                visit(master, factor * count, path | {module})
+            else:
+                total[master] += factor * count
+    visit(top, 1, frozenset())
+    return total
+
+
+def parse_def(text):
+    match = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS\b", text, re.S | re.M)
+    if not match:
+        raise ParseError("no COMPONENTS section")
+    declared = int(match.group(1))
+    counts = Counter()
+    body = match.group(2)
+    line = text[:match.start(2)].count("\n") + 1
+    for statement in body.split(";"):
+        words = statement.split()
+        if words and not (words[0] == "-" and len(words) >= 3):
+            raise ParseError(f"line {line}: component not understood: {' '.join(words[:4])}")
+        if words:
+            counts[words[2]] += 1
+        line += statement.count("\n")
+    if sum(counts.values()) != declared:
+        raise ParseError(f"COMPONENTS declares {declared} but {sum(counts.values())} were read")
+    return counts
+
+
+def read_list(path):
+    names = set(Path(path).read_text().split())
+    if not names:
+        raise ParseError(f"{path} is empty")
+    return names
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", help="Verilog netlist or DEF, plain or gzipped")
+    parser.add_argument("--lib-dir", default="build/lib", help="folder of dont_use.txt and allowed.txt")
+    parser.add_argument("--top", help="top module of a hierarchical netlist")
+    parser.add_argument("--macro", action="append", help="master counted as a macro (repeatable)")
+    parser.add_argument("-o", "--output", help="report file")
+    args = parser.parse_args()
+
+    removed = read_list(Path(args.lib_dir) / "dont_use.txt")
+    allowed = read_list(Path(args.lib_dir) / "allowed.txt")
+    macros = set(args.macro or DEFAULT_MACROS)
+    text = read_text(args.design)
+    is_def = re.search(r"^\s*DESIGN\s+\S+\s*;", text, re.M) is not None
+    counts = parse_def(text) if is_def else flatten(parse_verilog(text), args.top)
+
+    unknown = sorted(m for m in counts if m not in removed and m not in allowed and m not in macros)
+    if unknown:
+        raise ParseError(f"masters in no list: {', '.join(unknown[:8])}")
+
+    cells = {m: n for m, n in counts.items() if m not in macros}
+    standard = sum(cells.values())
+    by_flavour = {name: sum(n for m, n in cells.items() if m.endswith(suffix)) for name, suffix in FLAVOURS}
+    bad = {m: n for m, n in cells.items() if m in removed}
+    slvt_share = by_flavour["SLVT"] / standard if standard else 0.0
+    passed = not bad and slvt_share <= SLVT_LIMIT and standard > 0
+
+    lines = [f"design: {args.design}", f"standard-cell instances: {standard}"]
+    for name, _ in FLAVOURS:
+        share = by_flavour[name] / standard if standard else 0.0
+        lines.append(f"  {name:5} {by_flavour[name]:8} {100 * share:6.2f}%")
+    lines.append(f"macro instances: {sum(n for m, n in counts.items() if m in macros)}")
+    lines.append(f"removed-master instances: {sum(bad.values())} (limit 0)")
+    for master in sorted(bad):
+        lines.append(f"  {master} {bad[master]}")
+    lines.append(f"SLVT share: {100 * slvt_share:.2f}% (limit {100 * SLVT_LIMIT:.0f}%)")
+    lines.append(f"result: {'PASS' if passed else 'FAIL'}")
+    report = "\n".join(lines) + "\n"
+    if args.output:
+        Path(args.output).write_text(report)
+    sys.stdout.write(report)
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (ParseError, OSError, UnicodeDecodeError) as error:
+        print(f"cell_report: {error}", file=sys.stderr)
+        sys.exit(1)
