@@ -1,0 +1,28 @@
+// Simulation model of the 256x64 single-port SRAM macro
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [256];
+
+  // Every access returns the addressed word as it was before the edge, so a
+  // write cycle reads back the old word. The output is only defined in the
+  // cycle after an access, so it drives a fixed pattern at all other times.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 64'hDEAD_DEAD_DEAD_DEAD;
+    end
+  end
+
+endmodule
