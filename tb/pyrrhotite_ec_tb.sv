@@ -1,0 +1,1501 @@
+// Self-checking top-level testbench of pyrrhotite_ec
+`timescale 1ns / 1ps
+
+module pyrrhotite_ec_tb;
+
+  localparam int LANES = 4;
+  localparam int CHAIN = LANES + 2;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_PHASE_NS = 3.3;
+
+  localparam int REQ_DEPTH = 1 << 17;
+  localparam int WORD_DEPTH = 1 << 16;
+  localparam int CTX_DEPTH = 1 << 14;
+  localparam int RING_DEPTH = 256;
+  localparam int PENDING_DEPTH = 256;
+
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int LATENCY_LIMIT = 7;
+  localparam int STARVE_CYCLES = 50;
+  localparam int CONTEXT_BEATS = 1024;
+  localparam int REFUSE_CYCLES = 300;
+  localparam int MAX_FAILURES = 10;
+
+  localparam logic [2:0] DECODE_SYMBOL = 3'd0;
+  localparam logic [2:0] DECODE_BOOL = 3'd2;
+  localparam logic [2:0] ENCODE_BOOL = 3'd3;
+  localparam logic [2:0] ABOVE_READ = 3'd4;
+  localparam logic [2:0] TILE_START = 3'd6;
+  localparam logic [2:0] TILE_END = 3'd7;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic scan_en;
+  logic [9:0] scan_in;
+  wire [9:0] scan_out;
+
+  logic [LANES-1:0] req_valid;
+  wire [LANES-1:0] req_ready;
+  logic [3*LANES-1:0] req_mode;
+  logic [13*LANES-1:0] req_addr;
+  logic [4*LANES-1:0] req_size;
+  logic [5*LANES-1:0] req_symbol;
+  wire [LANES-1:0] rsp_valid;
+  logic [LANES-1:0] rsp_ready;
+  wire [5*LANES-1:0] rsp_symbol;
+
+  logic [LANES-1:0] bs_in_valid;
+  wire [LANES-1:0] bs_in_ready;
+  logic [64*LANES-1:0] bs_in_data;
+  logic [LANES-1:0] bs_in_last;
+  logic [3*LANES-1:0] bs_in_bytes;
+  wire [LANES-1:0] bs_out_valid;
+  logic [LANES-1:0] bs_out_ready;
+  wire [64*LANES-1:0] bs_out_data;
+  wire [LANES-1:0] bs_out_last;
+  wire [3*LANES-1:0] bs_out_bytes;
+
+  logic ctx_in_valid;
+  wire ctx_in_ready;
+  logic [127:0] ctx_in_data;
+  wire ctx_out_valid;
+  logic ctx_out_ready;
+  wire [127:0] ctx_out_data;
+  wire ctx_out_last;
+
+  logic [7:0] ring_in;
+  logic ring_shift;
+  logic ring_update;
+  wire [7:0] ring_out;
+
+  pyrrhotite_ec dut (.*);
+
+  // run settings
+  string test_name;
+  string cases_root;
+  int unsigned seed;
+  real period_ns;
+  int failures;
+  bit stopping;
+  longint cycle;
+  longint cycle_limit;
+
+  // case contents
+  string case_name;
+  logic [31:0] req_mem [LANES * REQ_DEPTH];
+  logic [67:0] bs_in_mem [LANES * WORD_DEPTH];
+  logic [4:0] rsp_mem [LANES * REQ_DEPTH];
+  logic [67:0] bs_out_mem [LANES * WORD_DEPTH];
+  logic [127:0] ctx_in_mem [CTX_DEPTH];
+  logic [128:0] ctx_out_mem [CTX_DEPTH];
+  logic [7:0] ring_mem [RING_DEPTH];
+  bit starve_point [LANES * WORD_DEPTH];
+  int listed [string];
+
+  int req_total [LANES];
+  int bs_in_total [LANES];
+  int rsp_total [LANES];
+  int bs_out_total [LANES];
+  int ctx_in_total;
+  int ctx_out_total;
+  int ring_total;
+
+  // progress through the case
+  int req_done [LANES];
+  int bs_in_done [LANES];
+  int rsp_done [LANES];
+  int bs_out_done [LANES];
+  int ctx_in_done;
+  int ctx_out_done;
+  longint case_start_cycle;
+  longint ctx_in_end_cycle;
+
+  // traffic shaping
+  bit traffic_on;
+  int valid_pct;
+  int ready_pct;
+  bit starve_on;
+  bit probe_on;
+  bit spaced;
+  int feed_limit [LANES];
+  bit refuse [LANES];
+  bit refuse_reported [LANES];
+  bit reset_reported;
+  int hold_lane;
+  int hold_index;
+  int hold_after_lane;
+  longint hold_release_cycle;
+  longint starve_until [LANES];
+  int starve_mark [LANES];
+  longint next_offer [LANES];
+  int spacing_gap;
+  int paced_from;
+  int pace_gap;
+
+  // handshake state seen by the drivers
+  bit req_taken [LANES];
+  bit bs_in_taken [LANES];
+  bit ctx_in_taken;
+
+  // outstanding results, for the in-flight and latency checks
+  longint pending_cycle [LANES][PENDING_DEPTH];
+  bit pending_decode [LANES][PENDING_DEPTH];
+  int pending_head [LANES];
+  int pending_tail [LANES];
+  bit lane_vp9 [LANES];
+  longint tile_start_cycle [LANES];
+  bit measure_latency;
+  int latency_worst;
+  int latency_samples;
+
+  // throughput window
+  longint symbol_cycle [LANES * REQ_DEPTH];
+  int symbol_count [LANES];
+
+  // context-update tiles, for the disable run
+  bit update_tile [LANES];
+  int update_lane_fifo [$];
+  int streaming_lane;
+
+  // core reset history, newest sample in bit 0
+  logic [2:0] core_history;
+  bit core_reset_seen;
+  bit core_window;
+  bit rsp_stalled [LANES];
+  logic [4:0] rsp_stalled_symbol [LANES];
+  bit bs_out_stalled [LANES];
+  logic [67:0] bs_out_stalled_word [LANES];
+  bit ctx_out_stalled;
+  logic [128:0] ctx_out_stalled_beat;
+
+  // ring chain model and configuration belief; byte k of a configuration is R(k)
+  typedef logic [8*CHAIN-1:0] config_t;
+  logic [7:0] chain [CHAIN];
+  logic [2:0] ring_history;
+  bit ring_reset_seen;
+  config_t applied_config;
+  config_t committed_config;
+  bit committed_valid;
+
+  // configurations
+  function automatic config_t default_config();
+    config_t config_bytes;
+    config_bytes = '0;
+    config_bytes[15:8] = 8'((1 << LANES) - 1);
+    return config_bytes;
+  endfunction
+
+  function automatic config_t lanes_config(logic [7:0] enables);
+    config_t config_bytes;
+    config_bytes = default_config();
+    config_bytes[15:8] = enables;
+    return config_bytes;
+  endfunction
+
+  function automatic bit chance(int pct);
+    if (pct >= 100) return 1'b1;
+    return ($urandom % 100) < pct;
+  endfunction
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL %s (test %s, case %s, cycle %0d)", message, test_name, case_name, cycle);
+    if (failures >= MAX_FAILURES && !stopping) begin
+      $display("stopping after %0d failures", failures);
+      stopping = 1'b1;
+      $finish;
+    end
+  endfunction
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.952;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(RING_PHASE_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  task automatic step(int cycles = 1);
+    repeat (cycles) @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  // case files
+  function automatic bit data_line(string line);
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " " || line[i] == "\t") continue;
+      if (line[i] == "\n" || line[i] == "\r") return 1'b0;
+      if (line[i] == "/" && i + 1 < line.len() && line[i + 1] == "/") return 1'b0;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int count_lines(string path);
+    int handle;
+    int lines;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0) return -1;
+    lines = 0;
+    while ($fgets(line, handle) > 0) begin
+      if (data_line(line)) lines++;
+    end
+    $fclose(handle);
+    return lines;
+  endfunction
+
+  function automatic void read_counts(string folder);
+    int handle;
+    int items;
+    string line;
+    string name;
+    listed.delete();
+    handle = $fopen({folder, "/counts.txt"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("%s/counts.txt is missing", folder));
+      return;
+    end
+    while ($fgets(line, handle) > 0) begin
+      if (!data_line(line)) continue;
+      if ($sscanf(line, "%s %d", name, items) != 2) fail($sformatf("%s/counts.txt: unreadable line %s", folder, line));
+      else listed[name] = items;
+    end
+    $fclose(handle);
+  endfunction
+
+  // Every listed file must exist and hold exactly the listed number of items.
+  function automatic int case_items(string folder, string file, int depth);
+    int lines;
+    lines = count_lines({folder, "/", file});
+    if (!listed.exists(file)) begin
+      if (lines > 0) fail($sformatf("%s/%s holds %0d items but counts.txt does not list it", folder, file, lines));
+      return 0;
+    end
+    if (lines < 0) begin
+      fail($sformatf("%s/%s is missing", folder, file));
+      return 0;
+    end
+    if (lines != listed[file]) begin
+      fail($sformatf("%s/%s holds %0d items, counts.txt says %0d", folder, file, lines, listed[file]));
+      return 0;
+    end
+    if (lines > depth) begin
+      fail($sformatf("%s/%s holds %0d items, the testbench takes %0d", folder, file, lines, depth));
+      return 0;
+    end
+    return lines;
+  endfunction
+
+  function automatic void mark_starve_points(int lane);
+    int first;
+    int base;
+    base = lane * WORD_DEPTH;
+    first = 0;
+    for (int i = 0; i < bs_in_total[lane]; i++) begin
+      starve_point[base + i] = 1'b0;
+      if (bs_in_mem[base + i][67]) begin
+        starve_point[base + first + (i - first) / 2] = 1'b1;
+        starve_point[base + i] = 1'b1;
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic void load_case(string name);
+    string folder;
+    string file;
+    int base;
+    case_name = name;
+    folder = {cases_root, "/", name};
+    read_counts(folder);
+
+    ring_total = case_items(folder, "ring.hex", RING_DEPTH);
+    if (ring_total > 0) $readmemh({folder, "/ring.hex"}, ring_mem, 0, ring_total - 1);
+    ctx_in_total = case_items(folder, "ctx_in.hex", CTX_DEPTH);
+    if (ctx_in_total > 0) $readmemh({folder, "/ctx_in.hex"}, ctx_in_mem, 0, ctx_in_total - 1);
+    ctx_out_total = case_items(folder, "ctx_out.hex", CTX_DEPTH);
+    if (ctx_out_total > 0) $readmemh({folder, "/ctx_out.hex"}, ctx_out_mem, 0, ctx_out_total - 1);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      file = $sformatf("lane%0d_req.hex", lane);
+      base = lane * REQ_DEPTH;
+      req_total[lane] = case_items(folder, file, REQ_DEPTH);
+      if (req_total[lane] > 0) $readmemh({folder, "/", file}, req_mem, base, base + req_total[lane] - 1);
+      file = $sformatf("lane%0d_rsp.hex", lane);
+      rsp_total[lane] = case_items(folder, file, REQ_DEPTH);
+      if (rsp_total[lane] > 0) $readmemh({folder, "/", file}, rsp_mem, base, base + rsp_total[lane] - 1);
+
+      file = $sformatf("lane%0d_bsin.hex", lane);
+      base = lane * WORD_DEPTH;
+      bs_in_total[lane] = case_items(folder, file, WORD_DEPTH);
+      if (bs_in_total[lane] > 0) $readmemh({folder, "/", file}, bs_in_mem, base, base + bs_in_total[lane] - 1);
+      file = $sformatf("lane%0d_bsout.hex", lane);
+      bs_out_total[lane] = case_items(folder, file, WORD_DEPTH);
+      if (bs_out_total[lane] > 0) $readmemh({folder, "/", file}, bs_out_mem, base, base + bs_out_total[lane] - 1);
+      mark_starve_points(lane);
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      req_done[lane] = 0;
+      bs_in_done[lane] = 0;
+      rsp_done[lane] = 0;
+      bs_out_done[lane] = 0;
+      symbol_count[lane] = 0;
+      pending_head[lane] = 0;
+      pending_tail[lane] = 0;
+      starve_mark[lane] = -1;
+      starve_until[lane] = 0;
+      next_offer[lane] = 0;
+      tile_start_cycle[lane] = 0;
+      update_tile[lane] = 1'b0;
+      feed_limit[lane] = REQ_DEPTH;
+      refuse[lane] = 1'b0;
+    end
+    ctx_in_done = 0;
+    ctx_out_done = 0;
+    ctx_in_end_cycle = ctx_in_total == 0 ? cycle : 0;
+    update_lane_fifo.delete();
+    streaming_lane = -1;
+    hold_lane = -1;
+    case_start_cycle = cycle;
+  endfunction
+
+  function automatic bit case_complete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (req_done[lane] != req_total[lane] || bs_in_done[lane] != bs_in_total[lane]) return 1'b0;
+      if (rsp_done[lane] != rsp_total[lane] || bs_out_done[lane] != bs_out_total[lane]) return 1'b0;
+    end
+    return ctx_in_done == ctx_in_total && ctx_out_done == ctx_out_total;
+  endfunction
+
+  function automatic void report_progress(string reason);
+    string text;
+    text = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      text = {text, $sformatf(" lane %0d: req %0d/%0d bs_in %0d/%0d rsp %0d/%0d bs_out %0d/%0d;", lane,
+                              req_done[lane], req_total[lane], bs_in_done[lane], bs_in_total[lane],
+                              rsp_done[lane], rsp_total[lane], bs_out_done[lane], bs_out_total[lane])};
+    end
+    fail($sformatf("%s:%s ctx_in %0d/%0d ctx_out %0d/%0d", reason, text, ctx_in_done, ctx_in_total,
+                   ctx_out_done, ctx_out_total));
+  endfunction
+
+  // request fields
+  function automatic logic [2:0] word_mode(logic [31:0] word);
+    return word[24:22];
+  endfunction
+
+  function automatic bit gives_result(int lane, logic [31:0] word);
+    case (word_mode(word))
+      DECODE_SYMBOL, ABOVE_READ: return 1'b1;
+      DECODE_BOOL: return !(lane_vp9[lane] && word[5]);
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit symbol_class(logic [31:0] word);
+    return word_mode(word) <= ENCODE_BOOL;
+  endfunction
+
+  // monitor: transfers and expected outputs at each rising clk edge
+  always @(posedge clk) begin
+    cycle++;
+    core_window = !core_history[1] && !core_history[2];
+    if (core_window) core_reset_seen = 1'b1;
+    else reset_reported = 1'b0;
+    if (core_reset_seen) monitor_core();
+    core_history = {core_history[1:0], rst_n};
+    if (cycle > cycle_limit && !stopping) begin
+      report_progress($sformatf("watchdog: %0d cycles", cycle_limit));
+      stopping = 1'b1;
+      $finish;
+    end
+  end
+
+  function automatic void accept_request(int lane);
+    logic [31:0] word;
+    int slot;
+    word = req_mem[lane * REQ_DEPTH + req_done[lane]];
+    if (word_mode(word) == TILE_START) begin
+      lane_vp9[lane] = applied_config[0];
+      tile_start_cycle[lane] = cycle;
+      update_tile[lane] = word[1];
+    end
+    if (word_mode(word) == TILE_END && update_tile[lane]) begin
+      update_lane_fifo.push_back(lane);
+      update_tile[lane] = 1'b0;
+    end
+    if (symbol_class(word)) begin
+      symbol_cycle[lane * REQ_DEPTH + symbol_count[lane]] = cycle;
+      symbol_count[lane]++;
+    end
+    if (gives_result(lane, word)) begin
+      if (pending_tail[lane] - pending_head[lane] >= PENDING_DEPTH) begin
+        fail($sformatf("lane %0d has more than %0d results outstanding", lane, PENDING_DEPTH));
+      end else begin
+        slot = pending_tail[lane] % PENDING_DEPTH;
+        pending_cycle[lane][slot] = cycle;
+        pending_decode[lane][slot] = word_mode(word) != ABOVE_READ && req_done[lane] < paced_from;
+        pending_tail[lane]++;
+      end
+    end
+    if (spaced && req_done[lane] >= paced_from) begin
+      next_offer[lane] = cycle + longint'(pace_gap) - 1;
+      pace_gap = pace_gap == 6 ? 3 : pace_gap + 1;
+    end
+    req_done[lane]++;
+  endfunction
+
+  function automatic void take_result(int lane, logic [4:0] symbol);
+    int slot;
+    int latency;
+    int index;
+    index = rsp_done[lane];
+    if (index >= rsp_total[lane]) begin
+      fail($sformatf("lane %0d rsp %0d: got %02h, the case expects no more results", lane, index, symbol));
+    end else if (symbol !== rsp_mem[lane * REQ_DEPTH + index]) begin
+      fail($sformatf("lane %0d rsp %0d: got %02h, expected %02h", lane, index, symbol,
+                     rsp_mem[lane * REQ_DEPTH + index]));
+    end
+    rsp_done[lane]++;
+    if (pending_tail[lane] == pending_head[lane]) begin
+      fail($sformatf("lane %0d rsp %0d: result with no request outstanding", lane, index));
+      return;
+    end
+    slot = pending_head[lane] % PENDING_DEPTH;
+    pending_head[lane]++;
+    latency = int'(cycle - pending_cycle[lane][slot]);
+    if (measure_latency && pending_decode[lane][slot]) begin
+      latency_samples++;
+      if (latency > latency_worst) latency_worst = latency;
+    end
+    if (spaced && req_done[lane] < paced_from) begin
+      next_offer[lane] = cycle + longint'(spacing_gap);
+      spacing_gap = (spacing_gap + 1) % 8;
+    end
+  endfunction
+
+  function automatic void take_bs_out(int lane, logic [67:0] word);
+    int index;
+    index = bs_out_done[lane];
+    if (index >= bs_out_total[lane]) begin
+      fail($sformatf("lane %0d bs_out %0d: got %017h, the case expects no more words", lane, index, word));
+    end else if (word !== bs_out_mem[lane * WORD_DEPTH + index]) begin
+      fail($sformatf("lane %0d bs_out %0d: got %017h, expected %017h", lane, index, word,
+                     bs_out_mem[lane * WORD_DEPTH + index]));
+    end
+    bs_out_done[lane]++;
+  endfunction
+
+  function automatic void take_ctx_out(logic [128:0] beat);
+    int index;
+    index = ctx_out_done;
+    if (index % CONTEXT_BEATS == 0) begin
+      streaming_lane = update_lane_fifo.size() > 0 ? update_lane_fifo.pop_front() : -1;
+    end
+    if (index >= ctx_out_total) begin
+      fail($sformatf("ctx_out %0d: got %033h, the case expects no more beats", index, beat));
+    end else if (beat !== ctx_out_mem[index]) begin
+      fail($sformatf("ctx_out %0d: got %033h, expected %033h", index, beat, ctx_out_mem[index]));
+    end
+    ctx_out_done++;
+  endfunction
+
+  function automatic void monitor_core();
+    logic [67:0] word;
+    logic [128:0] beat;
+    logic [4:0] symbol;
+    bit settled;
+    settled = &core_history && rst_n;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      // inputs
+      if (core_window && !reset_reported && (req_ready[lane] || bs_in_ready[lane])) begin
+        fail($sformatf("lane %0d: req_ready %b bs_in_ready %b while in reset", lane, req_ready[lane],
+                       bs_in_ready[lane]));
+        reset_reported = 1'b1;
+      end
+      if (refuse[lane] && !refuse_reported[lane] && (req_ready[lane] || bs_in_ready[lane])) begin
+        fail($sformatf("lane %0d: req_ready %b bs_in_ready %b while disabled", lane, req_ready[lane],
+                       bs_in_ready[lane]));
+        refuse_reported[lane] = 1'b1;
+      end
+      if (req_valid[lane] && req_ready[lane]) begin
+        req_taken[lane] = 1'b1;
+        if (!core_window) accept_request(lane);
+      end
+      if (bs_in_valid[lane] && bs_in_ready[lane]) begin
+        bs_in_taken[lane] = 1'b1;
+        if (!core_window) bs_in_done[lane]++;
+      end
+
+      // outputs
+      symbol = rsp_symbol[5*lane +: 5];
+      word = {bs_out_last[lane], bs_out_bytes[3*lane +: 3], bs_out_data[64*lane +: 64]};
+      if (core_window && !reset_reported && (rsp_valid[lane] || bs_out_valid[lane])) begin
+        fail($sformatf("lane %0d: rsp_valid %b bs_out_valid %b while in reset", lane, rsp_valid[lane],
+                       bs_out_valid[lane]));
+        reset_reported = 1'b1;
+      end
+      if (settled && rsp_stalled[lane] && (!rsp_valid[lane] || symbol !== rsp_stalled_symbol[lane])) begin
+        fail($sformatf("lane %0d: rsp changed before its transfer (valid %b symbol %02h, was %02h)", lane,
+                       rsp_valid[lane], symbol, rsp_stalled_symbol[lane]));
+      end
+      if (settled && bs_out_stalled[lane] && (!bs_out_valid[lane] || word !== bs_out_stalled_word[lane])) begin
+        fail($sformatf("lane %0d: bs_out changed before its transfer (valid %b word %017h, was %017h)", lane,
+                       bs_out_valid[lane], word, bs_out_stalled_word[lane]));
+      end
+      rsp_stalled[lane] = rsp_valid[lane] && !rsp_ready[lane];
+      rsp_stalled_symbol[lane] = symbol;
+      bs_out_stalled[lane] = bs_out_valid[lane] && !bs_out_ready[lane];
+      bs_out_stalled_word[lane] = word;
+      if (!core_window && rsp_valid[lane] && rsp_ready[lane]) take_result(lane, symbol);
+      if (!core_window && bs_out_valid[lane] && bs_out_ready[lane]) take_bs_out(lane, word);
+    end
+
+    if (core_window && !reset_reported && (ctx_in_ready || ctx_out_valid)) begin
+      fail($sformatf("ctx_in_ready %b ctx_out_valid %b while in reset", ctx_in_ready, ctx_out_valid));
+      reset_reported = 1'b1;
+    end
+    if (ctx_in_valid && ctx_in_ready) begin
+      ctx_in_taken = 1'b1;
+      if (!core_window) begin
+        ctx_in_done++;
+        if (ctx_in_done == ctx_in_total) ctx_in_end_cycle = cycle;
+      end
+    end
+    beat = {ctx_out_last, ctx_out_data};
+    if (settled && ctx_out_stalled && (!ctx_out_valid || beat !== ctx_out_stalled_beat)) begin
+      fail($sformatf("ctx_out changed before its transfer (valid %b beat %033h, was %033h)", ctx_out_valid,
+                     beat, ctx_out_stalled_beat));
+    end
+    ctx_out_stalled = ctx_out_valid && !ctx_out_ready;
+    ctx_out_stalled_beat = beat;
+    if (!core_window && ctx_out_valid && ctx_out_ready) take_ctx_out(beat);
+  endfunction
+
+  // drivers: new input values after each falling clk edge
+  function automatic bit may_offer_request(int lane);
+    logic [31:0] word;
+    if (req_done[lane] >= req_total[lane] || req_done[lane] >= feed_limit[lane]) return 1'b0;
+    if (lane == hold_lane && req_done[lane] >= hold_index) begin
+      if (hold_release_cycle == 0) begin
+        if (req_done[hold_after_lane] == req_total[hold_after_lane] &&
+            rsp_done[hold_after_lane] == rsp_total[hold_after_lane] &&
+            bs_in_done[hold_after_lane] == bs_in_total[hold_after_lane] &&
+            bs_out_done[hold_after_lane] == bs_out_total[hold_after_lane]) begin
+          hold_release_cycle = cycle + 600;
+        end
+        return 1'b0;
+      end
+      if (cycle < hold_release_cycle) return 1'b0;
+    end
+    if (spaced && req_done[lane] >= paced_from) begin
+      if (cycle < next_offer[lane]) return 1'b0;
+    end else if (spaced) begin
+      word = req_mem[lane * REQ_DEPTH + req_done[lane]];
+      if (pending_tail[lane] != pending_head[lane] || cycle < next_offer[lane]) return 1'b0;
+      if (gives_result(lane, word) && word_mode(word) != ABOVE_READ) begin
+        if (ctx_in_done != ctx_in_total || cycle < ctx_in_end_cycle + 700 || cycle < tile_start_cycle[lane] + 700) begin
+          return 1'b0;
+        end
+      end
+    end
+    return chance(valid_pct);
+  endfunction
+
+  function automatic bit may_offer_bs_in(int lane);
+    int index;
+    index = bs_in_done[lane];
+    if (index >= bs_in_total[lane]) return 1'b0;
+    if (starve_on && starve_point[lane * WORD_DEPTH + index] && starve_mark[lane] != index) begin
+      starve_mark[lane] = index;
+      starve_until[lane] = cycle + longint'(STARVE_CYCLES);
+    end
+    if (cycle < starve_until[lane]) return 1'b0;
+    return chance(valid_pct);
+  endfunction
+
+  always @(negedge clk) begin
+    logic [31:0] word;
+    logic [67:0] bits;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!traffic_on || !req_valid[lane] || req_taken[lane]) begin
+        req_valid[lane] = 1'b0;
+        if (traffic_on && may_offer_request(lane)) begin
+          word = req_mem[lane * REQ_DEPTH + req_done[lane]];
+          req_valid[lane] = 1'b1;
+        end else begin
+          word = valid_pct < 100 ? $urandom : req_mem[lane * REQ_DEPTH + req_done[lane]];
+        end
+        req_mode[3*lane +: 3] = word[24:22];
+        req_addr[13*lane +: 13] = word[21:9];
+        req_size[4*lane +: 4] = word[8:5];
+        req_symbol[5*lane +: 5] = word[4:0];
+      end
+      req_taken[lane] = 1'b0;
+
+      if (!traffic_on || !bs_in_valid[lane] || bs_in_taken[lane]) begin
+        bs_in_valid[lane] = 1'b0;
+        if (traffic_on && may_offer_bs_in(lane)) begin
+          bits = bs_in_mem[lane * WORD_DEPTH + bs_in_done[lane]];
+          bs_in_valid[lane] = 1'b1;
+        end else begin
+          bits = valid_pct < 100 ? 68'({$urandom, $urandom, $urandom}) : '0;
+        end
+        bs_in_last[lane] = bits[67];
+        bs_in_bytes[3*lane +: 3] = bits[66:64];
+        bs_in_data[64*lane +: 64] = bits[63:0];
+      end
+      bs_in_taken[lane] = 1'b0;
+
+      rsp_ready[lane] = chance(ready_pct);
+      bs_out_ready[lane] = chance(ready_pct);
+    end
+
+    if (!traffic_on || !ctx_in_valid || ctx_in_taken) begin
+      ctx_in_valid = 1'b0;
+      if (traffic_on && ctx_in_done < ctx_in_total && chance(valid_pct)) begin
+        ctx_in_data = ctx_in_mem[ctx_in_done];
+        ctx_in_valid = 1'b1;
+      end else begin
+        ctx_in_data = valid_pct < 100 ? {$urandom, $urandom, $urandom, $urandom} : '0;
+      end
+    end
+    ctx_in_taken = 1'b0;
+    ctx_out_ready = chance(ready_pct);
+  end
+
+  // A ready must not follow its own valid within a cycle, so each valid is flipped
+  // for a picosecond between edges and the ready compared.
+  always @(negedge clk) begin
+    bit held;
+    if (probe_on && core_reset_seen && cycle % 5 == 0) begin
+      #(period_ns / 4.0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        held = req_ready[lane];
+        req_valid[lane] = ~req_valid[lane];
+        #0.001;
+        if (req_ready[lane] !== held) fail($sformatf("lane %0d: req_ready follows req_valid combinationally", lane));
+        req_valid[lane] = ~req_valid[lane];
+        #0.001;
+        held = bs_in_ready[lane];
+        bs_in_valid[lane] = ~bs_in_valid[lane];
+        #0.001;
+        if (bs_in_ready[lane] !== held) fail($sformatf("lane %0d: bs_in_ready follows bs_in_valid combinationally", lane));
+        bs_in_valid[lane] = ~bs_in_valid[lane];
+        #0.001;
+      end
+      held = ctx_in_ready;
+      ctx_in_valid = ~ctx_in_valid;
+      #0.001;
+      if (ctx_in_ready !== held) fail("ctx_in_ready follows ctx_in_valid combinationally");
+      ctx_in_valid = ~ctx_in_valid;
+    end
+  end
+
+  // ring: the chain model checks ring_out at every rising ring_clk edge
+  always @(posedge ring_clk) begin
+    bit entering;
+    entering = !ring_history[1] && ring_history[2];
+    if (ring_reset_seen && !entering && ring_out !== chain[CHAIN-1]) begin
+      fail($sformatf("ring_out %02h, expected %02h", ring_out, chain[CHAIN-1]));
+    end
+    if (!ring_history[1]) begin
+      for (int k = 0; k < CHAIN; k++) chain[k] = 8'h00;
+      ring_reset_seen = 1'b1;
+    end else if (ring_shift) begin
+      for (int k = CHAIN - 1; k > 0; k--) chain[k] = chain[k - 1];
+      chain[0] = ring_in;
+    end
+    ring_history = {ring_history[1:0], ring_rst_n};
+  end
+
+  // Ring inputs change at falling ring_clk edges, set up by the plan at rising
+  // edges. A byte is shifted in for each cycle that ring_shift is high, and ring_in
+  // carries noise otherwise.
+  config_t ring_bytes;
+  int ring_shift_count;
+  int ring_reset_count;
+  bit ring_update_request;
+
+  always @(negedge ring_clk) begin
+    ring_rst_n = ring_reset_count == 0;
+    if (ring_reset_count > 0) ring_reset_count--;
+    ring_update = ring_update_request;
+    ring_update_request = 1'b0;
+    ring_shift = ring_shift_count > 0;
+    ring_in = 8'($urandom);
+    if (ring_shift) begin
+      ring_shift_count--;
+      ring_in = ring_bytes[8*ring_shift_count +: 8];
+    end
+  end
+
+  task automatic ring_shift_config(config_t config_bytes, int count);
+    ring_bytes = config_bytes;
+    ring_shift_count = count;
+    do @(posedge ring_clk); while (ring_shift_count > 0);
+  endtask
+
+  task automatic ring_pulse_update();
+    ring_update_request = 1'b1;
+    @(negedge ring_clk);
+    @(posedge ring_clk);
+  endtask
+
+  // The copy comes within 16 ring cycles of ring_update, and the core takes it
+  // a few core cycles after the request rises.
+  localparam int RING_SETTLE_CYCLES = 24;
+
+  task automatic ring_program(config_t config_bytes);
+    ring_shift_config(config_bytes, CHAIN);
+    ring_pulse_update();
+    repeat (RING_SETTLE_CYCLES) @(posedge ring_clk);
+    committed_config = config_bytes;
+    committed_valid = 1'b1;
+    applied_config = config_bytes;
+  endtask
+
+  function automatic config_t case_config();
+    config_t config_bytes;
+    config_bytes = chain_bytes();
+    for (int i = 0; i < ring_total; i++) config_bytes = {config_bytes[8*CHAIN-9:0], ring_mem[i]};
+    return config_bytes;
+  endfunction
+
+  function automatic config_t chain_bytes();
+    config_t config_bytes;
+    for (int k = 0; k < CHAIN; k++) config_bytes[8*k +: 8] = chain[k];
+    return config_bytes;
+  endfunction
+
+  // resets
+  task automatic core_reset_assert();
+    step();
+    traffic_on = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release(int cycles);
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pending_head[lane] = pending_tail[lane];
+      refuse[lane] = 1'b0;
+    end
+    applied_config = committed_valid ? committed_config : default_config();
+  endtask
+
+  // The bench abandons the case in flight. Outputs are still compared until the
+  // reset has reached the logic, and a case started meanwhile is offered while the
+  // reset is held, so that its first transfer can come in the first cycle after it.
+  task automatic core_reset(int cycles, string next_case);
+    core_reset_assert();
+    step(3);
+    if (next_case != "") begin
+      load_case(next_case);
+      traffic_on = 1'b1;
+    end
+    core_reset_release(cycles - 2);
+  endtask
+
+  // One ring cycle per iteration, the reset low from cycle reset_at on. Shifts
+  // offered while the ring is in reset must not enter the chain, which the model
+  // checks through ring_out. The plan's next ring input lands in the first cycle
+  // after the reset pipeline has let go.
+  task automatic ring_reset(int reset_at, int update_at, bit shift_inside);
+    for (int j = 0; j < reset_at + RING_RESET_CYCLES + 2; j++) begin
+      if (j == reset_at) ring_reset_count = RING_RESET_CYCLES;
+      if (j == update_at) ring_update_request = 1'b1;
+      if (shift_inside && j >= reset_at + 2 && j <= reset_at + RING_RESET_CYCLES) begin
+        ring_bytes = {ring_bytes[8*CHAIN-9:0], 8'($urandom)};
+        ring_shift_count = 1;
+      end
+      @(posedge ring_clk);
+    end
+    committed_valid = 1'b0;
+  endtask
+
+  // case replay
+  function automatic longint case_budget();
+    longint longest;
+    int items;
+    longest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      items = req_total[lane] + bs_in_total[lane];
+      if (longest < longint'(items)) longest = longint'(items);
+    end
+    // generous: a VP9 frame-end merge takes tens of cycles a beat
+    items = ctx_in_total + ctx_out_total;
+    longest = 50000 + 12 * longest + 48 * longint'(items);
+    if (valid_pct < 100 || ready_pct < 100) longest = 4 * longest;
+    return longest;
+  endfunction
+
+  function automatic bit overdue(string what);
+    if (cycle - case_start_cycle <= case_budget()) return 1'b0;
+    report_progress($sformatf("%s after %0d cycles", what, case_budget()));
+    stopping = 1'b1;
+    $finish;
+    return 1'b1;
+  endfunction
+
+  task automatic start_case(string name, bit configure);
+    load_case(name);
+    if (configure && ring_total > 0) ring_program(case_config());
+    else if (configure && applied_config != default_config()) ring_program(default_config());
+    case_start_cycle = cycle;
+    step();
+    traffic_on = 1'b1;
+  endtask
+
+  // Extra outputs and a frame that never ends show after the last expected item.
+  task automatic finish_case();
+    int saved_ready;
+    while (!case_complete()) begin
+      step();
+      if (overdue($sformatf("case %s not finished", case_name))) return;
+    end
+    traffic_on = 1'b0;
+    saved_ready = ready_pct;
+    ready_pct = 100;
+    step(64);
+    ready_pct = saved_ready;
+    if (!ctx_in_ready) fail("ctx_in_ready low after the case: the engine has not returned to its empty state");
+    $display("case %s done in %0d cycles", case_name, cycle - case_start_cycle);
+  endtask
+
+  // A disabled lane is offered its next request and must leave it. The other
+  // lanes must go ahead meanwhile.
+  task automatic refuse_window(int lane);
+    refuse[lane] = 1'b1;
+    refuse_reported[lane] = 1'b0;
+    feed_limit[lane] = REQ_DEPTH;
+    step(REFUSE_CYCLES);
+    refuse[lane] = 1'b0;
+    if (req_done[lane] < req_total[lane] && !req_valid[lane]) fail($sformatf("lane %0d: no request offered while disabled", lane));
+    for (int other = 0; other < LANES; other++) begin
+      if (other != lane && req_total[other] > 0 && req_done[other] == 0) begin
+        fail($sformatf("lane %0d took no request while lane %0d was disabled", other, lane));
+      end
+    end
+  endtask
+
+  // figures
+  function automatic void workload_figure();
+    longint window_start;
+    longint window_end;
+    longint symbols;
+    int quarter;
+    window_start = 0;
+    window_end = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (symbol_count[lane] == 0) continue;
+      quarter = symbol_count[lane] / 4;
+      if (symbol_cycle[lane * REQ_DEPTH + quarter] > window_start) window_start = symbol_cycle[lane * REQ_DEPTH + quarter];
+      if (symbol_cycle[lane * REQ_DEPTH + 3 * quarter] < window_end) window_end = symbol_cycle[lane * REQ_DEPTH + 3 * quarter];
+    end
+    if (window_end <= window_start) begin
+      fail("workload: the lanes never coded at the same time");
+      return;
+    end
+    symbols = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < symbol_count[lane]; i++) begin
+        if (symbol_cycle[lane * REQ_DEPTH + i] >= window_start && symbol_cycle[lane * REQ_DEPTH + i] < window_end) symbols++;
+      end
+    end
+    $display("steady state from cycle %0d to %0d: %0d symbols", window_start, window_end, symbols);
+    $display("FIGURE symbols_per_kcycle %0d", (symbols * 1000) / (window_end - window_start));
+  endfunction
+
+  function automatic void latency_figure();
+    if (latency_samples == 0) begin
+      fail("no decode latency was measured");
+      return;
+    end
+    $display("%0d decodes measured", latency_samples);
+    $display("FIGURE decode_latency_cycles %0d", latency_worst);
+    if (latency_worst > LATENCY_LIMIT) begin
+      fail($sformatf("decode latency %0d cycles, the specification's limit is %0d", latency_worst, LATENCY_LIMIT));
+    end
+  endfunction
+
+  // In the third frame of vp9_tiles lane 1 starts only after lane 0 has ended its last tile.
+  function automatic void hold_third_frame();
+    int firsts;
+    firsts = 0;
+    hold_index = -1;
+    for (int i = 0; i < req_total[1]; i++) begin
+      if (word_mode(req_mem[REQ_DEPTH + i]) == TILE_START && req_mem[REQ_DEPTH + i][0]) begin
+        firsts++;
+        if (firsts == 3) hold_index = i;
+      end
+    end
+    if (hold_index < 0) fail("lane 1 has no third frame");
+    hold_lane = 1;
+    hold_after_lane = 0;
+    hold_release_cycle = 0;
+  endfunction
+
+  // Test plans. Each test is a list of steps that one interpreter runs, so that
+  // every step's code stands once in the compiled bench.
+  typedef enum int {
+    START, START_KEEP, FINISH, RECORD_BASIC, STEP, STEP_HALF, STEP_RANDOM, SHAPE,
+    CORE_RESET, CORE_ASSERT, CORE_RELEASE, RING_PROGRAM, RING_SHIFT, RING_UPDATE, RING_STEP,
+    RING_NOISE, RING_RANDOM, RING_RESET, BOTH_RESETS, BELIEVE, REFUSE, PAUSE, PAUSE_AFTER_TILE, WAIT_PROGRESS,
+    WAIT_STREAM, CHECK_DRAINED, WORKLOAD_FIGURE, LATENCY_BEGIN, LATENCY_END, HOLD_THIRD_FRAME,
+    HOLD_CHECK
+  } command_t;
+
+  localparam int STREAMING = -1;
+  localparam config_t STARVE_AND_PROBE = 3;
+
+  command_t plan_command [$];
+  int plan_a [$];
+  int plan_b [$];
+  config_t plan_value [$];
+  string plan_name [$];
+  int target_lane;
+
+  function automatic void add(command_t command, int a = 0, int b = 0, config_t value = '0, string name = "");
+    plan_command.push_back(command);
+    plan_a.push_back(a);
+    plan_b.push_back(b);
+    plan_value.push_back(value);
+    plan_name.push_back(name);
+  endfunction
+
+  function automatic void add_run(string name);
+    add(START, 0, 0, 0, name);
+    add(FINISH);
+  endfunction
+
+  function automatic void add_run_basic();
+    add_run("basic");
+    add(RECORD_BASIC);
+  endfunction
+
+  // The applied configuration disables one lane, which must refuse basic's requests
+  // while the others go ahead, until the defaults come back.
+  function automatic void add_basic_without(int lane);
+    add(START_KEEP, 0, 0, 0, "basic");
+    add(REFUSE, lane);
+    add(RING_PROGRAM, 0, 0, default_config());
+    add(FINISH);
+  endfunction
+
+  function automatic config_t without_lane(int lane);
+    return lanes_config(8'((1 << LANES) - 1) & ~(8'd1 << lane));
+  endfunction
+
+  // Differs from the defaults only in bits that act in VP9, so an AV1 case gives
+  // the same results under either.
+  function automatic config_t av1_equivalent();
+    config_t config_bytes;
+    config_bytes = default_config();
+    config_bytes[7:0] = 8'h3e;
+    return config_bytes;
+  endfunction
+
+  function automatic void plan_reset_core();
+    add_run_basic();
+
+    // mid-traffic with the ring shifting throughout, then an access in the first cycle after
+    add(START, 0, 0, 0, "basic");
+    add(STEP_HALF);
+    add(RING_NOISE, 3, 1);
+    add(CORE_RESET, CORE_RESET_CYCLES, 0, 0, "basic");
+    add(FINISH);
+
+    // random points of random traffic, then a clean replay
+    for (int k = 0; k < 10; k++) begin
+      add(SHAPE, -1, -1);
+      add(START, 0, 0, 0, "basic");
+      add(STEP_RANDOM);
+      add(CORE_RESET, CORE_RESET_CYCLES + (k % 2) * 13);
+    end
+    add(SHAPE, 100, 100);
+    add_run_basic();
+
+    // the committed configuration is requested again after a core reset
+    add(RING_PROGRAM, 0, 0, without_lane(3));
+    add(CORE_RESET, CORE_RESET_CYCLES);
+    add(RING_STEP, RING_SETTLE_CYCLES);
+    add_basic_without(3);
+
+    // a configuration committed while the core is in reset is taken after it
+    add(CORE_ASSERT);
+    add(RING_SHIFT, 0, 0, without_lane(3));
+    add(RING_UPDATE, 1);
+    add(BELIEVE, 1, 0, without_lane(3));
+    add(CORE_RELEASE, CORE_RESET_CYCLES);
+    add(RING_STEP, RING_SETTLE_CYCLES);
+    add_basic_without(3);
+
+    // core reset swept over a ring-to-core transfer
+    for (int offset = 0; offset <= 66; offset += 6) begin
+      add(RING_SHIFT, 0, 0, without_lane(3));
+      add(RING_UPDATE, 0);
+      add(BELIEVE, 1, 0, without_lane(3));
+      add(STEP, offset);
+      add(CORE_RESET, CORE_RESET_CYCLES);
+      add(RING_STEP, RING_SETTLE_CYCLES);
+      add_basic_without(3);
+    end
+
+    add_run_basic();
+  endfunction
+
+  function automatic void plan_reset_ring();
+    add_run_basic();
+
+    // mid-traffic: the core goes on, and the chain takes a shift in the first cycle after
+    add(START, 0, 0, 0, "basic");
+    add(STEP_HALF);
+    add(RING_RESET, 0, -1);
+    add(RING_SHIFT, 0, 0, default_config());
+    add(FINISH);
+
+    // the core keeps its configuration through a ring reset, and a core reset then
+    // brings back the defaults because nothing was committed since
+    add(RING_PROGRAM, 0, 0, without_lane(3));
+    add(RING_RESET, 0, -1);
+    add(RING_STEP, 8);
+    add(START_KEEP, 0, 0, 0, "basic");
+    add(REFUSE, 3);
+    add(CORE_RESET, CORE_RESET_CYCLES, 0, 0, "basic");
+    add(FINISH);
+
+    // ring reset swept over a ring-to-core transfer, from two cycles before the
+    // update on; the core ends up with one of two configurations that act alike in AV1
+    for (int lead = -2; lead < 12; lead++) begin
+      add(RING_SHIFT, 0, 0, av1_equivalent());
+      add(RING_RESET, lead < 0 ? 0 : lead, lead < 0 ? -lead : 0);
+      add(RING_STEP, 4);
+      add(BELIEVE, 0, 0, default_config());
+      if (lead % 2 == 0) begin
+        add_run("basic");
+      end else begin
+        add(RING_PROGRAM, 0, 0, without_lane(3));
+        add_basic_without(3);
+      end
+    end
+
+    // two updates in quick succession, the later configuration applied. A core
+    // reset makes the ring hand over its committed configuration (lane 3 disabled)
+    // again, and an update of the defaults, already shifted in, lands during that
+    // handshake at a swept offset.
+    for (int offset = 0; offset < 10; offset += 3) begin
+      add(RING_PROGRAM, 0, 0, without_lane(3));
+      add(RING_SHIFT, 0, 0, default_config());
+      add(CORE_RESET, CORE_RESET_CYCLES);
+      add(RING_STEP, offset);
+      add(RING_UPDATE, 1);
+      add(RING_STEP, RING_SETTLE_CYCLES);
+      add(BELIEVE, 1, 0, default_config());
+      add_run("basic");
+    end
+
+    // two updates back to back with the same chain
+    add(RING_SHIFT, 0, 0, without_lane(3));
+    add(RING_UPDATE, 1);
+    add(RING_UPDATE, 1);
+    add(RING_STEP, RING_SETTLE_CYCLES);
+    add(BELIEVE, 1, 0, without_lane(3));
+    add_basic_without(3);
+
+    // random ring traffic with resets at random points
+    for (int k = 0; k < 8; k++) begin
+      add(RING_RANDOM, 20);
+      add(RING_RESET, 0, -1, k % 2 == 0 ? '0 : config_t'(1));
+    end
+    add(RING_PROGRAM, 0, 0, default_config());
+    add_run_basic();
+  endfunction
+
+  // After both resets the core holds its defaults until the next update.
+  function automatic void plan_reset_both();
+    add_run_basic();
+
+    // random traffic and random points, either reset leading, with no configuration ever committed
+    for (int k = 0; k < 10; k++) begin
+      add(SHAPE, -1, -1);
+      add(START_KEEP, 0, 0, 0, "basic");
+      add(STEP_RANDOM);
+      add(RING_NOISE, -1, 0);
+      add(BOTH_RESETS, -1, -1);
+    end
+    add(SHAPE, 100, 100);
+    add_run_basic();
+
+    // together in mid-traffic from a committed configuration, then an access in the first cycle after
+    add(RING_PROGRAM, 0, 0, without_lane(3));
+    add(START_KEEP, 0, 0, 0, "basic");
+    add(STEP_HALF);
+    add(BOTH_RESETS, 0, -1, 0, "basic");
+    add(FINISH);
+
+    // both during a ring-to-core transfer
+    for (int offset = 0; offset < 8; offset += 3) begin
+      add(RING_SHIFT, 0, 0, without_lane(3));
+      add(BOTH_RESETS, offset, 0);
+      add_run_basic();
+    end
+
+    // the handshake still works
+    add(RING_PROGRAM, 0, 0, without_lane(2));
+    add_basic_without(2);
+  endfunction
+
+  // Lane 0 streams its final CDFs at the end of its context-update tile in basic
+  // and is disabled as the stream begins.
+  function automatic void plan_disable();
+    add_run_basic();
+
+    add(START, 0, 0, 0, "basic");
+    add(WAIT_STREAM);
+    add(RING_PROGRAM, STREAMING);
+    add(FINISH);
+    add_basic_without(STREAMING);
+
+    // disabled in the middle of a decode tile on lane 1, and on lane 2 between its
+    // decode and encode tiles. An encode tile is left out because bytes held in
+    // its packer keep the lane busy until the tile end.
+    for (int lane = 1; lane <= 2; lane++) begin
+      add(START, 0, 0, 0, "basic");
+      if (lane == 1) begin
+        add(WAIT_PROGRESS, lane, 1);
+        add(PAUSE, lane);
+      end else begin
+        add(PAUSE_AFTER_TILE, lane);
+      end
+      add(RING_PROGRAM, lane);
+      add(STEP, 300);
+      add(CHECK_DRAINED, lane);
+      add(REFUSE, lane);
+      add(RING_PROGRAM, 0, 0, default_config());
+      add(FINISH);
+    end
+
+    add_run_basic();
+  endfunction
+
+  function automatic void plan_test(string name);
+    case (name)
+      "workload": begin
+        add_run("workload");
+        add(WORKLOAD_FIGURE);
+      end
+      // The first half of the latency case goes one request at a time for the
+      // figure, the second half at acceptance gaps of 3 to 6 cycles to meet the
+      // same-row and same-bank hazards.
+      "latency": begin
+        add(START, 0, 0, 0, "latency");
+        add(LATENCY_BEGIN);
+        add(FINISH);
+        add(LATENCY_END);
+      end
+      "av1_slots", "vp9_merge", "above": add_run(name);
+      "tiles": begin
+        add(SHAPE, 85, 100, STARVE_AND_PROBE);
+        add_run("tiles");
+        add(SHAPE, 100, 100);
+      end
+      "vp9_tiles": begin
+        add(START, 0, 0, 0, "vp9_tiles");
+        add(HOLD_THIRD_FRAME);
+        add(FINISH);
+        add(HOLD_CHECK);
+      end
+      "stalls": begin
+        add(SHAPE, 50, 50, STARVE_AND_PROBE);
+        add_run("basic");
+        add(SHAPE, 70, 40, STARVE_AND_PROBE);
+        add_run("tiles");
+        add(SHAPE, 40, 80, STARVE_AND_PROBE);
+        add_run("av1_slots");
+        add(SHAPE, 30, 30, STARVE_AND_PROBE);
+        add_run("above");
+        add(SHAPE, 80, 50, STARVE_AND_PROBE);
+        add_run("vp9_tiles");
+        add(SHAPE, 100, 100);
+      end
+      "reset_core": plan_reset_core();
+      "reset_ring": plan_reset_ring();
+      "reset_both": plan_reset_both();
+      "disable": plan_disable();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endfunction
+
+  // The pins fall together, or the core's core_delay ring cycles later.
+  task automatic both_resets(int core_delay, int update_at, string next_case);
+    fork
+      ring_reset(update_at < 0 ? 0 : update_at + 1, update_at, 1'b1);
+      begin
+        repeat (core_delay + (update_at < 0 ? 0 : update_at + 1)) @(posedge ring_clk);
+        core_reset(CORE_RESET_CYCLES, next_case);
+      end
+    join
+    applied_config = default_config();
+  endtask
+
+  task automatic run_plan();
+    command_t command;
+    int a;
+    int b;
+    config_t value;
+    string name;
+    int lane;
+    while (plan_command.size() > 0 && !stopping) begin
+      command = plan_command.pop_front();
+      a = plan_a.pop_front();
+      b = plan_b.pop_front();
+      value = plan_value.pop_front();
+      name = plan_name.pop_front();
+      lane = a == STREAMING ? target_lane : a;
+      case (command)
+        START: start_case(name, 1'b1);
+        START_KEEP: start_case(name, 1'b0);
+        FINISH: finish_case();
+        RECORD_BASIC: basic_cycles = cycle - case_start_cycle;
+        STEP: step(a);
+        STEP_HALF: step(int'(basic_cycles / 2));
+        STEP_RANDOM: step(1 + int'(longint'($urandom) % basic_cycles));
+        SHAPE: begin
+          valid_pct = a < 0 ? 50 + int'($urandom % 51) : a;
+          ready_pct = b < 0 ? 50 + int'($urandom % 51) : b;
+          starve_on = value[0];
+          probe_on = value[1];
+        end
+        CORE_RESET: core_reset(a, name);
+        CORE_ASSERT: core_reset_assert();
+        CORE_RELEASE: core_reset_release(a);
+        RING_PROGRAM: ring_program(value != 0 ? value : without_lane(lane));
+        RING_SHIFT: ring_shift_config(value, a == 0 ? CHAIN : a);
+        RING_UPDATE: begin
+          if (a != 0) ring_pulse_update();
+          else fork
+            ring_pulse_update();
+          join_none
+        end
+        RING_STEP: repeat (a) @(posedge ring_clk);
+        RING_NOISE: begin
+          if (b != 0) fork
+            ring_shift_config(config_t'({$urandom, $urandom}), a);
+          join_none
+          else ring_shift_config(config_t'({$urandom, $urandom}), a < 0 ? int'($urandom % CHAIN) : a);
+        end
+        RING_RANDOM: begin
+          for (int k = int'($urandom % 32'(a)); k > 0; k--) begin
+            ring_update_request = $urandom % 4 == 0;
+            if ($urandom % 2 == 0) begin
+              ring_bytes = config_t'({$urandom, $urandom});
+              ring_shift_count = 1;
+            end
+            @(posedge ring_clk);
+          end
+        end
+        RING_RESET: ring_reset(a, b, value == 0);
+        BOTH_RESETS: both_resets(a < 0 ? int'($urandom % 4) : a, b, name);
+        BELIEVE: begin
+          applied_config = value;
+          if (a != 0) begin
+            committed_config = value;
+            committed_valid = 1'b1;
+          end
+        end
+        REFUSE: refuse_window(lane);
+        PAUSE: feed_limit[lane] = req_done[lane];
+        PAUSE_AFTER_TILE: begin
+          feed_limit[lane] = req_done[lane];
+          while (feed_limit[lane] < req_total[lane] && word_mode(req_mem[lane * REQ_DEPTH + feed_limit[lane]]) != TILE_END) begin
+            feed_limit[lane]++;
+          end
+          feed_limit[lane]++;
+          while (req_done[lane] < feed_limit[lane]) begin
+            step();
+            if (overdue($sformatf("lane %0d never reached its tile end", lane))) return;
+          end
+        end
+        WAIT_PROGRESS: begin
+          while (req_done[lane] < (b * req_total[lane]) / 4) begin
+            step();
+            if (overdue($sformatf("lane %0d never reached request %0d", lane, (b * req_total[lane]) / 4))) return;
+          end
+        end
+        WAIT_STREAM: begin
+          while (streaming_lane < 0) begin
+            step();
+            if (overdue("no context-update stream began")) return;
+          end
+          target_lane = streaming_lane;
+        end
+        CHECK_DRAINED: begin
+          if (pending_tail[lane] != pending_head[lane]) fail($sformatf("lane %0d: results still outstanding after the disable", lane));
+        end
+        WORKLOAD_FIGURE: workload_figure();
+        LATENCY_BEGIN: begin
+          spaced = 1'b1;
+          spacing_gap = 0;
+          paced_from = req_total[0] / 2;
+          pace_gap = 3;
+          measure_latency = 1'b1;
+          latency_worst = 0;
+          latency_samples = 0;
+        end
+        LATENCY_END: begin
+          spaced = 1'b0;
+          measure_latency = 1'b0;
+          latency_figure();
+        end
+        HOLD_THIRD_FRAME: hold_third_frame();
+        HOLD_CHECK: if (hold_release_cycle == 0) fail("lane 1 was never released in the third frame");
+        default: fail($sformatf("unknown plan step %0d", command));
+      endcase
+    end
+  endtask
+
+  // Reference length of a replay of basic, for placing resets inside it.
+  longint basic_cycles;
+
+  initial begin
+    failures = 0;
+    stopping = 1'b0;
+    cycle = 0;
+    cycle_limit = 4_000_000;
+    traffic_on = 1'b0;
+    valid_pct = 100;
+    ready_pct = 100;
+    starve_on = 1'b0;
+    probe_on = 1'b0;
+    spaced = 1'b0;
+    measure_latency = 1'b0;
+    latency_worst = 0;
+    latency_samples = 0;
+    spacing_gap = 0;
+    paced_from = 0;
+    pace_gap = 3;
+    hold_lane = -1;
+    hold_index = 0;
+    hold_after_lane = 0;
+    hold_release_cycle = 0;
+    streaming_lane = -1;
+    target_lane = 0;
+    basic_cycles = 1000;
+    core_history = 3'b111;
+    ring_history = 3'b111;
+    core_reset_seen = 1'b0;
+    reset_reported = 1'b0;
+    ring_reset_seen = 1'b0;
+    ring_shift_count = 0;
+    ring_bytes = '0;
+    ctx_in_taken = 1'b0;
+    ctx_out_stalled = 1'b0;
+    ctx_out_stalled_beat = '0;
+    for (int k = 0; k < CHAIN; k++) chain[k] = 8'h00;
+    for (int lane = 0; lane < LANES; lane++) begin
+      req_taken[lane] = 1'b0;
+      bs_in_taken[lane] = 1'b0;
+      rsp_stalled[lane] = 1'b0;
+      rsp_stalled_symbol[lane] = '0;
+      bs_out_stalled[lane] = 1'b0;
+      bs_out_stalled_word[lane] = '0;
+      lane_vp9[lane] = 1'b0;
+      feed_limit[lane] = REQ_DEPTH;
+      refuse[lane] = 1'b0;
+      refuse_reported[lane] = 1'b0;
+      update_tile[lane] = 1'b0;
+      tile_start_cycle[lane] = 0;
+      symbol_count[lane] = 0;
+      req_total[lane] = 0;
+      bs_in_total[lane] = 0;
+      rsp_total[lane] = 0;
+      bs_out_total[lane] = 0;
+      req_done[lane] = 0;
+      bs_in_done[lane] = 0;
+      rsp_done[lane] = 0;
+      bs_out_done[lane] = 0;
+      pending_head[lane] = 0;
+      pending_tail[lane] = 0;
+      starve_until[lane] = 0;
+      starve_mark[lane] = -1;
+      next_offer[lane] = 0;
+    end
+    ctx_in_total = 0;
+    ctx_out_total = 0;
+    ctx_in_done = 0;
+    ctx_out_done = 0;
+    ctx_in_end_cycle = 0;
+    case_start_cycle = 0;
+    ring_total = 0;
+    case_name = "none";
+    applied_config = default_config();
+    committed_config = default_config();
+    committed_valid = 1'b0;
+
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    req_valid = '0;
+    req_mode = '0;
+    req_addr = '0;
+    req_size = '0;
+    req_symbol = '0;
+    rsp_ready = '0;
+    bs_in_valid = '0;
+    bs_in_data = '0;
+    bs_in_last = '0;
+    bs_in_bytes = '0;
+    bs_out_ready = '0;
+    ctx_in_valid = 1'b0;
+    ctx_in_data = '0;
+    ctx_out_ready = 1'b0;
+    ring_update = 1'b0;
+    ring_shift = 1'b0;
+    ring_in = 8'h00;
+    ring_update_request = 1'b0;
+    ring_reset_count = RING_RESET_CYCLES + 1;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_root)) cases_root = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+
+    // Both resets start asserted. The ring is let go after its minimum and the core
+    // after sixteen cycles.
+    fork
+      wait (ring_reset_count == 0);
+      begin
+        step(16);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (3) @(posedge ring_clk);
+    step(4);
+
+    plan_test(test_name);
+    run_plan();
+
+    if (stopping) $finish;
+    step(8);
+    if (failures == 0) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
