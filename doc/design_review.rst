@@ -1,0 +1,221 @@
+Design review
+=============
+
+Before design work started, the block's plan was read against the
+requirements by reviewers who had no part in writing it. They worked concrete
+cases through it from three sides (ordinary operation, limits and mode
+changes, and budgets), recomputed its budgets and reported only faults they
+could show with a failing case. A second reading of the revised plan against
+the requirements added the SR cases. Nothing was run for either reading. Each
+fix below is now part of the specification, and the last column names the
+testbench run (``+test=``) or flow run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OP-1
+     - With one CDF per row a lane holds 512 CDFs, but an AV1 frame context
+       has about 1,470, and coeff_base with coeff_br alone need 588.
+     - high
+     - CDFs packed in aligned slots of 2, 4, 8 or 16 fields, addressed by row
+       and first field (13 bits), with a slot rotate before the multipliers
+       and a merge before the write-back. The context fits in 434 rows.
+     - ``av1_slots``: every alphabet size in every slot position, two CDFs of
+       one row back to back
+   * - OP-2
+     - A symbol on row 40 issued in cycle 1 writes back in cycle 6. A symbol
+       on the same row issued in cycle 5 reads the old row, and one issued in
+       cycle 6 meets the write-back on the single port.
+     - high
+     - A second forwarding source (the write-back register), and a one-cycle
+       wait for an issue that meets its bank's write-back. Uncontended
+       latency stays within 6.
+     - ``latency``: same-row and same-bank symbols at gaps of 3 to 6 cycles,
+       and the decode latency figure
+   * - OP-3
+     - When a decode tile is followed at once by the next one, the input
+       buffer prefetches the next tile's words and the tile-end flush drops
+       them, so every later tile decodes from the wrong bit.
+     - high
+     - ``bs_in_last`` and ``bs_in_bytes``, tiles starting on a word boundary,
+       and no word taken past a last word before the next tile start.
+     - ``tiles``: back-to-back decode tiles of odd byte lengths with gaps in
+       ``bs_in_valid``
+   * - OP-4
+     - The count macro gives about 5 bits to each of VP9's roughly 3,100
+       counts, while a 1080p tile drives common contexts into the thousands,
+       so the merged probabilities come out wrong.
+     - high
+     - Coefficient counts of 20 bits in their own rows on the write-back
+       path, mode counts of 32 bits in the count macro. The specification
+       derives the largest tile that cannot saturate a count.
+     - ``vp9_merge``: a count-macro probability counted past 2^16
+   * - OP-5
+     - Nine address bits reach 512 above-row fields, but a tile 4096 pixels
+       wide needs 2,048.
+     - medium
+     - 2,048 five-bit fields addressed by ``req_addr[10:0]``, with write
+       data from ``req_symbol``.
+     - ``above``: fields 0, 1023 and 2047 written and read back
+   * - LM-1
+     - Without an end mark the lane either waits forever for word 513 of a
+       4,096-byte tile, because the last renormalizations want padding bits,
+       or pads zeros during a short gap in the input.
+     - high
+     - As OP-3, and zeros are read only after the last valid byte.
+     - ``tiles``, and ``stalls`` with ``bs_in`` starved for 50 cycles in
+       mid-tile and near the end
+   * - LM-2
+     - The first VP9 frame after reset merges whatever the count memory
+       holds, and later frames merge running totals.
+     - high
+     - Counts cleared by a lane's first tile start of each frame, widths as
+       OP-4.
+     - ``vp9_tiles``: consecutive VP9 frames on the same lanes
+   * - LM-3
+     - A 320x240 frame is one tile, so three lanes never end a tile and the
+       merge never runs. Eight tiles on four lanes merge after four tiles or
+       never.
+     - high
+     - First-tile and last-tile-of-frame flags on the tile requests. The
+       engine merges once every lane of the frame has ended a tile flagged
+       last.
+     - ``vp9_tiles``: one tile on each of four lanes, and eight tiles on four
+       lanes
+   * - LM-4
+     - After a core reset alone nothing restarts the ring handshake, a second
+       ``ring_update`` during a handshake is lost or mixed with the first,
+       and a ring reset clears the committed registers while the core still
+       sees the request.
+     - high
+     - A pending flag for ``ring_update``, the request raised a cycle after
+       the copy, committed registers outside the ring reset, the whole bus
+       captured under the synchronized request, and a config-wanted level
+       from the core.
+     - ``reset_core``, ``reset_ring`` (a ring reset in every cycle of a
+       handshake, two updates in quick succession) and ``reset_both``
+   * - LM-5
+     - A lane disabled after coding the context-update tile stops its clock
+       while the engine streams its rows or while ``bs_out`` still holds its
+       last word, and a gated lane's ``req_ready`` freezes high and swallows
+       a request.
+     - high
+     - The gate's enable is the lane enable, the core reset, the lane busy or
+       engine work with the lane. A disable waits for the lane to be idle,
+       and a disabled lane holds ``req_ready`` and ``bs_in_ready`` low.
+     - ``disable``: a lane disabled during its final-CDF stream and during
+       traffic, then enabled again
+   * - BU-1
+     - Lane 0, lane 1 and the engine stacked as 84 um macro blocks across the
+       west part leave about 2 um at the top, only M6 crosses them, the
+       bitstream nets need about 94% of it, and eight of each lane's ten
+       macros face closed channels.
+     - high
+     - Bank strips whose pin edges face open bands, no macro wall between a
+       port edge and its logic, corridors counted per layer, and the 256x256
+       pair moved to the south edge between lanes 1 and 2.
+     - first placement and global route: congestion map and per-layer
+       overflow
+   * - BU-2
+     - Three 84 um stacks in one column need 252 um of a 254 um height with
+       no halo, and H falls below that if the cells come in under about
+       9,300 um2. Rotating the macros gains nothing.
+     - high
+     - H is checked against every stack and channel as well as the area, and
+       no macro is rotated. Strips are two or three macros tall, and two
+       three-tall strips never share a column.
+     - the floorplan script's stack-height check, seen to fail on a
+       too-small outline
+   * - BU-3
+     - Scaling the kit's measured 1.3% drop at 1.6 W/mm2 (bumps 50 um apart,
+       16 um straps) to about 2.5 W/mm2 gives about 2.0% before any hot spot,
+       and the macros alone are 1.3 W/mm2.
+     - medium
+     - Bumps at most 45 um apart per rail, each over a strap at least 16 um
+       long, and the drop checked on the first placed layout.
+     - IR-drop analysis on the first placed layout, then the sign-off IR
+       check
+   * - BU-4
+     - A 12 um west strip and 5.5 um channels beside macros are rows that get
+       no taps, while every cell needs a tap within 30 um.
+     - medium
+     - Strips and cell channels at least 16 um wide, or taps placed by
+       script in narrower rows.
+     - ``signoff run --early`` on the placed layout
+   * - BU-5
+     - The LVT scan flop's clock to output and setup at SS take about 122 ps
+       (RVT 160 ps), and OCV on data and clock about 55 ps, so a stage has
+       about 745 ps of logic, not 780.
+     - medium
+     - LVT flops and clock gates, and stages sized to 745 ps.
+     - first placement: timing at SS with scan flops, clock gates, OCV and
+       uncertainty
+   * - SR-1
+     - In a two-lane VP9 frame, lane 0 codes a short tile and ends it as its
+       last before lane 1's tile start arrives. Every started lane has ended,
+       so the engine merges lane 0's counts alone and replaces the context.
+       Lane 1 then loads merged probabilities, and its counts are missing
+       from the result.
+     - high
+     - The frame's lane mask travels in the first tile start. The merge waits
+       for every lane of the mask, and the next frame's tile starts are held
+       until it is done.
+     - ``vp9_tiles``: a two-lane frame in which lane 1 can start after lane 0
+       has ended
+   * - SR-2
+     - VP9 adapts from the probabilities saved before the header's updates,
+       but the plan keeps only the updated ones. With a saved 128, a header
+       update to 200 and 12 zeros and 12 ones, VP9 gives 128 and the plan
+       169.
+     - high
+     - Each VP9 field holds the saved probability in bits 15:8 and the
+       current one in bits 7:0. The merge starts from the saved value, and a
+       disabled class keeps the current one.
+     - ``vp9_merge``: contexts with header updates, including this example
+   * - SR-3
+     - While the first four tiles of an eight-tile AV1 frame code, the DMA
+       offers the next frame's context and nothing holds ``ctx_in_ready``
+       low, so tiles 4 to 7 load the wrong CDFs. A tile start before beat
+       1024 loads a mixture of two contexts.
+     - high
+     - ``ctx_in_ready`` is high only while the context is empty, and tile
+       starts are held until a context is completely loaded.
+     - ``tiles`` and ``vp9_tiles``, whose contexts are offered back to back
+       from the start, and ``stalls``
+   * - SR-4
+     - The context that the DMA returns for the next AV1 frame still holds
+       the counts of the context-update tile. A binary CDF at count 32 then
+       adapts at rate 6 instead of 4, so an entry of 16384 moves by 256
+       instead of 1024, and decoding diverges.
+     - high
+     - Count fields carry a marker in bit 15, and the lane zeroes the count
+       of every marked field while it writes an AV1 tile-start load.
+     - ``tiles``: a second frame loaded from the first frame's
+       context-update stream
+   * - SR-5
+     - VP9 counts decisions that it does not code, such as a partition
+       inferred at the frame's bottom edge (a 1 at the tree's first node) or
+       the high-precision bit of a motion vector without high precision. The
+       lane never sees them, so the merged probabilities are wrong.
+     - high
+     - A count-only form of the bool request (``req_size[0]`` = 1), which the
+       syntax engine sends for every counted but uncoded decision.
+     - ``vp9_merge`` and ``vp9_tiles``, which mix count-only requests into
+       their tiles
+   * - SR-6
+     - At power-up the committed registers hold random values. When both
+       resets end, the core asks for a configuration and the ring answers
+       with those registers, so lanes may take traffic in a random codec mode
+       with random enables.
+     - high
+     - A committed-valid flag, cleared by the ring reset and set at every
+       copy. The ring answers config-wanted only while it is set, and the
+       core ignores the ring's request for 63 cycles after its reset.
+     - ``reset_both``: resets from a random start state with no ring
+       configuration, where the core must keep its defaults

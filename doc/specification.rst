@@ -1,0 +1,943 @@
+Pyrrhotite-EC block specification
+=================================
+
+Pyrrhotite-EC is the shared entropy codec of the streaming SoC. It codes AV1
+multi-symbol streams and VP9 boolean streams for the syntax engine, which sits
+in the notch of the block's L outline. The block holds ``LANES`` independent
+coding lanes (4 as built, 2 to 5 accepted) and one context engine. Each lane is
+a range coder over its own adaptive CDF store and codes one symbol every three
+cycles. The engine moves frame contexts between the codec DMA and the lanes,
+and at the end of a VP9 frame it merges the lanes' counts into new
+probabilities. A small register ring on its own clock carries the
+configuration.
+
+The block is built flat as one level, ``pyrrhotite_ec``, in ASAP7 at 1.05 GHz
+under the restricted cell list. What is visible at the ports and registers is
+specified in the interface specification (doc/interface.rst).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Instance
+     - Job
+   * - lane
+     - ``gen_lane[n].u_lane``
+     - request queue, CDF store with row forwarding, slot rotate and merge,
+       count unit, above-row store, result queue
+   * - range coder
+     - ``gen_lane[n].u_lane.u_coder``
+     - multipliers, select, renormalization, adaptation, bit-in window,
+       byte-out carry unit, word packer
+   * - context engine
+     - ``u_engine``
+     - frame-context store, tile-start broadcast, context-update stream,
+       VP9 frame-end merge
+   * - ring
+     - ``u_ring``
+     - register ring on ``ring_clk`` and the ring side of the crossing
+   * - configuration
+     - ``u_config``
+     - core side of the crossing, the applied configuration and lane enable
+       sequencing
+   * - clock gates
+     - ``gen_lane[n].u_clock_gate``
+     - gate each lane's copy of ``clk``
+   * - reset pipelines
+     - ``u_core_reset``, ``u_ring_reset``
+     - two-stage synchronous pipelines for ``rst_n`` and ``ring_rst_n``
+
+Every lane owns ten 256x64 macros: eight for the CDF store, one for VP9 mode
+counts and one for the above-row context. The engine owns the two 256x256
+macros of the frame context. At ``LANES`` = 4 that is 42 macros. The instance
+paths of the macros are fixed because the floorplan finds them by name:
+
+* ``gen_lane[n].u_lane.u_store.gen_bank[b].gen_word[w].u_cdf_sram.u_macro``
+* ``gen_lane[n].u_lane.u_count_sram.u_macro``
+* ``gen_lane[n].u_lane.u_above_sram.u_macro``
+* ``u_engine.gen_frame[k].u_frame_sram.u_macro``
+
+Every macro sits behind a wrapper (``sram_256x64``, ``sram_256x256``) and is
+single ported, with the read data in the cycle after the read and no write
+mask.
+
+Lane pipeline
+-------------
+
+A lane takes requests in order from its queue and runs symbol-class requests
+(symbols, bools, count-only bools and above-row accesses) through five stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Work
+   * - S0 issue
+     - queue head to the bank address, forwarding compare against the rows in
+       flight
+   * - S1 read
+     - bank output, or a forwarded row, into the row register
+   * - S2 scale
+     - slot rotate to field 0, fifteen products (rng >> 8) * (f >> 6),
+       registered
+   * - S3 select
+     - add the EC_MIN_PROB terms, compare with the code value (decode) or pick
+       the symbol's interval (encode), symbol out
+   * - S4 renormalize
+     - new range and code value or low, leading-zero count, shift and refill,
+       adapt the slot and merge it back into the row
+
+The range recurrence runs S2, S3, S4 and back to S2, so a lane can issue a
+symbol at most every third cycle, and it can do so without a stall. A VP9 bool
+uses one product of the same array. The row is 256 bits from the four macros
+of one bank. The CDF store has two banks, and row ``r`` lives in bank ``r[0]``
+at bank address ``r[8:1]``.
+
+The adapted row has to reach the next symbol on the same row without a stall.
+A symbol issued in cycle ``s`` reads its bank in cycle ``s`` and writes its row
+back in cycle ``s + 5``. Two forwarding sources cover the gap:
+
+* the merged row leaving S4, for a symbol issued at ``s + 3``,
+* the write-back register, for a symbol issued at ``s + 4``.
+
+A symbol issued at ``s + 5`` would read its bank in the cycle of that bank's
+write-back, so it waits one cycle and then reads the updated row from the
+macro. A symbol on the other bank does not wait. From ``s + 6`` on the macro
+holds the new row.
+
+The example below issues four symbols on row 40 (bank 0) at gaps of 3, 4 and 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 44 16
+
+   * - Symbol
+     - Issue cycle
+     - Row enters S1 from
+     - Write-back cycle
+   * - A
+     - 1
+     - bank 0
+     - 6
+   * - B
+     - 4
+     - A's merged row leaving S4 (cycle 5)
+     - 9
+   * - C
+     - 8
+     - B's write-back register (cycle 9)
+     - 13
+   * - D
+     - 14 (wanted 13, the cycle of C's write-back)
+     - bank 0, after C's write
+     - 19
+
+Counts in the count macro (VP9 rows 496 to 511) are read in S2 and written in
+S4, so a second bool on the same count word issued three cycles later reads
+the updated word. An above-row request takes one issue slot, as a read, or as a
+read-modify-write of the 64-bit word for a write.
+
+Decode latency
+~~~~~~~~~~~~~~
+
+Latency is counted from the clock edge at which the request is taken (cycle 0)
+to the edge at which the result is taken. Cycle ``k`` below is the cycle that
+begins at edge ``k``. An empty queue passes its new request straight to the
+issue stage, so without contention a decode takes 5 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Cycle
+     - Stage
+     - What happens
+   * - 0
+     - S0
+     - the request, written into the queue at edge 0, issues at once: bank
+       address and forwarding compare
+   * - 1
+     - S1
+     - the row enters the row register
+   * - 2
+     - S2
+     - slot rotate, fifteen products registered
+   * - 3
+     - S3
+     - select, the symbol enters the result register
+   * - 4
+     - S4
+     - renormalize and adapt, ``rsp_valid`` is high
+   * - 5
+     -
+     - the result is taken, and the adapted row is written back
+       (``s + 5`` with ``s`` = 0)
+
+We guarantee at most 6 cycles without contention, one more than the design
+needs, and the specification's limit is 7. "Without contention" means that
+nothing else of the lane is in flight, its tile is loaded, its input window
+holds enough bits and ``rsp_ready`` is high. A request behind other work
+waits for the three-cycle spacing and for the bank write-back, so its latency
+is not bounded by the limit.
+
+CDF store, AV1 layout
+---------------------
+
+A 256-bit row holds sixteen 16-bit fields, field ``f`` in bits
+``16f+15:16f``. An AV1 CDF of ``N`` symbols (2 to 16) takes an aligned slot of
+``S`` fields, with ``S`` the smallest of 2, 4, 8 and 16 that is at least ``N``.
+The slot starts at a field that is a multiple of ``S``, and ``req_addr[3:0]``
+names that field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Slot field
+     - Contents
+   * - 0 to N-2
+     - ``cdf[i]`` as in the CDF arrays of the AV1 Bitstream and Decoding
+       Process Specification, increasing 15-bit values with bit 15 = 0
+   * - N-1 to S-2
+     - unused, written back unchanged
+   * - S-1
+     - count field: bit 15 = 1 (marker), bits 5:0 the adaptation count
+       (0 to 32), bits 14:6 = 0
+
+The slot rotate brings the addressed slot to field 0 before the multipliers,
+and the slot merge puts the adapted slot back into the full row for the
+write-back, because the macros have no write mask. Coding follows the AV1
+Bitstream and Decoding Process Specification, section 8.2, with the
+adaptation rate ``3 + (count > 15) + (count > 31) + min(FloorLog2(N), 2)`` and
+``count += (count < 32)``. Adaptation is skipped when the lane's tile setup
+bit 0 (``disable_cdf_update``) is set. AV1 bools are the specification's
+equiprobable ``read_bool`` and are not adapted.
+
+Every AV1 tile starts with all counts at zero. The context that the DMA hands
+back to the block for the next frame comes from a context-update tile, so its
+count fields hold the counts that tile reached. Neither the engine nor the DMA
+can find those fields, because their positions depend on each row's mix of
+slot sizes. The marker bit solves this. While a lane writes an AV1 tile-start
+load into its store, it zeroes bits 14:0 of every field whose bit 15 is set.
+CDF entries never have bit 15 set, so only counts are cleared. As an example,
+a binary CDF that ended the previous frame with count 32 starts the next tile
+at count 0 and rate 4, so an entry of 16384 moves by 1024 on its first update
+and not by 256.
+
+Row budget
+~~~~~~~~~~
+
+The AV1 frame context has 1,465 CDFs: 817 for coefficients and 648 for modes,
+motion vectors and the rest. The coeff_br CDFs are selected with the transform
+size context clamped to 32x32, so we keep 168 of them (four size contexts),
+not the five sets of the specification's default tables. Packed from the
+largest slot size down, every size but the smallest fills whole rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 14 18
+
+   * - Slot size
+     - Alphabets
+     - CDFs
+     - Fields
+     - Rows
+   * - 2
+     - 2
+     - 467
+     - 934
+     - 58.4
+   * - 4
+     - 3 and 4
+     - 724
+     - 2,896
+     - 181
+   * - 8
+     - 5 to 8
+     - 160
+     - 1,280
+     - 80
+   * - 16
+     - 9 to 16
+     - 114
+     - 1,824
+     - 114
+   * - total
+     -
+     - 1,465
+     - 6,934
+     - 434
+
+The whole context needs 434 of the 512 rows and leaves 78 free. The two
+largest families are coeff_base (420 CDFs of 4 symbols) and coeff_br (168 of
+4), which alone take 147 rows. The assignment of CDFs to rows and slots is the
+syntax engine's address map, and the block only requires the alignment above.
+
+CDF store, VP9 layout
+---------------------
+
+VP9 probabilities are 8 bits. Its frame-end adaptation starts from the
+probabilities saved before the frame header's updates, while the tiles are
+coded with the updated ones (VP9 Bitstream and Decoding Process
+Specification, section 8.4). Every probability field therefore carries both.
+Bits 15:8 hold the saved probability and bits 7:0 the current one, each the
+probability of a 0. Coding uses the current probability (section 9.2).
+
+VP9 counts must be exact over a whole frame, so every count has one home.
+
+* Rows 0 to 495 hold four probabilities in fields 0 to 3. Their counts stand
+  in the same row, in fields 4 to 13, and probability ``j`` has ``ct0`` in bits
+  ``64+40j+19:64+40j`` and ``ct1`` in bits ``64+40j+39:64+40j+20``, 20 bits
+  each. Field 14 bits 1:0 give the row's class (0 coefficient, 1 mode, 2
+  motion vector, 3 motion-vector high precision), and field 15 is unused. The
+  counts are updated on the write-back path that AV1 adaptation uses.
+* Rows 496 to 511 hold sixteen probabilities each, all of class mode. Their
+  counts stand in the lane's count macro, where field ``f`` of row ``496+k`` has
+  count word ``16k+f``, with ``ct1`` in bits 63:32 and ``ct0`` in bits 31:0,
+  32 bits each. They are updated by a read-modify-write per bool.
+
+A VP9 tile-start load zeroes bits 223:64 of rows 0 to 495 and clears all 256
+count words. Every coded bool, in decode and in encode, adds one to ``ct0`` or
+``ct1`` of its probability. VP9 also counts some decisions that it does not
+code, namely a partition inferred at the bottom or right frame edge (which
+counts a 1 at the partition tree's first node) and the high-precision bit of a
+motion vector coded without high precision (counted as 1). The syntax engine
+sends a count-only bool for each of them, which adds one to the named count
+and codes nothing. A count that reaches its maximum stays there.
+
+Rows and count words used
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+VP9 has 1,584 coefficient probabilities (4 transform sizes, 2 plane types,
+2 reference types, 33 band and context pairs, 3 nodes) and 311 mode and
+motion-vector probabilities. Of the latter, 65 are motion-vector
+probabilities (joints 3, and per component 31: sign, 10 classes, class0, 10
+bits, 6 class0 fractions and 3 fractions), 4 are the high-precision bits
+(class0_hp and hp of each component) and 242 are mode probabilities. A row
+has one class, so motion vectors cannot share the mode rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 24 40
+
+   * - Class
+     - Probabilities
+     - Rows
+     - Counts
+   * - coefficient
+     - 1,584
+     - 0 to 395 (396 rows)
+     - in the row, 20 bits
+   * - motion vector
+     - 65
+     - 396 to 412 (17 rows, 3 fields unused)
+     - in the row, 20 bits
+   * - high precision
+     - 4
+     - 413
+     - in the row, 20 bits
+   * - free
+     -
+     - 414 to 495 (82 rows)
+     -
+   * - mode
+     - 242
+     - 496 to 511 (16 rows, 14 fields unused)
+     - count macro, 32 bits, words 0 to 241 used
+
+Four probabilities of 40 bits of counts fill fields 4 to 13 exactly (160
+bits), and a 64-bit count word holds two 32-bit counts, so every count fits
+its macro. The context uses 430 of 512 rows and 242 of 256 count words. The
+242 mode probabilities are y_mode 36, uv_mode 90, partition 48, interpolation
+filter 8, inter_mode 21, intra_inter 4, comp_inter 5, single_ref 10, comp_ref
+5, transform size 12 and skip 3.
+
+Largest tile
+~~~~~~~~~~~~
+
+A coefficient probability is one node of one context, and each coefficient of
+a transform block visits each node of its context at most once. A plane has
+one coefficient per pixel, so a luma coefficient probability gets at most one
+increment per pixel. The two chroma planes share their probabilities, which in
+4:2:0 gives at most one increment per two luma pixels. Motion-vector
+probabilities get at most one increment per motion vector component, and an
+8x8 block carries at most eight motion vectors (four sub-blocks, two
+references), so at most one per 8 pixels. Mode probabilities get at most one
+per 16 pixels.
+
+A lane's counts are cleared at its first tile of a frame and then run over all
+its tiles of that frame, so the limit applies to the pixels a lane codes in
+one frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 22 32
+
+   * - Counts
+     - Maximum
+     - Increments per pixel
+     - Pixels before saturation
+   * - coefficient, in the row
+     - 2^20 - 1
+     - 1
+     - 1,048,575
+   * - motion vector, in the row
+     - 2^20 - 1
+     - 1/8
+     - 8,388,600
+   * - mode, count macro
+     - 2^32 - 1
+     - 1/16
+     - beyond any frame
+
+No count can saturate while a lane codes at most 1,048,575 pixels of a 4:2:0
+frame. For a tile 4096 pixels wide that is 255 lines (1,044,480 pixels). In
+4:4:4 the chroma probabilities get two increments per pixel and the limit
+halves to 127 lines. Beyond it a saturated count keeps its maximum, and the
+merged probability of that context can differ from the standard's.
+
+Fixed probabilities
+~~~~~~~~~~~~~~~~~~~
+
+A VP9 bool is always coded with a probability from the store. Probabilities
+that VP9 keeps outside its frame context, such as the literal bits at 128,
+the token category bits and the segmentation tree, are placed by software in
+the free rows 414 to 495 of every context it loads. Their counts carry no
+meaning and the values streamed out for them are replaced at the next load.
+The free rows hold 328 probabilities. This does not reach the key-frame mode
+probabilities (990) or the token tail probabilities that VP9 derives from the
+Pareto table for each coefficient context, so with the present request set a
+lane cannot code those. This is an open limitation of the specification.
+
+Requests
+--------
+
+The syntax engine drives each lane with requests over valid/ready. The field
+positions, results and protocol errors are in the interface specification,
+and the modes are summarized here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Code
+     - Mode
+     - Purpose
+   * - 0
+     - decode symbol
+     - AV1 symbol from the CDF at a row and slot, returns the symbol
+   * - 1
+     - encode symbol
+     - AV1 symbol into the stream
+   * - 2
+     - decode bool
+     - VP9 bool at a row and field, or an AV1 equiprobable bool, returns the
+       bit. With the count-only flag it counts a VP9 decision without coding
+   * - 3
+     - encode bool
+     - as 2, for encode tiles
+   * - 4
+     - above-row read
+     - one 5-bit field of the above-row store, returns it
+   * - 5
+     - above-row write
+     - writes one 5-bit field
+   * - 6
+     - tile start
+     - flags for the first tile of the frame, the context-update tile and an
+       encode tile, and the frame's participating lane mask
+   * - 7
+     - tile end
+     - flag for the lane's last tile of the frame
+
+A lane latches its codec mode and tile setup at each tile start. The tile
+start asks the engine for the starting context. The lane accepts and queues
+further requests while the load runs, but it issues none until the load is
+done. At a tile end an encoding lane flushes its coder and emits its last word
+with ``bs_out_last``, and a decoding lane drops its remaining input up to and
+including the word marked ``bs_in_last``.
+
+Context engine
+--------------
+
+The engine owns the frame context: 512 rows of 256 bits in the two 256x256
+macros (macro ``row[8]``, address ``row[7:0]``). It runs four flows.
+
+Frame context load
+  The DMA writes 1024 beats of 128 bits on ``ctx_in``, two beats a row
+  (beat ``2r`` is bits 127:0 of row ``r``, beat ``2r+1`` bits 255:128).
+
+Tile-start load
+  The engine reads one row a cycle and broadcasts it on a shared 256-bit bus to
+  every lane that was waiting when the pass began, so lanes that start
+  together share one 512-cycle pass. A lane that arrives during a pass waits
+  for the next one. An AV1 tile always loads. A VP9 lane loads only for its
+  first tile of the frame, because VP9 probabilities do not change within a
+  frame, and its later tiles get their load done at once and keep their
+  counts.
+
+Context-update stream (AV1)
+  At the end of the tile flagged as the context-update tile, the engine reads
+  that lane's 512 rows back and streams them on ``ctx_out`` as 1024 beats,
+  rows as stored and counts included, with ``ctx_out_last`` on the last beat.
+  The lane's next tile start waits until the stream is done.
+
+Frame-end merge (VP9)
+  When every lane of the frame has ended a tile flagged last of frame, the
+  engine merges the lanes' counts into the frame context row by row, writes
+  the result back into its macros and streams it on ``ctx_out``.
+
+The engine reads a lane only after that lane's tile end has been accepted and
+before its next tile start, so a read never meets the lane's own traffic.
+
+Frame ordering
+~~~~~~~~~~~~~~
+
+The engine orders the DMA and the lanes with a frame state machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - State
+     - Behaviour
+     - Leaves when
+   * - EMPTY
+     - ``ctx_in_ready`` is high and the engine takes the 1024 beats of a
+       context, tile starts are held
+     - the last beat is written
+   * - LOADED
+     - tile starts are admitted, ``ctx_in_ready`` is low
+     - the first tile start of the frame is accepted, its lane mask becomes
+       the frame's lanes
+   * - FRAME
+     - the frame's lanes code their tiles, a tile start from a lane that has
+       already ended its last tile, or from a lane outside the mask, is held
+       for the next frame
+     - every lane of the mask has ended a tile flagged last of frame
+   * - END
+     - VP9: merge and stream. AV1: any context-update stream runs to its end
+     - the stream is finished (at once for an AV1 frame without one)
+
+END returns to EMPTY. Because ``ctx_in_ready`` is low from the frame's first
+tile start until its merge or stream is complete, the DMA can never replace
+the context under tiles that still need it, and a new frame's tile start never
+sees half a context. Because the merge waits for every lane of the mask, a
+lane that starts late still loads the frame's own probabilities and its
+counts are part of the merge. The engine latches the configuration's mode
+byte when it accepts the frame's first tile start and uses that copy for the
+frame's merge.
+
+VP9 merge
+~~~~~~~~~
+
+For each row the engine takes the frame-context row (saved and current
+probabilities, class) and the sum of the participating lanes' counts: the
+in-row counts of rows 0 to 495 (two beats of the lane's row) and the count
+words of rows 496 to 511. The sum is exact. For each probability whose class
+is enabled by the mode byte (bits 2 to 5), following merge_prob in the VP9
+Bitstream and Decoding Process Specification, section 8.4.2:
+
+.. code-block:: text
+
+   den    = ct0 + ct1
+   prob   = den == 0 ? 128 : clip(1, 255, (ct0 * 256 + (den >> 1)) / den)
+   count  = min(den, sat)
+   factor = upd * count / sat
+   new    = Round2(saved * (256 - factor) + prob * factor, 8)
+
+``sat`` and ``upd`` are 24 and 112 for coefficients (24 and 128 when mode bit
+1, the frame after a key frame, is set) and 20 and 128 for modes and motion
+vectors. The merged field is ``{new, new}``. A probability of a disabled class
+keeps its current value as ``{cur, cur}``. Count fields are written back as 0,
+and fields 14 and 15 are unchanged.
+
+As an example, a coefficient probability saved as 128 is changed to 200 by
+the frame header, and the frame counts 12 zeros and 12 ones. Then
+``prob`` = (3072 + 12) / 24 = 128, ``count`` = 24 and ``factor`` = 112, so
+``new`` = (128 * 144 + 128 * 112 + 128) >> 8 = 128. Merging from the current
+200 would give 169, which is wrong.
+
+Configuration ring
+------------------
+
+The ring is a chain of 8-bit registers R0 to R(LANES+1) on ``ring_clk``. On
+each cycle with ``ring_shift``, R0 takes ``ring_in`` and every later register
+takes its predecessor, and ``ring_out`` is the last register.
+
+The registers are R0 (mode byte: codec, VP9 coefficient factor after a key
+frame, and which VP9 classes adapt at frame end), R1 (lane enables) and
+R(2+n) (tile setup of lane ``n``, ``disable_cdf_update``). The bit map and the
+shift order are in the interface specification.
+
+``ring_update`` sets a pending flag. When no handshake is running, the ring
+copies the chain into its committed registers, sets committed-valid and raises
+its request one ring cycle later. The committed registers change only at that
+copy, so they are stable for the whole handshake, and the core can take them
+as one bus. The crossing is a four-phase handshake. Each control goes through a
+two-flop synchronizer (``sync_2ff``), and there is no other path between the
+clocks.
+
+1. The ring raises its request.
+2. The core sees the synchronized request, captures the committed bus into its
+   applied configuration and raises its acknowledge.
+3. The ring sees the acknowledge and drops its request.
+4. The core sees the request low and drops its acknowledge. The ring starts a
+   new handshake only after it has seen the acknowledge low.
+
+A second ``ring_update`` during a handshake stays pending and is served by the
+next one, so the last configuration shifted in is the one applied. The core
+drives a config-wanted level from its reset until it has taken a
+configuration. The ring answers it with a request of the committed registers,
+but only while committed-valid is set. A ring reset clears the chain, the
+pending flag, committed-valid and the request, but not the committed
+registers. At power-up the committed registers hold random values, and
+committed-valid keeps the core on its defaults until software has committed a
+first configuration.
+
+The core defaults are AV1, all lanes enabled, tile setup 0 and mode bits 0.
+
+New configuration during coding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A coding lane is not disturbed by a new configuration. It keeps the codec mode
+and tile setup that it latched at its tile start and takes the new ones at its
+next tile start. The engine keeps the mode byte it latched for the current
+frame. Enabling a lane takes effect at once. A disable takes effect in the
+first cycle in which the lane is idle (nothing queued, in the pipeline, in the
+packer, loading or being read by the engine) and takes no request. Until then
+the lane works normally. A disabled lane holds ``req_ready`` and
+``bs_in_ready`` low, and its clock is stopped with its state kept, so after a
+new enable it continues where it stopped.
+
+Clocks and clock gating
+-----------------------
+
+``clk`` runs at 1.05 GHz (952 ps) and ``ring_clk`` at 100 MHz, asynchronous
+to it. In scan shift both run at 100 MHz with ``scan_en`` high.
+
+Each lane runs on its own gated copy of ``clk`` from one ``clock_gate``
+wrapper on ICGx1_ASAP7_75t_L. The gate's enable is the applied lane enable,
+or the core reset, or the lane busy, or engine work pending with the lane
+(a stream or count read). So a synchronous reset reaches a disabled lane, and
+a disable never stops work in flight, such as a final-CDF stream or a last
+``bs_out`` word. The enable stays on for two cycles after the lane enable
+falls, so that the lane registers the disable and drops its ready outputs
+before its clock stops. The gate's test enable is ``scan_en``, so shift clocks
+every flop. The engine, the configuration's core side and the reset pipelines
+run on ``clk`` directly, and the ring runs on ``ring_clk``.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and synchronous.
+Each passes a two-stage reset pipeline in its own domain, so the logic takes
+the reset from the second edge after the first low sample to the first edge
+after the first high sample. Every register that holds control state has a
+synchronous reset.
+
+A core reset alone clears the lanes, the engine and the applied
+configuration, which returns to the defaults. The ring keeps running, keeps
+its committed registers and committed-valid, and answers the core's
+config-wanted level, so the committed configuration is applied again without
+software. A ring reset alone clears the chain, the pending flag,
+committed-valid and the request. The core keeps the configuration it applied
+last and the lanes keep coding. With both resets the core stays on its
+defaults until the next ``ring_update``. No port accepts a transfer while the
+logic behind it is in reset (the interface specification gives the cycles).
+
+The core ignores the ring's request for 63 ``clk`` cycles (60 ns) after its
+reset ends. When both resets start together at power-up, the ring's request
+can be high from the ring's power-up state until the ring reset has cleared it,
+three ring cycles later (30 ns), and this wait keeps the core from taking the
+random committed registers. For the same reason ``ring_rst_n`` must be
+asserted at power-up no later than ``rst_n`` is released.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``ring_rst_n`` must be low for at least 4 ``ring_clk`` cycles. The edges are
+counted from the first one that samples it low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Step
+   * - 1, 2
+     - the low level passes the two stages of the ring reset pipeline
+   * - 3
+     - the chain, pending flag, committed-valid, request and the ring's
+       synchronizers of acknowledge and config-wanted take their reset values
+   * - 4
+     - the core has seen the request fall through its two synchronizer flops
+       and cleared its acknowledge one ``clk`` edge later, within 3 ns of edge
+       3, so the acknowledge line is low and settled
+
+After the release the ring's acknowledge synchronizer samples only that
+settled low level, and a new request can never be answered by the
+acknowledge of the handshake that the reset cut.
+
+``rst_n`` must be low for at least 8 ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Step
+   * - 1, 2
+     - the low level passes the two stages of the core reset pipeline
+   * - 3
+     - every ungated register takes its reset value. The internal reset is a
+       term of every lane's clock-gate enable, and the gate's enable latch
+       passes it while ``clk`` is low, so each lane, a disabled one too,
+       receives this edge and is cleared on it
+   * - 4, 5
+     - the two flops of the core's synchronizer of the ring's request stay
+       cleared, so the first value they pass on after the release was sampled
+       after the reset
+   * - 6 to 8
+     - the capture, acknowledge and config-wanted registers stay at their
+       reset values for the three edges of the core's handshake path, from a
+       synchronized request to the acknowledge
+
+The logic itself needs only edge 3, because every control register has a
+synchronous reset and the lane gates open within the same cycle. The other
+five edges are margin that keeps the specified minimum longer than the core
+side of the handshake. The four-phase handshake survives a reset of either
+side in any of its phases, because the committed registers stay stable and
+each side restarts from idle.
+
+Scan
+----
+
+The block has full scan with synchronous resets. Scan flops are swapped in
+after the floorplan and the chains are stitched by location after global
+placement. There are ten chains, and a chain never crosses a clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Chain (``scan_in``/``scan_out`` bit)
+     - Flops
+   * - 2n and 2n+1
+     - lane ``n`` (its gated clock)
+   * - 8
+     - engine and the rest of the core domain
+   * - 9
+     - ring (``ring_clk``)
+
+``scan_out`` is driven low in the RTL until the chains are stitched.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) a stage has 952 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - period
+     - 952
+   * - setup uncertainty
+     - 30
+   * - LVT scan flop, clock to output plus setup
+     - 120
+   * - 5% OCV on the data path
+     - 40
+   * - 5% OCV on the unshared clock path
+     - 15
+   * - left for logic and wire
+     - about 745
+
+Flops and clock gates are LVT, because RVT flops would cost another 35 ps and
+SLVT sequential cells are removed. A macro read takes about 220 ps from clock
+to output in its typical-only view, and sign-off adds 10% for the missing
+corners, so we budget 240 ps. SRAM paths are register to macro and macro to
+register, each with a full cycle, which leaves about 500 ps for the wire and
+the logic behind the macro, so we keep every macro within about 150 um of the
+logic it feeds. Hold at the fast corner takes 10 ps of uncertainty and needs
+about 50 ps of repair into every macro input. All timing that rests on the
+macro views is an estimate.
+
+Ports are constrained with the outside share of the period below, and the
+inside has what is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Outside share
+     - Outside (ps)
+     - Inside (ps)
+   * - ``req_*``, ``rsp_*``
+     - 35%
+     - 333
+     - 619
+   * - ``bs_*``
+     - 45%
+     - 428
+     - 524
+   * - ``ctx_*``, ``clk``/``rst_n`` and other core ports
+     - 50%
+     - 476
+     - 476
+   * - ``ring_*`` (ring period)
+     - 40%
+     - 4,000
+     - 6,000
+   * - any port in scan shift (10 ns)
+     - 40%
+     - 4,000
+     - 6,000
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is W x H with W:H = 1.3, and the
+syntax engine fills a notch of 0.4W x 0.4H at the northeast corner, so the L
+covers 0.84 WH. Cells and macros take 62% of it at the start. We estimate
+10,000 um2 of cells after scan and repair. The macros are 40 x 16.72 x 42 um
+plus 2 x 33.25 x 84 um, which is 33,676 um2.
+
+.. code-block:: text
+
+   L  = (10,000 + 33,676) / 0.62 = 70,445 um2
+   WH = L / 0.84                 = 83,863 um2
+   H  = sqrt(WH / 1.3)           = 254.0 um
+   W  = 1.3 H                    = 330.2 um
+
+The notch is 132.1 x 101.6 um, so the inner corner lies at (198.1, 152.4). The
+die is drawn as a polygon and the notch has no rows. Macros are 48% of the L,
+so the floorplan is mainly macro planning. The floorplan script recomputes the
+outline from the synthesized cell area.
+
+Macro stacks
+~~~~~~~~~~~~
+
+A macro has all its pins on one long edge (M4) and blocks M1 to M4 over its
+whole area, so only M5 to M7 cross it. Macros stack with no gap and are never
+rotated. They may be mirrored about the vertical axis, which is how a pin edge
+is turned to face its band.
+
+The unit of placement is a bank strip, made of two macro columns whose pin
+edges face a central band that holds the bank's row register, the forwarding muxes and
+as much of the lane as fits. Each lane has two strips, one per bank of four
+macros. The bank 0 strip also carries the lane's count and above-row macros,
+so it is three macros tall (126 um) and the bank 1 strip two (84 um). The
+256x256 pair forms one more strip, 84 um tall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Where
+     - Height available
+     - Stacks
+   * - west part, full height
+     - 254 um
+     - a three-tall and a two-tall strip one above the other with a 16 um
+       channel (126 + 16 + 84 = 226 um), never two three-tall strips
+       (126 + 16 + 126 = 268 um)
+   * - under the notch
+     - 152.4 um
+     - one strip of at most three (126 um, 26 um left for the lane's pins
+       and rows)
+
+The floorplan script checks every stack and channel against the height before
+the floorplan is frozen and fails when one does not fit.
+
+Along the south edge, from west to east, stand a 16 um west strip for the
+bitstream ports, lane 1's bank 0 strip, a channel of at least 16 um, the
+256x256 pair with the engine above it, and the four strips of lanes 2 and 3.
+That row carries ten 256x64 columns (167.2 um) and the pair (66.5 um), so of
+the 328 um between the core margins about 62 um are left for the six bands,
+about 10 um each at the estimated outline. Bands under 16 um get their taps by
+script, because rows under 14 um beside a macro get none and every cell needs
+a tap within 30 um. The north row of the west part holds lane 1's bank 1
+strip and lane 0's two strips, so lane 0 sits at the north end of the
+vertical inner edge and lane 1 next to the inner corner.
+
+The topology follows the data flow. Request and result ports sit on the two
+inner notch edges in lane order: lanes 0 and 1 on the vertical edge from north
+to south, lanes 2 and 3 on the horizontal edge from west to east, each lane's
+result beside its request. The bitstream ports sit on the west edge in lane
+order from the north. The context, ring, clock, reset and scan ports sit on
+the south edge, the context port at the foot of the pair. The inner corner is
+where lanes 1 and 2 and their pins meet, so it holds no macros. No macro
+may reach into the box that runs from 40 um west to 40 um east of the corner
+and from 16 um below it to 40 um above it. Standard-cell
+corridors carry the bitstream and engine links, and their crossing demand is
+counted per layer at the first global route.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. M8 and M9 carry a power mesh fed from bumps at most
+45 um apart per rail, each feed point a strap at least 16 um long under its
+bump. Over the bounding box that is about eight by six bumps per rail, less
+the notch. Static IR drop may be at most 2% of the supply per rail (12.6 mV at
+0.63 V). The analysis takes 2 mW for each 256x64 and 6 mW for each 256x256
+macro while accessed. The macros alone give 92 mW, or 1.3 W/mm2 over the L,
+and with the cells we expect about 2.5 W/mm2, so the drop is checked on the
+first placed layout and the mesh pitch is set by that analysis.
+
+Flat implementation
+~~~~~~~~~~~~~~~~~~~
+
+The block is one flat level. Lanes are kept together by placement regions,
+not by hardening, so there is no timing across a hierarchy to close and no
+IR-drop budget to share between levels. The whole 2% belongs to the block's
+own grid, judged from its bumps.
+
+Measured figures
+----------------
+
+These figures come from runs and are entered when the run has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run
+     - Value
+   * - cell count at ``LANES`` = 4
+     - first synthesis
+     - not yet run
+   * - cell area, outline W x H
+     - floorplan script
+     - not yet run
+   * - band width
+     - floorplan script
+     - not yet run
+   * - WNS and TNS at SS, placed
+     - first placement
+     - not yet run
+   * - overflow per layer
+     - first global route
+     - not yet run
+   * - worst static IR drop per rail
+     - IR-drop analysis on the first placed layout
+     - not yet run
+   * - SLVT share, removed masters
+     - netlist cell report
+     - not yet run
+   * - symbols per 1000 cycles (goal 1333)
+     - testbench, workload
+     - not yet run
+   * - worst uncontended decode latency (at most 6, limit 7)
+     - testbench, latency
+     - not yet run
