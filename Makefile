@@ -1,0 +1,133 @@
+# Pyrrhotite-EC: synthesis and layout
+
+BUILD ?= build
+THREADS ?= 8
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+TOP := pyrrhotite_ec
+
+include tools/synth.mk
+include tools/pnr.mk
+
+NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+SDC := constraints/$(TOP).sdc
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x256.lef
+FLOW_COMMON := flow/common.tcl $(SDC) /opt/signoff/sdc.tcl $(LIB_DIR)/dont_use.txt $(KIT_LEFS) \
+	$(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl
+
+export FLOW_HOME BUILD LIB_DIR NETLIST SDC
+export FLOW_DIR := flow
+
+.DELETE_ON_ERROR:
+.PHONY: floorplan place grt ir picture check-floorplan flow ci clean-layout
+
+# A stage's stamp holds the hash of its inputs and is rewritten only when that
+# changes, so a new date alone redoes nothing.
+define stage_stamp
+	@mkdir -p $(@D)
+	@{ echo "threads=$(THREADS) $(PNR_VERSION)"; sha256sum $(1); } > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+endef
+
+# floorplan: outline, macros, pins, taps, power grid, scan flops
+FLOORPLAN_DIR := $(BUILD)/floorplan
+FLOORPLAN_INPUTS := $(FLOW_COMMON) $(NETLIST) flow/floorplan.py flow/bumps.py flow/floorplan.tcl \
+	flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+BUMPS_TOML := signoff/$(TOP).bumps.toml
+
+floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call stage_stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def $(BUMPS_TOML) &: $(FLOORPLAN_DIR)/inputs.sha256
+	@rm -f $(FLOORPLAN_DIR)/$(TOP).odb
+	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
+		--out $(FLOORPLAN_DIR)
+	$(PYTHON) flow/bumps.py --floorplan $(FLOORPLAN_DIR)/floorplan.json --toml $(BUMPS_TOML) \
+		--out $(FLOORPLAN_DIR)
+	$(call pnr_run,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
+
+# placement and placed timing at SS
+PLACE_DIR := $(BUILD)/place
+PLACE_INPUTS := $(FLOW_COMMON) $(FLOORPLAN_DIR)/$(TOP).odb flow/place.tcl
+
+place: $(PLACE_DIR)/$(TOP).odb
+
+$(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
+	$(call stage_stamp,$(PLACE_INPUTS))
+
+$(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def &: $(PLACE_DIR)/inputs.sha256
+	@rm -f $(PLACE_DIR)/$(TOP).odb
+	$(call pnr_run,flow/place.tcl,$(PLACE_DIR)/place.log)
+	@grep -E "^(worst slack|tns)" $(PLACE_DIR)/place.log
+
+# first global route
+GRT_DIR := $(BUILD)/grt
+GRT_INPUTS := $(FLOW_COMMON) $(PLACE_DIR)/$(TOP).odb flow/global_route.tcl
+
+grt: $(GRT_DIR)/$(TOP).odb
+
+$(GRT_DIR)/inputs.sha256: $(GRT_INPUTS) FORCE
+	$(call stage_stamp,$(GRT_INPUTS))
+
+$(GRT_DIR)/$(TOP).odb $(GRT_DIR)/$(TOP).def &: $(GRT_DIR)/inputs.sha256
+	@rm -f $(GRT_DIR)/$(TOP).odb
+	$(call pnr_run,flow/global_route.tcl,$(GRT_DIR)/global_route.log)
+
+# static IR drop of the placed layout at the typical corner
+IR_DIR := $(BUILD)/ir
+IR_INPUTS := $(FLOW_COMMON) $(PLACE_DIR)/$(TOP).odb flow/ir.tcl
+
+ir: $(IR_DIR)/VSS.rpt
+
+$(IR_DIR)/inputs.sha256: $(IR_INPUTS) FORCE
+	$(call stage_stamp,$(IR_INPUTS) $(FLOORPLAN_DIR)/VDD.vsrc $(FLOORPLAN_DIR)/VSS.vsrc)
+
+$(IR_DIR)/VDD.rpt $(IR_DIR)/VSS.rpt: export CORNER := TT
+$(IR_DIR)/VDD.rpt $(IR_DIR)/VSS.rpt &: $(IR_DIR)/inputs.sha256
+	@rm -f $(IR_DIR)/VSS.rpt
+	$(call pnr_run,flow/ir.tcl,$(IR_DIR)/ir.log)
+
+# pictures of the placed layout and of its congestion
+PICTURE_DIR := $(BUILD)/picture
+PICTURE_INPUTS := $(PLACE_DIR)/$(TOP).def flow/picture.tcl $(KIT_LEFS)
+
+RUNS_DIR ?= runs
+
+picture: $(PICTURE_DIR)/placed.png
+	@mkdir -p $(RUNS_DIR)
+	cp $(PICTURE_DIR)/placed.png $(RUNS_DIR)/$(TOP)_placed.png
+	cp $(PICTURE_DIR)/congestion.png $(RUNS_DIR)/$(TOP)_congestion.png
+
+$(PICTURE_DIR)/inputs.sha256: $(PICTURE_INPUTS) FORCE
+	$(call stage_stamp,$(PICTURE_INPUTS))
+
+$(PICTURE_DIR)/placed.png $(PICTURE_DIR)/congestion.png &: $(PICTURE_DIR)/inputs.sha256
+	@rm -f $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/congestion.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/$(TOP).def PICTURE_DIR=$(PICTURE_DIR) \
+		nice openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1 \
+		|| { tail -n 20 $(PICTURE_DIR)/picture.log; exit 1; }
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(PLACE_DIR)/$(TOP).def
+	$(PYTHON) flow/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.json \
+		--def $(PLACE_DIR)/$(TOP).def --lef $(KIT_LEFS) --settings flow/common.tcl flow/pdn.tcl
+
+flow: grt check-floorplan
+
+# Continuous integration: model tests, bench, flow through global route, early sign-off and netlist checks
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+ci:
+	python3 -m pytest -q tests
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(MAKE) flow ir
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/early
+	python3 flow/cell_report.py $(PLACE_DIR)/$(TOP).def
+
+clean-layout:
+	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(GRT_DIR) $(IR_DIR) $(PICTURE_DIR)

@@ -1,0 +1,28 @@
+# Placement: timing-driven global placement, repair and legalization, then placed timing at SS
+
+source [file dirname [info script]]/common.tcl
+read_stage $build/floorplan/$top.odb
+set reports $build/place
+file mkdir $reports
+
+# Cells fill under a third of the room that the macros leave, so a lower
+# target density spreads them into the bands and channels rather than piling
+# them up at the macro pin edges.
+global_placement -timing_driven -density 0.6
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# placed timing at the slow corner
+estimate_parasitics -placement
+report_design_area
+tee -file $reports/timing.rpt {report_worst_slack -max -digits 3}
+tee -append -file $reports/timing.rpt {report_tns -max -digits 3}
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 3 \
+    >> $reports/timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/hold.rpt
+report_cell_usage > $reports/cells.rpt
+
+write_stage $build/place

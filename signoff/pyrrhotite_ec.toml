@@ -1,0 +1,32 @@
+include = ["signoff/pyrrhotite_ec.limits.toml", "signoff/pyrrhotite_ec.bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/pyrrhotite_ec.v"
+def = "build/final/pyrrhotite_ec.def"
+gds = "build/final/pyrrhotite_ec.gds"
+
+# Modes, each from the one constraints file; SIGNOFF_MODE selects the case analysis
+[[mode]]
+name = "func"
+sdc = ["constraints/pyrrhotite_ec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pyrrhotite_ec.sdc"]
+
+# Macros, with our own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
