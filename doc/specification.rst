@@ -916,28 +916,28 @@ These figures come from runs and are entered when the run has been made.
      - Value
    * - cell count at ``LANES`` = 4
      - first synthesis
-     - not yet run
+     - 86,453 cells, 12,358 registers (run 002)
    * - cell area, outline W x H
      - floorplan script
-     - not yet run
+     - 10,056 um2 of cells before scan, 333.5 x 256.8 um, L of 71,907 um2 (run 002)
    * - band width
      - floorplan script
-     - not yet run
+     - 10.85 um (run 002)
    * - WNS and TNS at SS, placed
      - first placement
-     - not yet run
+     - -196 ps and -41.0 ns (run 002)
    * - overflow per layer
      - first global route
-     - not yet run
+     - 0 on every layer, M2 to M7 (run 002)
    * - worst static IR drop per rail
      - IR-drop analysis on the first placed layout
-     - not yet run
+     - 1.04% VDD, 0.82% VSS, an estimate from a flat activity (run 002)
    * - SLVT share, removed masters
      - netlist cell report
-     - not yet run
+     - 14.7% SLVT, no removed master (run 002)
    * - symbols per 1000 cycles (goal 1333)
      - testbench, workload
-     - not yet run
+     - 1333 (bench +test=workload)
    * - worst uncontended decode latency (at most 6, limit 7)
      - testbench, latency
-     - not yet run
+     - 5 cycles (bench +test=latency)
