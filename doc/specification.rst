@@ -919,7 +919,7 @@ These figures come from runs and are entered when the run has been made.
      - 86,453 cells, 12,358 registers (run 002)
    * - cell area, outline W x H
      - floorplan script
-     - 10,056 um2 of cells before scan, 333.5 x 256.8 um, L of 71,907 um2 (run 002)
+     - 9,976 um2 of cells before scan, 333.5 x 256.8 um, L of 71,907 um2 (run 002)
    * - band width
      - floorplan script
      - 10.85 um (run 002)
