@@ -13,6 +13,11 @@ global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# setup repair on the placed wires, then legalize the resized cells
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 check_placement
 
 # placed timing at the slow corner
