@@ -925,7 +925,7 @@ These figures come from runs and are entered when the run has been made.
      - 10.85 um (run 002)
    * - WNS and TNS at SS, placed
      - first placement
-     - -196 ps and -41.0 ns (run 002)
+     - -28 ps and -0.30 ns (run 003)
    * - overflow per layer
      - first global route
      - 0 on every layer, M2 to M7 (run 002)

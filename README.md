@@ -15,12 +15,12 @@ The design is not signed off. Placement and global route run at full size, and t
 | cells (LANES = 4) | about 84,000 | 86,453 synthesized, 113,929 placed with taps and repair | run 002, 5076db5 |
 | outline | L, 1.3:1, notch 40% x 40% | 333.5 x 256.8 um, L area 71,907 um2 | run 002, 5076db5 |
 | utilization | 62% at start | 64.9% placed | run 001, tree before the commit of the RTL |
-| setup at SS, 0.952 ns | no negative slack | -196 ps placed, -207 ps after global route (no repair after placement yet) | run 002, 5076db5 |
+| setup at SS, 0.952 ns | no negative slack | -28 ps placed, -149 ps after global route | run 003, ee32d06 |
 | hold at SS and FF | no negative slack | not measured yet (no clock tree) | none |
 | global route overflow | none | 0 on M2 to M7 | run 002, 5076db5 |
 | static IR drop | at most 2% per rail | 1.04% VDD, 0.82% VSS (placed, flat activity, an estimate) | run 002, 5076db5 |
 | removed masters | 0 | 0 | run 002, 5076db5 |
-| SLVT share | at most 25% | 14.7% placed | run 002, 5076db5 |
+| SLVT share | at most 25% | 17.4% placed | run 003, ee32d06 |
 
 ## Building and testing
 
