@@ -69,7 +69,11 @@ module ec_above_store (
 
   always_comb begin
     new_word = word;
-    new_word[8*stage_field[2][2:0] +: 5] = stage_data[2];
+    for (int f = 0; f < 8; f++) begin
+      if (stage_field[2][2:0] == 3'(f)) begin
+        new_word[8*f +: 5] = stage_data[2];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

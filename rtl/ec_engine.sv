@@ -700,9 +700,17 @@ module ec_engine #(
     end else if (merge_state == M_WAIT && rdata_valid) begin
       row_buffer <= rdata_q;
     end else if (merge_state == M_FIELD && !field_enabled) begin
-      row_buffer[16*field_index +: 16] <= {field_current, field_current};
+      for (int f = 0; f < 16; f++) begin
+        if (field_index == 4'(f)) begin
+          row_buffer[16*f +: 16] <= {field_current, field_current};
+        end
+      end
     end else if (merge_state == M_BLEND && merge_done) begin
-      row_buffer[16*field_index +: 16] <= {merge_value, merge_value};
+      for (int f = 0; f < 16; f++) begin
+        if (field_index == 4'(f)) begin
+          row_buffer[16*f +: 16] <= {merge_value, merge_value};
+        end
+      end
     end else if (merge_write) begin
       row_buffer <= merge_row_data;
     end
