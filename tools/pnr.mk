@@ -3,6 +3,9 @@
 PNR_EXE ?= laypnr
 PNR_VERSION := $(shell $(PNR_EXE) --version 2>/dev/null | head -n 1)
 
+# The stages source these at their named points for the router's own commands.
+export STAGE_HOOKS := tools/hooks
+
 # pnr_run SCRIPT,LOG: one stage in a fresh session, with its log kept
 define pnr_run
 	@start=$$(date +%s); \

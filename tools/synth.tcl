@@ -80,7 +80,9 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is.
+file delete -force $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # results
 report_results
