@@ -579,7 +579,9 @@ module ec_engine #(
 
   assign ctx_out_valid = out_valid;
   assign ctx_out_data  = out_data;
-  assign ctx_out_last  = out_last;
+  // The output register has no reset, so the last flag is qualified by the
+  // valid to keep it known from reset on.
+  assign ctx_out_last  = out_valid && out_last;
 
   // VP9 frame-end merge
 
