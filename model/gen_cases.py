@@ -655,6 +655,23 @@ def case_above():
     return case
 
 
+def case_streams():
+    """Four AV1 frames, the final CDFs of one lane streamed in each.
+
+    Every frame context has junk in its count fields, so each lane's stream
+    shows whether its tile-start load cleared them.
+    """
+    case = Case("streams")
+    rnd = case.rnd
+    for streaming in range(LANES):
+        context = Av1Context.random(rnd, rows=range(0, 24), cdf_kind=mixed_kind, dirty_counts=True)
+        frame = case.frame(context.rows)
+        for lane in range(LANES):
+            tile = frame.tile(lane, rnd, encode=(lane + streaming) % 2 == 1, update=lane == streaming)
+            av1_mixed_tile(case, tile, context, 30, bools=0.1, spread=0.5)
+    return case
+
+
 CASES = {
     "basic": case_basic,
     "latency": case_latency,
@@ -664,6 +681,7 @@ CASES = {
     "vp9_merge": case_vp9_merge,
     "vp9_tiles": case_vp9_tiles,
     "above": case_above,
+    "streams": case_streams,
 }
 
 

@@ -163,6 +163,7 @@ module pyrrhotite_ec_tb;
 
   // core reset history, newest sample in bit 0
   logic [2:0] core_history;
+  longint release_cycle;
   bit core_reset_seen;
   bit core_window;
   bit rsp_stalled [LANES];
@@ -791,6 +792,7 @@ module pyrrhotite_ec_tb;
   task automatic core_reset_release(int cycles);
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
+    release_cycle = cycle;
     for (int lane = 0; lane < LANES; lane++) begin
       pending_head[lane] = pending_tail[lane];
       refuse[lane] = 1'b0;
@@ -809,6 +811,35 @@ module pyrrhotite_ec_tb;
       traffic_on = 1'b1;
     end
     core_reset_release(cycles - 2);
+  endtask
+
+  // The core ignores the ring's request for 63 cycles after its reset ends, so a
+  // committed disable reaches an idle lane no earlier than the 63rd cycle after
+  // that, and within 16 ring cycles. Edge f is the first to sample rst_n high, and
+  // the reset ends at edge f+1.
+  localparam int SETTLE_CYCLES = 63;
+
+  task automatic config_window(int lane);
+    longint reset_end;
+    longint limit;
+    reset_end = release_cycle + 2;
+    limit = longint'(16.0 * RING_PERIOD_NS / period_ns) + 4;
+    while (cycle < reset_end + SETTLE_CYCLES - 1) begin
+      step();
+      if (cycle > reset_end && !req_ready[lane]) begin
+        fail($sformatf("lane %0d disabled %0d cycles after the core reset ended, before the %0d-cycle wait for the ring",
+                       lane, cycle - reset_end, SETTLE_CYCLES));
+        return;
+      end
+    end
+    while (req_ready[lane]) begin
+      if (cycle - reset_end >= limit) begin
+        fail($sformatf("lane %0d still enabled %0d cycles after the core reset: the committed configuration was not applied again",
+                       lane, cycle - reset_end));
+        return;
+      end
+      step();
+    end
   endtask
 
   // One ring cycle per iteration, the reset low from cycle reset_at on. Shifts
@@ -933,6 +964,24 @@ module pyrrhotite_ec_tb;
     end
   endfunction
 
+  // Index just past the lane's next tile end that closes a context-update tile, or
+  // that is flagged last of frame.
+  localparam int UPDATE_TILE = 0;
+  localparam int FRAME_END = 1;
+
+  function automatic int pause_point(int lane, int kind);
+    logic [31:0] word;
+    bit update;
+    update = 1'b0;
+    for (int i = req_done[lane]; i < req_total[lane]; i++) begin
+      word = req_mem[lane * REQ_DEPTH + i];
+      if (word_mode(word) == TILE_START) update = word[1];
+      if (word_mode(word) == TILE_END && (kind == UPDATE_TILE ? update : word[0])) return i + 1;
+    end
+    fail($sformatf("lane %0d has no %s ahead", lane, kind == UPDATE_TILE ? "context-update tile" : "frame end"));
+    return req_total[lane];
+  endfunction
+
   // In the third frame of vp9_tiles lane 1 starts only after lane 0 has ended its last tile.
   function automatic void hold_third_frame();
     int firsts;
@@ -957,7 +1006,7 @@ module pyrrhotite_ec_tb;
     CORE_RESET, CORE_ASSERT, CORE_RELEASE, RING_PROGRAM, RING_SHIFT, RING_UPDATE, RING_STEP,
     RING_NOISE, RING_RANDOM, RING_RESET, BOTH_RESETS, BELIEVE, REFUSE, PAUSE, PAUSE_AFTER_TILE, WAIT_PROGRESS,
     WAIT_STREAM, CHECK_DRAINED, WORKLOAD_FIGURE, LATENCY_BEGIN, LATENCY_END, HOLD_THIRD_FRAME,
-    HOLD_CHECK
+    HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE
   } command_t;
 
   localparam int STREAMING = -1;
@@ -1030,9 +1079,11 @@ module pyrrhotite_ec_tb;
     add(SHAPE, 100, 100);
     add_run_basic();
 
-    // the committed configuration is requested again after a core reset
+    // the committed configuration is requested again after a core reset, and
+    // applied no earlier than the wait for the ring allows
     add(RING_PROGRAM, 0, 0, without_lane(3));
     add(CORE_RESET, CORE_RESET_CYCLES);
+    add(CONFIG_WINDOW, 3);
     add(RING_STEP, RING_SETTLE_CYCLES);
     add_basic_without(3);
 
@@ -1171,12 +1222,12 @@ module pyrrhotite_ec_tb;
     add(FINISH);
     add_basic_without(STREAMING);
 
-    // disabled in the middle of a decode tile on lane 1, and on lane 2 between its
-    // decode and encode tiles. An encode tile is left out because bytes held in
-    // its packer keep the lane busy until the tile end.
-    for (int lane = 1; lane <= 2; lane++) begin
+    // disabled in the middle of a decode tile on lanes 0 and 1, and on lanes 2 and 3
+    // between their decode and encode tiles. An encode tile is left out because
+    // bytes held in its packer keep the lane busy until the tile end.
+    for (int lane = 0; lane < LANES; lane++) begin
       add(START, 0, 0, 0, "basic");
-      if (lane == 1) begin
+      if (lane < 2) begin
         add(WAIT_PROGRESS, lane, 1);
         add(PAUSE, lane);
       end else begin
@@ -1189,6 +1240,33 @@ module pyrrhotite_ec_tb;
       add(RING_PROGRAM, 0, 0, default_config());
       add(FINISH);
     end
+
+    // Each lane in turn is disabled as its stream begins, its next tile start held
+    // back until then. The disable waits for the stream, and the lane then refuses
+    // that tile start while the next frame starts without it.
+    add(START, 0, 0, 0, "streams");
+    for (int lane = 0; lane < LANES; lane++) add(PAUSE_AT, lane, UPDATE_TILE);
+    for (int lane = 0; lane < LANES; lane++) begin
+      add(WAIT_BEATS, CONTEXT_BEATS * lane + 1);
+      add(RING_PROGRAM, lane);
+      add(WAIT_BEATS, CONTEXT_BEATS * (lane + 1));
+      add(STEP, 8);
+      add(REFUSE, lane);
+      add(RING_PROGRAM, 0, 0, default_config());
+    end
+    add(FINISH);
+
+    // VP9: every lane is disabled after its last tile of the first frame, while the
+    // frame-end merge reads its counts, and refuses the second frame until enabled again.
+    add(START, 0, 0, 0, "vp9_tiles");
+    for (int lane = 0; lane < LANES; lane++) add(PAUSE_AT, lane, FRAME_END);
+    for (int lane = 0; lane < LANES; lane++) add(WAIT_PAUSED, lane);
+    add(RING_PROGRAM_CASE, (1 << LANES) - 1);
+    add(WAIT_BEATS, CONTEXT_BEATS);
+    add(STEP, 8);
+    for (int lane = 0; lane < LANES; lane++) add(REFUSE, lane);
+    add(RING_PROGRAM_CASE, 0);
+    add(FINISH);
 
     add_run_basic();
   endfunction
@@ -1231,6 +1309,8 @@ module pyrrhotite_ec_tb;
         add_run("above");
         add(SHAPE, 80, 50, STARVE_AND_PROBE);
         add_run("vp9_tiles");
+        add(SHAPE, 60, 70, STARVE_AND_PROBE);
+        add_run("streams");
         add(SHAPE, 100, 100);
       end
       "reset_core": plan_reset_core();
@@ -1364,6 +1444,25 @@ module pyrrhotite_ec_tb;
         end
         HOLD_THIRD_FRAME: hold_third_frame();
         HOLD_CHECK: if (hold_release_cycle == 0) fail("lane 1 was never released in the third frame");
+        CONFIG_WINDOW: config_window(lane);
+        PAUSE_AT: feed_limit[lane] = pause_point(lane, b);
+        WAIT_PAUSED: begin
+          while (req_done[lane] < feed_limit[lane]) begin
+            step();
+            if (overdue($sformatf("lane %0d never reached request %0d", lane, feed_limit[lane]))) return;
+          end
+        end
+        WAIT_BEATS: begin
+          while (ctx_out_done < a) begin
+            step();
+            if (overdue($sformatf("ctx_out never reached beat %0d", a))) return;
+          end
+        end
+        RING_PROGRAM_CASE: begin
+          value = ring_total > 0 ? case_config() : default_config();
+          value[15:8] = value[15:8] & ~8'(a);
+          ring_program(value);
+        end
         default: fail($sformatf("unknown plan step %0d", command));
       endcase
     end
@@ -1397,6 +1496,7 @@ module pyrrhotite_ec_tb;
     target_lane = 0;
     basic_cycles = 1000;
     core_history = 3'b111;
+    release_cycle = 0;
     ring_history = 3'b111;
     core_reset_seen = 1'b0;
     reset_reported = 1'b0;

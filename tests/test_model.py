@@ -510,6 +510,21 @@ def test_vp9_frame_merge_sums_lanes():
     assert field(merged[500], 0) == 0x5050
 
 
+def test_streams_case_clears_counts_on_every_lane():
+    case = gen_cases.case_streams()
+    streaming = [[index for index in range(lane.LANES) if any(tile.update for tile in frame.tiles[index])]
+                 for frame in case.frames]
+    assert streaming == [[index] for index in range(lane.LANES)]
+    result = case.build()[3]
+    for number, frame in enumerate(case.frames):
+        loaded = [field(row, index) for row in frame.rows for index in range(lane.FIELDS)]
+        assert any(value & MARKER and value & 0x7FC0 for value in loaded)
+        beats = result.ctx_out[engine.CONTEXT_BEATS * number:engine.CONTEXT_BEATS * (number + 1)]
+        rows = engine.rows_from_beats([data for _, data in beats])
+        streamed = [field(row, index) for row in rows for index in range(lane.FIELDS)]
+        assert not any(value & MARKER and value & 0x7FC0 for value in streamed)
+
+
 # case files
 
 def case_files(folder):
