@@ -3,11 +3,15 @@
 BUILD ?= build
 THREADS ?= 8
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_HOME ?= /opt/orfs/flow
 TOP := pyrrhotite_ec
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/scan.mk
+include tools/equiv.mk
+include tools/xstate.mk
 
 NETLIST ?= $(SYNTH_DIR)/$(TOP).v
 SDC := constraints/$(TOP).sdc
@@ -16,13 +20,13 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x256.lef
 FLOW_COMMON := flow/common.tcl $(SDC) /opt/signoff/sdc.tcl $(LIB_DIR)/dont_use.txt $(KIT_LEFS) \
-	$(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl
+	$(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl $(wildcard tools/hooks/*.tcl)
 
 export FLOW_HOME BUILD LIB_DIR NETLIST SDC
 export FLOW_DIR := flow
 
 .DELETE_ON_ERROR:
-.PHONY: floorplan place grt ir picture check-floorplan flow ci clean-layout
+.PHONY: floorplan place scan-sim cts route final grt ir picture check-floorplan gate flow equiv xstate ci signoff clean-layout
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when that
 # changes, so a new date alone redoes nothing.
@@ -53,14 +57,14 @@ $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def $(BUMPS_TOML) &: $(FLOOR
 
 # placement and placed timing at SS
 PLACE_DIR := $(BUILD)/place
-PLACE_INPUTS := $(FLOW_COMMON) $(FLOORPLAN_DIR)/$(TOP).odb flow/place.tcl
+PLACE_INPUTS := $(FLOW_COMMON) $(FLOORPLAN_DIR)/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl
 
 place: $(PLACE_DIR)/$(TOP).odb
 
 $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
 	$(call stage_stamp,$(PLACE_INPUTS))
 
-$(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def &: $(PLACE_DIR)/inputs.sha256
+$(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.txt &: $(PLACE_DIR)/inputs.sha256
 	@rm -f $(PLACE_DIR)/$(TOP).odb
 	$(call pnr_run,flow/place.tcl,$(PLACE_DIR)/place.log)
 	@grep -E "^(worst slack|tns)" $(PLACE_DIR)/place.log
@@ -77,6 +81,59 @@ $(GRT_DIR)/inputs.sha256: $(GRT_INPUTS) FORCE
 $(GRT_DIR)/$(TOP).odb $(GRT_DIR)/$(TOP).def &: $(GRT_DIR)/inputs.sha256
 	@rm -f $(GRT_DIR)/$(TOP).odb
 	$(call pnr_run,flow/global_route.tcl,$(GRT_DIR)/global_route.log)
+
+# scan shift through every chain of a netlist, by default the placed one
+SCAN_NETLIST ?= $(PLACE_DIR)/$(TOP).v
+SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_SIM_DIR ?= $(BUILD)/scan_sim
+
+scan-sim: $(PLACE_DIR)/$(TOP).odb
+	$(call scan_sim_run,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_SIM_DIR))
+
+# clock tree, with repair at the slow and fast corners
+CTS_DIR := $(BUILD)/cts
+CTS_INPUTS := $(FLOW_COMMON) $(PLACE_DIR)/$(TOP).odb flow/cts.tcl
+
+cts: $(CTS_DIR)/$(TOP).odb
+
+$(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(call stage_stamp,$(CTS_INPUTS))
+
+$(CTS_DIR)/$(TOP).odb $(CTS_DIR)/$(TOP).def &: $(CTS_DIR)/inputs.sha256
+	@rm -f $(CTS_DIR)/$(TOP).odb
+	$(call pnr_run,flow/cts.tcl,$(CTS_DIR)/cts.log)
+
+# global and detailed routing, fillers
+ROUTE_DIR := $(BUILD)/route
+ROUTE_INPUTS := $(FLOW_COMMON) $(CTS_DIR)/$(TOP).odb flow/route.tcl
+
+route: $(ROUTE_DIR)/$(TOP).odb
+
+$(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(call stage_stamp,$(ROUTE_INPUTS))
+
+$(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def &: $(ROUTE_DIR)/inputs.sha256
+	@rm -f $(ROUTE_DIR)/$(TOP).odb
+	$(call pnr_run,flow/route.tcl,$(ROUTE_DIR)/route.log)
+
+# final views: DEF, netlist, abstract, constraints, parasitics; then the GDS
+FINAL_DIR := $(BUILD)/final
+FINAL_INPUTS := $(FLOW_COMMON) $(ROUTE_DIR)/$(TOP).odb flow/final.tcl
+
+final: $(FINAL_DIR)/$(TOP).gds
+
+$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE
+	$(call stage_stamp,$(FINAL_INPUTS))
+
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v &: $(FINAL_DIR)/inputs.sha256
+	@rm -f $(FINAL_DIR)/$(TOP).def
+	$(call pnr_run,flow/final.tcl,$(FINAL_DIR)/final.log)
+
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DIR)/$(TOP).def --lef $(KIT_LEFS) --gds $(CELL_GDS) \
+		--tech $(PLATFORM)/KLayout/asap7.lyt --empty fakeram_256x64 fakeram7_256x256 --top $(TOP) --out $@
 
 # static IR drop of the placed layout at the typical corner
 IR_DIR := $(BUILD)/ir
@@ -112,22 +169,40 @@ $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/congestion.png &: $(PICTURE_DIR)/inputs
 		nice openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1 \
 		|| { tail -n 20 $(PICTURE_DIR)/picture.log; exit 1; }
 
-# floorplan and scan targets on the placed design
-check-floorplan: $(PLACE_DIR)/$(TOP).def
+# floorplan and scan targets on the placed design, or on another DEF
+CHECK_DEF ?= $(PLACE_DIR)/$(TOP).def
+
+check-floorplan: $(CHECK_DEF)
 	$(PYTHON) flow/check_floorplan.py --floorplan $(FLOORPLAN_DIR)/floorplan.json \
-		--def $(PLACE_DIR)/$(TOP).def --lef $(KIT_LEFS) --settings flow/common.tcl flow/pdn.tcl
+		--def $(CHECK_DEF) --lef $(KIT_LEFS) --settings flow/common.tcl flow/pdn.tcl
 
-flow: grt check-floorplan
+# the routed flow's own bars, less the listed open items
+gate: $(FINAL_DIR)/$(TOP).def
+	$(PYTHON) flow/gate.py --final $(FINAL_DIR) --drc $(ROUTE_DIR)/drc.rpt --pending signoff/pending
 
-# Continuous integration: model tests, bench, flow through global route, early sign-off and netlist checks
+flow: final check-floorplan gate
+	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DIR)/$(TOP).def
+	$(PYTHON) flow/cell_report.py $(FINAL_DIR)/$(TOP).def
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_SIM_DIR=$(BUILD)/scan_sim_final
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
+
+# Continuous integration: model tests, bench, mutants and coverage, the flow
+# through detailed routing, equivalence, scan shift and early sign-off
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ci:
 	python3 -m pytest -q tests
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	$(MAKE) xstate
 	$(MAKE) flow ir
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/early
-	python3 flow/cell_report.py $(PLACE_DIR)/$(TOP).def
+
+# The whole sign-off from a clean build, with the project's own checks. It
+# runs outside CI, and what fails in it is the next work.
+signoff:
+	rm -rf $(BUILD)/lib $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
+	$(MAKE) flow
+	-signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/$(TOP)
 
 clean-layout:
-	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(GRT_DIR) $(IR_DIR) $(PICTURE_DIR)
+	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(GRT_DIR) $(IR_DIR) $(PICTURE_DIR)

@@ -108,6 +108,13 @@ port_budget $core_clock [expr {$share(other) * $clk_period}] \
     {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]} \
     {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}
 
+# In the flow scan_en stays free, so that the shift paths get hold repair.
+# Its setup is real only in shift mode, whose clocks run at 100 MHz, so the
+# flow bounds it as that mode does (60% of 10 ns after the 40% outside share).
+if {$mode eq "flow"} {
+    set_max_delay 6000 -from [get_ports scan_en]
+}
+
 # The last scan chain holds the ring registers, so its ports are timed on ring_clk.
 port_budget $ring_clock [expr {$share(other) * $ring_period}] {scan_in[9]} {scan_out[9]}
 

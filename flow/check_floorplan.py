@@ -313,7 +313,8 @@ def check_cells(checks, fp, design, sizes, kinds):
         if master not in sizes:
             raise KeyError(f"no LEF for {master}")
         w, h = sizes[master]
-        area += w * h
+        if kinds.get(master) != "CORE SPACER":
+            area += w * h
         if x is None:
             unplaced.append(name)
             continue
@@ -400,17 +401,28 @@ def check_scan(checks, design):
             if f"scan_out[{k}]" in ports.get(net, []):
                 ended = True
                 break
+            # the next SI behind this net, through any buffers and inverters on it
             nxt = None
-            for inst, pin in loads.get(net, []):
-                master = components[inst][0]
-                if inst in scan and pin == "SI":
-                    seen.add(inst)
-                    length += 1
-                    nxt = drivers.get((inst, "QN"))
+            frontier = [net]
+            visited = set()
+            while frontier and nxt is None:
+                here = frontier.pop(0)
+                if here in visited:
+                    continue
+                visited.add(here)
+                for inst, pin in loads.get(here, []):
+                    if inst in scan and pin == "SI" and inst not in seen:
+                        seen.add(inst)
+                        length += 1
+                        nxt = drivers.get((inst, "QN"))
+                        break
+                    if pin not in ("QN", "Q", "Y") and re.match(r"(BUF|INV|HB)", components[inst][0]):
+                        frontier.append(drivers.get((inst, "Y")))
+                if nxt is None and any(f"scan_out[{k}]" in ports.get(n, []) for n in visited):
+                    ended = True
                     break
-                if re.match(r"(BUF|INV|HB)", master):
-                    nxt = drivers.get((inst, "Y"))
-                    break
+            if ended:
+                break
             net = nxt
         chains.append((k, length, ended))
     broken = [f"chain {k}" for k, _, ended in chains if not ended]

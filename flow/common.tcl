@@ -14,14 +14,24 @@ foreach flavour {L R SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 
-# LVT first, so that new flops and clock buffers come out LVT
-foreach flavour {LVT RVT SLVT} {
-    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}_${corner}_nldm_*.lib]] {
-        read_liberty $lib
-    }
+# LVT first, so that new flops and clock buffers come out LVT. From the clock
+# tree on, a stage sets timing_corners to {SS FF} before sourcing this file,
+# so that hold is repaired at both corners.
+if {[info exists timing_corners]} {
+    define_corners {*}$timing_corners
+} else {
+    set timing_corners [list $corner]
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
+foreach timing_corner $timing_corners {
+    set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $timing_corner] : {}}]
+    foreach flavour {LVT RVT SLVT} {
+        foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}_${timing_corner}_nldm_*.lib]] {
+            read_liberty {*}$corner_option $lib
+        }
+    }
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeram7_256x256.lib
+}
 
 proc read_stage {odb} {
     read_db $odb
@@ -59,4 +69,15 @@ proc write_stage {dir} {
     file mkdir $dir
     write_db $dir/$top.odb
     write_def $dir/$top.def
+}
+
+# A stage names points where the tools' own additions may come in, from the
+# folder that the make include gives, so that the stages keep to plain commands.
+proc stage_hook {name} {
+    if {[info exists ::env(STAGE_HOOKS)]} {
+        set hook $::env(STAGE_HOOKS)/$name.tcl
+        if {[file exists $hook]} {
+            uplevel #0 [list source $hook]
+        }
+    }
 }

@@ -18,6 +18,16 @@ M4_PITCH, M4_OFFSET = 0.048, 0.012
 M5_PITCH, M5_OFFSET = 0.048, 0.012
 PIN_LENGTH, PIN_WIDTH = 0.24, 0.024
 
+# Macro widths are no whole number of sites, so two strips side by side
+# would leave a sliver under the wide-metal spacing between their edges.
+# Each strip keeps this much clear on its east side.
+STRIP_GAP = 0.2
+
+# The router takes the notch for an obstruction, and a pin that ends on it
+# is held to the wide-metal spacing (72 nm), so pins on the notch edges stop
+# this far short of it.
+NOTCH_PIN_GAP = 0.08
+
 ASPECT = 1.3
 NOTCH = 0.4
 UTILIZATION = 0.62
@@ -143,7 +153,7 @@ class Strip:
         self.band = band
 
     def width(self, sizes):
-        return snap(2 * sizes[self.macro][0] + self.band, SITE_WIDTH, up=True)
+        return snap(2 * sizes[self.macro][0] + self.band + STRIP_GAP, SITE_WIDTH, up=True)
 
     def place(self, x, anchor, y_limit, sizes):
         width, height = sizes[self.macro]
@@ -321,7 +331,8 @@ def place_pins(ports, lanes, fp):
     # A pin's shape lies inside the die with one end on the edge, so the centre
     # is half a pin length in from the edge.
     inward = {"west": PIN_LENGTH / 2, "south": PIN_LENGTH / 2,
-              "notch_vertical": -PIN_LENGTH / 2, "notch_horizontal": -PIN_LENGTH / 2}
+              "notch_vertical": -PIN_LENGTH / 2 - NOTCH_PIN_GAP,
+              "notch_horizontal": -PIN_LENGTH / 2 - NOTCH_PIN_GAP}
 
     def add(entries, edge, layer, fixed):
         for name, along in entries:

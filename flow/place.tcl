@@ -1,4 +1,4 @@
-# Placement: timing-driven global placement, repair and legalization, then placed timing at SS
+# Placement: timing-driven global placement, scan stitching, repair and legalization, then placed timing at SS
 
 source [file dirname [info script]]/common.tcl
 read_stage $build/floorplan/$top.odb
@@ -9,6 +9,12 @@ file mkdir $reports
 # target density spreads them into the bands and channels rather than piling
 # them up at the macro pin edges.
 global_placement -timing_driven -density 0.6
+
+# scan chains by location
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# A buffer at every port keeps the outside load and drive off the logic.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
 estimate_parasitics -placement
 repair_design
@@ -31,3 +37,6 @@ report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/hold.rpt
 report_cell_usage > $reports/cells.rpt
 
 write_stage $build/place
+
+# netlist for the scan shift simulation
+write_verilog $build/place/$top.v

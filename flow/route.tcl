@@ -1,0 +1,37 @@
+# Routing: global route with repair on its wires, detailed route, then fillers
+
+set timing_corners {SS FF}
+set ::clock_tree_built 1
+source [file dirname [info script]]/common.tcl
+read_stage $build/cts/$top.odb
+set reports $build/route
+file mkdir $reports
+
+# global route, then repair on its parasitics
+stage_hook pre_global_route
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+tee -file $reports/global_timing.rpt {report_worst_slack -max -digits 3}
+tee -append -file $reports/global_timing.rpt {report_worst_slack -min -digits 3}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+tee -append -file $reports/global_timing.rpt {report_worst_slack -max -digits 3}
+tee -append -file $reports/global_timing.rpt {report_worst_slack -min -digits 3}
+
+# detailed route
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+stage_hook post_detailed_route
+
+# Fillers carry only the rails. Decap cells are left out because their
+# shapes, added after routing, can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+write_stage $build/route
