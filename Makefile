@@ -26,7 +26,7 @@ export FLOW_HOME BUILD LIB_DIR NETLIST SDC
 export FLOW_DIR := flow
 
 .DELETE_ON_ERROR:
-.PHONY: floorplan place scan-sim cts route final grt ir picture check-floorplan gate flow equiv xstate ci signoff clean-layout
+.PHONY: floorplan place scan-sim cts route final grt ir picture picture-routed check-floorplan gate flow equiv xstate ci signoff clean-layout
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when that
 # changes, so a new date alone redoes nothing.
@@ -168,6 +168,14 @@ $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/congestion.png &: $(PICTURE_DIR)/inputs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/$(TOP).def PICTURE_DIR=$(PICTURE_DIR) \
 		nice openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1 \
 		|| { tail -n 20 $(PICTURE_DIR)/picture.log; exit 1; }
+
+# picture of the routed layout
+picture-routed: $(FINAL_DIR)/$(TOP).def flow/picture.tcl
+	@mkdir -p $(PICTURE_DIR) $(RUNS_DIR)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_DIR=$(PICTURE_DIR) PICTURE_ROUTED=1 \
+		nice openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PICTURE_DIR)/routed.log 2>&1 \
+		|| { tail -n 20 $(PICTURE_DIR)/routed.log; exit 1; }
+	cp $(PICTURE_DIR)/routed.png $(RUNS_DIR)/$(TOP)_routed.png
 
 # floorplan and scan targets on the placed design, or on another DEF
 CHECK_DEF ?= $(PLACE_DIR)/$(TOP).def

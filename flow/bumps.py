@@ -29,17 +29,32 @@ def inside(x, y, die):
     return not in_notch
 
 
+def lines(start, limit, offset, edge_line):
+    """Bump lines at the pitch from start, and with edge_line one more on a
+    strap of the rail near the far edge where the last line stops over half a
+    pitch short of it, so that the cells along that edge are not left to one
+    side."""
+    found = []
+    at = start
+    while at <= limit:
+        found.append(at)
+        at += BUMP_PITCH
+    if edge_line and limit - found[-1] > BUMP_PITCH / 2:
+        edge = offset + STRAP_PITCH * ((limit - offset) // STRAP_PITCH)
+        found.append(edge)
+    return found
+
+
 def bumps(die, net):
     x0, y0 = FIRST_BUMP[net]
+    offset = VDD_OFFSET if net == "VDD" else VSS_OFFSET
     found = []
-    y = y0
-    while y <= die["height"]:
-        x = x0
-        while x <= die["width"]:
+    # Rows of the two rails stand 20 um apart, so an extra row would put
+    # pads on top of each other; only the east edge gets an extra column.
+    for y in lines(y0, die["height"] - EDGE_MARGIN, offset, False):
+        for x in lines(x0, die["width"] - EDGE_MARGIN, offset, True):
             if inside(x, y, die):
                 found.append((round(x, 3), round(y, 3)))
-            x += BUMP_PITCH
-        y += BUMP_PITCH
     return found
 
 

@@ -27,6 +27,11 @@ tee -append -file $final/timing.rpt {report_tns -min -digits 3}
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 3 >> $final/timing.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 > $final/hold.rpt
 report_clock_skew > $final/skew.rpt
+
+# insertion delay and skew of each tree, one corner at a time
+foreach timing_corner $timing_corners {
+    report_clock_latency -corner $timing_corner -digits 1 > $final/clock_latency_$timing_corner.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $final/electrical.rpt
 report_cell_usage > $final/cells.rpt
 report_design_area

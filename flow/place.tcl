@@ -16,6 +16,41 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # A buffer at every port keeps the outside load and drive off the logic.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
+# buffer_ports passes over some inputs, and later repair may merge a port
+# buffer into the logic, so every signal port gets one here and it is held.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set added 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk} || $net eq "NULL"} {
+        continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+        [[lindex $pins 0] getInst] setDoNotTouch 1
+        continue
+    }
+    if {[$bterm getIoType] ne "INPUT"} {
+        error "place: output [$bterm getName] is not driven by a buffer alone"
+    }
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$added]
+    set inner [odb::dbNet_create $block port_net_$added]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr added
+}
+global_connect
+puts "place: $added more port buffers"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

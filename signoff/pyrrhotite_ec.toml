@@ -30,3 +30,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
+
+# Clock-domain crossings of the configuration ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_ack", "u_config.cfg_wanted", "u_ring.cfg_req"]
+reason = "the four-phase handshake between the ring and the core; each control bit enters the other domain through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.committed"]
+to = ["u_config.cfg_mode", "u_config.cfg_tile_setup", "u_config.enable_target"]
+reason = "the committed registers change only at the ring's copy, before it raises its request, and stay stable until the acknowledge returns; the core captures them only on its synchronised request"
