@@ -26,7 +26,7 @@ export FLOW_HOME BUILD LIB_DIR NETLIST SDC
 export FLOW_DIR := flow
 
 .DELETE_ON_ERROR:
-.PHONY: floorplan place scan-sim cts route final grt ir picture picture-routed check-floorplan gate flow equiv xstate ci signoff clean-layout
+.PHONY: floorplan place scan-sim cts route final views grt ir picture picture-routed check-floorplan gate flow equiv xstate ci signoff clean-layout
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when that
 # changes, so a new date alone redoes nothing.
@@ -135,6 +135,16 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DIR)/$(TOP).def --lef $(KIT_LEFS) --gds $(CELL_GDS) \
 		--tech $(PLATFORM)/KLayout/asap7.lyt --empty fakeram_256x64 fakeram7_256x256 --top $(TOP) --out $@
 
+# timing views of the routed block, one session per corner
+VIEW_CORNERS := SS TT FF
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(TOP)_$(corner).lib)
+
+views: $(VIEWS)
+
+$(FINAL_DIR)/$(TOP)_%.lib: export CORNER = $*
+$(FINAL_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).def flow/views.tcl
+	$(call pnr_run,flow/views.tcl,$(FINAL_DIR)/views_$*.log)
+
 # static IR drop of the placed layout at the typical corner
 IR_DIR := $(BUILD)/ir
 IR_INPUTS := $(FLOW_COMMON) $(PLACE_DIR)/$(TOP).odb flow/ir.tcl
@@ -188,7 +198,7 @@ check-floorplan: $(CHECK_DEF)
 gate: $(FINAL_DIR)/$(TOP).def
 	$(PYTHON) flow/gate.py --final $(FINAL_DIR) --drc $(ROUTE_DIR)/drc.rpt --pending signoff/pending
 
-flow: final check-floorplan gate
+flow: final views check-floorplan gate
 	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DIR)/$(TOP).def
 	$(PYTHON) flow/cell_report.py $(FINAL_DIR)/$(TOP).def
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_SIM_DIR=$(BUILD)/scan_sim_final

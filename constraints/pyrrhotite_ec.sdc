@@ -52,7 +52,11 @@ if {$mode eq "shift"} {
 }
 
 # boundary electrical
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view for the parent leaves the drivers out, because the view
+# would count the clock port's driver into every arc.
+if {!([info exists ::timing_view] && $::timing_view)} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.

@@ -32,6 +32,9 @@ class ParseError(Exception):
     pass
 
 
+PHYSICAL_ONLY = r"(FILLER|TAPCELL|DECAP)"
+
+
 def read_text(path):
     data = Path(path).read_bytes()
     if data[:2] == b"\x1f\x8b":
@@ -240,14 +243,19 @@ def main():
     if unknown:
         raise ParseError(f"masters in no list: {', '.join(unknown[:8])}")
 
-    cells = {m: n for m, n in counts.items() if m not in macros}
+    # Fillers, taps and decaps are counted for removed masters but not in the
+    # SLVT share, since the 700,000 fillers of a routed layout would dilute it.
+    every_cell = {m: n for m, n in counts.items() if m not in macros}
+    physical = {m: n for m, n in every_cell.items() if re.match(PHYSICAL_ONLY, m)}
+    cells = {m: n for m, n in every_cell.items() if m not in physical}
     standard = sum(cells.values())
     by_flavour = {name: sum(n for m, n in cells.items() if m.endswith(suffix)) for name, suffix in FLAVOURS}
-    bad = {m: n for m, n in cells.items() if m in removed}
+    bad = {m: n for m, n in every_cell.items() if m in removed}
     slvt_share = by_flavour["SLVT"] / standard if standard else 0.0
     passed = not bad and slvt_share <= SLVT_LIMIT and standard > 0
 
-    lines = [f"design: {args.design}", f"standard-cell instances: {standard}"]
+    lines = [f"design: {args.design}", f"standard-cell instances: {standard}",
+             f"fillers, taps and decaps (out of the share): {sum(physical.values())}"]
     for name, _ in FLAVOURS:
         share = by_flavour[name] / standard if standard else 0.0
         lines.append(f"  {name:5} {by_flavour[name]:8} {100 * share:6.2f}%")
