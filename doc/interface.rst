@@ -464,8 +464,10 @@ core applies a configuration as follows.
 * Codec mode and tile setup take effect for a lane at its next tile start.
 * The mode byte takes effect for the next frame, at its first tile start.
 * An enable takes effect at once.
-* A disable takes effect in the first cycle in which the lane is idle and
-  takes no request. From then on the lane holds ``req_ready`` and
+* A disable takes effect in the first cycle in which the lane is idle, takes
+  no request, and has no engine work pending: no load pass or tile handshake,
+  no AV1 context-update tile whose final-CDF stream has not ended, and no VP9
+  frame that it takes part in whose merge is not done. From then on the lane holds ``req_ready`` and
   ``bs_in_ready`` low, and it resumes where it stopped when it is enabled
   again.
 

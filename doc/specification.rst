@@ -610,8 +610,13 @@ and tile setup that it latched at its tile start and takes the new ones at its
 next tile start. The engine keeps the mode byte it latched for the current
 frame. Enabling a lane takes effect at once. A disable takes effect in the
 first cycle in which the lane is idle (nothing queued, in the pipeline, in the
-packer, loading or being read by the engine) and takes no request. Until then
-the lane works normally. A disabled lane holds ``req_ready`` and
+packer, loading or being read by the engine), takes no request, and the engine
+holds no work for it. Engine work covers a load pass or tile handshake in
+progress, an AV1 context-update tile from its start until its final-CDF stream
+has ended, and a VP9 frame that the lane takes part in until the frame's merge
+is done, because the engine reads the lane's rows and counts then. So a lane
+disabled between two tiles of a VP9 frame stays enabled to the end of that
+frame. Until then the lane works normally. A disabled lane holds ``req_ready`` and
 ``bs_in_ready`` low, and its clock is stopped with its state kept, so after a
 new enable it continues where it stopped.
 
@@ -718,24 +723,59 @@ each side restarts from idle.
 Scan
 ----
 
-The block has full scan with synchronous resets. Scan flops are swapped in
-after the floorplan and the chains are stitched by location after global
-placement. There are ten chains, and a chain never crosses a clock domain.
+The block has full scan with synchronous resets. Scan flops (SDFHx*, which
+have only an inverted output) are swapped in after the floorplan, and the
+chains are stitched by location right after global placement. There are ten
+chains, and a chain never crosses a clock domain. The stitch finds each
+flop's domain by tracing the clock nets through buffers and the lane clock
+gates, and checks it against the instance names.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 40 30
 
    * - Chain (``scan_in``/``scan_out`` bit)
      - Flops
+     - Length
    * - 2n and 2n+1
-     - lane ``n`` (its gated clock)
+     - lane ``n``, split in two halves by location
+     - 1,261 each
    * - 8
      - engine and the rest of the core domain
+     - 2,197
    * - 9
      - ring (``ring_clk``)
+     - 73
 
-``scan_out`` is driven low in the RTL until the chains are stitched.
+Every chain has an odd length, so every chain inverts. A synchronizer's first
+stage is always followed in its chain by its own second stage, so its output
+feeds nothing else and no chain ends on it. Each chain walks its region in
+serpentine strips from its ``scan_in`` pin, and the last flop drives the
+``scan_out`` port buffer, which the RTL ties low. The lengths are from the
+placed layout of the routed run in the run table. Chain 8 sets the shift time
+(2,197 cycles at 100 MHz, about 22 us a load).
+
+The scan shift simulation loads and unloads a pseudo-random pattern through
+every chain of the placed and of the routed netlist, with cells at zero delay
+and the macros as their models (``make scan-sim``).
+
+Clock tree
+----------
+
+The register tree is built once scan is stitched, with the SRAM clock pins
+left off it, because the tree builder would otherwise put the macros on a
+tree of their own, clocked well ahead of the registers. Each SRAM then gets a
+BUFx4 of its own beside its clock pin, driven by the net that feeds the leaf
+buffer nearest to it. Hanging the SRAMs straight on leaf nets slowed those
+leaves past the clock slew limit of 60 ps (typical corner) at their
+registers. Clock wires are estimated on M5, and from the tree on every repair
+sees the SS and FF corners together. The lane clock gates sit on the tree
+like registers, so a lane's registers are clocked one gate later than the
+engine's and the tree balances that.
+
+The tree's figures for the routed layout are in the run record. The
+sign-off command measures the skew at port registers against the
+specification's bar of 5% of the period from the mean arrival.
 
 Timing budget
 -------------
@@ -822,7 +862,18 @@ plus 2 x 33.25 x 84 um, which is 33,676 um2.
 The notch is 132.1 x 101.6 um, so the inner corner lies at (198.1, 152.4). The
 die is drawn as a polygon and the notch has no rows. Macros are 48% of the L,
 so the floorplan is mainly macro planning. The floorplan script recomputes the
-outline from the synthesized cell area.
+outline from the synthesized cell area. From the synthesized netlist of the
+routed run it gives a bounding box of 333.5 x 256.8 um (85,644 um2), an L of
+71,831 um2 and the inner corner at (200.07, 153.90).
+
+The request and result pins on the two notch edges end 80 nm inside the
+notch edge, not on it. The router treats the notch as an obstruction and
+holds metal to the wide-metal spacing of 72 nm from it, so a pin drawn up to
+the edge could not be routed clean. The syntax engine reaches these pins from
+above (M5 onto the M4 pins of the vertical edge, M6 onto the M5 pins of the
+horizontal edge) or across the 80 nm gap. Neighbouring bank strips keep a
+0.2 um gap, because macro widths are no whole number of sites and a sliver
+between two macro edges broke the same spacing rule.
 
 Macro stacks
 ~~~~~~~~~~~~
@@ -902,10 +953,25 @@ not by hardening, so there is no timing across a hierarchy to close and no
 IR-drop budget to share between levels. The whole 2% belongs to the block's
 own grid, judged from its bumps.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit c557fe3. The last changes before the freeze had
+a reason each: the field writes of the above-row store and of the engine's
+merge row buffer became loops over constant fields, because the mutation
+check's re-emitted RTL read the variable part-select writes wrongly, and
+``ctx_out_last`` became qualified by ``ctx_out_valid``, because the four-state
+reset simulation found it unknown after reset. A later RTL change needs a
+reason from a report, a review or a failing test, and the run that shows it.
+
+A change that moves the slot rotate into S1 was built and measured on the
+routed flow's predecessor and not taken. The run records give its figures.
+
 Measured figures
 ----------------
 
 These figures come from runs and are entered when the run has been made.
+Run 005 is the routed layout of commit 19a9a9c (RTL as frozen).
 
 .. list-table::
    :header-rows: 1
@@ -915,26 +981,34 @@ These figures come from runs and are entered when the run has been made.
      - Run
      - Value
    * - cell count at ``LANES`` = 4
-     - first synthesis
-     - 86,453 cells, 12,358 registers (run 002)
-   * - cell area, outline W x H
+     - synthesis
+     - 85,742 cells, 12,358 registers (run 005); 86,453 in run 002
+   * - outline W x H
      - floorplan script
-     - 9,976 um2 of cells before scan, 333.5 x 256.8 um, L of 71,907 um2 (run 002)
-   * - band width
-     - floorplan script
-     - 10.85 um (run 002)
-   * - WNS and TNS at SS, placed
-     - first placement
-     - -28 ps and -0.30 ns (run 003)
-   * - overflow per layer
-     - first global route
-     - 0 on every layer, M2 to M7 (run 002)
-   * - worst static IR drop per rail
-     - IR-drop analysis on the first placed layout
-     - 1.04% VDD, 0.82% VSS, an estimate from a flat activity (run 002)
-   * - SLVT share, removed masters
-     - netlist cell report
-     - 14.7% SLVT, no removed master (run 002)
+     - 333.5 x 256.8 um (85,644 um2), L of 71,831 um2, inner corner at
+       (200.07, 153.90) (run 005)
+   * - utilization over the L
+     - floorplan check
+     - 64.9% placed, 66.0% routed (run 005)
+   * - logic cells routed, SLVT share, removed masters
+     - cell report on the routed DEF
+     - 107,120 cells (without 736,140 fillers and taps), 23.8% SLVT, no
+       removed master (run 005)
+   * - worst setup and hold slack, routed
+     - flow's own extraction, SS and FF
+     - +15.2 ps setup at SS, +9.6 ps hold (run 005)
+   * - router violations
+     - detailed route
+     - 0 (run 005)
+   * - clock tree, ``clk``
+     - clock tree stage, SS
+     - 303 to 321 ps insertion delay, 18 ps skew at the registers (run 005)
+   * - scan chains
+     - scan shift simulation on the routed netlist
+     - ten chains pass (run 005)
+   * - equivalence with the RTL
+     - equivalence check on the routed netlist
+     - proved, 34 s (run 005)
    * - symbols per 1000 cycles (goal 1333)
      - testbench, workload
      - 1333 (bench +test=workload)
