@@ -121,7 +121,7 @@ testbench run (``+test=``) or flow run that shows it.
        port edge and its logic, corridors counted per layer, and the 256x256
        pair moved to the south edge between lanes 1 and 2.
      - first placement and global route: congestion map and per-layer
-       overflow
+       overflow; detailed routing with no violation (runs 004 and 005)
    * - BU-2
      - Three 84 um stacks in one column need 252 um of a 254 um height with
        no halo, and H falls below that if the cells come in under about
@@ -140,7 +140,9 @@ testbench run (``+test=``) or flow run that shows it.
      - Bumps at most 45 um apart per rail, each over a strap at least 16 um
        long, and the drop checked on the first placed layout.
      - IR-drop analysis on the first placed layout, then the sign-off IR
-       check
+       check on the routed layout. Run 004 found 2.49% on VDD at the east
+       edge, where the regular bump pitch stopped 29 um short, and the bump
+       plan now adds a VDD column there (run 005)
    * - BU-4
      - A 12 um west strip and 5.5 um channels beside macros are rows that get
        no taps, while every cell needs a tap within 30 um.

@@ -11,7 +11,9 @@ from pathlib import Path
 STRAP_PITCH = 10.0
 VDD_OFFSET = 5.0
 VSS_OFFSET = 0.0
-STRAP_WIDTH = 1.6
+# The straps are as wide as M8 allows, because at 1.6 um the VSS drop read
+# just over 2% at sign-off between bumps in the lane 0 and 1 area.
+STRAP_WIDTH = 2.0
 BUMP_PITCH = 40.0
 PAD = 16.0
 FEED_STEP = 4.0
