@@ -971,7 +971,8 @@ Measured figures
 ----------------
 
 These figures come from runs and are entered when the run has been made.
-Run 005 is the routed layout of commit 19a9a9c (RTL as frozen).
+Run 005 is the routed layout of commit 19a9a9c and run 006 that of commit
+53c7986, both with the RTL as frozen.
 
 .. list-table::
    :header-rows: 1
@@ -1009,6 +1010,20 @@ Run 005 is the routed layout of commit 19a9a9c (RTL as frozen).
    * - equivalence with the RTL
      - equivalence check on the routed netlist
      - proved, 34 s (run 005)
+   * - sign-off slack, every mode and corner
+     - whole sign-off
+     - +20.3 ps setup, +9.2 ps hold (run 005)
+   * - static IR drop, worst rail
+     - sign-off IR check from the bumps
+     - 1.63% (11.4 mV) with 2.0 um mesh straps (run 006); 2.02% on VSS with
+       1.6 um straps (run 005). An estimate, since the SRAM power is the
+       stated 2 and 6 mW
+   * - power in the workload
+     - sign-off power
+     - 258 mW, of which 218 mW in the macros (run 006), an estimate
+   * - DRC
+     - sign-off deck
+     - 171 V1 corner-spacing markers in 177 of 884 windows, open (run 005)
    * - symbols per 1000 cycles (goal 1333)
      - testbench, workload
      - 1333 (bench +test=workload)

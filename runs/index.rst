@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at full size (LANES = 4). Slack is at the SS corner with the flow's constraints, ideal clocks and estimated wires.
+Each row is one run of the flow at full size (LANES = 4). Up to run 003 slack is at the SS corner with the flow's constraints, ideal clocks and estimated wires. From run 004 it is the sign-off command's, over every mode and corner on its own extraction, unless marked "flow" (the flow's own extraction at SS and FF). Cells from run 004 on are the routed logic cells without fillers and taps; "deck" counts the DRC deck's markers in the sampled windows.
 
 ===  ====================  ============  ==========  =========  ==========  ========  =========  ======================
 Run  Stage reached         WNS (ps)      TNS (ns)    Hold (ps)  Overflow    DRC       Cells      L area (um2)
@@ -12,6 +12,11 @@ Run  Stage reached         WNS (ps)      TNS (ns)    Hold (ps)  Overflow    DRC 
                            -207 routed   -55.6       (placed)
 003  global route          -28 placed,   -0.30,      +22 worst  0           not run   111,940    71,907
                            -149 routed   -2.38       (placed)
+004  sign-off (routed)     +17.0         0           +8.1       0           0 router  105,622    71,831
+                                                                            188 deck
+005  sign-off (routed)     +20.3         0           +9.2       0           0 router  107,120    71,831
+                                                                            171 deck
+006  IR check (routed)     +23.0 flow    0           +8.3 flow  0           0 router  106,093    71,831
 ===  ====================  ============  ==========  =========  ==========  ========  =========  ======================
 
-Records: ``001-first-placement.rst``, ``003-placed-setup-repair.rst``. Run 002 is the flow as continuous integration runs it, on a clean checkout of commit 5076db5 (86,453 synthesized cells, static drop 1.04% on VDD and 0.82% on VSS, SLVT 14.7%, no removed master). It decided nothing new and has no record of its own.
+Records: ``001-first-placement.rst``, ``003-placed-setup-repair.rst``, ``004-first-route-and-signoff.rst``, ``005-routed-signoff.rst`` (runs 005 and 006). ``signoff.csv`` holds the figures of the whole sign-off run 005. Run 002 is the flow as continuous integration runs it, on a clean checkout of commit 5076db5 (86,453 synthesized cells, static drop 1.04% on VDD and 0.82% on VSS, SLVT 14.7%, no removed master). It decided nothing new and has no record of its own.
