@@ -139,3 +139,8 @@ min = 1333
 [[goal]]
 figure = "bench_decode_latency_cycles"
 max = 7
+
+# outline at RTL freeze: the bounding box of the L that 62% starting utilization gave (333.5 x 256.8 um)
+[[goal]]
+figure = "die_area_um2"
+max = 85650
