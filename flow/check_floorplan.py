@@ -22,6 +22,9 @@ PORT_ROOM = 16.0
 MACROS = {"fakeram_256x64", "fakeram7_256x256"}
 CHAINS = 10
 
+# outline as frozen with the RTL: die width, height and inner corner in um
+FROZEN_OUTLINE = (333.396, 256.5, 200.016, 153.9)
+
 REQUEST = ("req_", "rsp_")
 BITSTREAM = ("bs_in_", "bs_out_")
 SOUTH = ("ctx_", "ring_", "scan_", "clk", "rst_n")
@@ -152,6 +155,12 @@ def check_outline(checks, fp, design):
     found = {(round(x, 3), round(y, 3)) for x, y in design["die"]}
     checks.check("die polygon", found == {(round(x, 3), round(y, 3)) for x, y in expected},
                  f"{len(design['die'])} corners in the DEF")
+    xs = [x for x, _ in design["die"]]
+    ys = [y for _, y in design["die"]]
+    inner = [(x, y) for x, y in design["die"] if 0.0 < x < max(xs) and 0.0 < y < max(ys)]
+    placed = (round(max(xs), 3), round(max(ys), 3), *(inner[0] if len(inner) == 1 else (None, None)))
+    checks.check("outline frozen", placed == FROZEN_OUTLINE,
+                 f"die {placed[0]} x {placed[1]} um, inner corner {placed[2:]}; frozen {FROZEN_OUTLINE}")
     in_notch = [r for r in design["rows"] if r[2] > die["notch_x"] + 1e-3 and r[1] >= die["notch_y"] - 1e-3]
     checks.check("no rows in the notch", not in_notch, f"{len(in_notch)} rows reach into it")
 

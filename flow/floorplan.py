@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Derive the L outline, macro slots and pin positions from the synthesized netlist."""
+"""Place the frozen L outline, the macro slots and the pins for the synthesized netlist."""
 
 import argparse
 import json
@@ -32,6 +32,15 @@ ASPECT = 1.3
 NOTCH = 0.4
 UTILIZATION = 0.62
 CORE_MARGIN = 1.08
+
+# The outline was frozen with the RTL. These are the die and notch that 62%
+# starting utilization gave for the frozen netlist; the derivation stays in
+# the specification, and the script now only reports what the netlist would
+# have given.
+FROZEN_DIE_WIDTH = 333.396
+FROZEN_DIE_HEIGHT = 256.5
+FROZEN_NOTCH_X = 200.016
+FROZEN_NOTCH_Y = 153.9
 WEST_STRIP = 16.0
 SOUTH_STRIP = 16.0
 CHANNEL_MIN = 16.0
@@ -188,18 +197,25 @@ def extent(slots):
             max(s["x"] + s["width"] for s in slots), max(s["y"] + s["height"] for s in slots))
 
 
+def derive_outline(area, utilization):
+    """The outline that the utilization gives for an area, as sized before the freeze."""
+    l_area = area / utilization
+    height = math.sqrt(l_area / (ASPECT * (1 - NOTCH * NOTCH)))
+    die_w = snap(ASPECT * height, SITE_WIDTH, up=True)
+    die_h = snap(height, ROW_HEIGHT, up=True)
+    return {"width": die_w, "height": die_h, "notch_x": snap((1 - NOTCH) * die_w, SITE_WIDTH),
+            "notch_y": snap((1 - NOTCH) * die_h, ROW_HEIGHT)}
+
+
 def plan(cells, swap, lanes, sizes, utilization):
     if lanes != 4:
         raise FloorplanError(f"the strip plan is written for four lanes, the netlist has {lanes}")
     macro_area = lanes * 10 * sizes[SMALL][0] * sizes[SMALL][1] + 2 * sizes[BIG][0] * sizes[BIG][1]
 
     # outline
-    l_area = (cells + swap + macro_area) / utilization
-    height = math.sqrt(l_area / (ASPECT * (1 - NOTCH * NOTCH)))
-    die_w = snap(ASPECT * height, SITE_WIDTH, up=True)
-    die_h = snap(height, ROW_HEIGHT, up=True)
-    notch_x = snap((1 - NOTCH) * die_w, SITE_WIDTH)
-    notch_y = snap((1 - NOTCH) * die_h, ROW_HEIGHT)
+    die_w, die_h = FROZEN_DIE_WIDTH, FROZEN_DIE_HEIGHT
+    notch_x, notch_y = FROZEN_NOTCH_X, FROZEN_NOTCH_Y
+    derived = derive_outline(cells + swap + macro_area, utilization)
     m = CORE_MARGIN
     core = {"x0": m, "y0": m, "x1": round(die_w - m, 3), "y1": round(die_h - m, 3),
             "notch_x": round(notch_x - m, 3), "notch_y": round(notch_y - m, 3)}
@@ -274,7 +290,7 @@ def plan(cells, swap, lanes, sizes, utilization):
         strips.setdefault(slot["strip"], []).append(slot)
     check_stacks(strips, core)
     return {"die": {"width": die_w, "height": die_h, "notch_x": notch_x, "notch_y": notch_y},
-            "core": core, "band": band, "channel": round(channel, 3),
+            "derived_die": derived, "core": core, "band": band, "channel": round(channel, 3),
             "macros": slots, "strips": {k: extent(v) for k, v in strips.items()}}
 
 
@@ -467,6 +483,9 @@ def main():
           f"die {die['width']:.2f} x {die['height']:.2f} um, notch corner "
           f"({die['notch_x']:.2f}, {die['notch_y']:.2f}), L {l_area:.0f} um2, "
           f"band {fp['band']:.2f} um, lane 1 channel {fp['channel']:.2f} um, {len(fp['pins'])} pins")
+    derived = fp["derived_die"]
+    print(f"floorplan: outline frozen; {args.utilization:.0%} of this netlist would give "
+          f"{derived['width']:.3f} x {derived['height']:.3f} um")
     return 0
 
 
