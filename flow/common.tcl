@@ -69,6 +69,12 @@ proc write_stage {dir} {
     file mkdir $dir
     write_db $dir/$top.odb
     write_def $dir/$top.def
+
+    # the SLVT share after every stage that can change a threshold voltage
+    lassign [slvt_count] cells slvt
+    set file [open $dir/slvt.txt w]
+    puts $file [format "slvt_share_pct %.2f\nslvt_cells %d\nlogic_cells %d" [expr {100.0 * $slvt / $cells}] $slvt $cells]
+    close $file
 }
 
 # A stage names points where the tools' own additions may come in, from the
@@ -80,4 +86,81 @@ proc stage_hook {name} {
             uplevel #0 [list source $hook]
         }
     }
+}
+
+# The SLVT share is held 2.5 points under the 25% cap, and a cell goes back
+# to LVT only while its own setup slack stays at least 40 ps.
+set slvt_target 22.5
+set slvt_keep 40
+
+# logic cells and their SLVT share, fillers, taps and macros left out
+proc slvt_count {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [list $cells $slvt]
+}
+
+proc worst_output_slack {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# SLVT is kept for cells near a failing path. Setup repair may pick it
+# anywhere, so after each repair the SLVT cells with the most setup slack
+# go back to LVT, one at a time and largest slack first, while the cell's
+# own slack stays at least keep_ps, until the share is down to target_pct.
+proc return_slvt {target_pct keep_ps} {
+    lassign [slvt_count] cells slvt
+    set before [expr {100.0 * $slvt / $cells}]
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_SL $master] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]
+            || [$inst isDoNotTouch]} {
+            continue
+        }
+        set slack [worst_output_slack $inst]
+        if {$slack > 2 * $keep_ps} {
+            lappend candidates [list $slack $inst]
+        }
+    }
+    set returned 0
+    set refused 0
+    foreach entry [lsort -real -decreasing -index 0 $candidates] {
+        if {100.0 * $slvt / $cells <= $target_pct} {
+            break
+        }
+        set inst [lindex $entry 1]
+        set slvt_master [[$inst getMaster] getName]
+        set lvt_master [regsub {_SL$} $slvt_master {_L}]
+        if {[[ord::get_db] findMaster $lvt_master] eq "NULL"} {
+            continue
+        }
+        replace_cell [get_cells [$inst getName]] [get_lib_cells */$lvt_master]
+        if {[worst_output_slack $inst] < $keep_ps} {
+            replace_cell [get_cells [$inst getName]] [get_lib_cells */$slvt_master]
+            incr refused
+        } else {
+            incr returned
+            incr slvt -1
+        }
+    }
+    puts [format "slvt: %.2f%% -> %.2f%% of %d logic cells, %d back to LVT, %d kept for slack" \
+              $before [expr {100.0 * $slvt / $cells}] $cells $returned $refused]
 }

@@ -100,7 +100,12 @@ stage_hook post_cts
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
+
+# Hold buffers only add delay, so they never need SLVT.
+set_dont_use {BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin 10
+unset_dont_use {BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
+return_slvt $slvt_target $slvt_keep
 detailed_placement
 check_placement
 

@@ -32,7 +32,97 @@ report_clock_skew > $final/skew.rpt
 foreach timing_corner $timing_corners {
     report_clock_latency -corner $timing_corner -digits 1 > $final/clock_latency_$timing_corner.rpt
 }
+
+# Insertion delay at every clock sink, registers and SRAMs apart. With both
+# corners loaded an arrival is the later of the two, which is the SS one.
+set file [open $final/clock_tree.rpt w]
+foreach clock {clk ring_clk} {
+    set arrivals [dict create registers {} srams {}]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin is_register_clock] && [lsearch [get_property [get_property $pin clocks] name] $clock] >= 0} {
+            dict lappend arrivals registers [get_property $pin arrival_max_rise]
+        }
+    }
+    foreach pin [get_pins -hierarchical */clk] {
+        if {[lsearch [get_property [get_property $pin clocks] name] $clock] >= 0} {
+            dict lappend arrivals srams [get_property $pin arrival_max_rise]
+        }
+    }
+    dict for {kind values} $arrivals {
+        if {[llength $values] == 0} {
+            continue
+        }
+        set values [lsort -real $values]
+        puts $file [format "%s %s sinks %d insertion_ps %.1f %.1f skew_ps %.1f" $clock $kind [llength $values] \
+                        [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+}
+close $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $final/electrical.rpt
+
+# hold buffers, counted by where their chain ends and where it starts
+proc is_hold_buffer {inst} {
+    return [string match hold* [$inst getName]]
+}
+
+proc hold_chain_end {inst} {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+        return "output port"
+    }
+    set end "logic"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[is_hold_buffer $load]} {
+            return [hold_chain_end $load]
+        }
+        if {[[$load getMaster] isBlock]} {
+            return "SRAM [regsub {_in.*|\[.*} [[$iterm getMTerm] getName] {}] pin"
+        }
+        if {[[$load getMaster] isSequential]} {
+            set end "register"
+        }
+    }
+    return $end
+}
+
+proc hold_chain_start {inst} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+        return "input port"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [is_hold_buffer [$driver getInst]]} {
+        return [hold_chain_start [$driver getInst]]
+    }
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+        return "SRAM output"
+    }
+    return "logic or register"
+}
+
+set hold_ends [dict create]
+set hold_starts [dict create]
+set hold_total 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_hold_buffer $inst]} {
+        dict incr hold_ends [hold_chain_end $inst]
+        dict incr hold_starts [hold_chain_start $inst]
+        incr hold_total
+    }
+}
+set file [open $final/hold_buffers.rpt w]
+puts $file "hold_buffers $hold_total"
+dict for {place count} $hold_ends {
+    puts $file "ends at $place: $count"
+}
+dict for {place count} $hold_starts {
+    puts $file "starts at $place: $count"
+}
+close $file
 report_cell_usage > $final/cells.rpt
 report_design_area
 

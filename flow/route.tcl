@@ -17,7 +17,10 @@ tee -append -file $reports/global_timing.rpt {report_worst_slack -min -digits 3}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+set_dont_use {BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin 10
+unset_dont_use {BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
+return_slvt $slvt_target $slvt_keep
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
