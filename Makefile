@@ -150,6 +150,7 @@ IR_DIR := $(BUILD)/ir
 IR_INPUTS := $(FLOW_COMMON) $(PLACE_DIR)/$(TOP).odb flow/ir.tcl
 
 ir: $(IR_DIR)/VSS.rpt
+	$(PYTHON) flow/ir_check.py --reports $(IR_DIR)
 
 $(IR_DIR)/inputs.sha256: $(IR_INPUTS) FORCE
 	$(call stage_stamp,$(IR_INPUTS) $(FLOORPLAN_DIR)/VDD.vsrc $(FLOORPLAN_DIR)/VSS.vsrc)
@@ -201,6 +202,8 @@ gate: $(FINAL_DIR)/$(TOP).def
 flow: final views check-floorplan gate
 	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DIR)/$(TOP).def
 	$(PYTHON) flow/cell_report.py $(FINAL_DIR)/$(TOP).def
+	$(PYTHON) flow/clock_report.py --final $(FINAL_DIR)
+	$(PYTHON) flow/stage_report.py --build $(BUILD)
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_SIM_DIR=$(BUILD)/scan_sim_final
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
 
@@ -215,12 +218,54 @@ ci:
 	$(MAKE) flow ir
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/early
 
-# The whole sign-off from a clean build, with the project's own checks. It
-# runs outside CI, and what fails in it is the next work.
+# The whole sign-off from a clean build, then every project script that the
+# sign-off needs on the routed block. The target ends with status 0 only on
+# SIGNOFF PASS with every script passing; SIGNOFF OPEN and every failing
+# script fail it, each printed.
+SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+SIGNOFF_SCRIPTS := signoff-gate signoff-floorplan signoff-cells signoff-scan xstate ir signoff-clocks signoff-equiv
+
+.PHONY: $(SIGNOFF_SCRIPTS)
+
 signoff:
-	rm -rf $(BUILD)/lib $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
-	$(MAKE) flow
-	-signoff run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/$(TOP)
+	rm -rf $(BUILD)/lib $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) \
+		$(IR_DIR) $(BUILD)/scan_sim_final $(BUILD)/signoff/scripts
+	$(MAKE) final views
+	@mkdir -p $(BUILD)/signoff/scripts
+	@start=$$(date +%s); status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR) > $(BUILD)/signoff/$(TOP).log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|N/A|OPEN|ERROR) |^  figures|^SIGNOFF" $(BUILD)/signoff/$(TOP).log; \
+	echo "signoff run: exit $$status after $$(( $$(date +%s) - start )) s"
+	@failed=""; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+		$(MAKE) --no-print-directory $$script > $(BUILD)/signoff/scripts/$$script.log 2>&1 \
+			&& echo "pass $$script" || { failed="$$failed $$script"; echo "FAIL $$script:"; \
+			grep -E "FAIL|rror" $(BUILD)/signoff/scripts/$$script.log | head -n 20; }; \
+	done; \
+	echo "stage times:"; cat $(BUILD)/*/*.time 2>/dev/null | sed 's/^/  /'; \
+	verdict=$$(grep -E "^SIGNOFF " $(BUILD)/signoff/$(TOP).log | tail -n 1); \
+	echo "verdict: $${verdict:-none (the sign-off command gave no verdict)}"; \
+	echo "project scripts failed:$${failed:- none}"; \
+	case "$$verdict" in "SIGNOFF PASS"*) test -z "$$failed" ;; *) exit 1 ;; esac
+
+signoff-gate:
+	$(MAKE) gate
+
+signoff-floorplan:
+	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DIR)/$(TOP).def
+
+signoff-cells:
+	$(PYTHON) flow/cell_report.py $(FINAL_DIR)/$(TOP).def
+
+signoff-scan:
+	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_SIM_DIR=$(BUILD)/scan_sim_final
+
+signoff-clocks:
+	$(PYTHON) flow/clock_report.py --final $(FINAL_DIR)
+	$(PYTHON) flow/stage_report.py --build $(BUILD)
+
+signoff-equiv:
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
 
 clean-layout:
 	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(GRT_DIR) $(IR_DIR) $(PICTURE_DIR)
