@@ -525,6 +525,123 @@ def test_streams_case_clears_counts_on_every_lane():
         assert not any(value & MARKER and value & 0x7FC0 for value in streamed)
 
 
+# fixed probabilities
+
+INTER_FRAME = 0x01 | 0x04 | 0x08 | 0x10 | 0x20
+INTRA_FRAME = 0x01 | 0x04
+LADDER_ROW = 414
+
+
+def constant_row(probabilities, cls):
+    row = 0
+    for index, probability in enumerate(probabilities):
+        row = set_field(row, index, probability * 0x101)
+    if len(probabilities) <= lane.VP9_ROW_PROBS:
+        row = set_field(row, 14, cls)
+    return row
+
+
+def ladder_address(probability):
+    return ((LADDER_ROW + (probability - 1) // 4) << 4) | (probability - 1) % 4
+
+
+def ladder_context(rnd, ladder_class):
+    """Random adapted rows, and probability p as {p, p} at its ladder address."""
+    rows = [constant_row([rnd.randint(1, 255) for _ in range(4)], engine.COEFFICIENT)
+            for _ in range(lane.ROWS)]
+    for row in range(lane.VP9_COUNT_ROW, lane.ROWS):
+        rows[row] = constant_row([rnd.randint(1, 255) for _ in range(16)], engine.MODE)
+    for first in range(1, 256, 4):
+        values = [value if value < 256 else 128 for value in range(first, first + 4)]
+        rows[ladder_address(first) >> 4] = constant_row(values, ladder_class)
+    return rows
+
+
+def bool_frame(mode, rows, bools):
+    """Lane 0 encodes the (address, bit) bools and lane 1 decodes its bytes."""
+    encoder = vp9_bool.BoolEncoder()
+    for address, bit in bools:
+        encoder.encode(bit, field(rows[address >> 4], address & 0xF) & 0xFF)
+    data = encoder.finish()
+    requests = [[tile_start(True, encode=True, mask=0b0011)]
+                + [Request(ENCODE_BOOL, address, 0, bit) for address, bit in bools]
+                + [tile_end(True)],
+                [tile_start(True, mask=0b0011)]
+                + [Request(DECODE_BOOL, address) for address, _ in bools]
+                + [tile_end(True)], [], []]
+    ring = engine.Config.ring_bytes(mode, 0xF, [0] * 4)
+    result = block.run(requests, [[], lane.pack_words(data), [], []],
+                       engine.beats_from_rows(rows), ring)
+    assert lane.unpack_words(result.bs_out[0]) == data
+    assert result.responses[1] == [bit for _, bit in bools]
+    return engine.rows_from_beats([beat for _, beat in result.ctx_out])
+
+
+def test_merge_keeps_uncounted_probability():
+    # merge_probs with no counts has factor 0, so the saved probability comes back.
+    for saved in range(1, 256):
+        for count_sat, update_factor in ((24, 112), (24, 128), (20, 128)):
+            assert vp9_bool.merge_prob(saved, 0, 0, count_sat, update_factor) == saved
+
+    # saved equal to current: unchanged in every class, adapted or not
+    for mode in (INTER_FRAME, INTRA_FRAME, 0x01):
+        config = engine.Config(mode=mode)
+        for cls in range(4):
+            for probability in (1, 128, 159, 254, 255):
+                value = probability * 0x101
+                assert engine.merge_field(value, 0, 0, cls, config) == value
+
+    # A header update of an uncounted field is dropped by an adapting class.
+    config = engine.Config(mode=INTER_FRAME)
+    assert engine.merge_field((159 << 8) | 40, 0, 0, engine.MODE, config) == 159 * 0x101
+
+
+def test_ladder_codes_any_probability():
+    rnd = random.Random(21)
+    rows = ladder_context(rnd, engine.MODE)
+    adapted_rows = (3, 130, 500)
+    literals = [(ladder_address(128), rnd.randrange(2)) for _ in range(150)]
+    fixed = [(ladder_address(rnd.randint(1, 255)), rnd.randrange(2)) for _ in range(400)]
+    adapted = [(((row << 4) | rnd.randrange(4)), rnd.randrange(2))
+               for row in rnd.choices(adapted_rows, k=120)]
+    bools = literals + fixed + adapted
+    rnd.shuffle(bools)
+    merged = bool_frame(INTER_FRAME, rows, bools)
+
+    # The ladder's counts stay in its own fields, so the adapted rows merge as
+    # if the fixed-probability bools had not been coded.
+    alone = bool_frame(INTER_FRAME, rows, [item for item in bools if item in adapted])
+    for row in adapted_rows:
+        assert merged[row] == alone[row] != rows[row]
+
+    # Uncoded fields come back as loaded, and most coded ladder fields do not.
+    coded = {address for address, _ in bools}
+    for row in range(lane.ROWS):
+        for prob in range(lane.VP9_ROW_PROBS if row < lane.VP9_COUNT_ROW else lane.FIELDS):
+            if (row << 4) | prob not in coded:
+                assert field(merged[row], prob) == field(rows[row], prob), (row, prob)
+    ladder = {address for address, _ in literals + fixed}
+    moved = {address for address in ladder
+             if field(merged[address >> 4], address & 0xF) != field(rows[address >> 4], address & 0xF)}
+    assert len(moved) > len(ladder) // 2
+    assert all(merged[row] >> 224 == rows[row] >> 224 for row in range(lane.VP9_COUNT_ROW))
+
+
+def test_ladder_in_an_intra_frame():
+    rnd = random.Random(22)
+    rows = ladder_context(rnd, engine.MODE)
+    bools = [(ladder_address(rnd.randint(1, 255)), rnd.randrange(2)) for _ in range(500)]
+    bools += [(((3 << 4) | rnd.randrange(4)), rnd.randrange(2)) for _ in range(60)]
+    rnd.shuffle(bools)
+    merged = bool_frame(INTRA_FRAME, rows, bools)
+
+    # Only coefficient rows adapt after an intra frame, so the counted ladder
+    # rows of class mode come back unchanged.
+    for row in range(LADDER_ROW, LADDER_ROW + 64):
+        assert merged[row] == rows[row], row
+    assert merged[3] != rows[3]
+
+
 # case files
 
 def case_files(folder):
