@@ -295,6 +295,14 @@ codes nothing and returns nothing. It uses mode 2 in a decode tile and mode 3
 in an encode tile. The syntax engine sends one for every decision that VP9
 counts but does not code.
 
+A VP9 bool whose probability the frame context does not adapt (a literal bit
+at 128, a token category or tail node, a segmentation or key-frame
+probability) goes to the field that holds its value in the probability
+ladder. Software writes the ladder, value ``p`` as ``{p, p}``, into every VP9
+context it loads (Pyrrhotite-EC block specification, section Fixed
+probabilities). A ladder field is counted and merged like any other, so its
+value in the merged context is never used.
+
 A tile start's codec is the applied codec mode at the moment the lane takes
 the tile start. The tile's lane mask names every lane that codes a tile of
 the frame. The engine takes the mask of the frame's first accepted tile start,

@@ -404,15 +404,62 @@ merged probability of that context can differ from the standard's.
 Fixed probabilities
 ~~~~~~~~~~~~~~~~~~~
 
-A VP9 bool is always coded with a probability from the store. Probabilities
-that VP9 keeps outside its frame context, such as the literal bits at 128,
-the token category bits and the segmentation tree, are placed by software in
-the free rows 414 to 495 of every context it loads. Their counts carry no
-meaning and the values streamed out for them are replaced at the next load.
-The free rows hold 328 probabilities. This does not reach the key-frame mode
-probabilities (990) or the token tail probabilities that VP9 derives from the
-Pareto table for each coefficient context, so with the present request set a
-lane cannot code those. This is an open limitation of the specification.
+Some VP9 bools are coded with a probability that the frame context does not
+adapt. These are the literal bits at probability 128 (the coefficient sign,
+for example), the token category bits, the segmentation tree and prediction
+probabilities, the key-frame mode and partition tables, and the token tail.
+The tail is the eight nodes of the coefficient token tree below the pivot
+node, and VP9 looks their probabilities up in the Pareto table with the
+context's current pivot probability. All of these are coded with the present
+request set.
+
+A bool only needs some field that holds its probability value, and there are
+just 255 values. Software therefore writes a ladder of all 255 into every VP9
+context it loads, value ``p`` as ``{p, p}`` in a field of its own. We put
+value ``p`` in row ``414 + (p - 1) / 4``, field ``(p - 1) mod 4``, which fills
+rows 414 to 477 and leaves the last field of row 477 spare, and we mark the
+ladder rows class mode. The syntax engine codes a bool of fixed probability
+``p`` as an ordinary VP9 bool on the field of ``p``. A VP9 lane loads its
+probabilities once per frame and its bools change only the counts, so it codes
+with exactly ``p``. The ladder's counts stay in its own fields and never reach
+an adapted probability. A ladder field may saturate its count, which changes
+nothing but its own merged value.
+
+The syntax engine has to know each value it sends. It holds the constant
+tables (990 key-frame mode and 48 key-frame partition probabilities, the token
+categories and the Pareto table), and for every frame it takes the
+segmentation probabilities of the frame header and the current pivot
+probability of each of the 528 coefficient contexts. Software has all of them
+when it builds the context.
+
+The frame-end merge treats a ladder field like any probability of its row's
+class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Ladder field ``{p, p}``
+     - Class adapted at frame end
+     - Class not adapted
+   * - neither coded nor counted in the frame
+     - ``{p, p}``, because merge_prob returns the saved probability when its
+       counts are zero
+     - ``{p, p}``
+   * - coded or counted
+     - the merged probability
+     - ``{p, p}``
+
+After an inter frame the coded ladder fields come back merged. After an intra
+frame VP9 adapts only the coefficient probabilities, so the ladder comes back
+as it was loaded. Software never takes the ladder from the merged context and
+writes it again into every context it loads.
+
+The ladder leaves 72 free fields in rows 478 to 495, 14 in the count-macro
+rows and 3 in the motion-vector rows. No class of fixed probability is left
+that the present requests cannot code, so the request set stays as it is. A
+bool that carried its probability in the request would free the ladder's 64
+rows, but the context has no other use for them.
 
 Requests
 --------
