@@ -1,0 +1,254 @@
+Pyrrhotite-EC integration notes
+===============================
+
+Pyrrhotite-EC is a hard block of the streaming SoC, built flat as
+``pyrrhotite_ec`` in ASAP7 at 1.05 GHz. Its outline is an L whose northeast
+notch holds the syntax engine, which drives the four lanes through the request
+and result pins on the two notch edges. The codec DMA sits below the south
+edge, where the frame-context port stands at the foot of the block's 256x256
+SRAM pair, and the bitstream ports of the four lanes are on the west edge.
+Every figure below names the run in the run table that produced it.
+
+Deliverables
+------------
+
+``make handoff`` collects the block's views in ``build/handoff/``.
+
+=====================  ======================================================
+View                   Contents
+=====================  ======================================================
+GDS                    routed layout with the standard cells merged in. The
+                       42 SRAMs are abstracts, so their cells are empty and
+                       the parent merges the SRAM layouts
+abstract LEF           outline, pins and supply straps. Every layer the block
+                       occupies is blocked over its whole area
+Liberty SS, TT, FF     timing model of the routed block per corner, from its
+                       extracted wires, without input drivers
+netlist                the routed netlist, without and with supply pins
+SPEF                   the block's extracted parasitics
+parent SDC             standalone constraints for the parent with the
+                       clocks, port budgets and clock crossings
+cell-list report       routed logic cells by flavour, SLVT share and removed
+                       masters
+=====================  ======================================================
+
+Outline and pins
+----------------
+
+For the netlist of runs 005 and 006 the bounding box is 333.396 x 256.500 um
+(85,516 um2 in the sign-off figures of run 005) and the L covers 71,831 um2.
+The die polygon runs from (0, 0) east to (333.396, 0), north to (333.396,
+153.900), west along the horizontal notch edge to the inner corner at
+(200.016, 153.900), north along the vertical notch edge to (200.016, 256.500)
+and west to (0, 256.500). The notch is 133.38 x 102.60 um, and the block's
+rows stop 1.08 um inside every edge. The floorplan script derives the outline
+from the synthesized cell area, so a new netlist can move it by a fraction of
+a micron, and the abstract LEF of the hand-off is the reference. The
+specification's floorplan section quotes 333.5 x 256.8 um with the corner at
+(200.07, 153.90), which is the outline of the netlist of runs 002 and 003 (L
+of 71,907 um2).
+
+Every pin is 0.24 um long and 0.024 um wide, at a pitch of 0.48 um within its
+group. The request and result pins of lanes 0 and 1 are M4 pins on the
+vertical notch edge, lane 0 to the north, and those of lanes 2 and 3 are M5
+pins on the horizontal notch edge, lane 2 to the west. Each lane's 34 pins
+form one group with its results beside its requests. These pins end 80 nm
+inside the notch edge, because the block's router keeps the wide-metal
+spacing from the notch, so the syntax engine reaches them from above (M5 onto
+the vertical edge, M6 onto the horizontal edge) or across the gap. The
+bitstream ports are M4 pins on the west edge in lane order from the north.
+The south edge carries M5 pins only. The ring, ``ring_clk``, ``ring_rst_n``
+and scan ports sit west of the SRAM pair, and the context ports in front of
+it with ``clk``, ``rst_n`` and ``scan_en`` in their middle. On the outline of
+runs 005 and 006 the floorplan rules put the groups about here.
+
+==============================  =====  =======================================
+Group                           Layer  Position (um)
+==============================  =====  =======================================
+lane 0 requests and results     M4     x = 199.816, y = 221 to 237
+lane 1 requests and results     M4     x = 199.816, y = 174 to 189
+lane 2 requests and results     M5     y = 153.700, x = 227 to 243
+lane 3 requests and results     M5     y = 153.700, x = 290 to 306
+bitstream ports, lanes 0 to 3   M4     x = 0.120, y = 252 down to 4
+ring, ring reset and scan       M5     y = 0.120, x = 62 to 76
+context, clock, reset           M5     y = 0.120, x = 78 to 154, with
+                                       ``clk``, ``rst_n``, ``scan_en`` at
+                                       x = 115 to 117
+==============================  =====  =======================================
+
+The exact position of every pin, taken from the routed DEF, follows.
+
+.. include:: integration_pins.rst
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and its supply pins are the M9
+straps of its mesh. The mesh is made of M8 (horizontal) and M9 (vertical)
+straps, 2.0 um wide, at a pitch of 10 um per net. VDD straps are centred on
+5 + 10k um and VSS straps on 10k um in die coordinates, so the nets alternate
+every 5 um with 3 um between neighbouring straps.
+
+The block expects one bump per rail every 40 um, each a 16 um pad over a strap
+of its own net, fed at points 4 um apart along the 16 um of M9 under the pad.
+No bump sits over the notch or within 10 um of the die and notch edges. The
+plan of runs 005 and 006 has 46 VDD and 39 VSS bumps.
+
+====  ==========================================  ===========================
+Rail  Bump columns, x (um)                        Bump rows, y (um)
+====  ==========================================  ===========================
+VDD   15 to 295 in steps of 40, and 315 (the      15 to 215 in steps of 40
+      east column of run 005). Rows above the
+      inner corner stop at 175
+VSS   30 to 310 in steps of 40. Rows above the    35 to 235 in steps of 40
+      inner corner stop at 190
+====  ==========================================  ===========================
+
+With ideal sources at these feed points the static drop of run 006 is 1.63%
+(11.4 mV) on the worst rail, against the specification's limit of 2% per
+rail. Run 005, with 1.6 um straps, reached 2.02% on VSS. The drop rests on the
+SRAM power that the specification states (2 mW per 256x64 and 6 mW per
+256x256 macro while accessed), so it is an estimate. The workload takes
+258 mW, of which 218 mW is macro power (run 006), which is about 370 mA at
+0.7 V.
+
+The IR check computes its percentages of 0.7 V (11.4 mV is 1.63% of 0.7 V).
+In the chip the drop of the parent's grid, from its bumps to the block's feed
+points, adds to the block's own. If the chip holds each rail to 2% from the
+bump to the cell, the block's grid takes 1.63% and the parent keeps 0.37%,
+which is 2.6 mV at 0.7 V (2.3 mV at the slow corner's 0.63 V). With a bump
+directly over each feed point the parent's share is only its bump and via
+resistance.
+
+Clocks and resets
+-----------------
+
+The two clocks are asynchronous to each other. Each lane runs on its own
+gated copy of ``clk``, and the engine, the configuration and the reset
+pipelines run on ``clk`` directly.
+
+============  ==================  ===========================  ===============
+Clock         Frequency           Insertion delay at SS         Skew at SS
+============  ==================  ===========================  ===============
+``clk``       1.05 GHz (952 ps)   303 to 321 ps (run 005)      18 ps (run 005)
+``ring_clk``  100 MHz             not recorded                 not recorded
+============  ==================  ===========================  ===============
+
+The domains meet only through two-flop synchronizers and a bus that is held
+stable under a four-phase handshake. The block's constraints bound these
+paths to one ``clk`` period and cut hold between the clocks, and the parent
+must treat the clocks as asynchronous.
+
+Both resets are active low and synchronous, so each clock must run while its
+reset is low. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
+``ring_rst_n`` for at least 4 ``ring_clk`` cycles. At power-up ``ring_rst_n``
+must be asserted no later than ``rst_n`` is released, because the ring's
+request can start high from its power-up state and the core ignores it only
+for 63 ``clk`` cycles after its own reset. After both resets the core runs on
+its defaults (AV1, all lanes enabled) until software commits a configuration
+with ``ring_update``.
+
+A reset of one domain leaves the other running. ``rst_n`` alone clears the
+lanes and the engine, loses any open tile, pending result and context stream,
+empties the frame context and returns the core to its defaults. If software
+has committed a configuration since the last ring reset, the ring applies it
+again within 16 ``ring_clk`` cycles, and traffic that depends on it must wait
+that long. ``ring_rst_n`` alone clears the ring's chain, its pending update
+and its committed-valid flag, while the core keeps the configuration it
+applied last and the lanes keep coding. A transfer in the first three edges
+of a reset may still be taken and is then lost. The ports of the domain
+follow their normal rules again from the second edge after the first one
+that samples the reset high.
+
+Scan
+----
+
+The block has full scan with ten chains stitched by location, and no chain
+crosses a clock domain. The scan flops have only an inverted output and every
+chain has an odd length, so every chain inverts. The lengths are from the
+placed layout of run 005, and the shift simulation of the routed netlist
+passed through all ten chains (run 005).
+
+======================  ======================================  ============  ==========
+Chain (scan bit)        Flops                                   Clock         Length
+======================  ======================================  ============  ==========
+2n and 2n+1 (0 to 7)    lane ``n``, in two halves by location   ``clk``       1,261 each
+8                       engine and the rest of the core domain  ``clk``       2,197
+9                       ring                                    ``ring_clk``  73
+======================  ======================================  ============  ==========
+
+To shift, the tester holds ``scan_en`` at 1 and runs both clocks at 100 MHz.
+``scan_en`` is also the test enable of every lane clock gate, so the gates are
+open. Chain 8 sets the load time (2,197 cycles, about 22 us). Only the
+functional and the shift modes are timed, and the equivalence proof of run
+005 holds ``scan_en`` at 0.
+
+Constraints for the parent
+--------------------------
+
+Each interface has the specification's outside share of its clock period, and
+the block meets timing in the rest. The minimum delay on every port is 0.
+
+============================================  ============  =======  ============  ===========
+Ports                                         Clock         Outside  Outside (ps)  Inside (ps)
+============================================  ============  =======  ============  ===========
+``req_*``, ``rsp_*``                          ``clk``       35%      333           619
+``bs_*``                                      ``clk``       45%      428           524
+``ctx_*``                                     ``clk``       50%      476           476
+``rst_n``, ``scan_en``, scan bits 0 to 8      ``clk``       50%      476           476
+``ring_*`` ports other than ``ring_clk``      ``ring_clk``  40%      4,000         6,000
+``scan_in[9]``, ``scan_out[9]``               ``ring_clk``  50%      5,000         5,000
+every port in scan shift (10 ns)              both          40%      4,000         6,000
+============================================  ============  =======  ============  ===========
+
+The budgets count from the mean arrival of the clock at the block's
+registers. The block therefore assumes that the parent's flops on these
+interfaces are clocked together with its own registers, about one insertion
+delay after the ``clk`` pin. The Liberty views are written with the block's
+clock tree propagated, so a parent timed with them sees that delay. The block
+was timed with a BUFx2_ASAP7_75t_R driving every input and 5 fF on every
+output, with 30 ps of setup and 10 ps of hold uncertainty on both clocks and
+5% on-chip variation. Every signal port has a buffer of its own next to its
+pin.
+
+The SRAM macros have a typical view only, and the constraints derate their
+delays by 10% either way at every corner. Every timing figure of a path
+through a macro is therefore an estimate. That holds for the sign-off slack of
+run 005 (+20.3 ps setup, +9.2 ps hold over every mode and corner), for the
+flow's figures of run 006 (+23.0 ps and +8.3 ps) and for the Liberty views.
+The power and the static drop above are estimates for the same reason.
+
+Known limitations
+-----------------
+
+The block is not signed off, and the items below stand as of runs 005 and
+006. The DRC item is to be refreshed by the next whole sign-off.
+
+* DRC. The sign-off deck finds 171 V1 corner-spacing markers (V1.S.3) in 177
+  of 884 sampled windows (run 005), about 850 over the whole block. The
+  block's router places V1 cuts corner to corner under 30 nm, a rule that the
+  technology LEF does not carry. The GDS fails this rule inside the block, and
+  a chip-level DRC will report it until the block is fixed. The next try is a
+  corner-only cut spacing rule for the router. LVS passes (run 005).
+* The whole sign-off has not been repeated on the layout of run 006. Its power
+  and IR checks pass, and its timing is the flow's own extraction.
+* The SRAMs are abstracts with typical timing and stated power. The parent
+  merges the SRAM layouts into the GDS, and the timing, power and drop need
+  checking again with the SRAMs' own views.
+* The SLVT share is 24.6% of the routed logic cells against a cap of 25%
+  (run 006), so an ECO inside the block has little room for SLVT cells.
+* VP9 probabilities that the frame context does not adapt (literals, token
+  categories and tails, segmentation and key-frame tables) are coded through a
+  ladder of constant fields. Software must write the ladder into rows 414 to
+  477 of every VP9 context, and the syntax engine needs the constant tables,
+  the frame's segmentation probabilities and the current pivot probability of
+  each of the 528 coefficient contexts. No VP9 bool is left that the block
+  cannot code.
+* VP9 counts cannot saturate while a lane codes at most 1,048,575 pixels of a
+  4:2:0 frame, which is 255 lines of a tile 4096 pixels wide (127 lines in
+  4:4:4). Beyond that bound the merged probabilities of a heavily used
+  context can differ from the standard's. Four lanes cover about 4.2 million
+  pixels with certainty, so a 3840 x 2160 frame (8.3 million) is beyond the
+  guarantee.
+* No test patterns are delivered. The chains are checked by a zero-delay
+  shift simulation, and pattern generation is left to the chip.
