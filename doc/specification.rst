@@ -908,10 +908,15 @@ plus 2 x 33.25 x 84 um, which is 33,676 um2.
 
 The notch is 132.1 x 101.6 um, so the inner corner lies at (198.1, 152.4). The
 die is drawn as a polygon and the notch has no rows. Macros are 48% of the L,
-so the floorplan is mainly macro planning. The floorplan script recomputes the
-outline from the synthesized cell area. From the synthesized netlist of the
-routed run it gives a bounding box of 333.5 x 256.8 um (85,644 um2), an L of
-71,831 um2 and the inner corner at (200.07, 153.90).
+so the floorplan is mainly macro planning. Up to the RTL freeze the floorplan
+script derived the outline from the synthesized cell area in this way, and
+the frozen netlist's 9,944 um2 of cells and 901 um2 of scan swap gave a
+bounding box of 333.396 x 256.5 um (85,516 um2), an L of 71,831 um2 and the
+inner corner at (200.016, 153.9). From the freeze on these are fixed
+dimensions of the floorplan script, with the 1.08 um core margins, and the
+floorplan check fails if the routed DEF's outline differs from them. The
+script still prints the outline that 62% of the netlist would give, so a
+drift of the netlist shows.
 
 The request and result pins on the two notch edges end 80 nm inside the
 notch edge, not on it. The router treats the notch as an obstruction and
@@ -986,8 +991,8 @@ Routing and power
 Signals route on M1 to M7. M8 and M9 carry a power mesh fed from bumps at most
 45 um apart per rail, each feed point a strap at least 16 um long under its
 bump. Over the bounding box that is about eight by six bumps per rail, less
-the notch. Static IR drop may be at most 2% of the supply per rail (12.6 mV at
-0.63 V). The analysis takes 2 mW for each 256x64 and 6 mW for each 256x256
+the notch. Static IR drop may be at most 2% of the supply per rail. The sign-off
+analysis runs at the typical corner, so that is 14 mV of 0.7 V. The analysis takes 2 mW for each 256x64 and 6 mW for each 256x256
 macro while accessed. The macros alone give 92 mW, or 1.3 W/mm2 over the L,
 and with the cells we expect about 2.5 W/mm2, so the drop is checked on the
 first placed layout and the mesh pitch is set by that analysis.
@@ -996,9 +1001,10 @@ Flat implementation
 ~~~~~~~~~~~~~~~~~~~
 
 The block is one flat level. Lanes are kept together by placement regions,
-not by hardening, so there is no timing across a hierarchy to close and no
-IR-drop budget to share between levels. The whole 2% belongs to the block's
-own grid, judged from its bumps.
+not by hardening, so there is no timing across a hierarchy to close inside
+it. In the SoC the block's drop and that of the parent's grid above its bumps
+add, so the 2% is shared between the two levels. The integration notes give
+the block's share as measured and what it leaves for the parent.
 
 RTL freeze
 ----------
@@ -1033,8 +1039,8 @@ Run 005 is the routed layout of commit 19a9a9c and run 006 that of commit
      - 85,742 cells, 12,358 registers (run 005); 86,453 in run 002
    * - outline W x H
      - floorplan script
-     - 333.5 x 256.8 um (85,644 um2), L of 71,831 um2, inner corner at
-       (200.07, 153.90) (run 005)
+     - 333.396 x 256.5 um (85,516 um2), L of 71,831 um2, inner corner at
+       (200.016, 153.9) (runs 004 to 007)
    * - utilization over the L
      - floorplan check
      - 64.9% placed, 66.0% routed (run 005)
