@@ -223,6 +223,8 @@ ci:
 # SIGNOFF PASS with every script passing; SIGNOFF OPEN and every failing
 # script fail it, each printed.
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := signoff-gate signoff-floorplan signoff-cells signoff-scan xstate ir signoff-clocks signoff-equiv
 
 .PHONY: $(SIGNOFF_SCRIPTS)
@@ -233,7 +235,7 @@ signoff:
 	$(MAKE) final views
 	@mkdir -p $(BUILD)/signoff/scripts
 	@start=$$(date +%s); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_DIR) > $(BUILD)/signoff/$(TOP).log 2>&1 || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(BUILD)/signoff/$(TOP).log 2>&1 || status=$$?; \
 	grep -E "^(PASS|FAIL|N/A|OPEN|ERROR) |^  figures|^SIGNOFF" $(BUILD)/signoff/$(TOP).log; \
 	echo "signoff run: exit $$status after $$(( $$(date +%s) - start )) s"
 	@failed=""; \
