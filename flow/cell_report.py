@@ -33,6 +33,7 @@ class ParseError(Exception):
 
 
 PHYSICAL_ONLY = r"(FILLER|TAPCELL|DECAP)"
+MASTER_NAME = re.compile(r"^(?P<function>[A-Z0-9_]+?)(?P<drive>x[0-9a-z]+)?_ASAP7_75t_(?P<flavour>L|R|SL)$")
 
 
 def read_text(path):
@@ -223,12 +224,44 @@ def read_list(path):
     return names
 
 
+def master_lines(cells):
+    """Logic cells by flavour and drive strength, then every master."""
+    names = {suffix: name for name, suffix in FLAVOURS}
+    drives = {}
+    for master, count in cells.items():
+        match = MASTER_NAME.match(master)
+        if not match:
+            raise ParseError(f"master {master} has no flavour and drive in its name")
+        flavour = names["_ASAP7_75t_" + match.group("flavour")]
+        drive = match.group("drive") or "-"
+        drives.setdefault(flavour, {}).setdefault(drive, 0)
+        drives[flavour][drive] += count
+
+    def order(drive):
+        # In a drive name p stands for the point, so xp5 is 0.5 and x1p5 is 1.5.
+        match = re.fullmatch(r"x(\d*)(?:p(\d+))?(\D*)", drive)
+        if not match:
+            return (0.0, drive)
+        whole, fraction, suffix = match.groups()
+        return (float(f"{whole or 0}.{fraction or 0}"), suffix)
+
+    lines = ["masters by flavour and drive (logic cells):"]
+    for flavour, _ in FLAVOURS:
+        entries = sorted(drives.get(flavour, {}).items(), key=lambda item: order(item[0]))
+        lines.append(f"  {flavour:5} " + ", ".join(f"{drive} {count}" for drive, count in entries))
+    lines.append(f"masters: {len(cells)}")
+    for master in sorted(cells, key=lambda m: (-cells[m], m)):
+        lines.append(f"  {master:28} {cells[master]:8}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="Verilog netlist or DEF, plain or gzipped")
     parser.add_argument("--lib-dir", default="build/lib", help="folder of dont_use.txt and allowed.txt")
     parser.add_argument("--top", help="top module of a hierarchical netlist")
     parser.add_argument("--macro", action="append", help="master counted as a macro (repeatable)")
+    parser.add_argument("--masters", action="store_true", help="also list the masters by flavour and drive")
     parser.add_argument("-o", "--output", help="report file")
     args = parser.parse_args()
 
@@ -264,6 +297,8 @@ def main():
     for master in sorted(bad):
         lines.append(f"  {master} {bad[master]}")
     lines.append(f"SLVT share: {100 * slvt_share:.2f}% (limit {100 * SLVT_LIMIT:.0f}%)")
+    if args.masters:
+        lines += master_lines(cells)
     lines.append(f"result: {'PASS' if passed else 'FAIL'}")
     report = "\n".join(lines) + "\n"
     if args.output:
