@@ -224,3 +224,65 @@ signoff:
 
 clean-layout:
 	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(GRT_DIR) $(IR_DIR) $(PICTURE_DIR)
+
+# hand-off views
+# What the parent takes, in one folder, and the checks that each view loads
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_parent.sdc \
+	cells.rpt pins.csv $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef))
+
+.PHONY: handoff handoff-check pin-map
+
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) handoff-check
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).def flow/abstract_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/abstract_lef.py --lef $(FINAL_DIR)/$(TOP).lef --def $< --out $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v: $(HANDOFF_DIR)/%.v: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$*.v $@
+
+# The kit has one set of extraction rules, so one SPEF serves every corner,
+# and the other corners' names are links to the first.
+HANDOFF_SPEF := $(HANDOFF_DIR)/$(TOP)_$(firstword $(HANDOFF_CORNERS)).spef
+
+$(HANDOFF_SPEF): $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP).spef $@
+
+$(filter-out $(HANDOFF_SPEF),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)): $(HANDOFF_SPEF)
+	ln -f $< $@
+
+$(HANDOFF_DIR)/$(TOP)_parent.sdc: $(SDC) flow/parent_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh flow/parent_sdc.tcl $(SDC) $@
+
+# A report whose verdict is FAIL is kept, so that the check names it.
+$(HANDOFF_DIR)/cells.rpt: $(FINAL_DIR)/$(TOP).def flow/cell_report.py
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(PYTHON) flow/cell_report.py --masters $(FINAL_DIR)/$(TOP).v -o $@ > /dev/null || test -s $@
+
+$(HANDOFF_DIR)/pins.csv: $(FINAL_DIR)/$(TOP).def flow/pin_map.py flow/abstract_lef.py flow/floorplan.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/pin_map.py --def $< --csv $@
+
+handoff-check:
+	$(PYTHON) flow/handoff_check.py --handoff $(HANDOFF_DIR) --def $(FINAL_DIR)/$(TOP).def \
+		--floorplan $(FLOORPLAN_DIR)/floorplan.json --constraints $(SDC) --platform $(PLATFORM) --jobs $(THREADS)
+
+# The committed pin map and its figure, from the routed DEF
+pin-map: $(FINAL_DIR)/$(TOP).def
+	$(PYTHON) flow/pin_map.py --def $< --doc doc/integration_pins.rst
+	$(KLAYOUT_PYTHON) flow/pin_figure.py --def $< --out doc/integration_outline.png
