@@ -53,9 +53,11 @@ class Report:
     def __init__(self):
         self.lines = []
         self.failed = []
+        self.details = {}
 
     def check(self, name, passed, detail):
         self.lines.append(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+        self.details[name] = detail
         if not passed:
             self.failed.append(name)
         print(self.lines[-1], flush=True)
@@ -503,6 +505,7 @@ def main():
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, rows keyed handoff_NAME")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--replace", action="append", help="NAME=PATH: check PATH in place of view NAME")
     parser.add_argument("--report", help="default: HANDOFF/check.rpt")
@@ -745,7 +748,30 @@ def main():
         detail = getattr(error, "stderr", None) or str(error)
         report.check("check_ran", False, detail.strip())
 
+    # A miss that signoff/pending lists under handoff_NAME stays printed and
+    # open; a listed check that passes fails, so that its row is removed.
+    pending = set()
+    if args.pending and Path(args.pending).exists():
+        for line in Path(args.pending).read_text().splitlines():
+            words = line.split()
+            if words and words[0].startswith("handoff_"):
+                pending.add(words[0][len("handoff_"):])
+    names = {line.split()[1].rstrip(":") for line in report.lines}
+    # Only a measured miss can stay open; a check that could not run fails.
+    open_items = [name for name in report.failed
+                  if name in pending and re.match(r"\d+ arcs beyond", report.details.get(name, ""))]
+    report.failed = [name for name in report.failed if name not in pending]
+    for name in sorted(pending - set(open_items)):
+        report.lines.append(f"FAIL  pending_{name}: listed in signoff/pending but "
+                            f"{'passes: remove the row' if name in names else 'no such check'}")
+        report.failed.append(f"pending_{name}")
+        print(report.lines[-1])
+    for name in open_items:
+        report.lines.append(f"OPEN  {name}: listed in signoff/pending")
+        print(report.lines[-1])
     verdict = "PASS" if not report.failed else f"FAIL ({', '.join(report.failed)})"
+    if open_items and not report.failed:
+        verdict = f"OPEN ({', '.join(open_items)})"
     tool_versions = []
     for tool in ("openroad", "sta"):
         try:
