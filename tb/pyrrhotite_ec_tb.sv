@@ -75,6 +75,8 @@ module pyrrhotite_ec_tb;
   pyrrhotite_ec dut (.*);
 
   // run settings
+  string test_list;
+  string test_names [$];
   string test_name;
   string cases_root;
   int unsigned seed;
@@ -412,8 +414,12 @@ module pyrrhotite_ec_tb;
   always @(posedge clk) begin
     cycle++;
     core_window = !core_history[1] && !core_history[2];
-    if (core_window) core_reset_seen = 1'b1;
-    else reset_reported = 1'b0;
+    if (core_window) begin
+      core_reset_seen = 1'b1;
+      check_reset_transfers();
+    end else begin
+      reset_reported = 1'b0;
+    end
     if (core_reset_seen) monitor_core();
     core_history = {core_history[1:0], rst_n};
     if (cycle > cycle_limit && !stopping) begin
@@ -422,6 +428,19 @@ module pyrrhotite_ec_tb;
       $finish;
     end
   end
+
+  // No port of the core domain may complete a transfer at the edges e+3 to f+1
+  // of a core reset that is first sampled low at edge e and high at edge f.
+  function automatic void check_reset_transfers();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (req_valid[lane] && req_ready[lane]) fail($sformatf("lane %0d: request transfer while the core is in reset", lane));
+      if (rsp_valid[lane] && rsp_ready[lane]) fail($sformatf("lane %0d: result transfer while the core is in reset", lane));
+      if (bs_in_valid[lane] && bs_in_ready[lane]) fail($sformatf("lane %0d: bs_in transfer while the core is in reset", lane));
+      if (bs_out_valid[lane] && bs_out_ready[lane]) fail($sformatf("lane %0d: bs_out transfer while the core is in reset", lane));
+    end
+    if (ctx_in_valid && ctx_in_ready) fail("ctx_in transfer while the core is in reset");
+    if (ctx_out_valid && ctx_out_ready) fail("ctx_out transfer while the core is in reset");
+  endfunction
 
   function automatic void accept_request(int lane);
     logic [31:0] word;
@@ -709,7 +728,9 @@ module pyrrhotite_ec_tb;
   always @(posedge ring_clk) begin
     bit entering;
     entering = !ring_history[1] && ring_history[2];
-    if (ring_reset_seen && !entering && ring_out !== chain[CHAIN-1]) begin
+    if (!ring_history[1] && !ring_history[2] && ring_out !== 8'h00) begin
+      fail($sformatf("ring_out %02h while the ring is in reset", ring_out));
+    end else if (ring_reset_seen && !entering && ring_out !== chain[CHAIN-1]) begin
       fail($sformatf("ring_out %02h, expected %02h", ring_out, chain[CHAIN-1]));
     end
     if (!ring_history[1]) begin
@@ -1006,7 +1027,7 @@ module pyrrhotite_ec_tb;
     CORE_RESET, CORE_ASSERT, CORE_RELEASE, RING_PROGRAM, RING_SHIFT, RING_UPDATE, RING_STEP,
     RING_NOISE, RING_RANDOM, RING_RESET, BOTH_RESETS, BELIEVE, REFUSE, PAUSE, PAUSE_AFTER_TILE, WAIT_PROGRESS,
     WAIT_STREAM, CHECK_DRAINED, WORKLOAD_FIGURE, LATENCY_BEGIN, LATENCY_END, HOLD_THIRD_FRAME,
-    HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE
+    HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE, TEST_BEGIN
   } command_t;
 
   localparam int STREAMING = -1;
@@ -1333,6 +1354,25 @@ module pyrrhotite_ec_tb;
     applied_config = default_config();
   endtask
 
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first) test_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic void plan_tests();
+    if (test_names.size() == 0) fail($sformatf("no test named in +test=%s", test_list));
+    foreach (test_names[i]) begin
+      add(TEST_BEGIN, 0, 0, 0, test_names[i]);
+      plan_test(test_names[i]);
+    end
+  endfunction
+
   task automatic run_plan();
     command_t command;
     int a;
@@ -1463,6 +1503,7 @@ module pyrrhotite_ec_tb;
           value[15:8] = value[15:8] & ~8'(a);
           ring_program(value);
         end
+        TEST_BEGIN: test_name = name;
         default: fail($sformatf("unknown plan step %0d", command));
       endcase
     end
@@ -1471,7 +1512,8 @@ module pyrrhotite_ec_tb;
   // Reference length of a replay of basic, for placing resets inside it.
   longint basic_cycles;
 
-  initial begin
+  // bench state at time 0
+  function automatic void reset_state();
     failures = 0;
     stopping = 1'b0;
     cycle = 0;
@@ -1571,25 +1613,32 @@ module pyrrhotite_ec_tb;
     ring_update_request = 1'b0;
     ring_reset_count = RING_RESET_CYCLES + 1;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    // +test= takes one test or several separated by commas, run in that order
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    split_tests(test_list);
+    test_name = test_list;
     if (!$value$plusargs("cases=%s", cases_root)) cases_root = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+  endfunction
 
-    // Both resets start asserted. The ring is let go after its minimum and the core
-    // after sixteen cycles.
-    fork
-      wait (ring_reset_count == 0);
-      begin
-        step(16);
-        @(negedge clk);
-        rst_n = 1'b1;
-      end
-    join
+  // Both resets start asserted. The core is let go after sixteen cycles and the
+  // ring, which counts its own cycles, after its minimum. The two waits follow
+  // each other rather than run in a fork, because Verilator splits the long
+  // initial process into functions and loses the fork's join across the split.
+  task automatic power_up();
+    step(16);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait (ring_reset_count == 0);
     repeat (3) @(posedge ring_clk);
     step(4);
+  endtask
 
-    plan_test(test_name);
+  initial begin
+    reset_state();
+    power_up();
+    plan_tests();
     run_plan();
 
     if (stopping) $finish;
