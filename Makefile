@@ -26,7 +26,7 @@ export FLOW_HOME BUILD LIB_DIR NETLIST SDC
 export FLOW_DIR := flow
 
 .DELETE_ON_ERROR:
-.PHONY: floorplan place scan-sim cts route final views grt ir picture picture-routed check-floorplan gate flow equiv xstate ci signoff clean-layout
+.PHONY: floorplan place scan-sim cts route final views grt ir picture picture-routed check-floorplan gate flow equiv xstate lane-clocks ci signoff clean-layout
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when that
 # changes, so a new date alone redoes nothing.
@@ -203,6 +203,39 @@ flow: final views check-floorplan gate
 	$(PYTHON) flow/cell_report.py $(FINAL_DIR)/$(TOP).def
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_SIM_DIR=$(BUILD)/scan_sim_final
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
+
+# The bench in Verilator, as the sign-off builds it, for runs that the sign-off
+# list cannot hold. The probe bench watches the gated lane clocks inside the
+# design, which the sign-off bench may not reach.
+BENCH_DIR := $(BUILD)/bench
+BENCH_JOBS ?= 4
+BENCH_PERIOD_NS := 0.952
+BENCH_KIT_MODEL := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_SOURCES := $(shell cat rtl/files.f) sim/fakeram_256x64.sv sim/fakeram7_256x256.sv \
+	$(BENCH_DIR)/asap7_seq_lvt.v tb/pyrrhotite_ec_tb.sv
+VERILATE := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique
+PROBE_TESTS ?= clock_gate disable reset_core
+
+# The kit models only its RVT cells, and the lane clock gates are the LVT cell
+# of the same function.
+$(BENCH_DIR)/asap7_seq_lvt.v: $(BENCH_KIT_MODEL)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(BENCH_DIR)/probe/bench: $(BENCH_SOURCES) tb/pyrrhotite_ec_probe_tb.sv
+	$(VERILATE) --top-module pyrrhotite_ec_probe_tb --Mdir $(@D) -o bench $^ > $(BENCH_DIR)/probe.log 2>&1 \
+		|| { tail -n 20 $(BENCH_DIR)/probe.log; exit 1; }
+
+lane-clocks: $(BENCH_DIR)/probe/bench
+	@for test in $(PROBE_TESTS); do \
+		log=$(BENCH_DIR)/probe_$$test.log; \
+		$< +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $$log || ! grep -q "^BENCH PASS" $$log; then \
+			grep -m 5 -E "BENCH FAIL|%Error" $$log; echo "lane-clocks: $$test FAIL (exit $$status), see $$log"; exit 1; \
+		fi; \
+		echo "lane-clocks: $$test PASS"; \
+	done
 
 # Continuous integration: model tests, bench, mutants and coverage, the flow
 # through detailed routing, equivalence, scan shift and early sign-off

@@ -76,7 +76,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=disable"
+      "+test=disable,clock_gate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -158,6 +158,19 @@ module pyrrhotite_ec_tb;
   longint symbol_cycle [LANES * REQ_DEPTH];
   int symbol_count [LANES];
 
+  // Lane clock expectations, which only the probe bench can check, because the
+  // gated clocks are not at the ports. This bench sets them in its plans.
+  localparam int CLOCK_ANY = 0;
+  localparam int CLOCK_STOPPED = 1;
+  localparam int CLOCK_RUNNING = 2;
+  int clock_expect [LANES];
+
+  // outputs held back at the port, one lane at a time
+  localparam int HOLD_RESULTS = 1;
+  localparam int HOLD_WORDS = 2;
+  bit hold_results [LANES];
+  bit hold_words [LANES];
+
   // context-update tiles, for the disable run
   bit update_tile [LANES];
   int update_lane_fifo [$];
@@ -679,8 +692,8 @@ module pyrrhotite_ec_tb;
       end
       bs_in_taken[lane] = 1'b0;
 
-      rsp_ready[lane] = chance(ready_pct);
-      bs_out_ready[lane] = chance(ready_pct);
+      rsp_ready[lane] = chance(ready_pct) && !hold_results[lane];
+      bs_out_ready[lane] = chance(ready_pct) && !hold_words[lane];
     end
 
     if (!traffic_on || !ctx_in_valid || ctx_in_taken) begin
@@ -935,7 +948,9 @@ module pyrrhotite_ec_tb;
     refuse[lane] = 1'b1;
     refuse_reported[lane] = 1'b0;
     feed_limit[lane] = REQ_DEPTH;
+    clock_expect[lane] = CLOCK_STOPPED;
     step(REFUSE_CYCLES);
+    clock_expect[lane] = CLOCK_ANY;
     refuse[lane] = 1'b0;
     if (req_done[lane] < req_total[lane] && !req_valid[lane]) fail($sformatf("lane %0d: no request offered while disabled", lane));
     for (int other = 0; other < LANES; other++) begin
@@ -1027,10 +1042,15 @@ module pyrrhotite_ec_tb;
     CORE_RESET, CORE_ASSERT, CORE_RELEASE, RING_PROGRAM, RING_SHIFT, RING_UPDATE, RING_STEP,
     RING_NOISE, RING_RANDOM, RING_RESET, BOTH_RESETS, BELIEVE, REFUSE, PAUSE, PAUSE_AFTER_TILE, WAIT_PROGRESS,
     WAIT_STREAM, CHECK_DRAINED, WORKLOAD_FIGURE, LATENCY_BEGIN, LATENCY_END, HOLD_THIRD_FRAME,
-    HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE, TEST_BEGIN
+    HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE, TEST_BEGIN,
+    CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE
   } command_t;
 
   localparam int STREAMING = -1;
+  localparam int ALL_LANES = -2;
+
+  // Beats of a stream still to come once the engine has read its last rows
+  localparam int STREAM_TAIL = 16;
   localparam config_t STARVE_AND_PROBE = 3;
 
   command_t plan_command [$];
@@ -1269,7 +1289,10 @@ module pyrrhotite_ec_tb;
     for (int lane = 0; lane < LANES; lane++) add(PAUSE_AT, lane, UPDATE_TILE);
     for (int lane = 0; lane < LANES; lane++) begin
       add(WAIT_BEATS, CONTEXT_BEATS * lane + 1);
+      add(CLOCK_EXPECT, lane, CLOCK_RUNNING);
       add(RING_PROGRAM, lane);
+      add(WAIT_BEATS, CONTEXT_BEATS * (lane + 1) - STREAM_TAIL);
+      add(CLOCK_EXPECT, lane, CLOCK_ANY);
       add(WAIT_BEATS, CONTEXT_BEATS * (lane + 1));
       add(STEP, 8);
       add(REFUSE, lane);
@@ -1282,7 +1305,10 @@ module pyrrhotite_ec_tb;
     add(START, 0, 0, 0, "vp9_tiles");
     for (int lane = 0; lane < LANES; lane++) add(PAUSE_AT, lane, FRAME_END);
     for (int lane = 0; lane < LANES; lane++) add(WAIT_PAUSED, lane);
+    add(CLOCK_EXPECT, ALL_LANES, CLOCK_RUNNING);
     add(RING_PROGRAM_CASE, (1 << LANES) - 1);
+    add(WAIT_BEATS, CONTEXT_BEATS - STREAM_TAIL);
+    add(CLOCK_EXPECT, ALL_LANES, CLOCK_ANY);
     add(WAIT_BEATS, CONTEXT_BEATS);
     add(STEP, 8);
     for (int lane = 0; lane < LANES; lane++) add(REFUSE, lane);
@@ -1290,6 +1316,52 @@ module pyrrhotite_ec_tb;
     add(FINISH);
 
     add_run_basic();
+  endfunction
+
+  // Every lane is disabled while results wait at its port, and again while the
+  // last word of its encode tile waits, so that the disable must let the work
+  // in flight finish. A core reset then has to reach the stopped lane.
+  function automatic void plan_clock_gate();
+    add(CLOCK_EXPECT, ALL_LANES, CLOCK_RUNNING);
+    add(STEP, 100);
+    add(CLOCK_EXPECT, ALL_LANES, CLOCK_ANY);
+    for (int lane = 0; lane < LANES; lane++) begin
+      // results held, the queue full behind them
+      add(START, 0, 0, 0, "basic");
+      add(HOLD_OUTPUTS, lane, HOLD_RESULTS);
+      add(WAIT_HELD, lane);
+      add(STEP, 20);
+      add(PAUSE, lane);
+      add(CLOCK_EXPECT, lane, CLOCK_RUNNING);
+      add(RING_PROGRAM, lane);
+      add(CLOCK_EXPECT, lane, CLOCK_ANY);
+      add(HOLD_OUTPUTS, lane, 0);
+      add(STEP, 100);
+      add(CHECK_DRAINED, lane);
+      add(REFUSE, lane);
+
+      // core reset of the stopped lane
+      add(CORE_RESET, CORE_RESET_CYCLES);
+      add(CONFIG_WINDOW, lane);
+      add(RING_STEP, RING_SETTLE_CYCLES);
+      add_basic_without(lane);
+
+      // last word held at the end of the encode tile
+      add(START, 0, 0, 0, "basic");
+      add(PAUSE_AFTER_TILE, lane);
+      add(PAUSE_AFTER_TILE, lane);
+      add(HOLD_OUTPUTS, lane, HOLD_WORDS);
+      add(WAIT_HELD, lane);
+      add(CLOCK_EXPECT, lane, CLOCK_RUNNING);
+      add(RING_PROGRAM, lane);
+      add(CLOCK_EXPECT, lane, CLOCK_ANY);
+      add(HOLD_OUTPUTS, lane, 0);
+      add(WAIT_LANE_DONE, lane);
+      add(STEP, 16);
+      add(REFUSE, lane);
+      add(RING_PROGRAM, 0, 0, default_config());
+      add(FINISH);
+    end
   endfunction
 
   function automatic void plan_test(string name);
@@ -1338,6 +1410,7 @@ module pyrrhotite_ec_tb;
       "reset_ring": plan_reset_ring();
       "reset_both": plan_reset_both();
       "disable": plan_disable();
+      "clock_gate": plan_clock_gate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endfunction
@@ -1504,6 +1577,27 @@ module pyrrhotite_ec_tb;
           ring_program(value);
         end
         TEST_BEGIN: test_name = name;
+        CLOCK_EXPECT: begin
+          for (int other = 0; other < LANES; other++) begin
+            if (a == ALL_LANES || other == lane) clock_expect[other] = b;
+          end
+        end
+        HOLD_OUTPUTS: begin
+          hold_results[lane] = b[0];
+          hold_words[lane] = b[1];
+        end
+        WAIT_HELD: begin
+          while (!(hold_results[lane] && rsp_valid[lane]) && !(hold_words[lane] && bs_out_valid[lane])) begin
+            step();
+            if (overdue($sformatf("lane %0d never offered the output held back", lane))) return;
+          end
+        end
+        WAIT_LANE_DONE: begin
+          while (rsp_done[lane] < rsp_total[lane] || bs_out_done[lane] < bs_out_total[lane] || ctx_out_done < ctx_out_total) begin
+            step();
+            if (overdue($sformatf("lane %0d never finished its outputs", lane))) return;
+          end
+        end
         default: fail($sformatf("unknown plan step %0d", command));
       endcase
     end
@@ -1560,6 +1654,9 @@ module pyrrhotite_ec_tb;
       feed_limit[lane] = REQ_DEPTH;
       refuse[lane] = 1'b0;
       refuse_reported[lane] = 1'b0;
+      clock_expect[lane] = CLOCK_ANY;
+      hold_results[lane] = 1'b0;
+      hold_words[lane] = 1'b0;
       update_tile[lane] = 1'b0;
       tile_start_cycle[lane] = 0;
       symbol_count[lane] = 0;
