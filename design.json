@@ -66,7 +66,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,bool_timing",
       "+test=av1_slots",
       "+test=tiles",
       "+test=vp9_merge",

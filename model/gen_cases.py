@@ -672,6 +672,31 @@ def case_streams():
     return case
 
 
+def case_bool_timing():
+    """AV1 bools behind adapting symbols of both banks, on lane 0.
+
+    Each symbol is followed by an AV1 bool whose unused address names the
+    symbol's row or a row of the other bank. The bench places the bool 3 to 6
+    cycles behind its symbol, so that one of them issues in the cycle of the
+    symbol's write-back.
+    """
+    case = Case("bool_timing")
+    rnd = case.rnd
+    layout = {40: [(0, 4), (4, 4), (8, 8)], 41: [(0, 2), (2, 2), (4, 3), (8, 16 // 2)]}
+    context = Av1Context(rnd, layout, cdf_kind=mixed_kind)
+    frame = case.frame(context.rows)
+    tile = frame.tile(0, rnd, encode=False)
+    for _ in range(2):
+        for row_index in (40, 41):
+            for bool_row in (row_index, row_index ^ 1):
+                for _ in range(4):
+                    first, symbols = rnd.choice(layout[row_index])
+                    entries = context.entries(row_index, first, symbols)
+                    tile.symbol(row_index, first, symbols, sample_symbol(rnd, entries, symbols))
+                    tile.av1_bool(rnd.randrange(2), addr=(bool_row << 4) | rnd.randrange(16))
+    return case
+
+
 CASES = {
     "basic": case_basic,
     "latency": case_latency,
@@ -682,6 +707,7 @@ CASES = {
     "vp9_tiles": case_vp9_tiles,
     "above": case_above,
     "streams": case_streams,
+    "bool_timing": case_bool_timing,
 }
 
 

@@ -154,6 +154,19 @@ module pyrrhotite_ec_tb;
   int latency_worst;
   int latency_samples;
 
+  // Bool timing run: a symbol taken alone, then an AV1 bool at a gap of 3 to 6
+  // cycles, which names the symbol's bank or the other one in its unused address.
+  // Tag 0 marks the lone symbol, and tag 1 + 2 * (gap - 3) + same bank the bool.
+  localparam int PAIR_TAGS = 9;
+  localparam int PAIR_QUIET = 8;
+  bit paired;
+  int pair_gap;
+  logic pair_bank;
+  longint pair_cycle;
+  int pending_tag [LANES][PENDING_DEPTH];
+  int pair_worst [PAIR_TAGS];
+  int pair_samples [PAIR_TAGS];
+
   // throughput window
   longint symbol_cycle [LANES * REQ_DEPTH];
   int symbol_count [LANES];
@@ -479,14 +492,35 @@ module pyrrhotite_ec_tb;
         slot = pending_tail[lane] % PENDING_DEPTH;
         pending_cycle[lane][slot] = cycle;
         pending_decode[lane][slot] = word_mode(word) != ABOVE_READ && req_done[lane] < paced_from;
+        pending_tag[lane][slot] = paired ? pair_tag(word) : -1;
         pending_tail[lane]++;
       end
     end
+    if (paired && symbol_class(word)) pace_pair(word);
     if (spaced && req_done[lane] >= paced_from) begin
       next_offer[lane] = cycle + longint'(pace_gap) - 1;
       pace_gap = pace_gap == 6 ? 3 : pace_gap + 1;
     end
     req_done[lane]++;
+  endfunction
+
+  function automatic int pair_tag(logic [31:0] word);
+    if (word_mode(word) != DECODE_BOOL) return 0;
+    return 1 + 2 * (pair_gap - 3) + int'(word[13] == pair_bank);
+  endfunction
+
+  // The bool must be taken exactly pair_gap cycles after its symbol, or the run
+  // measures something else.
+  function automatic void pace_pair(logic [31:0] word);
+    if (word_mode(word) == DECODE_BOOL) begin
+      if (cycle - pair_cycle != longint'(pair_gap)) begin
+        fail($sformatf("bool taken %0d cycles after its symbol, the run places it at %0d", cycle - pair_cycle, pair_gap));
+      end
+      pair_gap = pair_gap == 6 ? 3 : pair_gap + 1;
+    end else begin
+      pair_bank = word[13];
+    end
+    pair_cycle = cycle;
   endfunction
 
   function automatic void take_result(int lane, logic [4:0] symbol);
@@ -511,6 +545,10 @@ module pyrrhotite_ec_tb;
     if (measure_latency && pending_decode[lane][slot]) begin
       latency_samples++;
       if (latency > latency_worst) latency_worst = latency;
+    end
+    if (paired && pending_tag[lane][slot] >= 0) begin
+      pair_samples[pending_tag[lane][slot]]++;
+      if (latency > pair_worst[pending_tag[lane][slot]]) pair_worst[pending_tag[lane][slot]] = latency;
     end
     if (spaced && req_done[lane] < paced_from) begin
       next_offer[lane] = cycle + longint'(spacing_gap);
@@ -633,7 +671,16 @@ module pyrrhotite_ec_tb;
       end
       if (cycle < hold_release_cycle) return 1'b0;
     end
-    if (spaced && req_done[lane] >= paced_from) begin
+    if (paired) begin
+      word = req_mem[lane * REQ_DEPTH + req_done[lane]];
+      if (word_mode(word) == DECODE_BOOL) return cycle >= pair_cycle + longint'(pair_gap) - 1;
+      if (symbol_class(word)) begin
+        if (pending_tail[lane] != pending_head[lane] || cycle < pair_cycle + PAIR_QUIET) return 1'b0;
+        if (ctx_in_done != ctx_in_total || cycle < ctx_in_end_cycle + 700 || cycle < tile_start_cycle[lane] + 700) begin
+          return 1'b0;
+        end
+      end
+    end else if (spaced && req_done[lane] >= paced_from) begin
       if (cycle < next_offer[lane]) return 1'b0;
     end else if (spaced) begin
       word = req_mem[lane * REQ_DEPTH + req_done[lane]];
@@ -988,6 +1035,25 @@ module pyrrhotite_ec_tb;
     $display("FIGURE symbols_per_kcycle %0d", (symbols * 1000) / (window_end - window_start));
   endfunction
 
+  // The lone symbols are uncontended and held to the latency limit. The bools
+  // wait behind their symbols, where the specification bounds no latency, so
+  // their latencies are only reported.
+  function automatic void bool_timing_report();
+    string text;
+    if (pair_samples[0] == 0) fail("bool_timing: no lone symbol was measured");
+    else if (pair_worst[0] > LATENCY_LIMIT) begin
+      fail($sformatf("bool_timing: lone symbol latency %0d cycles, the specification's limit is %0d", pair_worst[0], LATENCY_LIMIT));
+    end
+    text = "";
+    for (int gap = 3; gap <= 6; gap++) begin
+      for (int same = 1; same >= 0; same--) begin
+        if (pair_samples[1 + 2 * (gap - 3) + same] == 0) fail($sformatf("bool_timing: no bool at gap %0d measured", gap));
+        text = {text, $sformatf(" %0d", pair_worst[1 + 2 * (gap - 3) + same])};
+      end
+    end
+    $display("bool_timing: lone symbols %0d cycles; bools at gaps 3 to 6, same bank then other bank:%s", pair_worst[0], text);
+  endfunction
+
   function automatic void latency_figure();
     if (latency_samples == 0) begin
       fail("no decode latency was measured");
@@ -1043,7 +1109,7 @@ module pyrrhotite_ec_tb;
     RING_NOISE, RING_RANDOM, RING_RESET, BOTH_RESETS, BELIEVE, REFUSE, PAUSE, PAUSE_AFTER_TILE, WAIT_PROGRESS,
     WAIT_STREAM, CHECK_DRAINED, WORKLOAD_FIGURE, LATENCY_BEGIN, LATENCY_END, HOLD_THIRD_FRAME,
     HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE, TEST_BEGIN,
-    CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE
+    CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE, PAIRS_BEGIN, PAIRS_END
   } command_t;
 
   localparam int STREAMING = -1;
@@ -1379,6 +1445,13 @@ module pyrrhotite_ec_tb;
         add(FINISH);
         add(LATENCY_END);
       end
+      // AV1 bools behind symbols of their own bank and of the other one
+      "bool_timing": begin
+        add(START, 0, 0, 0, "bool_timing");
+        add(PAIRS_BEGIN);
+        add(FINISH);
+        add(PAIRS_END);
+      end
       "av1_slots", "vp9_merge", "above": add_run(name);
       "tiles": begin
         add(SHAPE, 85, 100, STARVE_AND_PROBE);
@@ -1592,6 +1665,19 @@ module pyrrhotite_ec_tb;
             if (overdue($sformatf("lane %0d never offered the output held back", lane))) return;
           end
         end
+        PAIRS_BEGIN: begin
+          paired = 1'b1;
+          pair_gap = 3;
+          pair_cycle = 0;
+          for (int tag = 0; tag < PAIR_TAGS; tag++) begin
+            pair_worst[tag] = 0;
+            pair_samples[tag] = 0;
+          end
+        end
+        PAIRS_END: begin
+          paired = 1'b0;
+          bool_timing_report();
+        end
         WAIT_LANE_DONE: begin
           while (rsp_done[lane] < rsp_total[lane] || bs_out_done[lane] < bs_out_total[lane] || ctx_out_done < ctx_out_total) begin
             step();
@@ -1618,6 +1704,10 @@ module pyrrhotite_ec_tb;
     starve_on = 1'b0;
     probe_on = 1'b0;
     spaced = 1'b0;
+    paired = 1'b0;
+    pair_gap = 3;
+    pair_bank = 1'b0;
+    pair_cycle = 0;
     measure_latency = 1'b0;
     latency_worst = 0;
     latency_samples = 0;
