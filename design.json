@@ -73,7 +73,7 @@
       "+test=vp9_tiles",
       "+test=above",
       "+test=stalls",
-      "+test=reset_core",
+      "+test=reset_core,reset_ports",
       "+test=reset_ring",
       "+test=reset_both",
       "+test=disable,clock_gate"

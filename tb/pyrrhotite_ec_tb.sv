@@ -894,6 +894,22 @@ module pyrrhotite_ec_tb;
     core_reset_release(cycles - 2);
   endtask
 
+  // A core reset that lands while every port transfers. Edges e, e+1 and e+2 may
+  // still take the transfers on offer, and the next case is offered from the
+  // edge after, so that it waits in the reset window for the first cycle after.
+  task automatic core_reset_live(int cycles, string next_case);
+    @(negedge clk);
+    rst_n = 1'b0;
+    step(3);
+    traffic_on = 1'b0;
+    step();
+    if (next_case != "") begin
+      load_case(next_case);
+      traffic_on = 1'b1;
+    end
+    core_reset_release(cycles - 3);
+  endtask
+
   // The core ignores the ring's request for 63 cycles after its reset ends, so a
   // committed disable reaches an idle lane no earlier than the 63rd cycle after
   // that, and within 16 ring cycles. Edge f is the first to sample rst_n high, and
@@ -1066,6 +1082,14 @@ module pyrrhotite_ec_tb;
     end
   endfunction
 
+  function automatic bit at_point(int point);
+    case (point)
+      AT_CONTEXT_LOAD: return ctx_in_done >= CONTEXT_BEATS / 2 && ctx_in_valid && ctx_in_ready;
+      AT_CODING: return bs_in_done[0] >= 16 && bs_out_done[1] >= 4 && bs_out_valid[1] && rsp_valid[0];
+      default: return ctx_out_done >= CONTEXT_BEATS / 4 && ctx_out_valid && rsp_valid[0];
+    endcase
+  endfunction
+
   // Index just past the lane's next tile end that closes a context-update tile, or
   // that is flagged last of frame.
   localparam int UPDATE_TILE = 0;
@@ -1109,8 +1133,16 @@ module pyrrhotite_ec_tb;
     RING_NOISE, RING_RANDOM, RING_RESET, BOTH_RESETS, BELIEVE, REFUSE, PAUSE, PAUSE_AFTER_TILE, WAIT_PROGRESS,
     WAIT_STREAM, CHECK_DRAINED, WORKLOAD_FIGURE, LATENCY_BEGIN, LATENCY_END, HOLD_THIRD_FRAME,
     HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE, TEST_BEGIN,
-    CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE, PAIRS_BEGIN, PAIRS_END
+    CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE, PAIRS_BEGIN, PAIRS_END, CORE_RESET_LIVE, WAIT_POINT
   } command_t;
+
+  // Points where a reset meets traffic: the context load of basic, and in tiles
+  // lane 0 decoding while lane 1 encodes (requests, results, bs_in, bs_out) and
+  // while the engine streams lane 1's final CDFs (ctx_out)
+  localparam int AT_CONTEXT_LOAD = 0;
+  localparam int AT_CODING = 1;
+  localparam int AT_STREAM = 2;
+  localparam int RESET_POINTS = 3;
 
   localparam int STREAMING = -1;
   localparam int ALL_LANES = -2;
@@ -1279,6 +1311,32 @@ module pyrrhotite_ec_tb;
     for (int k = 0; k < 8; k++) begin
       add(RING_RANDOM, 20);
       add(RING_RESET, 0, -1, k % 2 == 0 ? '0 : config_t'(1));
+    end
+    add(RING_PROGRAM, 0, 0, default_config());
+    add_run_basic();
+  endfunction
+
+  // Each reset alone, at points where it meets traffic on every port of the core.
+  // The ring shifts across every core reset and the next case is offered inside
+  // it. The ring reset cuts a handshake, the chain shifts and an update follows
+  // in the first ring cycles after it, and the case goes on.
+  function automatic void plan_reset_ports();
+    for (int point = 0; point < RESET_POINTS; point++) begin
+      add(START, 0, 0, 0, point == AT_CONTEXT_LOAD ? "basic" : "tiles");
+      add(WAIT_POINT, point);
+      add(RING_NOISE, 2 * CHAIN, 1);
+      add(CORE_RESET_LIVE, CORE_RESET_CYCLES, 0, 0, "basic");
+      add(FINISH);
+    end
+    for (int point = 0; point < RESET_POINTS; point++) begin
+      add(START, 0, 0, 0, point == AT_CONTEXT_LOAD ? "basic" : "tiles");
+      add(WAIT_POINT, point);
+      add(RING_SHIFT, 0, 0, av1_equivalent());
+      add(RING_RESET, 2 + point, 0);
+      add(RING_SHIFT, 0, 0, av1_equivalent());
+      add(RING_UPDATE, 1);
+      add(BELIEVE, 1, 0, av1_equivalent());
+      add(FINISH);
     end
     add(RING_PROGRAM, 0, 0, default_config());
     add_run_basic();
@@ -1480,6 +1538,7 @@ module pyrrhotite_ec_tb;
         add(SHAPE, 100, 100);
       end
       "reset_core": plan_reset_core();
+      "reset_ports": plan_reset_ports();
       "reset_ring": plan_reset_ring();
       "reset_both": plan_reset_both();
       "disable": plan_disable();
@@ -1663,6 +1722,13 @@ module pyrrhotite_ec_tb;
           while (!(hold_results[lane] && rsp_valid[lane]) && !(hold_words[lane] && bs_out_valid[lane])) begin
             step();
             if (overdue($sformatf("lane %0d never offered the output held back", lane))) return;
+          end
+        end
+        CORE_RESET_LIVE: core_reset_live(a, name);
+        WAIT_POINT: begin
+          while (!at_point(a)) begin
+            step();
+            if (overdue($sformatf("reset point %0d never came", a))) return;
           end
         end
         PAIRS_BEGIN: begin
