@@ -74,7 +74,7 @@
       "+test=above",
       "+test=stalls",
       "+test=reset_core,reset_ports",
-      "+test=reset_ring",
+      "+test=reset_ring,reset_handshake",
       "+test=reset_both",
       "+test=disable,clock_gate"
     ]

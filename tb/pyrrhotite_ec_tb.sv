@@ -944,7 +944,7 @@ module pyrrhotite_ec_tb;
   // checks through ring_out. The plan's next ring input lands in the first cycle
   // after the reset pipeline has let go.
   task automatic ring_reset(int reset_at, int update_at, bit shift_inside);
-    for (int j = 0; j < reset_at + RING_RESET_CYCLES + 2; j++) begin
+    for (int j = 0; j < reset_at + RING_RESET_CYCLES + 2 || j <= update_at; j++) begin
       if (j == reset_at) ring_reset_count = RING_RESET_CYCLES;
       if (j == update_at) ring_update_request = 1'b1;
       if (shift_inside && j >= reset_at + 2 && j <= reset_at + RING_RESET_CYCLES) begin
@@ -954,6 +954,81 @@ module pyrrhotite_ec_tb;
       @(posedge ring_clk);
     end
     committed_valid = 1'b0;
+  endtask
+
+  // Configuration checks with every lane idle, so that req_ready shows the
+  // applied lane enables
+  task automatic expect_enables(logic [LANES-1:0] enables, string when);
+    if (req_ready !== enables) fail($sformatf("lane enables %b %s, expected %b", req_ready, when, enables));
+  endtask
+
+  // The core keeps its defaults while it ignores the ring after its reset, and
+  // then applies the committed configuration within 16 ring cycles of the reset end.
+  task automatic config_after_core_reset(logic [LANES-1:0] enables);
+    longint reset_end;
+    longint limit;
+    reset_end = release_cycle + 2;
+    limit = longint'(16.0 * RING_PERIOD_NS / period_ns) + 4;
+    while (cycle < reset_end + SETTLE_CYCLES - 1) begin
+      step();
+      if (cycle > reset_end && req_ready !== '1) begin
+        expect_enables('1, $sformatf("%0d cycles after the core reset, inside the wait for the ring", cycle - reset_end));
+        return;
+      end
+    end
+    while (req_ready !== enables) begin
+      if (cycle - reset_end >= limit) begin
+        expect_enables(enables, $sformatf("%0d cycles after the core reset", cycle - reset_end));
+        return;
+      end
+      step();
+    end
+    step(RING_SETTLE_CYCLES);
+    expect_enables(enables, "after the configuration was applied again");
+  endtask
+
+  function automatic config_t other_config();
+    return applied_config == without_lane(1) ? without_lane(2) : without_lane(1);
+  endfunction
+
+  // Core reset asserted offset core cycles after the ring edge that samples
+  // ring_update. The committed configuration is applied again after it.
+  task automatic core_reset_in_transfer(int offset);
+    config_t next;
+    longint update_cycle;
+    next = other_config();
+    ring_shift_config(next, CHAIN);
+    ring_pulse_update();
+    update_cycle = cycle;
+    while (cycle < update_cycle + offset) step();
+    committed_config = next;
+    committed_valid = 1'b1;
+    core_reset(CORE_RESET_CYCLES, "");
+    config_after_core_reset(next[8 +: LANES]);
+  endtask
+
+  // Ring reset first sampled low at ring edge e, with ring_update sampled at edge
+  // u, lead = e - u. The update raises the request one ring cycle after its copy,
+  // at u + 2, unless the reset takes the ring at e + 2 before that, or the update
+  // lands in the reset and is ignored. The core keeps whichever configuration it
+  // applied last. An update after the reset commits the cleared chain.
+  task automatic ring_reset_in_transfer(int lead);
+    config_t next;
+    config_t expected;
+    int update_edge;
+    int reset_edge;
+    next = other_config();
+    ring_shift_config(next, CHAIN);
+    update_edge = lead < 0 ? -lead : 0;
+    reset_edge = lead < 0 ? 0 : lead;
+    ring_reset(reset_edge, update_edge, 1'b0);
+    if (update_edge > reset_edge + RING_RESET_CYCLES) expected = '0;
+    else if (lead > 0) expected = next;
+    else expected = applied_config;
+    repeat (RING_SETTLE_CYCLES) @(posedge ring_clk);
+    step();
+    expect_enables(expected[8 +: LANES], $sformatf("after a ring reset %0d ring cycles from the update", lead));
+    applied_config = expected;
   endtask
 
   // case replay
@@ -1133,8 +1208,14 @@ module pyrrhotite_ec_tb;
     RING_NOISE, RING_RANDOM, RING_RESET, BOTH_RESETS, BELIEVE, REFUSE, PAUSE, PAUSE_AFTER_TILE, WAIT_PROGRESS,
     WAIT_STREAM, CHECK_DRAINED, WORKLOAD_FIGURE, LATENCY_BEGIN, LATENCY_END, HOLD_THIRD_FRAME,
     HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE, TEST_BEGIN,
-    CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE, PAIRS_BEGIN, PAIRS_END, CORE_RESET_LIVE, WAIT_POINT
+    CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE, PAIRS_BEGIN, PAIRS_END, CORE_RESET_LIVE, WAIT_POINT,
+    CORE_RESET_TRANSFER, RING_RESET_TRANSFER
   } command_t;
+
+  // ring-to-core transfer, from the edge that samples ring_update to the ring's
+  // return to idle, with margin
+  localparam int TRANSFER_CYCLES = 96;
+  localparam int TRANSFER_RING_CYCLES = 10;
 
   // Points where a reset meets traffic: the context load of basic, and in tiles
   // lane 0 decoding while lane 1 encodes (requests, results, bs_in, bs_out) and
@@ -1342,6 +1423,16 @@ module pyrrhotite_ec_tb;
     add_run_basic();
   endfunction
 
+  // A ring reset in every ring cycle and a core reset in every core cycle of a
+  // configuration transfer, from before the update to after the handshake.
+  function automatic void plan_reset_handshake();
+    add(RING_PROGRAM, 0, 0, without_lane(1));
+    for (int lead = -(RING_RESET_CYCLES + 3); lead <= TRANSFER_RING_CYCLES; lead++) add(RING_RESET_TRANSFER, lead);
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++) add(CORE_RESET_TRANSFER, offset);
+    add(RING_PROGRAM, 0, 0, default_config());
+    add_run_basic();
+  endfunction
+
   // After both resets the core holds its defaults until the next update.
   function automatic void plan_reset_both();
     add_run_basic();
@@ -1539,6 +1630,7 @@ module pyrrhotite_ec_tb;
       end
       "reset_core": plan_reset_core();
       "reset_ports": plan_reset_ports();
+      "reset_handshake": plan_reset_handshake();
       "reset_ring": plan_reset_ring();
       "reset_both": plan_reset_both();
       "disable": plan_disable();
@@ -1725,6 +1817,8 @@ module pyrrhotite_ec_tb;
           end
         end
         CORE_RESET_LIVE: core_reset_live(a, name);
+        CORE_RESET_TRANSFER: core_reset_in_transfer(a);
+        RING_RESET_TRANSFER: ring_reset_in_transfer(a);
         WAIT_POINT: begin
           while (!at_point(a)) begin
             step();
