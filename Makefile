@@ -26,7 +26,7 @@ export FLOW_HOME BUILD LIB_DIR NETLIST SDC
 export FLOW_DIR := flow
 
 .DELETE_ON_ERROR:
-.PHONY: floorplan place scan-sim cts route final views grt ir picture picture-routed check-floorplan gate flow equiv xstate lane-clocks ci signoff clean-layout
+.PHONY: floorplan place scan-sim cts route final views grt ir picture picture-routed check-floorplan gate flow equiv xstate reset-random lane-clocks ci signoff clean-layout
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when that
 # changes, so a new date alone redoes nothing.
@@ -205,8 +205,9 @@ flow: final views check-floorplan gate
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
 
 # The bench in Verilator, as the sign-off builds it, for runs that the sign-off
-# list cannot hold. The probe bench watches the gated lane clocks inside the
-# design, which the sign-off bench may not reach.
+# list cannot hold: the resets at their minimum lengths from several random
+# start states, and the probe bench, which watches the gated lane clocks inside
+# the design where the sign-off bench may not reach.
 BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS := 0.952
@@ -215,7 +216,16 @@ BENCH_SOURCES := $(shell cat rtl/files.f) sim/fakeram_256x64.sv sim/fakeram7_256
 	$(BENCH_DIR)/asap7_seq_lvt.v tb/pyrrhotite_ec_tb.sv
 VERILATE := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	--x-initial unique --x-assign unique
-PROBE_TESTS ?= clock_gate disable reset_core
+RESET_SEEDS ?= 1 2 3 4 5 6 7 8
+PROBE_TESTS ?= clock_gate disable reset_core,reset_ports reset_min,reset_both
+
+# A run passes when it prints BENCH PASS, no BENCH FAIL, and exits with 0.
+define bench_verdict
+	if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $(2) || ! grep -q "^BENCH PASS" $(2); then \
+		grep -m 5 -E "BENCH FAIL|%Error" $(2); echo "$(1) FAIL (exit $$status), see $(2)"; exit 1; \
+	fi; \
+	echo "$(1) PASS"
+endef
 
 # The kit models only its RVT cells, and the lane clock gates are the LVT cell
 # of the same function.
@@ -223,18 +233,27 @@ $(BENCH_DIR)/asap7_seq_lvt.v: $(BENCH_KIT_MODEL)
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
+$(BENCH_DIR)/plain/bench: $(BENCH_SOURCES)
+	$(VERILATE) --top-module pyrrhotite_ec_tb --Mdir $(@D) -o bench $^ > $(BENCH_DIR)/plain.log 2>&1 \
+		|| { tail -n 20 $(BENCH_DIR)/plain.log; exit 1; }
+
 $(BENCH_DIR)/probe/bench: $(BENCH_SOURCES) tb/pyrrhotite_ec_probe_tb.sv
 	$(VERILATE) --top-module pyrrhotite_ec_probe_tb --Mdir $(@D) -o bench $^ > $(BENCH_DIR)/probe.log 2>&1 \
 		|| { tail -n 20 $(BENCH_DIR)/probe.log; exit 1; }
+
+reset-random: $(BENCH_DIR)/plain/bench
+	@for seed in $(RESET_SEEDS); do \
+		log=$(BENCH_DIR)/reset_random_$$seed.log; \
+		$< +verilator+rand+reset+2 +verilator+seed+$$seed +seed=$$seed +test=reset_min,reset_both \
+			+period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		$(call bench_verdict,reset-random: seed $$seed,$$log); \
+	done
 
 lane-clocks: $(BENCH_DIR)/probe/bench
 	@for test in $(PROBE_TESTS); do \
 		log=$(BENCH_DIR)/probe_$$test.log; \
 		$< +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
-		if [ $$status -ne 0 ] || grep -q "BENCH FAIL" $$log || ! grep -q "^BENCH PASS" $$log; then \
-			grep -m 5 -E "BENCH FAIL|%Error" $$log; echo "lane-clocks: $$test FAIL (exit $$status), see $$log"; exit 1; \
-		fi; \
-		echo "lane-clocks: $$test PASS"; \
+		$(call bench_verdict,lane-clocks: $$test,$$log); \
 	done
 
 # Continuous integration: model tests, bench, mutants and coverage, the flow

@@ -75,7 +75,7 @@
       "+test=stalls",
       "+test=reset_core,reset_ports",
       "+test=reset_ring,reset_handshake",
-      "+test=reset_both",
+      "+test=reset_min,reset_both +verilator+rand+reset+2",
       "+test=disable,clock_gate"
     ]
   },

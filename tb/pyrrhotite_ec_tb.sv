@@ -29,10 +29,11 @@ module pyrrhotite_ec_tb;
   localparam logic [2:0] TILE_START = 3'd6;
   localparam logic [2:0] TILE_END = 3'd7;
 
-  // ports
-  logic clk;
+  // Ports. The clocks start low, so that a random start gives no falling edge at
+  // time 0 and the reset counts stay exact.
+  logic clk = 1'b0;
   logic rst_n;
-  logic ring_clk;
+  logic ring_clk = 1'b0;
   logic ring_rst_n;
   logic scan_en;
   logic [9:0] scan_in;
@@ -1209,7 +1210,7 @@ module pyrrhotite_ec_tb;
     WAIT_STREAM, CHECK_DRAINED, WORKLOAD_FIGURE, LATENCY_BEGIN, LATENCY_END, HOLD_THIRD_FRAME,
     HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE, TEST_BEGIN,
     CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE, PAIRS_BEGIN, PAIRS_END, CORE_RESET_LIVE, WAIT_POINT,
-    CORE_RESET_TRANSFER, RING_RESET_TRANSFER
+    CORE_RESET_TRANSFER, RING_RESET_TRANSFER, CONFIG_AFTER_RESET
   } command_t;
 
   // ring-to-core transfer, from the edge that samples ring_update to the ring's
@@ -1433,6 +1434,45 @@ module pyrrhotite_ec_tb;
     add_run_basic();
   endfunction
 
+  // Both resets at their minimum lengths: together at power-up from the start
+  // state, which a random start fills, then each alone and both together in
+  // random traffic. The start must come first in its run.
+  function automatic void plan_reset_min();
+    if (test_names[0] != "reset_min") fail("reset_min must be the first test of its run");
+    add(FINISH);
+
+    // rst_n alone, the committed configuration applied again after it
+    add(RING_PROGRAM, 0, 0, without_lane(2));
+    add(SHAPE, -1, -1);
+    add(START_KEEP, 0, 0, 0, "basic");
+    add(STEP_RANDOM);
+    add(CORE_RESET, CORE_RESET_CYCLES);
+    add(SHAPE, 100, 100);
+    add(CONFIG_AFTER_RESET, 0, 0, without_lane(2));
+    add_basic_without(2);
+
+    // ring_rst_n alone, cutting a handshake
+    add(SHAPE, -1, -1);
+    add(START, 0, 0, 0, "basic");
+    add(STEP_RANDOM);
+    add(RING_SHIFT, 0, 0, av1_equivalent());
+    add(RING_RESET, 2, 0);
+    add(RING_SHIFT, 0, 0, default_config());
+    add(FINISH);
+
+    // both, together and with the core up to three ring cycles behind
+    add(SHAPE, -1, -1);
+    add(START_KEEP, 0, 0, 0, "basic");
+    add(STEP_RANDOM);
+    add(BOTH_RESETS, 0, -1, 0, "basic");
+    add(FINISH);
+    add(START_KEEP, 0, 0, 0, "basic");
+    add(STEP_RANDOM);
+    add(BOTH_RESETS, -1, -1, 0, "basic");
+    add(FINISH);
+    add(SHAPE, 100, 100);
+  endfunction
+
   // After both resets the core holds its defaults until the next update.
   function automatic void plan_reset_both();
     add_run_basic();
@@ -1631,6 +1671,7 @@ module pyrrhotite_ec_tb;
       "reset_core": plan_reset_core();
       "reset_ports": plan_reset_ports();
       "reset_handshake": plan_reset_handshake();
+      "reset_min": plan_reset_min();
       "reset_ring": plan_reset_ring();
       "reset_both": plan_reset_both();
       "disable": plan_disable();
@@ -1818,6 +1859,7 @@ module pyrrhotite_ec_tb;
         end
         CORE_RESET_LIVE: core_reset_live(a, name);
         CORE_RESET_TRANSFER: core_reset_in_transfer(a);
+        CONFIG_AFTER_RESET: config_after_core_reset(value[8 +: LANES]);
         RING_RESET_TRANSFER: ring_reset_in_transfer(a);
         WAIT_POINT: begin
           while (!at_point(a)) begin
@@ -1982,9 +2024,31 @@ module pyrrhotite_ec_tb;
     step(4);
   endtask
 
+  // Both resets at exactly their minimum lengths, the ring's from time 0 and the
+  // core's at a random place from the start to just past the ring's release. The
+  // core runs from its start state until then. The basic case is offered inside
+  // the core reset, so that it starts in the first cycle after it.
+  task automatic power_up_minimum();
+    int lead;
+    lead = int'($urandom % 45);
+    ring_reset_count = RING_RESET_CYCLES - 1;
+    if (lead > 0) begin
+      rst_n = 1'b1;
+      repeat (lead) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+    end
+    step(3);
+    load_case("basic");
+    traffic_on = 1'b1;
+    core_reset_release(CORE_RESET_CYCLES - 2);
+    $display("power-up: core reset from cycle %0d, ring reset for its first %0d ring cycles", lead + 1, RING_RESET_CYCLES);
+  endtask
+
   initial begin
     reset_state();
-    power_up();
+    if (test_names.size() > 0 && test_names[0] == "reset_min") power_up_minimum();
+    else power_up();
     plan_tests();
     run_plan();
 
