@@ -1018,12 +1018,14 @@ module pyrrhotite_ec_tb;
     config_t expected;
     int update_edge;
     int reset_edge;
+    // the cleared chain, applied last time, would hide an update taken in reset
+    if (applied_config == '0) ring_program(without_lane(1));
     next = other_config();
     ring_shift_config(next, CHAIN);
     update_edge = lead < 0 ? -lead : 0;
     reset_edge = lead < 0 ? 0 : lead;
     ring_reset(reset_edge, update_edge, 1'b0);
-    if (update_edge > reset_edge + RING_RESET_CYCLES) expected = '0;
+    if (update_edge > reset_edge + RING_RESET_CYCLES + 1) expected = '0;
     else if (lead > 0) expected = next;
     else expected = applied_config;
     repeat (RING_SETTLE_CYCLES) @(posedge ring_clk);
