@@ -37,7 +37,8 @@ testbench run (``+test=``) or flow run that shows it.
        wait for an issue that meets its bank's write-back. Uncontended
        latency stays within 6.
      - ``latency``: same-row and same-bank symbols at gaps of 3 to 6 cycles,
-       and the decode latency figure
+       and the decode latency figure. ``bool_timing``: AV1 bools 3 to 6
+       cycles behind symbols of their own and of the other bank
    * - OP-3
      - When a decode tile is followed at once by the next one, the input
        buffer prefetches the next tile's words and the tile-end flush drops
@@ -99,7 +100,11 @@ testbench run (``+test=``) or flow run that shows it.
        captured under the synchronized request, and a config-wanted level
        from the core.
      - ``reset_core``, ``reset_ring`` (a ring reset in every cycle of a
-       handshake, two updates in quick succession) and ``reset_both``
+       handshake, two updates in quick succession) and ``reset_both``.
+       ``reset_handshake``: a ring reset in every ring cycle and a core reset
+       in every core cycle of a transfer. ``reset_ports``: each reset alone
+       while every port transfers. ``reset_min``: both resets at their
+       minimum lengths
    * - LM-5
      - A lane disabled after coding the context-update tile stops its clock
        while the engine streams its rows or while ``bs_out`` still holds its
@@ -110,7 +115,10 @@ testbench run (``+test=``) or flow run that shows it.
        engine work with the lane. A disable waits for the lane to be idle,
        and a disabled lane holds ``req_ready`` and ``bs_in_ready`` low.
      - ``disable``: a lane disabled during its final-CDF stream and during
-       traffic, then enabled again
+       traffic, then enabled again. ``clock_gate``: every lane disabled with
+       results and a last word held at its port, and reset while stopped. The
+       gated clocks themselves are checked by the probe bench
+       (``make lane-clocks``)
    * - BU-1
      - Lane 0, lane 1 and the engine stacked as 84 um macro blocks across the
        west part leave about 2 um at the top, only M6 crosses them, the
@@ -220,4 +228,6 @@ testbench run (``+test=``) or flow run that shows it.
        copy. The ring answers config-wanted only while it is set, and the
        core ignores the ring's request for 63 cycles after its reset.
      - ``reset_both``: resets from a random start state with no ring
-       configuration, where the core must keep its defaults
+       configuration, where the core must keep its defaults. ``reset_min``:
+       both resets at their minimum lengths from a random start of every
+       register (``make reset-random`` repeats it from eight seeds)
