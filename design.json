@@ -66,17 +66,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,bool_timing",
       "+test=av1_slots",
       "+test=tiles",
       "+test=vp9_merge",
       "+test=vp9_tiles",
       "+test=above",
       "+test=stalls",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=disable"
+      "+test=reset_core,reset_ports",
+      "+test=reset_ring,reset_handshake",
+      "+test=reset_min,reset_both +verilator+rand+reset+2",
+      "+test=disable,clock_gate"
     ]
   },
   "spec": "doc/specification.rst",

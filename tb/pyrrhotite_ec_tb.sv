@@ -29,10 +29,11 @@ module pyrrhotite_ec_tb;
   localparam logic [2:0] TILE_START = 3'd6;
   localparam logic [2:0] TILE_END = 3'd7;
 
-  // ports
-  logic clk;
+  // Ports. The clocks start low, so that a random start gives no falling edge at
+  // time 0 and the reset counts stay exact.
+  logic clk = 1'b0;
   logic rst_n;
-  logic ring_clk;
+  logic ring_clk = 1'b0;
   logic ring_rst_n;
   logic scan_en;
   logic [9:0] scan_in;
@@ -75,6 +76,8 @@ module pyrrhotite_ec_tb;
   pyrrhotite_ec dut (.*);
 
   // run settings
+  string test_list;
+  string test_names [$];
   string test_name;
   string cases_root;
   int unsigned seed;
@@ -152,9 +155,35 @@ module pyrrhotite_ec_tb;
   int latency_worst;
   int latency_samples;
 
+  // Bool timing run: a symbol taken alone, then an AV1 bool at a gap of 3 to 6
+  // cycles, which names the symbol's bank or the other one in its unused address.
+  // Tag 0 marks the lone symbol, and tag 1 + 2 * (gap - 3) + same bank the bool.
+  localparam int PAIR_TAGS = 9;
+  localparam int PAIR_QUIET = 8;
+  bit paired;
+  int pair_gap;
+  logic pair_bank;
+  longint pair_cycle;
+  int pending_tag [LANES][PENDING_DEPTH];
+  int pair_worst [PAIR_TAGS];
+  int pair_samples [PAIR_TAGS];
+
   // throughput window
   longint symbol_cycle [LANES * REQ_DEPTH];
   int symbol_count [LANES];
+
+  // Lane clock expectations, which only the probe bench can check, because the
+  // gated clocks are not at the ports. This bench sets them in its plans.
+  localparam int CLOCK_ANY = 0;
+  localparam int CLOCK_STOPPED = 1;
+  localparam int CLOCK_RUNNING = 2;
+  int clock_expect [LANES];
+
+  // outputs held back at the port, one lane at a time
+  localparam int HOLD_RESULTS = 1;
+  localparam int HOLD_WORDS = 2;
+  bit hold_results [LANES];
+  bit hold_words [LANES];
 
   // context-update tiles, for the disable run
   bit update_tile [LANES];
@@ -412,8 +441,12 @@ module pyrrhotite_ec_tb;
   always @(posedge clk) begin
     cycle++;
     core_window = !core_history[1] && !core_history[2];
-    if (core_window) core_reset_seen = 1'b1;
-    else reset_reported = 1'b0;
+    if (core_window) begin
+      core_reset_seen = 1'b1;
+      check_reset_transfers();
+    end else begin
+      reset_reported = 1'b0;
+    end
     if (core_reset_seen) monitor_core();
     core_history = {core_history[1:0], rst_n};
     if (cycle > cycle_limit && !stopping) begin
@@ -422,6 +455,19 @@ module pyrrhotite_ec_tb;
       $finish;
     end
   end
+
+  // No port of the core domain may complete a transfer at the edges e+3 to f+1
+  // of a core reset that is first sampled low at edge e and high at edge f.
+  function automatic void check_reset_transfers();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (req_valid[lane] && req_ready[lane]) fail($sformatf("lane %0d: request transfer while the core is in reset", lane));
+      if (rsp_valid[lane] && rsp_ready[lane]) fail($sformatf("lane %0d: result transfer while the core is in reset", lane));
+      if (bs_in_valid[lane] && bs_in_ready[lane]) fail($sformatf("lane %0d: bs_in transfer while the core is in reset", lane));
+      if (bs_out_valid[lane] && bs_out_ready[lane]) fail($sformatf("lane %0d: bs_out transfer while the core is in reset", lane));
+    end
+    if (ctx_in_valid && ctx_in_ready) fail("ctx_in transfer while the core is in reset");
+    if (ctx_out_valid && ctx_out_ready) fail("ctx_out transfer while the core is in reset");
+  endfunction
 
   function automatic void accept_request(int lane);
     logic [31:0] word;
@@ -447,14 +493,35 @@ module pyrrhotite_ec_tb;
         slot = pending_tail[lane] % PENDING_DEPTH;
         pending_cycle[lane][slot] = cycle;
         pending_decode[lane][slot] = word_mode(word) != ABOVE_READ && req_done[lane] < paced_from;
+        pending_tag[lane][slot] = paired ? pair_tag(word) : -1;
         pending_tail[lane]++;
       end
     end
+    if (paired && symbol_class(word)) pace_pair(word);
     if (spaced && req_done[lane] >= paced_from) begin
       next_offer[lane] = cycle + longint'(pace_gap) - 1;
       pace_gap = pace_gap == 6 ? 3 : pace_gap + 1;
     end
     req_done[lane]++;
+  endfunction
+
+  function automatic int pair_tag(logic [31:0] word);
+    if (word_mode(word) != DECODE_BOOL) return 0;
+    return 1 + 2 * (pair_gap - 3) + int'(word[13] == pair_bank);
+  endfunction
+
+  // The bool must be taken exactly pair_gap cycles after its symbol, or the run
+  // measures something else.
+  function automatic void pace_pair(logic [31:0] word);
+    if (word_mode(word) == DECODE_BOOL) begin
+      if (cycle - pair_cycle != longint'(pair_gap)) begin
+        fail($sformatf("bool taken %0d cycles after its symbol, the run places it at %0d", cycle - pair_cycle, pair_gap));
+      end
+      pair_gap = pair_gap == 6 ? 3 : pair_gap + 1;
+    end else begin
+      pair_bank = word[13];
+    end
+    pair_cycle = cycle;
   endfunction
 
   function automatic void take_result(int lane, logic [4:0] symbol);
@@ -479,6 +546,10 @@ module pyrrhotite_ec_tb;
     if (measure_latency && pending_decode[lane][slot]) begin
       latency_samples++;
       if (latency > latency_worst) latency_worst = latency;
+    end
+    if (paired && pending_tag[lane][slot] >= 0) begin
+      pair_samples[pending_tag[lane][slot]]++;
+      if (latency > pair_worst[pending_tag[lane][slot]]) pair_worst[pending_tag[lane][slot]] = latency;
     end
     if (spaced && req_done[lane] < paced_from) begin
       next_offer[lane] = cycle + longint'(spacing_gap);
@@ -601,7 +672,16 @@ module pyrrhotite_ec_tb;
       end
       if (cycle < hold_release_cycle) return 1'b0;
     end
-    if (spaced && req_done[lane] >= paced_from) begin
+    if (paired) begin
+      word = req_mem[lane * REQ_DEPTH + req_done[lane]];
+      if (word_mode(word) == DECODE_BOOL) return cycle >= pair_cycle + longint'(pair_gap) - 1;
+      if (symbol_class(word)) begin
+        if (pending_tail[lane] != pending_head[lane] || cycle < pair_cycle + PAIR_QUIET) return 1'b0;
+        if (ctx_in_done != ctx_in_total || cycle < ctx_in_end_cycle + 700 || cycle < tile_start_cycle[lane] + 700) begin
+          return 1'b0;
+        end
+      end
+    end else if (spaced && req_done[lane] >= paced_from) begin
       if (cycle < next_offer[lane]) return 1'b0;
     end else if (spaced) begin
       word = req_mem[lane * REQ_DEPTH + req_done[lane]];
@@ -660,8 +740,8 @@ module pyrrhotite_ec_tb;
       end
       bs_in_taken[lane] = 1'b0;
 
-      rsp_ready[lane] = chance(ready_pct);
-      bs_out_ready[lane] = chance(ready_pct);
+      rsp_ready[lane] = chance(ready_pct) && !hold_results[lane];
+      bs_out_ready[lane] = chance(ready_pct) && !hold_words[lane];
     end
 
     if (!traffic_on || !ctx_in_valid || ctx_in_taken) begin
@@ -709,7 +789,9 @@ module pyrrhotite_ec_tb;
   always @(posedge ring_clk) begin
     bit entering;
     entering = !ring_history[1] && ring_history[2];
-    if (ring_reset_seen && !entering && ring_out !== chain[CHAIN-1]) begin
+    if (!ring_history[1] && !ring_history[2] && ring_out !== 8'h00) begin
+      fail($sformatf("ring_out %02h while the ring is in reset", ring_out));
+    end else if (ring_reset_seen && !entering && ring_out !== chain[CHAIN-1]) begin
       fail($sformatf("ring_out %02h, expected %02h", ring_out, chain[CHAIN-1]));
     end
     if (!ring_history[1]) begin
@@ -813,6 +895,22 @@ module pyrrhotite_ec_tb;
     core_reset_release(cycles - 2);
   endtask
 
+  // A core reset that lands while every port transfers. Edges e, e+1 and e+2 may
+  // still take the transfers on offer, and the next case is offered from the
+  // edge after, so that it waits in the reset window for the first cycle after.
+  task automatic core_reset_live(int cycles, string next_case);
+    @(negedge clk);
+    rst_n = 1'b0;
+    step(3);
+    traffic_on = 1'b0;
+    step();
+    if (next_case != "") begin
+      load_case(next_case);
+      traffic_on = 1'b1;
+    end
+    core_reset_release(cycles - 3);
+  endtask
+
   // The core ignores the ring's request for 63 cycles after its reset ends, so a
   // committed disable reaches an idle lane no earlier than the 63rd cycle after
   // that, and within 16 ring cycles. Edge f is the first to sample rst_n high, and
@@ -847,7 +945,7 @@ module pyrrhotite_ec_tb;
   // checks through ring_out. The plan's next ring input lands in the first cycle
   // after the reset pipeline has let go.
   task automatic ring_reset(int reset_at, int update_at, bit shift_inside);
-    for (int j = 0; j < reset_at + RING_RESET_CYCLES + 2; j++) begin
+    for (int j = 0; j < reset_at + RING_RESET_CYCLES + 2 || j <= update_at; j++) begin
       if (j == reset_at) ring_reset_count = RING_RESET_CYCLES;
       if (j == update_at) ring_update_request = 1'b1;
       if (shift_inside && j >= reset_at + 2 && j <= reset_at + RING_RESET_CYCLES) begin
@@ -857,6 +955,83 @@ module pyrrhotite_ec_tb;
       @(posedge ring_clk);
     end
     committed_valid = 1'b0;
+  endtask
+
+  // Configuration checks with every lane idle, so that req_ready shows the
+  // applied lane enables
+  task automatic expect_enables(logic [LANES-1:0] enables, string when);
+    if (req_ready !== enables) fail($sformatf("lane enables %b %s, expected %b", req_ready, when, enables));
+  endtask
+
+  // The core keeps its defaults while it ignores the ring after its reset, and
+  // then applies the committed configuration within 16 ring cycles of the reset end.
+  task automatic config_after_core_reset(logic [LANES-1:0] enables);
+    longint reset_end;
+    longint limit;
+    reset_end = release_cycle + 2;
+    limit = longint'(16.0 * RING_PERIOD_NS / period_ns) + 4;
+    while (cycle < reset_end + SETTLE_CYCLES - 1) begin
+      step();
+      if (cycle > reset_end && req_ready !== '1) begin
+        expect_enables('1, $sformatf("%0d cycles after the core reset, inside the wait for the ring", cycle - reset_end));
+        return;
+      end
+    end
+    while (req_ready !== enables) begin
+      if (cycle - reset_end >= limit) begin
+        expect_enables(enables, $sformatf("%0d cycles after the core reset", cycle - reset_end));
+        return;
+      end
+      step();
+    end
+    step(RING_SETTLE_CYCLES);
+    expect_enables(enables, "after the configuration was applied again");
+  endtask
+
+  function automatic config_t other_config();
+    return applied_config == without_lane(1) ? without_lane(2) : without_lane(1);
+  endfunction
+
+  // Core reset asserted offset core cycles after the ring edge that samples
+  // ring_update. The committed configuration is applied again after it.
+  task automatic core_reset_in_transfer(int offset);
+    config_t next;
+    longint update_cycle;
+    next = other_config();
+    ring_shift_config(next, CHAIN);
+    ring_pulse_update();
+    update_cycle = cycle;
+    while (cycle < update_cycle + offset) step();
+    committed_config = next;
+    committed_valid = 1'b1;
+    core_reset(CORE_RESET_CYCLES, "");
+    config_after_core_reset(next[8 +: LANES]);
+  endtask
+
+  // Ring reset first sampled low at ring edge e, with ring_update sampled at edge
+  // u, lead = e - u. The update raises the request one ring cycle after its copy,
+  // at u + 2, unless the reset takes the ring at e + 2 before that, or the update
+  // lands in the reset and is ignored. The core keeps whichever configuration it
+  // applied last. An update after the reset commits the cleared chain.
+  task automatic ring_reset_in_transfer(int lead);
+    config_t next;
+    config_t expected;
+    int update_edge;
+    int reset_edge;
+    // the cleared chain, applied last time, would hide an update taken in reset
+    if (applied_config == '0) ring_program(without_lane(1));
+    next = other_config();
+    ring_shift_config(next, CHAIN);
+    update_edge = lead < 0 ? -lead : 0;
+    reset_edge = lead < 0 ? 0 : lead;
+    ring_reset(reset_edge, update_edge, 1'b0);
+    if (update_edge > reset_edge + RING_RESET_CYCLES + 1) expected = '0;
+    else if (lead > 0) expected = next;
+    else expected = applied_config;
+    repeat (RING_SETTLE_CYCLES) @(posedge ring_clk);
+    step();
+    expect_enables(expected[8 +: LANES], $sformatf("after a ring reset %0d ring cycles from the update", lead));
+    applied_config = expected;
   endtask
 
   // case replay
@@ -914,7 +1089,9 @@ module pyrrhotite_ec_tb;
     refuse[lane] = 1'b1;
     refuse_reported[lane] = 1'b0;
     feed_limit[lane] = REQ_DEPTH;
+    clock_expect[lane] = CLOCK_STOPPED;
     step(REFUSE_CYCLES);
+    clock_expect[lane] = CLOCK_ANY;
     refuse[lane] = 1'b0;
     if (req_done[lane] < req_total[lane] && !req_valid[lane]) fail($sformatf("lane %0d: no request offered while disabled", lane));
     for (int other = 0; other < LANES; other++) begin
@@ -952,6 +1129,25 @@ module pyrrhotite_ec_tb;
     $display("FIGURE symbols_per_kcycle %0d", (symbols * 1000) / (window_end - window_start));
   endfunction
 
+  // The lone symbols are uncontended and held to the latency limit. The bools
+  // wait behind their symbols, where the specification bounds no latency, so
+  // their latencies are only reported.
+  function automatic void bool_timing_report();
+    string text;
+    if (pair_samples[0] == 0) fail("bool_timing: no lone symbol was measured");
+    else if (pair_worst[0] > LATENCY_LIMIT) begin
+      fail($sformatf("bool_timing: lone symbol latency %0d cycles, the specification's limit is %0d", pair_worst[0], LATENCY_LIMIT));
+    end
+    text = "";
+    for (int gap = 3; gap <= 6; gap++) begin
+      for (int same = 1; same >= 0; same--) begin
+        if (pair_samples[1 + 2 * (gap - 3) + same] == 0) fail($sformatf("bool_timing: no bool at gap %0d measured", gap));
+        text = {text, $sformatf(" %0d", pair_worst[1 + 2 * (gap - 3) + same])};
+      end
+    end
+    $display("bool_timing: lone symbols %0d cycles; bools at gaps 3 to 6, same bank then other bank:%s", pair_worst[0], text);
+  endfunction
+
   function automatic void latency_figure();
     if (latency_samples == 0) begin
       fail("no decode latency was measured");
@@ -962,6 +1158,14 @@ module pyrrhotite_ec_tb;
     if (latency_worst > LATENCY_LIMIT) begin
       fail($sformatf("decode latency %0d cycles, the specification's limit is %0d", latency_worst, LATENCY_LIMIT));
     end
+  endfunction
+
+  function automatic bit at_point(int point);
+    case (point)
+      AT_CONTEXT_LOAD: return ctx_in_done >= CONTEXT_BEATS / 2 && ctx_in_valid && ctx_in_ready;
+      AT_CODING: return bs_in_done[0] >= 16 && bs_out_done[1] >= 4 && bs_out_valid[1] && rsp_valid[0];
+      default: return ctx_out_done >= CONTEXT_BEATS / 4 && ctx_out_valid && rsp_valid[0];
+    endcase
   endfunction
 
   // Index just past the lane's next tile end that closes a context-update tile, or
@@ -1006,10 +1210,29 @@ module pyrrhotite_ec_tb;
     CORE_RESET, CORE_ASSERT, CORE_RELEASE, RING_PROGRAM, RING_SHIFT, RING_UPDATE, RING_STEP,
     RING_NOISE, RING_RANDOM, RING_RESET, BOTH_RESETS, BELIEVE, REFUSE, PAUSE, PAUSE_AFTER_TILE, WAIT_PROGRESS,
     WAIT_STREAM, CHECK_DRAINED, WORKLOAD_FIGURE, LATENCY_BEGIN, LATENCY_END, HOLD_THIRD_FRAME,
-    HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE
+    HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE, TEST_BEGIN,
+    CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE, PAIRS_BEGIN, PAIRS_END, CORE_RESET_LIVE, WAIT_POINT,
+    CORE_RESET_TRANSFER, RING_RESET_TRANSFER, CONFIG_AFTER_RESET
   } command_t;
 
+  // ring-to-core transfer, from the edge that samples ring_update to the ring's
+  // return to idle, with margin
+  localparam int TRANSFER_CYCLES = 96;
+  localparam int TRANSFER_RING_CYCLES = 10;
+
+  // Points where a reset meets traffic: the context load of basic, and in tiles
+  // lane 0 decoding while lane 1 encodes (requests, results, bs_in, bs_out) and
+  // while the engine streams lane 1's final CDFs (ctx_out)
+  localparam int AT_CONTEXT_LOAD = 0;
+  localparam int AT_CODING = 1;
+  localparam int AT_STREAM = 2;
+  localparam int RESET_POINTS = 3;
+
   localparam int STREAMING = -1;
+  localparam int ALL_LANES = -2;
+
+  // Beats of a stream still to come once the engine has read its last rows
+  localparam int STREAM_TAIL = 16;
   localparam config_t STARVE_AND_PROBE = 3;
 
   command_t plan_command [$];
@@ -1177,6 +1400,81 @@ module pyrrhotite_ec_tb;
     add_run_basic();
   endfunction
 
+  // Each reset alone, at points where it meets traffic on every port of the core.
+  // The ring shifts across every core reset and the next case is offered inside
+  // it. The ring reset cuts a handshake, the chain shifts and an update follows
+  // in the first ring cycles after it, and the case goes on.
+  function automatic void plan_reset_ports();
+    for (int point = 0; point < RESET_POINTS; point++) begin
+      add(START, 0, 0, 0, point == AT_CONTEXT_LOAD ? "basic" : "tiles");
+      add(WAIT_POINT, point);
+      add(RING_NOISE, 2 * CHAIN, 1);
+      add(CORE_RESET_LIVE, CORE_RESET_CYCLES, 0, 0, "basic");
+      add(FINISH);
+    end
+    for (int point = 0; point < RESET_POINTS; point++) begin
+      add(START, 0, 0, 0, point == AT_CONTEXT_LOAD ? "basic" : "tiles");
+      add(WAIT_POINT, point);
+      add(RING_SHIFT, 0, 0, av1_equivalent());
+      add(RING_RESET, 2 + point, 0);
+      add(RING_SHIFT, 0, 0, av1_equivalent());
+      add(RING_UPDATE, 1);
+      add(BELIEVE, 1, 0, av1_equivalent());
+      add(FINISH);
+    end
+    add(RING_PROGRAM, 0, 0, default_config());
+    add_run_basic();
+  endfunction
+
+  // A ring reset in every ring cycle and a core reset in every core cycle of a
+  // configuration transfer, from before the update to after the handshake.
+  function automatic void plan_reset_handshake();
+    add(RING_PROGRAM, 0, 0, without_lane(1));
+    for (int lead = -(RING_RESET_CYCLES + 3); lead <= TRANSFER_RING_CYCLES; lead++) add(RING_RESET_TRANSFER, lead);
+    for (int offset = 0; offset < TRANSFER_CYCLES; offset++) add(CORE_RESET_TRANSFER, offset);
+    add(RING_PROGRAM, 0, 0, default_config());
+    add_run_basic();
+  endfunction
+
+  // Both resets at their minimum lengths: together at power-up from the start
+  // state, which a random start fills, then each alone and both together in
+  // random traffic. The start must come first in its run.
+  function automatic void plan_reset_min();
+    if (test_names[0] != "reset_min") fail("reset_min must be the first test of its run");
+    add(FINISH);
+
+    // rst_n alone, the committed configuration applied again after it
+    add(RING_PROGRAM, 0, 0, without_lane(2));
+    add(SHAPE, -1, -1);
+    add(START_KEEP, 0, 0, 0, "basic");
+    add(STEP_RANDOM);
+    add(CORE_RESET, CORE_RESET_CYCLES);
+    add(SHAPE, 100, 100);
+    add(CONFIG_AFTER_RESET, 0, 0, without_lane(2));
+    add_basic_without(2);
+
+    // ring_rst_n alone, cutting a handshake
+    add(SHAPE, -1, -1);
+    add(START, 0, 0, 0, "basic");
+    add(STEP_RANDOM);
+    add(RING_SHIFT, 0, 0, av1_equivalent());
+    add(RING_RESET, 2, 0);
+    add(RING_SHIFT, 0, 0, default_config());
+    add(FINISH);
+
+    // both, together and with the core up to three ring cycles behind
+    add(SHAPE, -1, -1);
+    add(START_KEEP, 0, 0, 0, "basic");
+    add(STEP_RANDOM);
+    add(BOTH_RESETS, 0, -1, 0, "basic");
+    add(FINISH);
+    add(START_KEEP, 0, 0, 0, "basic");
+    add(STEP_RANDOM);
+    add(BOTH_RESETS, -1, -1, 0, "basic");
+    add(FINISH);
+    add(SHAPE, 100, 100);
+  endfunction
+
   // After both resets the core holds its defaults until the next update.
   function automatic void plan_reset_both();
     add_run_basic();
@@ -1248,7 +1546,10 @@ module pyrrhotite_ec_tb;
     for (int lane = 0; lane < LANES; lane++) add(PAUSE_AT, lane, UPDATE_TILE);
     for (int lane = 0; lane < LANES; lane++) begin
       add(WAIT_BEATS, CONTEXT_BEATS * lane + 1);
+      add(CLOCK_EXPECT, lane, CLOCK_RUNNING);
       add(RING_PROGRAM, lane);
+      add(WAIT_BEATS, CONTEXT_BEATS * (lane + 1) - STREAM_TAIL);
+      add(CLOCK_EXPECT, lane, CLOCK_ANY);
       add(WAIT_BEATS, CONTEXT_BEATS * (lane + 1));
       add(STEP, 8);
       add(REFUSE, lane);
@@ -1261,7 +1562,10 @@ module pyrrhotite_ec_tb;
     add(START, 0, 0, 0, "vp9_tiles");
     for (int lane = 0; lane < LANES; lane++) add(PAUSE_AT, lane, FRAME_END);
     for (int lane = 0; lane < LANES; lane++) add(WAIT_PAUSED, lane);
+    add(CLOCK_EXPECT, ALL_LANES, CLOCK_RUNNING);
     add(RING_PROGRAM_CASE, (1 << LANES) - 1);
+    add(WAIT_BEATS, CONTEXT_BEATS - STREAM_TAIL);
+    add(CLOCK_EXPECT, ALL_LANES, CLOCK_ANY);
     add(WAIT_BEATS, CONTEXT_BEATS);
     add(STEP, 8);
     for (int lane = 0; lane < LANES; lane++) add(REFUSE, lane);
@@ -1269,6 +1573,52 @@ module pyrrhotite_ec_tb;
     add(FINISH);
 
     add_run_basic();
+  endfunction
+
+  // Every lane is disabled while results wait at its port, and again while the
+  // last word of its encode tile waits, so that the disable must let the work
+  // in flight finish. A core reset then has to reach the stopped lane.
+  function automatic void plan_clock_gate();
+    add(CLOCK_EXPECT, ALL_LANES, CLOCK_RUNNING);
+    add(STEP, 100);
+    add(CLOCK_EXPECT, ALL_LANES, CLOCK_ANY);
+    for (int lane = 0; lane < LANES; lane++) begin
+      // results held, the queue full behind them
+      add(START, 0, 0, 0, "basic");
+      add(HOLD_OUTPUTS, lane, HOLD_RESULTS);
+      add(WAIT_HELD, lane);
+      add(STEP, 20);
+      add(PAUSE, lane);
+      add(CLOCK_EXPECT, lane, CLOCK_RUNNING);
+      add(RING_PROGRAM, lane);
+      add(CLOCK_EXPECT, lane, CLOCK_ANY);
+      add(HOLD_OUTPUTS, lane, 0);
+      add(STEP, 100);
+      add(CHECK_DRAINED, lane);
+      add(REFUSE, lane);
+
+      // core reset of the stopped lane
+      add(CORE_RESET, CORE_RESET_CYCLES);
+      add(CONFIG_WINDOW, lane);
+      add(RING_STEP, RING_SETTLE_CYCLES);
+      add_basic_without(lane);
+
+      // last word held at the end of the encode tile
+      add(START, 0, 0, 0, "basic");
+      add(PAUSE_AFTER_TILE, lane);
+      add(PAUSE_AFTER_TILE, lane);
+      add(HOLD_OUTPUTS, lane, HOLD_WORDS);
+      add(WAIT_HELD, lane);
+      add(CLOCK_EXPECT, lane, CLOCK_RUNNING);
+      add(RING_PROGRAM, lane);
+      add(CLOCK_EXPECT, lane, CLOCK_ANY);
+      add(HOLD_OUTPUTS, lane, 0);
+      add(WAIT_LANE_DONE, lane);
+      add(STEP, 16);
+      add(REFUSE, lane);
+      add(RING_PROGRAM, 0, 0, default_config());
+      add(FINISH);
+    end
   endfunction
 
   function automatic void plan_test(string name);
@@ -1285,6 +1635,13 @@ module pyrrhotite_ec_tb;
         add(LATENCY_BEGIN);
         add(FINISH);
         add(LATENCY_END);
+      end
+      // AV1 bools behind symbols of their own bank and of the other one
+      "bool_timing": begin
+        add(START, 0, 0, 0, "bool_timing");
+        add(PAIRS_BEGIN);
+        add(FINISH);
+        add(PAIRS_END);
       end
       "av1_slots", "vp9_merge", "above": add_run(name);
       "tiles": begin
@@ -1314,9 +1671,13 @@ module pyrrhotite_ec_tb;
         add(SHAPE, 100, 100);
       end
       "reset_core": plan_reset_core();
+      "reset_ports": plan_reset_ports();
+      "reset_handshake": plan_reset_handshake();
+      "reset_min": plan_reset_min();
       "reset_ring": plan_reset_ring();
       "reset_both": plan_reset_both();
       "disable": plan_disable();
+      "clock_gate": plan_clock_gate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endfunction
@@ -1332,6 +1693,25 @@ module pyrrhotite_ec_tb;
     join
     applied_config = default_config();
   endtask
+
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first) test_names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic void plan_tests();
+    if (test_names.size() == 0) fail($sformatf("no test named in +test=%s", test_list));
+    foreach (test_names[i]) begin
+      add(TEST_BEGIN, 0, 0, 0, test_names[i]);
+      plan_test(test_names[i]);
+    end
+  endfunction
 
   task automatic run_plan();
     command_t command;
@@ -1463,6 +1843,51 @@ module pyrrhotite_ec_tb;
           value[15:8] = value[15:8] & ~8'(a);
           ring_program(value);
         end
+        TEST_BEGIN: test_name = name;
+        CLOCK_EXPECT: begin
+          for (int other = 0; other < LANES; other++) begin
+            if (a == ALL_LANES || other == lane) clock_expect[other] = b;
+          end
+        end
+        HOLD_OUTPUTS: begin
+          hold_results[lane] = b[0];
+          hold_words[lane] = b[1];
+        end
+        WAIT_HELD: begin
+          while (!(hold_results[lane] && rsp_valid[lane]) && !(hold_words[lane] && bs_out_valid[lane])) begin
+            step();
+            if (overdue($sformatf("lane %0d never offered the output held back", lane))) return;
+          end
+        end
+        CORE_RESET_LIVE: core_reset_live(a, name);
+        CORE_RESET_TRANSFER: core_reset_in_transfer(a);
+        CONFIG_AFTER_RESET: config_after_core_reset(value[8 +: LANES]);
+        RING_RESET_TRANSFER: ring_reset_in_transfer(a);
+        WAIT_POINT: begin
+          while (!at_point(a)) begin
+            step();
+            if (overdue($sformatf("reset point %0d never came", a))) return;
+          end
+        end
+        PAIRS_BEGIN: begin
+          paired = 1'b1;
+          pair_gap = 3;
+          pair_cycle = 0;
+          for (int tag = 0; tag < PAIR_TAGS; tag++) begin
+            pair_worst[tag] = 0;
+            pair_samples[tag] = 0;
+          end
+        end
+        PAIRS_END: begin
+          paired = 1'b0;
+          bool_timing_report();
+        end
+        WAIT_LANE_DONE: begin
+          while (rsp_done[lane] < rsp_total[lane] || bs_out_done[lane] < bs_out_total[lane] || ctx_out_done < ctx_out_total) begin
+            step();
+            if (overdue($sformatf("lane %0d never finished its outputs", lane))) return;
+          end
+        end
         default: fail($sformatf("unknown plan step %0d", command));
       endcase
     end
@@ -1471,7 +1896,8 @@ module pyrrhotite_ec_tb;
   // Reference length of a replay of basic, for placing resets inside it.
   longint basic_cycles;
 
-  initial begin
+  // bench state at time 0
+  function automatic void reset_state();
     failures = 0;
     stopping = 1'b0;
     cycle = 0;
@@ -1482,6 +1908,10 @@ module pyrrhotite_ec_tb;
     starve_on = 1'b0;
     probe_on = 1'b0;
     spaced = 1'b0;
+    paired = 1'b0;
+    pair_gap = 3;
+    pair_bank = 1'b0;
+    pair_cycle = 0;
     measure_latency = 1'b0;
     latency_worst = 0;
     latency_samples = 0;
@@ -1518,6 +1948,9 @@ module pyrrhotite_ec_tb;
       feed_limit[lane] = REQ_DEPTH;
       refuse[lane] = 1'b0;
       refuse_reported[lane] = 1'b0;
+      clock_expect[lane] = CLOCK_ANY;
+      hold_results[lane] = 1'b0;
+      hold_words[lane] = 1'b0;
       update_tile[lane] = 1'b0;
       tile_start_cycle[lane] = 0;
       symbol_count[lane] = 0;
@@ -1571,25 +2004,54 @@ module pyrrhotite_ec_tb;
     ring_update_request = 1'b0;
     ring_reset_count = RING_RESET_CYCLES + 1;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    // +test= takes one test or several separated by commas, run in that order
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    split_tests(test_list);
+    test_name = test_list;
     if (!$value$plusargs("cases=%s", cases_root)) cases_root = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
+  endfunction
 
-    // Both resets start asserted. The ring is let go after its minimum and the core
-    // after sixteen cycles.
-    fork
-      wait (ring_reset_count == 0);
-      begin
-        step(16);
-        @(negedge clk);
-        rst_n = 1'b1;
-      end
-    join
+  // Both resets start asserted. The core is let go after sixteen cycles and the
+  // ring, which counts its own cycles, after its minimum. The two waits follow
+  // each other rather than run in a fork, because Verilator splits the long
+  // initial process into functions and loses the fork's join across the split.
+  task automatic power_up();
+    step(16);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait (ring_reset_count == 0);
     repeat (3) @(posedge ring_clk);
     step(4);
+  endtask
 
-    plan_test(test_name);
+  // Both resets at exactly their minimum lengths, the ring's from time 0 and the
+  // core's at a random place from the start to just past the ring's release. The
+  // core runs from its start state until then. The basic case is offered inside
+  // the core reset, so that it starts in the first cycle after it.
+  task automatic power_up_minimum();
+    int lead;
+    lead = int'($urandom % 45);
+    ring_reset_count = RING_RESET_CYCLES - 1;
+    if (lead > 0) begin
+      rst_n = 1'b1;
+      repeat (lead) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b0;
+    end
+    step(3);
+    load_case("basic");
+    traffic_on = 1'b1;
+    core_reset_release(CORE_RESET_CYCLES - 2);
+    $display("power-up: core reset from cycle %0d, ring reset for its first %0d ring cycles", lead + 1, RING_RESET_CYCLES);
+  endtask
+
+  initial begin
+    reset_state();
+    if (test_names.size() > 0 && test_names[0] == "reset_min") power_up_minimum();
+    else power_up();
+    plan_tests();
     run_plan();
 
     if (stopping) $finish;
