@@ -266,7 +266,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 ci:
 	python3 -m pytest -q tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
-	$(MAKE) xstate
+	$(MAKE) xstate reset-random lane-clocks
 	$(MAKE) flow ir
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/early
 
@@ -277,7 +277,8 @@ ci:
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS := signoff-gate signoff-floorplan signoff-cells signoff-scan xstate ir signoff-clocks signoff-equiv
+SIGNOFF_SCRIPTS := signoff-gate signoff-floorplan signoff-cells signoff-scan xstate reset-random lane-clocks ir \
+	signoff-clocks signoff-equiv
 
 .PHONY: $(SIGNOFF_SCRIPTS)
 

@@ -231,3 +231,33 @@ testbench run (``+test=``) or flow run that shows it.
        configuration, where the core must keep its defaults. ``reset_min``:
        both resets at their minimum lengths from a random start of every
        register (``make reset-random`` repeats it from eight seeds)
+
+Surviving mutants
+-----------------
+
+The sign-off's mutation check leaves two mutants alive. Both change nothing
+that a port shows, so no bench that the sign-off runs can catch them, and the
+design is not changed to remove them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Mutant
+     - Why the ports cannot tell
+     - Test that shows it
+   * - lane 2's ``lane_hold`` inverted in its clock-gate enable
+     - The lane enable drops only when the lane is idle and ``lane_hold`` is
+       low. The one case in which ``lane_hold`` rises on a disabled lane, a
+       VP9 frame whose lane mask names it, never needs that lane's clock. The
+       gated clock itself then runs while the lane is disabled and idle.
+     - ``make lane-clocks`` (probe bench at the gate outputs) fails on it
+       with "clock running while disabled and idle"; the port bench
+       ``clock_gate`` passes on it
+   * - AV1 bools read a row of the CDF store (the ``vp9`` term of
+       ``row_read`` stuck at 1)
+     - The extra read delays an AV1 bool issued five cycles behind a
+       same-bank symbol by one cycle, with the same result and order. The
+       interface leaves that cycle free (section Throughput and latency).
+     - ``bool_timing`` checks every value and the order of bools three to
+       six cycles behind symbols on both banks

@@ -342,6 +342,13 @@ with a loaded tile, a full input window and ``rsp_ready`` high returns its
 result at edge 5, and never later than edge 6. The specification's limit is
 7.
 
+Beyond that, the cycle in which a result appears is free. A request behind
+other work of its lane waits for it, and an issue that meets its bank's
+write-back waits one cycle, whatever the request's mode. An AV1 bool reads no
+row, but whether it waits behind a same-bank symbol is left to the design, so
+a verifier may check its value and order, not its cycle. Fields of a row that
+no request addresses never change when or what a lane returns.
+
 Bitstream words
 ---------------
 
@@ -491,7 +498,8 @@ takes the reset at the edges ``e+2`` to ``f+1``. No port of that domain
 transfers at the edges ``e+3`` to ``f+1``. A transfer at edge ``e``, ``e+1`` or
 ``e+2`` may still be taken, and it is lost with the reset. From edge ``f+2``
 on, the ports follow their normal rules, and an offer in the first cycle after
-the reset is taken as soon as ready is high. The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4
+the reset is taken as soon as ready is high. The design may raise a ready at
+any edge from ``f+2`` on. The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4
 ``ring_clk`` cycles for ``ring_rst_n``, and ``ring_rst_n`` must be asserted at
 power-up no later than ``rst_n`` is released.
 
@@ -527,6 +535,8 @@ power-up no later than ``rst_n`` is released.
      - kept
 
 After both resets the core keeps its defaults until the next ``ring_update``.
+A ``ring_update`` given after a ring reset with no new shift commits the
+cleared chain, which is codec mode 0 with every lane disabled.
 After ``rst_n`` alone, traffic that depends on the configuration must wait the
 16 ``ring_clk`` cycles for it to be applied again.
 
