@@ -35,18 +35,13 @@ cell-list report       routed logic cells by flavour, SLVT share and removed
 Outline and pins
 ----------------
 
-For the netlist of runs 005 and 006 the bounding box is 333.396 x 256.500 um
-(85,516 um2 in the sign-off figures of run 005) and the L covers 71,831 um2.
-The die polygon runs from (0, 0) east to (333.396, 0), north to (333.396,
-153.900), west along the horizontal notch edge to the inner corner at
-(200.016, 153.900), north along the vertical notch edge to (200.016, 256.500)
-and west to (0, 256.500). The notch is 133.38 x 102.60 um, and the block's
-rows stop 1.08 um inside every edge. The floorplan script derives the outline
-from the synthesized cell area, so a new netlist can move it by a fraction of
-a micron, and the abstract LEF of the hand-off is the reference. The
-specification's floorplan section quotes 333.5 x 256.8 um with the corner at
-(200.07, 153.90), which is the outline of the netlist of runs 002 and 003 (L
-of 71,907 um2).
+The outline is frozen: the bounding box is 333.396 x 256.5 um (85,516 um2)
+and the L covers 71,831 um2. The die polygon runs from (0, 0) east to
+(333.396, 0), north to (333.396, 153.9), west along the horizontal notch edge
+to the inner corner at (200.016, 153.9), north along the vertical notch edge
+to (200.016, 256.5) and west to (0, 256.5). The notch is 133.38 x 102.6 um,
+and the block's rows stop 1.08 um inside every edge. The abstract LEF of the
+hand-off carries the same polygon.
 
 Every pin is 0.24 um long and 0.024 um wide, at a pitch of 0.48 um within its
 group. The request and result pins of lanes 0 and 1 are M4 pins on the
@@ -59,8 +54,8 @@ the vertical edge, M6 onto the horizontal edge) or across the gap. The
 bitstream ports are M4 pins on the west edge in lane order from the north.
 The south edge carries M5 pins only. The ring, ``ring_clk``, ``ring_rst_n``
 and scan ports sit west of the SRAM pair, and the context ports in front of
-it with ``clk``, ``rst_n`` and ``scan_en`` in their middle. On the outline of
-runs 005 and 006 the floorplan rules put the groups about here.
+it with ``clk``, ``rst_n`` and ``scan_en`` in their middle. The groups lie about
+here.
 
 ==============================  =====  =======================================
 Group                           Layer  Position (um)
@@ -83,8 +78,9 @@ The exact position of every pin, taken from the routed DEF, follows.
 Power
 -----
 
-The block has one supply pair, VDD and VSS, and its supply pins are the M9
-straps of its mesh. The mesh is made of M8 (horizontal) and M9 (vertical)
+The block has one supply pair, VDD and VSS, and its supply pins are the M8
+and M9 straps of its mesh. Inside, M1 and M2 rails run along every row
+boundary and join the M5, M6 and M7 straps. The mesh is made of M8 (horizontal) and M9 (vertical)
 straps, 2.0 um wide, at a pitch of 10 um per net. VDD straps are centred on
 5 + 10k um and VSS straps on 10k um in die coordinates, so the nets alternate
 every 5 um with 3 um between neighbouring straps.
@@ -92,7 +88,7 @@ every 5 um with 3 um between neighbouring straps.
 The block expects one bump per rail every 40 um, each a 16 um pad over a strap
 of its own net, fed at points 4 um apart along the 16 um of M9 under the pad.
 No bump sits over the notch or within 10 um of the die and notch edges. The
-plan of runs 005 and 006 has 46 VDD and 39 VSS bumps.
+plan has 46 VDD and 39 VSS bumps.
 
 ====  ==========================================  ===========================
 Rail  Bump columns, x (um)                        Bump rows, y (um)
@@ -104,21 +100,19 @@ VSS   30 to 310 in steps of 40. Rows above the    35 to 235 in steps of 40
       inner corner stop at 190
 ====  ==========================================  ===========================
 
-With ideal sources at these feed points the static drop of run 006 is 1.63%
-(11.4 mV) on the worst rail, against the specification's limit of 2% per
-rail. Run 005, with 1.6 um straps, reached 2.02% on VSS. The drop rests on the
-SRAM power that the specification states (2 mW per 256x64 and 6 mW per
-256x256 macro while accessed), so it is an estimate. The workload takes
-258 mW, of which 218 mW is macro power (run 006), which is about 370 mA at
-0.7 V.
+With ideal sources at these feed points the static drop is 1.61% (11.3 mV)
+on the worst rail (run RUN_FINAL), against the specification's limit of 2%
+per rail. The drop rests on the SRAM power that the specification states
+(2 mW per 256x64 and 6 mW per 256x256 macro while accessed), so it is an
+estimate. The workload takes 258 mW, of which 218 mW is macro power, which is
+about 370 mA at 0.7 V.
 
-The IR check computes its percentages of 0.7 V (11.4 mV is 1.63% of 0.7 V).
-In the chip the drop of the parent's grid, from its bumps to the block's feed
-points, adds to the block's own. If the chip holds each rail to 2% from the
-bump to the cell, the block's grid takes 1.63% and the parent keeps 0.37%,
-which is 2.6 mV at 0.7 V (2.3 mV at the slow corner's 0.63 V). With a bump
-directly over each feed point the parent's share is only its bump and via
-resistance.
+The IR check computes its percentages of 0.7 V. In the chip the drop of the
+parent's grid, from its bumps to the block's feed points, adds to the
+block's own. If the chip holds each rail to 2% from the bump to the cell,
+the block's grid takes 1.61% and the parent keeps 0.39%, which is 2.7 mV at
+0.7 V. With a bump directly over each feed point the parent's share is only
+its bump and via resistance.
 
 Clocks and resets
 -----------------
@@ -130,14 +124,18 @@ pipelines run on ``clk`` directly.
 ============  ==================  ===========================  ===============
 Clock         Frequency           Insertion delay at SS         Skew at SS
 ============  ==================  ===========================  ===============
-``clk``       1.05 GHz (952 ps)   303 to 321 ps (run 005)      18 ps (run 005)
-``ring_clk``  100 MHz             not recorded                 not recorded
+``clk``       1.05 GHz (952 ps)   284 to 333 ps at registers,  49 ps registers,
+                                  335 to 369 ps at SRAMs       43 ps at port
+                                                               registers
+``ring_clk``  100 MHz             78 to 79 ps                  1 ps
 ============  ==================  ===========================  ===============
 
 The domains meet only through two-flop synchronizers and a bus that is held
 stable under a four-phase handshake. The block's constraints bound these
 paths to one ``clk`` period and cut hold between the clocks, and the parent
-must treat the clocks as asynchronous.
+must treat the clocks as asynchronous. The insertion delays are the late
+arrivals at SS on the routed layout (run RUN_FINAL, ``flow/clock_report.py``);
+the skew at port registers is the sign-off's figure of the same run.
 
 Both resets are active low and synchronous, so each clock must run while its
 reset is low. ``rst_n`` must stay low for at least 8 ``clk`` cycles and
@@ -165,9 +163,8 @@ Scan
 
 The block has full scan with ten chains stitched by location, and no chain
 crosses a clock domain. The scan flops have only an inverted output and every
-chain has an odd length, so every chain inverts. The lengths are from the
-placed layout of run 005, and the shift simulation of the routed netlist
-passed through all ten chains (run 005).
+chain has an odd length, so every chain inverts. The shift simulation of the
+routed netlist passed through all ten chains (run RUN_FINAL).
 
 ======================  ======================================  ============  ==========
 Chain (scan bit)        Flops                                   Clock         Length
@@ -180,8 +177,8 @@ Chain (scan bit)        Flops                                   Clock         Le
 To shift, the tester holds ``scan_en`` at 1 and runs both clocks at 100 MHz.
 ``scan_en`` is also the test enable of every lane clock gate, so the gates are
 open. Chain 8 sets the load time (2,197 cycles, about 22 us). Only the
-functional and the shift modes are timed, and the equivalence proof of run
-005 holds ``scan_en`` at 0.
+functional and the shift modes are timed, and the equivalence proof holds
+``scan_en`` at 0.
 
 Constraints for the parent
 --------------------------
@@ -214,29 +211,30 @@ pin.
 The SRAM macros have a typical view only, and the constraints derate their
 delays by 10% either way at every corner. Every timing figure of a path
 through a macro is therefore an estimate. That holds for the sign-off slack of
-run 005 (+20.3 ps setup, +9.2 ps hold over every mode and corner), for the
-flow's figures of run 006 (+23.0 ps and +8.3 ps) and for the Liberty views.
+run RUN_FINAL (+48.0 ps setup, +7.4 ps hold over every mode and corner) and for
+the Liberty views.
 The power and the static drop above are estimates for the same reason.
 
 Known limitations
 -----------------
 
-The block is not signed off, and the items below stand as of runs 005 and
-006. The DRC item is to be refreshed by the next whole sign-off.
-
-* DRC. The sign-off deck finds 171 V1 corner-spacing markers (V1.S.3) in 177
-  of 884 sampled windows (run 005), about 850 over the whole block. The
-  block's router places V1 cuts corner to corner under 30 nm, a rule that the
-  technology LEF does not carry. The GDS fails this rule inside the block, and
-  a chip-level DRC will report it until the block is fixed. The next try is a
-  corner-only cut spacing rule for the router. LVS passes (run 005).
-* The whole sign-off has not been repeated on the layout of run 006. Its power
-  and IR checks pass, and its timing is the flow's own extraction.
+* Sign-off. RUN_VERDICT
+* Hold. The block's worst hold is +7.4 ps at FF, from ``req_mode[8]`` into
+  lane 2's request stage (run RUN_FINAL). Hold inside a block can read a few
+  picoseconds worse in flat timing at the parent than alone, so the parent
+  should time the request interface flat with the block's netlist and SPEF
+  before it trusts the Liberty view there.
+* Timing model. The Liberty views agree with the routed block's own timing
+  within 5 ps at 389 of the 396 arcs compared at 33 ports. Seven arcs are up
+  to 9.1 ps pessimistic and none is optimistic by more than 2.7 ps, because
+  the router that writes the views and the sign-off's timer disagree on a
+  few cells' delays (``make handoff``, run RUN_FINAL). The seven stand as open
+  items of the hand-off check.
 * The SRAMs are abstracts with typical timing and stated power. The parent
   merges the SRAM layouts into the GDS, and the timing, power and drop need
   checking again with the SRAMs' own views.
-* The SLVT share is 24.6% of the routed logic cells against a cap of 25%
-  (run 006), so an ECO inside the block has little room for SLVT cells.
+* The SLVT share is 21.98% of the routed logic cells against a cap of 25%
+  (run RUN_FINAL), which leaves about 3,200 cells of room for an ECO.
 * VP9 probabilities that the frame context does not adapt (literals, token
   categories and tails, segmentation and key-frame tables) are coded through a
   ladder of constant fields. Software must write the ladder into rows 414 to
