@@ -1024,8 +1024,8 @@ Measured figures
 ----------------
 
 These figures come from runs and are entered when the run has been made.
-Run 005 is the routed layout of commit 19a9a9c and run 006 that of commit
-53c7986, both with the RTL as frozen.
+Run 009 is ``make signoff`` on a clean checkout of commit 8392591, with the
+RTL as frozen and the layout that release 1.0 carries.
 
 .. list-table::
    :header-rows: 1
@@ -1036,47 +1036,55 @@ Run 005 is the routed layout of commit 19a9a9c and run 006 that of commit
      - Value
    * - cell count at ``LANES`` = 4
      - synthesis
-     - 85,742 cells, 12,358 registers (run 005); 86,453 in run 002
+     - 85,700 cells by the sign-off's count, 12,358 registers (run 009);
+       86,453 in run 002
    * - outline W x H
      - floorplan script
      - 333.396 x 256.5 um (85,516 um2), L of 71,831 um2, inner corner at
-       (200.016, 153.9) (runs 004 to 007)
+       (200.016, 153.9), frozen (runs 004 to 009)
    * - utilization over the L
      - floorplan check
-     - 64.9% placed, 66.0% routed (run 005)
+     - 64.9% placed, 66.3% routed (run 009)
    * - logic cells routed, SLVT share, removed masters
      - cell report on the routed DEF
-     - 107,120 cells (without 736,140 fillers and taps), 23.8% SLVT, no
-       removed master (run 005)
+     - 109,566 cells (without 729,326 fillers and taps), 21.98% SLVT, no
+       removed master (run 009)
    * - worst setup and hold slack, routed
      - flow's own extraction, SS and FF
-     - +15.2 ps setup at SS, +9.6 ps hold (run 005)
+     - +39.0 ps setup at SS, +15.0 ps hold (run 009)
    * - router violations
      - detailed route
-     - 0 (run 005)
-   * - clock tree, ``clk``
-     - clock tree stage, SS
-     - 303 to 321 ps insertion delay, 18 ps skew at the registers (run 005)
+     - 0 (run 009)
+   * - clock tree, ``clk``, late insertion at SS
+     - clock report on the routed layout
+     - 284 to 333 ps at the registers, 335 to 369 ps at the SRAMs; 43 ps
+       skew at port registers by the sign-off (run 009)
+   * - hold buffers
+     - final stage
+     - 8,294: 2,839 end at SRAM inputs, 3,726 at registers, 1,729 in logic
+       before a register; 58 start at an input port (run 009)
    * - scan chains
      - scan shift simulation on the routed netlist
-     - ten chains pass (run 005)
+     - ten chains pass (run 009)
    * - equivalence with the RTL
      - equivalence check on the routed netlist
-     - proved, 34 s (run 005)
+     - proved, 34 s (run 009)
    * - sign-off slack, every mode and corner
      - whole sign-off
-     - +20.3 ps setup, +9.2 ps hold (run 005)
+     - +48.0 ps setup, +7.4 ps hold (run 009)
    * - static IR drop, worst rail
      - sign-off IR check from the bumps
-     - 1.63% (11.4 mV) with 2.0 um mesh straps (run 006); 2.02% on VSS with
-       1.6 um straps (run 005). An estimate, since the SRAM power is the
+     - 1.61% (11.3 mV) (run 009). An estimate, since the SRAM power is the
        stated 2 and 6 mW
    * - power in the workload
      - sign-off power
-     - 258 mW, of which 218 mW in the macros (run 006), an estimate
+     - 258 mW, of which 218 mW in the macros (run 009), an estimate
    * - DRC
      - sign-off deck
-     - 171 V1 corner-spacing markers in 177 of 884 windows, open (run 005)
+     - no marker beyond a stock block's in 177 of 884 windows (run 009)
+   * - coverage and mutants
+     - sign-off
+     - 99.8% lines, 97.7% branches; two mutants survive (run 009)
    * - symbols per 1000 cycles (goal 1333)
      - testbench, workload
      - 1333 (bench +test=workload)

@@ -1,5 +1,5 @@
 Run 007: the whole sign-off from a clean checkout, and the cause of V1.S.3
-========================================================================
+==========================================================================
 
 Run 007 is ``make signoff`` on a clean checkout of commit c84b0b7 with an
 empty build folder, as the target stood then (the flow, then ``signoff run

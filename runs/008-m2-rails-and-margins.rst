@@ -1,5 +1,5 @@
 Run 008: M2 rails, the SLVT return and the routed repair's margins
-=================================================================
+==================================================================
 
 Run 008 is the flow on the layout with M2 rails over the M1 rails (the fix
 of run 007), the SLVT return after each repair and the frozen outline. The

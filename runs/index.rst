@@ -17,6 +17,17 @@ Run  Stage reached         WNS (ps)      TNS (ns)    Hold (ps)  Overflow    DRC 
 005  sign-off (routed)     +20.3         0           +9.2       0           0 router  107,120    71,831
                                                                             171 deck
 006  IR check (routed)     +23.0 flow    0           +8.3 flow  0           0 router  106,093    71,831
+007  sign-off (routed)     +20.9         0           +7.6       0           0 router  106,093    71,831
+                                                                            198 deck
+008  sign-off timing,      +48.0         0           +7.4       0           0 router  109,566    71,831
+     power, IR (routed)                                                     0 deck,
+                                                                            008a, 70
+                                                                            windows
+009  sign-off (routed)     +48.0         0           +7.4       0           0 router  109,566    71,831
+                                                                            0 deck
+010  flow, scripts,        +39.0 flow    0           +15.0      0           0 router  109,566    71,831
+     hand-off                                                   flow
+011  RUN011_ROW
 ===  ====================  ============  ==========  =========  ==========  ========  =========  ======================
 
-Records: ``001-first-placement.rst``, ``003-placed-setup-repair.rst``, ``004-first-route-and-signoff.rst``, ``005-routed-signoff.rst`` (runs 005 and 006). ``signoff.csv`` holds the figures of the whole sign-off run 005. Run 002 is the flow as continuous integration runs it, on a clean checkout of commit 5076db5 (86,453 synthesized cells, static drop 1.04% on VDD and 0.82% on VSS, SLVT 14.7%, no removed master). It decided nothing new and has no record of its own.
+Records: ``001-first-placement.rst``, ``003-placed-setup-repair.rst``, ``004-first-route-and-signoff.rst``, ``005-routed-signoff.rst`` (runs 005 and 006), ``007-clean-signoff-and-v1-cause.rst``, ``008-m2-rails-and-margins.rst`` (with the route-stage trials 008a to 008d), ``009-first-signoff-pass.rst`` (runs 009 and 010) and ``011-release.rst``. ``signoff.csv`` holds the figures of the whole sign-off run 009. Run 002 is the flow as continuous integration runs it, on a clean checkout of commit 5076db5 (86,453 synthesized cells, static drop 1.04% on VDD and 0.82% on VSS, SLVT 14.7%, no removed master). It decided nothing new and has no record of its own. Runs 007, 009 and 011 are ``make signoff`` on clean checkouts of commits c84b0b7, 8392591 and 469cbd5.
