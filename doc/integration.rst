@@ -101,7 +101,7 @@ VSS   30 to 310 in steps of 40. Rows above the    35 to 235 in steps of 40
 ====  ==========================================  ===========================
 
 With ideal sources at these feed points the static drop is 1.61% (11.3 mV)
-on the worst rail (run RUN_FINAL), against the specification's limit of 2%
+on the worst rail (run 011), against the specification's limit of 2%
 per rail. The drop rests on the SRAM power that the specification states
 (2 mW per 256x64 and 6 mW per 256x256 macro while accessed), so it is an
 estimate. The workload takes 258 mW, of which 218 mW is macro power, which is
@@ -125,7 +125,7 @@ pipelines run on ``clk`` directly.
 Clock         Frequency           Insertion delay at SS         Skew at SS
 ============  ==================  ===========================  ===============
 ``clk``       1.05 GHz (952 ps)   284 to 333 ps at registers,  49 ps registers,
-                                  335 to 369 ps at SRAMs       43 ps at port
+                                  335 to 369 ps at SRAMs       22 ps at port
                                                                registers
 ``ring_clk``  100 MHz             78 to 79 ps                  1 ps
 ============  ==================  ===========================  ===============
@@ -134,7 +134,7 @@ The domains meet only through two-flop synchronizers and a bus that is held
 stable under a four-phase handshake. The block's constraints bound these
 paths to one ``clk`` period and cut hold between the clocks, and the parent
 must treat the clocks as asynchronous. The insertion delays are the late
-arrivals at SS on the routed layout (run RUN_FINAL, ``flow/clock_report.py``);
+arrivals at SS on the routed layout (run 011, ``flow/clock_report.py``);
 the skew at port registers is the sign-off's figure of the same run.
 
 Both resets are active low and synchronous, so each clock must run while its
@@ -164,7 +164,7 @@ Scan
 The block has full scan with ten chains stitched by location, and no chain
 crosses a clock domain. The scan flops have only an inverted output and every
 chain has an odd length, so every chain inverts. The shift simulation of the
-routed netlist passed through all ten chains (run RUN_FINAL).
+routed netlist passed through all ten chains (run 011).
 
 ======================  ======================================  ============  ==========
 Chain (scan bit)        Flops                                   Clock         Length
@@ -211,16 +211,18 @@ pin.
 The SRAM macros have a typical view only, and the constraints derate their
 delays by 10% either way at every corner. Every timing figure of a path
 through a macro is therefore an estimate. That holds for the sign-off slack of
-run RUN_FINAL (+48.0 ps setup, +7.4 ps hold over every mode and corner) and for
+run 011 (+48.0 ps setup, +7.4 ps hold over every mode and corner) and for
 the Liberty views.
 The power and the static drop above are estimates for the same reason.
 
 Known limitations
 -----------------
 
-* Sign-off. RUN_VERDICT
+* Sign-off. The block is signed off: ``make signoff`` with the release bars
+  gave SIGNOFF PASS on a clean checkout of commit 469cbd5, and every project
+  script passed (run 011).
 * Hold. The block's worst hold is +7.4 ps at FF, from ``req_mode[8]`` into
-  lane 2's request stage (run RUN_FINAL). Hold inside a block can read a few
+  lane 2's request stage (run 011). Hold inside a block can read a few
   picoseconds worse in flat timing at the parent than alone, so the parent
   should time the request interface flat with the block's netlist and SPEF
   before it trusts the Liberty view there.
@@ -228,13 +230,13 @@ Known limitations
   within 5 ps at 389 of the 396 arcs compared at 33 ports. Seven arcs are up
   to 9.1 ps pessimistic and none is optimistic by more than 2.7 ps, because
   the router that writes the views and the sign-off's timer disagree on a
-  few cells' delays (``make handoff``, run RUN_FINAL). The seven stand as open
+  few cells' delays (``make handoff``, run 011). The seven stand as open
   items of the hand-off check.
 * The SRAMs are abstracts with typical timing and stated power. The parent
   merges the SRAM layouts into the GDS, and the timing, power and drop need
   checking again with the SRAMs' own views.
 * The SLVT share is 21.98% of the routed logic cells against a cap of 25%
-  (run RUN_FINAL), which leaves about 3,200 cells of room for an ECO.
+  (run 011), which leaves about 3,200 cells of room for an ECO.
 * VP9 probabilities that the frame context does not adapt (literals, token
   categories and tails, segmentation and key-frame tables) are coded through a
   ladder of constant fields. Software must write the ladder into rows 414 to

@@ -1057,7 +1057,7 @@ RTL as frozen and the layout that release 1.0 carries.
      - 0 (run 009)
    * - clock tree, ``clk``, late insertion at SS
      - clock report on the routed layout
-     - 284 to 333 ps at the registers, 335 to 369 ps at the SRAMs; 43 ps
+     - 284 to 333 ps at the registers, 335 to 369 ps at the SRAMs; 22 ps
        skew at port registers by the sign-off (run 009)
    * - hold buffers
      - final stage
