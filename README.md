@@ -38,7 +38,7 @@ The sign-off has no open item. `signoff/pending` lists three open items of the p
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, `signoff run signoff/pyrrhotite_ec.toml --only lock,design,bench,mutants,coverage`, the four-state reset simulation, the resets at their minimum lengths from eight random start states, the probe bench at every lane's clock-gate output, the flow at full size from synthesis through detailed routing, fill, the final views and the GDS, the flow's own gate (negative slack, router violations, unconstrained endpoints, constraints that match nothing, illegal macros, open supplies or unrouted nets that `signoff/pending` does not list), the floorplan and scan check on the placed and the routed DEF, the cell-list report, the clock and SLVT reports, the scan shift simulation and the equivalence proof of the routed netlist, the IR-drop estimate, and `signoff run --early` on the placed DEF. On this machine it takes about 15 minutes.
 
-`make signoff` rebuilds the block from a clean build folder, runs the whole `signoff run` (about 80 minutes at `-j 4`) and then every project script of the sign-off (gate, floorplan check, cell report, scan shift, four-state reset, random-start resets, lane clocks, IR drop, clock figures and SLVT per stage, equivalence). It ends with status 0 only on SIGNOFF PASS with every script passing. `SIGNOFF_ARGS="--release --record"` applies the release bars and renews `runs/signoff.csv`. It runs outside CI.
+`make signoff` rebuilds the block from a clean build folder, runs the whole `signoff run` (about 80 minutes at `-j 4`) and then every project script of the sign-off (gate, floorplan check, cell report, scan shift, four-state reset, random-start resets, lane clocks, IR drop, clock figures and SLVT per stage, equivalence). It ends with status 0 only on SIGNOFF PASS with every script passing. `SIGNOFF_ARGS=--release` applies the release bars, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. The command refuses the two together (run 010). It runs outside CI.
 
 `make handoff` builds the views that chip integration takes into `build/handoff/`: GDS, abstract LEF with the L outline, Liberty at SS, TT and FF, the routed netlist with and without supply pins, SPEF, a standalone SDC for the parent and the cell-list report, and then checks that each loads in a fresh OpenROAD or OpenSTA session and that the timing model matches the routed block at 33 ports. `doc/integration.rst` is written for the parent. `build/` should be a link to a folder outside the checkout.
 
