@@ -1068,7 +1068,10 @@ RTL as frozen and the layout that release 1.0 carries.
      - ten chains pass (run 009)
    * - equivalence with the RTL
      - equivalence check on the routed netlist
-     - proved, 34 s (run 009)
+     - proved, 34 s (run 009). The sign-off's own netlist comparison leaves
+       760 of its 41,059 compare points (lane 0's range products in
+       ``u_coder.s3_bound_q``) to 20,000 random cycles (runs 009 to 012),
+       so this proof is the one that covers them
    * - sign-off slack, every mode and corner
      - whole sign-off
      - +48.0 ps setup, +7.4 ps hold (run 009)

@@ -26,7 +26,7 @@ Every figure is from run 011, `make signoff` on a clean checkout of commit 469cb
 | SLVT share | at most 25% | 21.98% of routed logic cells (22.12% synthesized, 21.19% after the clock tree) | cell report, stage report |
 | port edges and lane order | as the floorplan rules | all on their edges, lanes in order | floorplan check, routed DEF |
 | scan | full scan, chains by location | ten chains, shift simulation passes on the routed netlist | scan shift simulation |
-| equivalence, routed netlist against RTL | proved | proved (scan_en = 0) | equivalence proof |
+| equivalence, routed netlist against RTL | proved | proved (scan_en = 0); the sign-off's own comparison leaves 760 of 41,059 points to 20,000 random cycles | equivalence proof, sign-off rtl |
 | coverage | 90% lines and branches | 99.8% lines, 98.1% branches | sign-off coverage |
 | mutants | as the sign-off bars | 2 survivors among 50 scored mutants (29 of 30 and 19 of 20 of the control set caught; 7 others proved equivalent); `doc/design_review.rst` shows why neither is visible at the ports and the test that shows each | sign-off mutants |
 
