@@ -20,6 +20,12 @@ and SLVT reports and the equivalence proof. ``make handoff`` on the same
 build built and loaded every view; its timing-model comparison ended OPEN on
 the three rows of ``signoff/pending`` named below.
 
+Run 012 repeated the release checks under version 1.6d of the sign-off
+command, on a clean checkout of commit e923a76, whose flow inputs are those
+of the release commit. ``make signoff`` and ``signoff run --release`` on its
+build both gave SIGNOFF PASS with 29 checks passed, the routed DEF was byte
+for byte that of run 011, and ``make handoff`` gave the same result.
+
 What the release contains
 -------------------------
 

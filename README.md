@@ -4,7 +4,7 @@ Pyrrhotite-EC is the shared AV1/VP9 entropy codec block of the streaming SoC. It
 
 <img src="runs/pyrrhotite_ec_routed.png" alt="Routed layout" width="420">
 
-The block is signed off. Release 1.0 (tag `v1.0`, commit 469cbd5) gave SIGNOFF PASS under the release bars from `make signoff` on a clean checkout, and every project script of the sign-off passed (run 011). The RTL is frozen at commit c557fe3 and the outline at 333.396 x 256.5 um. The picture is the routed layout, the same in runs 009 to 011; `doc/release-1.0.rst` has the release notes and `doc/integration.rst` the notes for chip integration.
+The block is signed off. Release 1.0 (tag `v1.0`, commit 469cbd5) gave SIGNOFF PASS under the release bars from `make signoff` on a clean checkout, and every project script of the sign-off passed (run 011). Run 012 repeated the whole sign-off, with and without the release bars, on a clean checkout of commit e923a76 under version 1.6d of the sign-off command, with the same layout and the same verdict. The RTL is frozen at commit c557fe3 and the outline at 333.396 x 256.5 um. The picture is the routed layout, the same in runs 009 to 012; `doc/release-1.0.rst` has the release notes and `doc/integration.rst` the notes for chip integration.
 
 ## Targets and measured results
 
