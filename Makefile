@@ -380,7 +380,8 @@ $(HANDOFF_DIR)/pins.csv: $(FINAL_DIR)/$(TOP).def flow/pin_map.py flow/abstract_l
 
 handoff-check:
 	$(PYTHON) flow/handoff_check.py --handoff $(HANDOFF_DIR) --def $(FINAL_DIR)/$(TOP).def \
-		--floorplan $(FLOORPLAN_DIR)/floorplan.json --constraints $(SDC) --platform $(PLATFORM) --jobs $(THREADS)
+		--floorplan $(FLOORPLAN_DIR)/floorplan.json --constraints $(SDC) --platform $(PLATFORM) --jobs $(THREADS) \
+		--router $(PNR_EXE)
 
 # The committed pin map and its figure, from the routed DEF
 pin-map: $(FINAL_DIR)/$(TOP).def

@@ -507,6 +507,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps")
     parser.add_argument("--pending", default="signoff/pending", help="open items, rows keyed handoff_NAME")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--router", help="command of the router that wrote the timing model, to time the routed "
+                        "block with its own timer as well")
     parser.add_argument("--replace", action="append", help="NAME=PATH: check PATH in place of view NAME")
     parser.add_argument("--report", help="default: HANDOFF/check.rpt")
     args = parser.parse_args()
@@ -636,13 +638,18 @@ def main():
                 "libs": libs, "netlist": views[f"{top}.v"], "top": top, "spef": views[f"{top}_{corner}.spef"],
                 "sdc": "", "ports": port_words, "clocks": clock_words, "derates": derates, "load": load,
                 "out": work / f"routed_{corner}.arcs"})
+            # The same routed timing in the router that wrote the model tells a
+            # fault of the model from a difference between the two timers.
+            if args.router:
+                sessions[f"router_{corner}"] = (args.router, "handoff_timing.tcl", {
+                    **sessions[f"routed_{corner}"][2], "out": work / f"router_{corner}.arcs"})
             sessions[f"model_{corner}"] = ("sta", "handoff_timing.tcl", {
                 "libs": [views[f"{top}_{corner}.lib"]], "netlist": wrapper, "top": parent, "spef": "",
                 "sdc": "", "ports": port_words, "clocks": clock_words, "derates": parent_derates, "load": load,
                 "out": work / f"model_{corner}.arcs"})
         for name in sessions:
             (work / f"{name}.log").unlink(missing_ok=True)
-            if name.startswith(("routed_", "model_")):
+            if name.startswith(("routed_", "model_", "router_")):
                 (work / f"{name}.arcs").unlink(missing_ok=True)
 
         def run(name):
@@ -653,7 +660,7 @@ def main():
                 return name, None, str(error)
 
         # the long routed sessions first, so that the short ones fill in beside them
-        order = sorted(sessions, key=lambda n: (not n.startswith(("routed_", "link_")), n))
+        order = sorted(sessions, key=lambda n: (not n.startswith(("routed_", "router_", "link_")), n))
         with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
             outcomes = {name: (text, error) for name, text, error in pool.map(run, order)}
 
@@ -715,7 +722,11 @@ def main():
                 continue
             measured = {}
             order = []
-            for side in ("routed", "model"):
+            sides = ("routed", "model", "router") if args.router else ("routed", "model")
+            if args.router and session(f"router_{corner}") is None:
+                report.check(f"arcs_{corner}", False, "the router's timing session did not run")
+                continue
+            for side in sides:
                 path = work / f"{side}_{corner}.arcs"
                 if not path.is_file():
                     report.check(f"arcs_{corner}", False, f"{path} was not written")
@@ -733,9 +744,12 @@ def main():
                     values = measured[(name, arc)]
                     if "routed" not in values or "model" not in values:
                         raise CheckError(f"arc {arc} of {name} at {corner} was measured on one side only")
+                    if args.router and "router" not in values:
+                        raise CheckError(f"arc {arc} of {name} at {corner} was not measured by the router")
                     difference = values["model"] - values["routed"]
                     worst = max(worst, abs(difference))
-                    rows.append((corner, interfaces[name], name, arc, values["model"], values["routed"], difference))
+                    rows.append((corner, interfaces[name], name, arc, values["model"], values["routed"], difference,
+                                 values.get("router")))
                 if len(rows) != 4 * len(arc_ports):
                     raise CheckError(f"{len(rows)} arcs measured at {corner}, {4 * len(arc_ports)} expected")
                 tables += rows
@@ -744,24 +758,47 @@ def main():
                              f"{len(rows)} arcs, largest difference {worst:.2f} ps (tolerance {args.tolerance} ps)"
                              if not over else f"{len(over)} arcs beyond {args.tolerance} ps, such as "
                              f"{over[0][2]} {over[0][3]} model {over[0][4]:.2f} routed {over[0][5]:.2f}")
+                if args.router:
+                    own = [(row, row[4] - row[7]) for row in rows]
+                    own_worst = max(abs(difference) for _, difference in own)
+                    own_over = [(row, difference) for row, difference in own if abs(difference) > args.tolerance]
+                    report.check(f"model_writer_{corner}", not own_over,
+                                 f"{len(rows)} arcs, largest difference {own_worst:.2f} ps between the model and "
+                                 f"the routed block timed by the router that wrote it"
+                                 if not own_over else f"{len(own_over)} arcs beyond {args.tolerance} ps against "
+                                 f"the router's own timing, such as {own_over[0][0][2]} {own_over[0][0][3]} model "
+                                 f"{own_over[0][0][4]:.2f} router {own_over[0][0][7]:.2f}")
     except (CheckError, AbstractError, PinMapError, OSError, subprocess.CalledProcessError, ValueError) as error:
         detail = getattr(error, "stderr", None) or str(error)
         report.check("check_ran", False, detail.strip())
 
     # A miss that signoff/pending lists under handoff_NAME stays printed and
     # open; a listed check that passes fails, so that its row is removed.
-    pending = set()
+    # A row of arcs begins with the number of arcs that it lists, and more
+    # misses than that fail.
+    pending = {}
     if args.pending and Path(args.pending).exists():
         for line in Path(args.pending).read_text().splitlines():
             words = line.split()
             if words and words[0].startswith("handoff_"):
-                pending.add(words[0][len("handoff_"):])
+                pending[words[0][len("handoff_"):]] = " ".join(words[1:])
     names = {line.split()[1].rstrip(":") for line in report.lines}
     # Only a measured miss can stay open; a check that could not run fails.
-    open_items = [name for name in report.failed
-                  if name in pending and re.match(r"\d+ arcs beyond", report.details.get(name, ""))]
-    report.failed = [name for name in report.failed if name not in pending]
-    for name in sorted(pending - set(open_items)):
+    open_items = []
+    for name in report.failed:
+        found = re.match(r"(\d+) arcs beyond", report.details.get(name, ""))
+        listed = re.match(r"(\d+) of \d+ arcs", pending.get(name, ""))
+        if name not in pending or not found:
+            continue
+        if listed and int(found.group(1)) <= int(listed.group(1)):
+            open_items.append(name)
+        else:
+            report.lines.append(f"FAIL  pending_{name}: {found.group(1)} arcs miss, and signoff/pending lists "
+                                f"{listed.group(1) if listed else 'no count'}")
+            print(report.lines[-1])
+    missed = set(report.failed)
+    report.failed = [name for name in report.failed if name not in open_items]
+    for name in sorted(set(pending) - missed):
         report.lines.append(f"FAIL  pending_{name}: listed in signoff/pending but "
                             f"{'passes: remove the row' if name in names else 'no such check'}")
         report.failed.append(f"pending_{name}")
@@ -782,19 +819,21 @@ def main():
     lines = [f"hand-off check of {args.handoff} ({', '.join(tool_versions)})", ""] + report.lines
     if tables:
         lines += ["", f"Timing model against the routed block (ps), tolerance {args.tolerance} ps", ""]
-        header = ("corner", "interface", "port", "arc", "model", "routed", "difference", "model is")
+        header = ("corner", "interface", "port", "arc", "model", "routed", "difference", "router", "model is")
         lines.append(f"{header[0]:6} {header[1]:14} {header[2]:18} {header[3]:26} {header[4]:>8} {header[5]:>8} "
-                     f"{header[6]:>10}  {header[7]}")
-        for corner, interface, name, arc, model, routed, difference in tables:
+                     f"{header[6]:>10} {header[7]:>8}  {header[8]}")
+        for corner, interface, name, arc, model, routed, difference, router in tables:
             # A later minimum arrival at an output is the optimistic side, as is a
             # shorter setup, hold or maximum arrival.
             optimistic = difference > 0 if arc.startswith("clock_to_output_min") else difference < 0
             side = "" if abs(difference) < 0.005 else "optimistic" if optimistic else "pessimistic"
             mark = " *" if abs(difference) > args.tolerance else ""
+            router_text = f"{router:8.2f}" if router is not None else f"{'-':>8}"
             lines.append(f"{corner:6} {interface:14} {name:18} {arc:26} {model:8.2f} {routed:8.2f} "
-                         f"{difference:10.2f}  {side}{mark}")
+                         f"{difference:10.2f} {router_text}  {side}{mark}")
         lines.append("")
-        lines.append("* beyond the tolerance")
+        lines.append("* beyond the tolerance. Routed is the block timed by OpenSTA, as the sign-off times it, and")
+        lines.append("router the same block timed by the router that wrote the model.")
     lines += ["", f"result: {verdict}"]
     report_path.write_text("\n".join(lines) + "\n")
     print(f"handoff_check: {verdict}, see {report_path}")
