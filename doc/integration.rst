@@ -228,10 +228,16 @@ Known limitations
   before it trusts the Liberty view there.
 * Timing model. The Liberty views agree with the routed block's own timing
   within 5 ps at 389 of the 396 arcs compared at 33 ports. Seven arcs are up
-  to 9.1 ps pessimistic and none is optimistic by more than 2.7 ps, because
-  the router that writes the views and the sign-off's timer disagree on a
-  few cells' delays (``make handoff``, run 011). The seven stand as open
-  items of the hand-off check.
+  to 9.1 ps pessimistic and none is optimistic by more than 2.7 ps. The router
+  that writes the views shortens a multi-input gate's minimum delay where
+  several of its inputs can switch together (16 ps on the AO32x1 on the
+  minimum path to ``bs_in_ready[3]`` at SS), and OpenSTA, which the sign-off
+  uses, does not. Timed by the router, the routed block agrees with the views
+  within 4.6 ps at SS, 3.3 ps at TT and 2.6 ps at FF (``make handoff``, run
+  012). A parent timed by OpenSTA
+  with these views therefore sees hold at these ports a few picoseconds
+  worse than flat timing would. The seven stand as open items of the
+  hand-off check.
 * The SRAMs are abstracts with typical timing and stated power. The parent
   merges the SRAM layouts into the GDS, and the timing, power and drop need
   checking again with the SRAMs' own views.

@@ -63,6 +63,8 @@ Known limitations
 
 * Seven arcs of the timing model are up to 9.1 ps pessimistic against the
   routed block's own timing, and no arc is optimistic by more than 2.7 ps.
+  The router that writes the model shortens minimum delays where a gate's
+  inputs can switch together, and the sign-off's timer does not (run 012).
   They stand as open items of the hand-off check.
 * Every timing, power and IR figure through an SRAM rests on the
   typical-only SRAM views and the specification's SRAM power, so it is an

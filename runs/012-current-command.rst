@@ -37,6 +37,32 @@ the same seven timing-model arcs (4 at SS, 1 at TT, 2 at FF) are pessimistic
 by more than 5 ps, so the check ended OPEN on the rows of
 ``signoff/pending``.
 
+The seven arcs were traced in this run. The model reads the same in both
+timers, so the difference lies in the routed block's timing. The router that
+writes the model shortens a gate's minimum delay where several of its inputs
+can switch together, and OpenSTA, which the sign-off uses, does not. On the
+minimum path to ``bs_in_ready[3]`` at SS the router takes 16 ps off an
+AO32x1's B1 to Y fall, and its shortest path then starts at a different
+register (485.5 ps against 494.3 ps in OpenSTA). The hold paths from
+``rsp_ready[2]`` run through two AOI221xp5 gates that lose 7 to 12 ps each
+in the same way. The hand-off check now also times the routed block in the
+router, and against that timing the model is within the 5 ps tolerance at
+every arc:
+
+======  ==================  ===================  ===================
+corner  arcs beyond 5 ps    largest difference   largest difference
+        against OpenSTA     against OpenSTA      against the router
+======  ==================  ===================  ===================
+SS      4 of 132            9.07 ps              4.56 ps
+TT      1 of 132            6.97 ps              3.27 ps
+FF      2 of 132            6.25 ps              2.59 ps
+======  ==================  ===================  ===================
+
+Every one of the seven is on the pessimistic side for the parent, so they
+stay as open rows of the hand-off check with this cause. The check was seen
+to fail with the SS view put in place of the FF view (129 arcs beyond 5 ps in
+both comparisons) and with an open row that lists fewer arcs than miss.
+
 The corrected notes ask for two things of the timing views, and the flow
 already did both: each corner's Liberty view is written by its own router
 session with only that corner's libraries loaded, and the views are written
@@ -49,8 +75,9 @@ The command's netlist comparison (its rtl check) leaves 760 of its 41,059
 compare points to 20,000 random cycles, as in runs 009 and 011. They are lane
 0's range products (``gen_lane[0].u_lane.u_coder.s3_bound_q``). The project's
 equivalence proof of the routed netlist, with ``scan_en`` held at 0, covers
-them in full (34 s in this run). ``012-signoff.txt`` holds the command's
-items, the project scripts and the hand-off check.
+them in full (33 s in this run). ``012-signoff.txt`` holds the command's
+items, the project scripts and the hand-off check as rerun with the router's
+timing on the same build (commit 4c9ed1a).
 
 Not done in this run: no ECO was needed, and the Liberty views were still
 not checked against a flat timing of a parent, which does not exist yet.

@@ -32,7 +32,7 @@ Every figure is from run 011, `make signoff` on a clean checkout of commit 469cb
 
 ## Open items
 
-The sign-off has no open item. `signoff/pending` lists three open items of the project's own hand-off check: 7 of the 396 timing-model arcs compared (4 at SS, 1 at TT, 2 at FF) differ from the routed block's own timing by more than 5 ps, up to 9.1 ps, all on the pessimistic side, because the router that writes the model and the sign-off's timer disagree on a few cells' delays (run 010 and 011). Figures that rest on the typical-only SRAM views and the specification's SRAM power are estimates.
+The sign-off has no open item. `signoff/pending` lists three open items of the project's own hand-off check: 7 of the 396 timing-model arcs compared (4 at SS, 1 at TT, 2 at FF) differ from the routed block's own timing by more than 5 ps, up to 9.1 ps, all on the pessimistic side, because the router that writes the model shortens a multi-input gate's minimum delay where its inputs can switch together (by up to 16 ps on one gate), and the sign-off's timer does not. The router's own timing of the routed block agrees with the model within 4.6 ps (run 012). Figures that rest on the typical-only SRAM views and the specification's SRAM power are estimates.
 
 ## Building and testing
 
@@ -40,7 +40,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's unit t
 
 `make signoff` rebuilds the block from a clean build folder, runs the whole `signoff run` (about 80 minutes at `-j 4`) and then every project script of the sign-off (gate, floorplan check, cell report, scan shift, four-state reset, random-start resets, lane clocks, IR drop, clock figures and SLVT per stage, equivalence). It ends with status 0 only on SIGNOFF PASS with every script passing. `SIGNOFF_ARGS=--release` applies the release bars, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. The command refuses the two together (run 010). It runs outside CI.
 
-`make handoff` builds the views that chip integration takes into `build/handoff/`: GDS, abstract LEF with the L outline, Liberty at SS, TT and FF, the routed netlist with and without supply pins, SPEF, a standalone SDC for the parent and the cell-list report, and then checks that each loads in a fresh OpenROAD or OpenSTA session and that the timing model matches the routed block at 33 ports. `doc/integration.rst` is written for the parent. `build/` should be a link to a folder outside the checkout.
+`make handoff` builds the views that chip integration takes into `build/handoff/`: GDS, abstract LEF with the L outline, Liberty at SS, TT and FF, the routed netlist with and without supply pins, SPEF, a standalone SDC for the parent and the cell-list report, and then checks that each loads in a fresh OpenROAD or OpenSTA session and that the timing model matches the routed block at 33 ports, timed both by OpenSTA and by the router that wrote the model. `doc/integration.rst` is written for the parent. `build/` should be a link to a folder outside the checkout.
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS counts as signed off. It also needs Verilator, OpenROAD, KLayout's Python module, Python 3 with pytest and the ASAP7 platform of OpenROAD-flow-scripts. The tools that synthesize, place and route, simulate and prove the design, and which step each runs, are described in `tools/README.rst`.
 
