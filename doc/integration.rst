@@ -234,10 +234,9 @@ Known limitations
   minimum path to ``bs_in_ready[3]`` at SS), and OpenSTA, which the sign-off
   uses, does not. Timed by the router, the routed block agrees with the views
   within 4.6 ps at SS, 3.3 ps at TT and 2.6 ps at FF (``make handoff``, run
-  012). A parent timed by OpenSTA
-  with these views therefore sees hold at these ports a few picoseconds
-  worse than flat timing would. The seven stand as open items of the
-  hand-off check.
+  012). A parent timed by OpenSTA with these views therefore sees hold at
+  these ports a few picoseconds worse than flat timing would. The seven
+  stand as open items of the hand-off check.
 * The SRAMs are abstracts with typical timing and stated power. The parent
   merges the SRAM layouts into the GDS, and the timing, power and drop need
   checking again with the SRAMs' own views.
