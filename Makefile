@@ -125,7 +125,7 @@ final: $(FINAL_DIR)/$(TOP).gds
 $(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE
 	$(call stage_stamp,$(FINAL_INPUTS))
 
-$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v &: $(FINAL_DIR)/inputs.sha256
+$(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef &: $(FINAL_DIR)/inputs.sha256
 	@rm -f $(FINAL_DIR)/$(TOP).def
 	$(call pnr_run,flow/final.tcl,$(FINAL_DIR)/final.log)
 
@@ -145,17 +145,18 @@ $(FINAL_DIR)/$(TOP)_%.lib: export CORNER = $*
 $(FINAL_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).def flow/views.tcl
 	$(call pnr_run,flow/views.tcl,$(FINAL_DIR)/views_$*.log)
 
-# static IR drop of the placed layout at the typical corner
+# static IR drop of the routed block at the typical corner
 IR_DIR := $(BUILD)/ir
-IR_INPUTS := $(FLOW_COMMON) $(PLACE_DIR)/$(TOP).odb flow/ir.tcl
+IR_INPUTS := $(FLOW_COMMON) $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef $(BUMPS_TOML) flow/ir.tcl
 
 ir: $(IR_DIR)/VSS.rpt
-	$(PYTHON) flow/ir_check.py --reports $(IR_DIR)
+	$(PYTHON) flow/ir_check.py --reports $(IR_DIR) --power-record runs/signoff.csv
 
 $(IR_DIR)/inputs.sha256: $(IR_INPUTS) FORCE
-	$(call stage_stamp,$(IR_INPUTS) $(FLOORPLAN_DIR)/VDD.vsrc $(FLOORPLAN_DIR)/VSS.vsrc)
+	$(call stage_stamp,$(IR_INPUTS))
 
 $(IR_DIR)/VDD.rpt $(IR_DIR)/VSS.rpt: export CORNER := TT
+$(IR_DIR)/VDD.rpt $(IR_DIR)/VSS.rpt: export BUMPS_TOML := $(BUMPS_TOML)
 $(IR_DIR)/VDD.rpt $(IR_DIR)/VSS.rpt &: $(IR_DIR)/inputs.sha256
 	@rm -f $(IR_DIR)/VSS.rpt
 	$(call pnr_run,flow/ir.tcl,$(IR_DIR)/ir.log)
@@ -215,8 +216,9 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS := 0.952
 BENCH_KIT_MODEL := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_SOURCES := $(shell cat rtl/files.f) sim/fakeram_256x64.sv sim/fakeram7_256x256.sv \
-	$(BENCH_DIR)/asap7_seq_lvt.v tb/pyrrhotite_ec_tb.sv
+BENCH_TB_DIR ?= tb
+BENCH_SOURCES := $(shell sed -e 's/[#].*//' -e 's|//.*||' $(RTL_FILES)) sim/fakeram_256x64.sv sim/fakeram7_256x256.sv \
+	$(BENCH_DIR)/asap7_seq_lvt.v $(BENCH_TB_DIR)/pyrrhotite_ec_tb.sv
 VERILATE := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	--x-initial unique --x-assign unique
 RESET_SEEDS ?= 1 2 3 4 5 6 7 8
@@ -240,7 +242,7 @@ $(BENCH_DIR)/plain/bench: $(BENCH_SOURCES)
 	$(VERILATE) --top-module pyrrhotite_ec_tb --Mdir $(@D) -o bench $^ > $(BENCH_DIR)/plain.log 2>&1 \
 		|| { tail -n 20 $(BENCH_DIR)/plain.log; exit 1; }
 
-$(BENCH_DIR)/probe/bench: $(BENCH_SOURCES) tb/pyrrhotite_ec_probe_tb.sv
+$(BENCH_DIR)/probe/bench: $(BENCH_SOURCES) $(BENCH_TB_DIR)/pyrrhotite_ec_probe_tb.sv
 	$(VERILATE) --top-module pyrrhotite_ec_probe_tb --Mdir $(@D) -o bench $^ > $(BENCH_DIR)/probe.log 2>&1 \
 		|| { tail -n 20 $(BENCH_DIR)/probe.log; exit 1; }
 
@@ -258,6 +260,119 @@ lane-clocks: $(BENCH_DIR)/probe/bench
 		$< +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
 		$(call bench_verdict,lane-clocks: $$test,$$log); \
 	done
+
+# Functional ECO 1: the released RTL, model and bench stay as they are, and
+# the patches in eco/ are applied to a copy of them in the build folder.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl model tb tests
+# cases that the patched model writes, too long to keep as patches
+ECO_CASES := count_carry count_limit
+ECO_SOURCE_INPUTS := design.json flow/eco_source.py $(ECO_PATCHES) \
+	$(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*'))
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_DIR)/source.sha256: FORCE
+	$(call stage_stamp,$(ECO_SOURCE_INPUTS))
+
+$(ECO_SRC)/design.json $(ECO_SRC)/files.f &: $(ECO_DIR)/source.sha256
+	$(PYTHON) flow/eco_source.py --copy $(ECO_COPIED) --patches $(ECO_PATCHES) --design design.json --out $(ECO_SRC)
+	cd $(ECO_SRC) && $(PYTHON) -m model.gen_cases $(ECO_CASES)
+
+ECO_RTL_FILES := $(ECO_SRC)/files.f
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_FILES) FORCE
+	$(MAKE) --no-print-directory synth RTL_FILES=$(ECO_RTL_FILES) SYNTH_DIR=$(ECO_SYNTH_DIR)
+endif
+
+# Endpoints whose logic the patch changes, and their new cones
+ECO_CONES_DIR := $(ECO_DIR)/cones
+ECO_CONES_INPUTS := $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).v flow/eco_cones.py \
+	$(LIB_DIR)/dont_use.txt
+
+$(ECO_CONES_DIR)/inputs.sha256: $(ECO_CONES_INPUTS) FORCE
+	$(call stage_stamp,$(ECO_CONES_INPUTS))
+
+$(ECO_CONES_DIR)/edits.tcl: $(ECO_CONES_DIR)/inputs.sha256
+	@rm -f $@
+	$(PYTHON) flow/eco_cones.py --released $(SYNTH_DIR)/$(TOP).v --patched $(ECO_SYNTH_DIR)/$(TOP).v \
+		--lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
+		--liberty $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib)) \
+		--database $(FINAL_DIR)/$(TOP).v --out $(ECO_CONES_DIR)/edits.json > $(ECO_CONES_DIR)/cones.log 2>&1 || { cat $(ECO_CONES_DIR)/cones.log; exit 1; }
+	@cat $(ECO_CONES_DIR)/cones.log
+
+# The ECO stage on the released routed database
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_INPUTS := $(FLOW_COMMON) $(ROUTE_DIR)/$(TOP).odb $(ECO_CONES_DIR)/edits.tcl flow/eco.tcl
+
+.PHONY: eco eco-route
+
+eco-route: $(ECO_ROUTE_DIR)/$(TOP).odb
+
+$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
+	$(call stage_stamp,$(ECO_INPUTS))
+
+$(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: export ECO_DIR := $(ECO_DIR)
+$(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: export ECO_START := $(ROUTE_DIR)/$(TOP).odb
+$(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: $(ECO_ROUTE_DIR)/inputs.sha256
+	@rm -f $(ECO_ROUTE_DIR)/$(TOP).odb
+	$(call pnr_run,flow/eco.tcl,$(ECO_ROUTE_DIR)/eco.log)
+	@cat $(ECO_ROUTE_DIR)/eco.rpt $(ECO_ROUTE_DIR)/port_hold_start.rpt $(ECO_ROUTE_DIR)/port_hold_end.rpt
+
+# The ECO's build folder mirrors the release's, so that the final views and
+# every project script run on it with BUILD set to it.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) LIB_DIR=$(LIB_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	RTL_FILES=$(ECO_RTL_FILES) BENCH_TB_DIR=$(ECO_SRC)/tb -o $(ECO_ROUTE_DIR)/$(TOP).odb -o $(ECO_ROUTE_DIR)/$(TOP).def
+
+ECO_CONFIG := signoff/$(TOP)_eco1.toml
+ECO_FROZEN := signoff/$(TOP)_eco1.frozen.toml
+ECO_CASES_DIR := $(ECO_SRC)/tests/cases
+
+.PHONY: eco-frozen eco-gate eco-ci count-carry count-limit
+
+eco: $(ECO_ROUTE_DIR)/$(TOP).odb
+	@mkdir -p $(ECO_DIR)/floorplan $(ECO_DIR)/place
+	cp $(FLOORPLAN_DIR)/floorplan.tcl $(FLOORPLAN_DIR)/floorplan.json $(FLOORPLAN_DIR)/VDD.vsrc \
+		$(FLOORPLAN_DIR)/VSS.vsrc $(ECO_DIR)/floorplan/
+	cp $(PLACE_DIR)/scan_chains.txt $(ECO_DIR)/place/
+	$(ECO_MAKE) final views
+
+# The [frozen] table follows from the ECO's own lists, and is committed.
+eco-frozen: $(ECO_ROUTE_DIR)/$(TOP).odb
+	$(PYTHON) flow/eco_frozen.py --start $(FINAL_DIR)/$(TOP).def --removed $(ECO_ROUTE_DIR)/removed.txt \
+		--moved $(ECO_ROUTE_DIR)/moved.txt --out $(ECO_FROZEN)
+
+# The ECO's own bars: the flow's gate on its routed block, the committed
+# [frozen] table, and equivalence of its routed netlist with the patched RTL
+eco-gate: eco
+	$(ECO_MAKE) gate
+	$(PYTHON) flow/eco_frozen.py --start $(FINAL_DIR)/$(TOP).def --removed $(ECO_ROUTE_DIR)/removed.txt \
+		--moved $(ECO_ROUTE_DIR)/moved.txt --out $(ECO_FROZEN) --check
+	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final/$(TOP).v
+
+# VP9 counts past 2^20 on one lane and on four (about a minute), and to
+# 2^23 - 1 and beyond (about four minutes, outside CI)
+count-carry count-limit: count-%: eco-source
+	$(ECO_MAKE) $(ECO_DIR)/bench/plain/bench
+	@log=$(ECO_DIR)/bench/count_$*.log; \
+	$(ECO_DIR)/bench/plain/bench +test=count_$* +cases=$(ECO_CASES_DIR) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	status=$$?; $(call bench_verdict,count-$*,$$log)
+
+# The ECO in CI: model tests and bench on the patched copy, the ECO stage on
+# the flow's routed block, and its gate
+eco-ci: eco-source
+	cd $(ECO_SRC) && python3 -m pytest -q tests
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco1-function
+	$(MAKE) count-carry
+	$(MAKE) eco-gate
 
 # Continuous integration: model tests, bench, mutants and coverage, the flow
 # through detailed routing, equivalence, scan shift and early sign-off
