@@ -232,6 +232,58 @@ testbench run (``+test=``) or flow run that shows it.
        both resets at their minimum lengths from a random start of every
        register (``make reset-random`` repeats it from eight seeds)
 
+Functional ECO 1: 23-bit VP9 counts
+-----------------------------------
+
+The plan of the first change after release 1.0 (in-row VP9 counts of 23
+bits, the upper three bits in row bits 249:226, no new register) was read
+against the requirements and the specification by a reviewer who had no part
+in it, before the patch was written. Nothing was run for the reading. The
+rows below are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - The planned largest-frame table counted visible pixels, but VP9 codes
+       every position of a transform block that starts inside the frame. In
+       a 3840x1092 4:4:4 frame the chroma planes are coded over 1,120 rows,
+       and node 1 of one 32x32 chroma context can take 8,475,600 increments,
+       above 2^23 - 1. With 82,729 zeros and 8,392,871 ones the merged value
+       comes out 4 instead of 3.
+     - medium
+     - The table counts coded positions, each plane's height rounded up to
+       32, and at most 1,009 of every 1,024 positions of a 32x32 block on
+       one probability (specification, section Largest tile).
+     - the table itself; no run
+   * - EC-2
+     - Counts are seen only through the merged probability. 1,048,580
+       zeros on one coefficient probability merge to 184 with exact and with
+       20-bit saturating counts alike, so a test of one value cannot tell
+       1.1 from 1.0, and one context exercises one of the eight counters.
+     - medium
+     - The tests mix both values on one probability and give the lanes
+       different probabilities, with counts chosen so that 20-bit counts, a
+       lost carry and a wrap each give another merged value.
+     - ``count_carry`` (``make count-carry``) and ``count_limit`` (``make
+       count-limit``); both fail on the released RTL
+   * - EC-3
+     - The specification gives the three-cycle issue spacing only for
+       symbols. By its words a count-only bool on row 41 could issue one
+       cycle after a bool on row 40 and reload the row register during the
+       first bool's S3, so the S4 carry would read the wrong row.
+     - low
+     - The specification states the spacing for every request of the
+       symbol class, and that only an op in S1 or an engine read after a
+       drained tile end loads the row register. The RTL already works so.
+     - ``stalls``, ``latency`` (gaps of 3 to 6 cycles)
+
 Surviving mutants
 -----------------
 

@@ -407,7 +407,11 @@ VP9, rows 0 to 495. Fields 0 to 3 are probabilities, each with the saved
 probability in bits 15:8 and the current one in bits 7:0. Fields 4 to 13 hold
 the counts in the block and should be loaded as 0. Field 14 bits 1:0 give the
 class (0 coefficient, 1 mode, 2 motion vector, 3 high precision). Field 15 is
-unused.
+unused. From release 1.1 (ECO 1) the counts are 23 bits, and bits 249:226 (field
+14 bits 15:2 and field 15 bits 9:0) hold their upper three bits in the block,
+so software must load them as 0 too. Probability ``j`` has the upper bits of
+``ct0`` in bits ``226+6j+2:226+6j`` and those of ``ct1`` in bits
+``229+6j+2:229+6j``. The merged context returns these bits as loaded.
 
 VP9, rows 496 to 511. Sixteen probabilities of class mode, in the same format.
 

@@ -401,6 +401,71 @@ frame. For a tile 4096 pixels wide that is 255 lines (1,044,480 pixels). In
 halves to 127 lines. Beyond it a saturated count keeps its maximum, and the
 merged probability of that context can differ from the standard's.
 
+Counts of 23 bits (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 3840x2160 frame may be one VP9 tile on one lane, which is far beyond the
+bound above. The first functional ECO after release 1.0 therefore makes every
+in-row count 23 bits (maximum 8,388,607). The low 20 bits stay where they
+are, and the upper three bits of the eight counts of a row go into bits
+249:226, which release 1.0 left unused (field 14 bits 15:2 and field 15 bits
+9:0). Probability ``j`` has the upper bits of ``ct0`` in bits
+``226+6j+2:226+6j`` and those of ``ct1`` in bits ``229+6j+2:229+6j``. The
+tile-start load clears them with the rest of the counts. The count unit
+increments the 23-bit value in S3 and lets the low part wrap to 0, and the
+slot merge in S4 adds the carry to the upper bits. It knows a carry from the
+row register, which still holds the op's row in S4, and the pair register:
+the low part went from all ones to 0. No register is added. The engine sums
+the 23-bit counts of the lanes into its 35-bit accumulators, which is exact
+for five lanes. The count macro, the AV1 rows and the ports do not change.
+
+The S4 carry relies on the row register holding one op's row from S2 to S4.
+Every request of the symbol class (symbols, bools, count-only bools) issues
+at least three cycles after the previous one, and only an op in S1, or an
+engine read after a drained tile end, loads that register. Above-row
+requests do not touch it.
+
+The bound counts coded positions, not pixels, because VP9 codes every
+position of a transform block that starts inside the frame. A plane's coded
+positions are its width and height, each rounded up to a multiple of 32 (the
+largest transform). Within a 32x32 transform at most 1,009 of the 1,024
+positions share one band, and so one probability.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Frame on one lane
+     - Largest count on one probability
+     - Exact with 23 bits
+   * - 3840x2160 4:2:0
+     - luma 3840 x 2176 = 8,355,840
+     - yes
+   * - 3840x2160 4:2:2
+     - chroma 2 x 1920 x 2176 = 8,355,840
+     - yes
+   * - 4096x2048 4:2:0
+     - luma 8,388,608 positions, at most 8,265,728 in one band
+     - yes
+   * - 4096x2160 4:2:0
+     - luma 4096 x 2176 x 1009 / 1024 = 8,782,336
+     - no
+   * - 1920x1080 4:4:4
+     - chroma 2 x 1920 x 1088 = 4,177,920
+     - yes
+   * - 3840 wide 4:4:4
+     - chroma 2 x 3840 x 1088 x 1009 / 1024 = 8,233,440 at 1088 lines
+     - up to 1088 lines
+   * - 3840x2160 4:4:4
+     - chroma about 16.5 million
+     - no
+
+Software must write 0 into bits 249:226 of rows 0 to 495 and must not keep
+its own data there, because a lane uses them as count bits. The merged
+context returns those bits as loaded, since it is built from the engine's
+copy of the frame context. Nothing else changes for software between 1.0
+and 1.1.
+
 Fixed probabilities
 ~~~~~~~~~~~~~~~~~~~
 
@@ -996,6 +1061,41 @@ analysis runs at the typical corner, so that is 14 mV of 0.7 V. The analysis tak
 macro while accessed. The macros alone give 92 mW, or 1.3 W/mm2 over the L,
 and with the cells we expect about 2.5 W/mm2, so the drop is checked on the
 first placed layout and the mesh pitch is set by that analysis.
+
+The flow's own drop estimate (``make ir``, which CI gates at 2%) once read
+0.60% on the placed layout, 2.7 times below the sign-off's 1.61%. Most of
+the gap was macro power: the estimate gave each macro only its access power,
+while the sign-off adds that to the macro's Liberty power (about 3 mW each),
+so the grid carried 136 mW instead of 258 mW. Single 16 um feed squares in
+place of the sign-off's points along each strap took off another 0.2 points.
+Placed against routed, the corner (both are TT) and the activity moved it by
+less than 0.03 points. The estimate now runs on the routed block at TT, with
+each macro at its Liberty power plus its access power, the bump file's feed
+points, and a flat activity of 0.1, which gives the cells the 40 mW of the
+sign-off workload (257 mW in all against 258 mW). It reads 1.65% on VDD and
+1.74% on VSS against the sign-off's 1.61% and 1.36% on the layout of run 012.
+The rest is the solver, which models the grid with fewer resistors. So the
+estimate leaves 0.26 points to the limit on its worse rail, against 0.39 at
+sign-off, and it fails when its power strays more than 10% from the recorded
+sign-off power.
+
+Port timing in the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints measure every port budget from the register nearest the mean
+clock arrival, and that register is picked when the constraints are read. The
+sign-off reads its parasitics first and picks ``gen_lane[3].u_lane.u_coder.low_q[15]``.
+The flow's stages read the constraints straight after the database, with no
+wire parasitics, and pick ``gen_lane[2].u_lane.u_above.sram_wdata[13]``, whose
+wired clock arrives 8.9 ps later than the mean at FF. Every ``clk`` input
+then launches about 8.7 ps later in the flow, so input hold reads better
+there (``req_mode[8]`` +16.6 ps in the router against +7.4 ps at sign-off;
+the +15 ps once quoted was the block's worst hold, on a scan path) and output
+hold worse. The released stages are left as they are, so that release 1.0
+rebuilds. The ECO stage reads the extracted parasitics before the
+constraints, and its routed hold repair aims 15 ps past the figure that the
+sign-off will see (``req_*`` +7.8 ps before the ECO, +20.5 ps after, in the
+router, run 013).
 
 Flat implementation
 ~~~~~~~~~~~~~~~~~~~

@@ -30,13 +30,19 @@ Every figure is from run 011, `make signoff` on a clean checkout of commit 469cb
 | coverage | 90% lines and branches | 99.8% lines, 98.1% branches | sign-off coverage |
 | mutants | as the sign-off bars | 2 survivors among 50 scored mutants (29 of 30 and 19 of 20 of the control set caught; 7 others proved equivalent); `doc/design_review.rst` shows why neither is visible at the ports and the test that shows each | sign-off mutants |
 
+## Release 1.1 (functional ECO 1), in progress
+
+Release 1.1 is not signed off and is not tagged. It widens the VP9 in-row counts from 20 to 23 bits, so that every count stays exact through a 3840x2160 4:2:0 frame on one lane (`doc/specification.rst`, section Counts of 23 bits). The released RTL, model and bench stay as they are, and `make signoff` still rebuilds release 1.0. The change is the patches in `eco/`, which `make eco-source` applies to a copy in `build/eco/src`. `make eco` runs the ECO stage on the released routed database (`flow/eco.tcl`, with the cone comparison of `flow/eco_cones.py`) and writes the ECO's final views into `build/eco/final`. Its sign-off configuration is `signoff/pyrrhotite_ec_eco1.toml`, with the locked limits of release 1.0 and a generated [frozen] table.
+
+The first trial (run 013, a development build, not a clean checkout) gave SIGNOFF FAIL. Timing (+26.6 ps setup, +11.8 ps hold), DRC, LVS, routing, the frozen check, coverage and mutants pass, but 124 registers of the ECO's routed netlist differ from the patched RTL, so equivalence, the gate-level runs, power and IR fail, and 18,008 nets were rerouted against a goal of 10,000. Each miss stands in `signoff/pending`. The patched bench passes its twelve runs, and `make count-carry` (counts past 2^20 on one lane and on four) passes on the patched RTL and fails on the released one. `make count-limit` (to 2^23 - 1 and beyond) is outside CI. The ECO is not yet in `make ci`, because its stage and gate take about 25 minutes and its netlist does not yet pass the equivalence proof. `make handoff` and the release run have not been run for 1.1.
+
 ## Open items
 
 The sign-off has no open item. `signoff/pending` lists three open items of the project's own hand-off check: 7 of the 396 timing-model arcs compared (4 at SS, 1 at TT, 2 at FF) differ from the routed block's own timing by more than 5 ps, up to 9.1 ps, all on the pessimistic side, because the router that writes the model shortens a multi-input gate's minimum delay where its inputs can switch together (by up to 16 ps on one gate), and the sign-off's timer does not. The router's own timing of the routed block agrees with the model within 4.6 ps (run 012). Figures that rest on the typical-only SRAM views and the specification's SRAM power are estimates.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, `signoff run signoff/pyrrhotite_ec.toml --only lock,design,bench,mutants,coverage`, the four-state reset simulation, the resets at their minimum lengths from eight random start states, the probe bench at every lane's clock-gate output, the flow at full size from synthesis through detailed routing, fill, the final views and the GDS, the flow's own gate (negative slack, router violations, unconstrained endpoints, constraints that match nothing, illegal macros, open supplies or unrouted nets that `signoff/pending` does not list), the floorplan and scan check on the placed and the routed DEF, the cell-list report, the clock and SLVT reports, the scan shift simulation and the equivalence proof of the routed netlist, the IR-drop estimate, and `signoff run --early` on the placed DEF. On this machine it takes about 15 minutes.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, `signoff run signoff/pyrrhotite_ec.toml --only lock,design,bench,mutants,coverage`, the four-state reset simulation, the resets at their minimum lengths from eight random start states, the probe bench at every lane's clock-gate output, the flow at full size from synthesis through detailed routing, fill, the final views and the GDS, the flow's own gate (negative slack, router violations, unconstrained endpoints, constraints that match nothing, illegal macros, open supplies or unrouted nets that `signoff/pending` does not list), the floorplan and scan check on the placed and the routed DEF, the cell-list report, the clock and SLVT reports, the scan shift simulation and the equivalence proof of the routed netlist, the IR-drop estimate on the routed block (within 8% of the sign-off's figure on its worse rail, run 012's layout), and `signoff run --early` on the placed DEF. On this machine it takes about 15 minutes.
 
 `make signoff` rebuilds the block from a clean build folder, runs the whole `signoff run` (about 80 minutes at `-j 4`) and then every project script of the sign-off (gate, floorplan check, cell report, scan shift, four-state reset, random-start resets, lane clocks, IR drop, clock figures and SLVT per stage, equivalence). It ends with status 0 only on SIGNOFF PASS with every script passing. `SIGNOFF_ARGS=--release` applies the release bars, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. The command refuses the two together (run 010). It runs outside CI.
 
