@@ -293,7 +293,9 @@ $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_FILES) FORCE
 	$(MAKE) --no-print-directory synth RTL_FILES=$(ECO_RTL_FILES) SYNTH_DIR=$(ECO_SYNTH_DIR)
 endif
 
-# Endpoints whose logic the patch changes, and their new cones
+# Endpoints whose logic the patch changes, and their new cones. The cones are
+# compared with the routed database's own netlist, so that every net that
+# they take from the database is proved there.
 ECO_CONES_DIR := $(ECO_DIR)/cones
 ECO_CONES_INPUTS := $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).v flow/eco_cones.py \
 	$(LIB_DIR)/dont_use.txt
@@ -303,7 +305,7 @@ $(ECO_CONES_DIR)/inputs.sha256: $(ECO_CONES_INPUTS) FORCE
 
 $(ECO_CONES_DIR)/edits.tcl: $(ECO_CONES_DIR)/inputs.sha256
 	@rm -f $@
-	$(PYTHON) flow/eco_cones.py --released $(SYNTH_DIR)/$(TOP).v --patched $(ECO_SYNTH_DIR)/$(TOP).v \
+	$(PYTHON) flow/eco_cones.py --released $(FINAL_DIR)/$(TOP).v --patched $(ECO_SYNTH_DIR)/$(TOP).v \
 		--lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
 		--liberty $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib)) \
 		--database $(FINAL_DIR)/$(TOP).v --out $(ECO_CONES_DIR)/edits.json > $(ECO_CONES_DIR)/cones.log 2>&1 || { cat $(ECO_CONES_DIR)/cones.log; exit 1; }

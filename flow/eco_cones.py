@@ -12,7 +12,7 @@ from pathlib import Path
 
 BOUNDARY = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)")
 TIE = re.compile(r"^TIE(HI|LO)")
-TRANSPARENT = re.compile(r"^BUFx")
+TRANSPARENT = re.compile(r"^(BUFx|HB\dx)")
 
 
 def read_directions(lef_files):
@@ -363,6 +363,7 @@ def main():
     parser.add_argument("--out", required=True, help="JSON of the edits")
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell functions for the miter")
+    parser.add_argument("--scan-ports", nargs="*", default=["scan_out"], help="outputs that scan drives")
     parser.add_argument("--database", required=True, help="netlist written from the released routed database")
     args = parser.parse_args()
 
@@ -383,6 +384,9 @@ def main():
     # changed endpoints
     old_points = released.endpoints()
     new_points = patched.endpoints()
+    # Scan outputs are tied off in synthesis and driven by the chains in the database.
+    new_points = {point: net for point, net in new_points.items()
+                  if not any(point.startswith(f"port/{port}[") or point == f"port/{port}" for port in args.scan_ports)}
     candidates = sorted(point for point, net in new_points.items()
                         if released.net_hash(old_points[point]) != patched.net_hash(net))
     changed, equal = functional_changes(released, patched, old_points, new_points, candidates,
