@@ -34,7 +34,7 @@ Every figure is from run 011, `make signoff` on a clean checkout of commit 469cb
 
 Release 1.1 is not signed off and is not tagged. It widens the VP9 in-row counts from 20 to 23 bits, so that every count stays exact through a 3840x2160 4:2:0 frame on one lane (`doc/specification.rst`, section Counts of 23 bits). The released RTL, model and bench stay as they are, and `make signoff` still rebuilds release 1.0. The change is the patches in `eco/`, which `make eco-source` applies to a copy in `build/eco/src`. `make eco` runs the ECO stage on the released routed database (`flow/eco.tcl`, with the cone comparison of `flow/eco_cones.py`) and writes the ECO's final views into `build/eco/final`. Its sign-off configuration is `signoff/pyrrhotite_ec_eco1.toml`, with the locked limits of release 1.0 and a generated [frozen] table.
 
-The first trial (run 013, a development build, not a clean checkout) gave SIGNOFF FAIL. Timing (+26.6 ps setup, +11.8 ps hold), DRC, LVS, routing, the frozen check, coverage and mutants pass, but 124 registers of the ECO's routed netlist differ from the patched RTL, so equivalence, the gate-level runs, power and IR fail, and 18,008 nets were rerouted against a goal of 10,000. Each miss stands in `signoff/pending`. The patched bench passes its twelve runs, and `make count-carry` (counts past 2^20 on one lane and on four) passes on the patched RTL and fails on the released one. `make count-limit` (to 2^23 - 1 and beyond) is outside CI. The ECO is not yet in `make ci`, because its stage and gate take about 25 minutes and its netlist does not yet pass the equivalence proof. `make handoff` and the release run have not been run for 1.1.
+The first trial (run 013, a development build on run 012's layout, not a clean checkout) gave SIGNOFF FAIL: timing (+26.6 ps setup, +11.8 ps hold), DRC, LVS, routing, the frozen check, coverage and mutants passed, but 124 registers of the ECO's routed netlist differed from the patched RTL. The second attempt (run 014) compares the cones with the routed database's own netlist. On its layout the sign-off's equiv, rtl, gatesim, power (258.7 mW) and IR (1.61%) checks pass; the whole sign-off has not been run on it. The goal of 10,000 rerouted nets (18,008 in run 013) and the record row stay in `signoff/pending`. The patched bench passes its twelve runs, and `make count-carry` (counts past 2^20 on one lane and on four) passes on the patched RTL and fails on the released one. `make count-limit` (to 2^23 - 1 and beyond) is outside CI. The ECO is not yet in `make ci` or `make signoff`, because its stage, final views and gate take about 25 minutes. `make handoff` and the release run have not been run for 1.1.
 
 ## Open items
 
