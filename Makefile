@@ -47,6 +47,7 @@ floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 $(FLOORPLAN_DIR)/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call stage_stamp,$(FLOORPLAN_INPUTS))
 
+ifeq ($(ECO_BUILD),)
 $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def $(BUMPS_TOML) &: $(FLOORPLAN_DIR)/inputs.sha256
 	@rm -f $(FLOORPLAN_DIR)/$(TOP).odb
 	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
@@ -54,6 +55,7 @@ $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def $(BUMPS_TOML) &: $(FLOOR
 	$(PYTHON) flow/bumps.py --floorplan $(FLOORPLAN_DIR)/floorplan.json --toml $(BUMPS_TOML) \
 		--out $(FLOORPLAN_DIR)
 	$(call pnr_run,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
+endif
 
 # placement and placed timing at SS
 PLACE_DIR := $(BUILD)/place
@@ -64,10 +66,12 @@ place: $(PLACE_DIR)/$(TOP).odb
 $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
 	$(call stage_stamp,$(PLACE_INPUTS))
 
+ifeq ($(ECO_BUILD),)
 $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.txt &: $(PLACE_DIR)/inputs.sha256
 	@rm -f $(PLACE_DIR)/$(TOP).odb
 	$(call pnr_run,flow/place.tcl,$(PLACE_DIR)/place.log)
 	@grep -E "^(worst slack|tns)" $(PLACE_DIR)/place.log
+endif
 
 # first global route
 GRT_DIR := $(BUILD)/grt
@@ -78,16 +82,18 @@ grt: $(GRT_DIR)/$(TOP).odb
 $(GRT_DIR)/inputs.sha256: $(GRT_INPUTS) FORCE
 	$(call stage_stamp,$(GRT_INPUTS))
 
+ifeq ($(ECO_BUILD),)
 $(GRT_DIR)/$(TOP).odb $(GRT_DIR)/$(TOP).def &: $(GRT_DIR)/inputs.sha256
 	@rm -f $(GRT_DIR)/$(TOP).odb
 	$(call pnr_run,flow/global_route.tcl,$(GRT_DIR)/global_route.log)
+endif
 
 # scan shift through every chain of a netlist, by default the placed one
 SCAN_NETLIST ?= $(PLACE_DIR)/$(TOP).v
 SCAN_CHAINS ?= $(PLACE_DIR)/scan_chains.txt
 SCAN_SIM_DIR ?= $(BUILD)/scan_sim
 
-scan-sim: $(PLACE_DIR)/$(TOP).odb
+scan-sim: $(SCAN_CHAINS) $(SCAN_NETLIST)
 	$(call scan_sim_run,$(SCAN_NETLIST),$(SCAN_CHAINS),$(SCAN_SIM_DIR))
 
 # clock tree, with repair at the slow and fast corners
@@ -99,9 +105,11 @@ cts: $(CTS_DIR)/$(TOP).odb
 $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
 	$(call stage_stamp,$(CTS_INPUTS))
 
+ifeq ($(ECO_BUILD),)
 $(CTS_DIR)/$(TOP).odb $(CTS_DIR)/$(TOP).def &: $(CTS_DIR)/inputs.sha256
 	@rm -f $(CTS_DIR)/$(TOP).odb
 	$(call pnr_run,flow/cts.tcl,$(CTS_DIR)/cts.log)
+endif
 
 # global and detailed routing, fillers
 ROUTE_DIR := $(BUILD)/route
@@ -112,9 +120,23 @@ route: $(ROUTE_DIR)/$(TOP).odb
 $(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
 	$(call stage_stamp,$(ROUTE_INPUTS))
 
+ifeq ($(ECO_BUILD),)
 $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def &: $(ROUTE_DIR)/inputs.sha256
 	@rm -f $(ROUTE_DIR)/$(TOP).odb
 	$(call pnr_run,flow/route.tcl,$(ROUTE_DIR)/route.log)
+endif
+
+# the layout stages that a build folder holds
+LAYOUT_STAGES := $(if $(ECO_BUILD),route,floorplan place cts route)
+
+ifneq ($(ECO_BUILD),)
+# In the ECO's build folder the routed database comes from the ECO stage, and
+# the floorplan files and scan chains are copies: nothing here rebuilds them.
+$(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def \
+$(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.txt $(GRT_DIR)/$(TOP).odb $(GRT_DIR)/$(TOP).def \
+$(CTS_DIR)/$(TOP).odb $(CTS_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def:
+	@test -f $@ || { echo "$@ is not in the ECO's build folder, and only the ECO stage makes it"; exit 1; }
+endif
 
 # final views: DEF, netlist, abstract, constraints, parasitics; then the GDS
 FINAL_DIR := $(BUILD)/final
@@ -204,7 +226,7 @@ flow: final views check-floorplan gate
 	$(MAKE) check-floorplan CHECK_DEF=$(FINAL_DIR)/$(TOP).def
 	$(PYTHON) flow/cell_report.py $(FINAL_DIR)/$(TOP).def
 	$(PYTHON) flow/clock_report.py --final $(FINAL_DIR)
-	$(PYTHON) flow/stage_report.py --build $(BUILD)
+	$(PYTHON) flow/stage_report.py --build $(BUILD) --stages $(LAYOUT_STAGES)
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_SIM_DIR=$(BUILD)/scan_sim_final
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
 
@@ -313,7 +335,8 @@ $(ECO_CONES_DIR)/edits.tcl: $(ECO_CONES_DIR)/inputs.sha256
 
 # The ECO stage on the released routed database
 ECO_ROUTE_DIR := $(ECO_DIR)/route
-ECO_INPUTS := $(FLOW_COMMON) $(ROUTE_DIR)/$(TOP).odb $(ECO_CONES_DIR)/edits.tcl flow/eco.tcl
+ECO_INPUTS := $(FLOW_COMMON) $(ROUTE_DIR)/$(TOP).odb $(ECO_CONES_DIR)/edits.tcl flow/eco.tcl flow/eco_common.tcl \
+	flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl
 
 .PHONY: eco eco-route
 
@@ -325,20 +348,37 @@ $(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
 $(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: export ECO_DIR := $(ECO_DIR)
 $(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: export ECO_START := $(ROUTE_DIR)/$(TOP).odb
 $(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: $(ECO_ROUTE_DIR)/inputs.sha256
-	@rm -f $(ECO_ROUTE_DIR)/$(TOP).odb
+	@rm -f $(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/global_timing.rpt
 	$(call pnr_run,flow/eco.tcl,$(ECO_ROUTE_DIR)/eco.log)
-	@cat $(ECO_ROUTE_DIR)/eco.rpt $(ECO_ROUTE_DIR)/port_hold_start.rpt $(ECO_ROUTE_DIR)/port_hold_end.rpt
+	@rm -f $(ECO_ROUTE_DIR)/route_hot.txt $(ECO_ROUTE_DIR)/route_release.txt
+	@for pass in 1 2 3; do \
+		start=$$(date +%s); \
+		nice $(PNR_EXE) -threads $(THREADS) -no_splash -exit flow/eco_route.tcl > $(ECO_ROUTE_DIR)/eco_route_$$pass.log 2>&1 \
+			|| { tail -n 40 $(ECO_ROUTE_DIR)/eco_route_$$pass.log; echo "eco_route pass $$pass failed"; exit 1; }; \
+		left=$$(cat $(ECO_ROUTE_DIR)/route_violations.txt); \
+		echo "eco_route.tcl pass $$pass $$(( $$(date +%s) - start )) s, $$left violations left" \
+			| tee $(ECO_ROUTE_DIR)/eco_route_$$pass.time; \
+		[ "$$left" = 0 ] && break; \
+	done
+	$(PYTHON) flow/eco_splice.py --base $(ECO_ROUTE_DIR)/pre_route.def --routed $(ECO_ROUTE_DIR)/routed.def \
+		--nets $(ECO_ROUTE_DIR)/touched_nets.txt --movable $(ECO_ROUTE_DIR)/movable_nets.txt \
+		--out $(ECO_ROUTE_DIR)/spliced.def
+	$(call pnr_run,flow/eco_finish.tcl,$(ECO_ROUTE_DIR)/eco_finish.log)
+	@cat $(ECO_ROUTE_DIR)/edits.rpt $(ECO_ROUTE_DIR)/eco.rpt $(ECO_ROUTE_DIR)/port_hold_start.rpt \
+		$(ECO_ROUTE_DIR)/port_hold_end.rpt
 
 # The ECO's build folder mirrors the release's, so that the final views and
 # every project script run on it with BUILD set to it.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) LIB_DIR=$(LIB_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	RTL_FILES=$(ECO_RTL_FILES) BENCH_TB_DIR=$(ECO_SRC)/tb -o $(ECO_ROUTE_DIR)/$(TOP).odb -o $(ECO_ROUTE_DIR)/$(TOP).def
+# ECO_BUILD passes down to every make below it, where the earlier stages'
+# rules then only check that their files are there.
+ECO_MAKE = $(MAKE) --no-print-directory ECO_BUILD=1 BUILD=$(ECO_DIR) LIB_DIR=$(LIB_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	RTL_FILES=$(ECO_RTL_FILES) BENCH_TB_DIR=$(ECO_SRC)/tb
 
 ECO_CONFIG := signoff/$(TOP)_eco1.toml
 ECO_FROZEN := signoff/$(TOP)_eco1.frozen.toml
 ECO_CASES_DIR := $(ECO_SRC)/tests/cases
 
-.PHONY: eco-frozen eco-gate eco-ci count-carry count-limit
+.PHONY: eco-frozen eco-gate count-carry count-limit
 
 eco: $(ECO_ROUTE_DIR)/$(TOP).odb
 	@mkdir -p $(ECO_DIR)/floorplan $(ECO_DIR)/place
@@ -368,57 +408,90 @@ count-carry count-limit: count-%: eco-source
 	$(ECO_DIR)/bench/plain/bench +test=count_$* +cases=$(ECO_CASES_DIR) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	status=$$?; $(call bench_verdict,count-$*,$$log)
 
-# The ECO in CI: model tests and bench on the patched copy, the ECO stage on
-# the flow's routed block, and its gate
-eco-ci: eco-source
+# The ECO's function: model tests and bench on the patched copy, the
+# sign-off's function checks on it, counts carried past 2^20, and synthesis
+eco-function: eco-source
 	cd $(ECO_SRC) && python3 -m pytest -q tests
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco1-function
 	$(MAKE) count-carry
-	$(MAKE) eco-gate
+	$(MAKE) eco-synth
 
-# Continuous integration: model tests, bench, mutants and coverage, the flow
-# through detailed routing, equivalence, scan shift and early sign-off
+# Continuous integration: model tests; then, side by side, the release's
+# function checks and flow, and the ECO's function checks and synthesis; then
+# the ECO stage on the flow's routed block and its gate, beside the early
+# sign-off of the placed block
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: ci-release ci-early eco-function
 
 ci:
 	python3 -m pytest -q tests
+	$(MAKE) lib
+	$(MAKE) -j 2 --output-sync=recurse ci-release eco-function
+	$(MAKE) -j 2 --output-sync=recurse ci-early eco-gate
+
+ci-release:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 	$(MAKE) xstate reset-random lane-clocks
 	$(MAKE) flow ir
+
+ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/early
 
-# The whole sign-off from a clean build, then every project script that the
-# sign-off needs on the routed block. The target ends with status 0 only on
-# SIGNOFF PASS with every script passing; SIGNOFF OPEN and every failing
-# script fail it, each printed.
+# The whole sign-off from a clean build, for release 1.0 and then for the
+# ECO on it, each followed by every project script that the sign-off needs on
+# its routed block. The target ends with status 0 only on SIGNOFF PASS for
+# both, with every script passing; SIGNOFF OPEN and every failing script fail
+# it, each printed.
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco1
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := signoff-gate signoff-floorplan signoff-cells signoff-scan xstate reset-random lane-clocks ir \
 	signoff-clocks signoff-equiv
 
-.PHONY: $(SIGNOFF_SCRIPTS)
+.PHONY: $(SIGNOFF_SCRIPTS) signoff-release signoff-eco1
+
+# signoff_run CONFIG,ARGS,OUT,LOG,MAKE,SCRIPT_LOGS: one configuration's run,
+# then the project scripts through the given make, then the verdict
+define signoff_run
+	@mkdir -p $(6)
+	@start=$$(date +%s); status=0; \
+	signoff run $(1) -j 4 $(2) --out $(3) > $(4) 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|N/A|OPEN|ERROR) |^  figures|^SIGNOFF" $(4); \
+	echo "signoff run $(1): exit $$status after $$(( $$(date +%s) - start )) s"
+	@failed=""; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+		$(5) $$script > $(6)/$$script.log 2>&1 \
+			&& echo "pass $$script" || { failed="$$failed $$script"; echo "FAIL $$script:"; \
+			grep -E "FAIL|rror" $(6)/$$script.log | head -n 20; }; \
+	done; \
+	verdict=$$(grep -E "^SIGNOFF " $(4) | tail -n 1); \
+	echo "$(1) verdict: $${verdict:-none (the sign-off command gave no verdict)}"; \
+	echo "$(1) project scripts failed:$${failed:- none}"; \
+	case "$$verdict" in "SIGNOFF PASS"*) test -z "$$failed" ;; *) exit 1 ;; esac
+endef
 
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	echo "stage times:"; cat $(BUILD)/*/*.time $(ECO_DIR)/*/*.time 2>/dev/null | sed 's/^/  /'; \
+	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) (release 1.0 and ECO 1)"; \
+	exit $$status
+
+signoff-release:
 	rm -rf $(BUILD)/lib $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) \
 		$(IR_DIR) $(BUILD)/scan_sim_final $(BUILD)/signoff/scripts
 	$(MAKE) final views
-	@mkdir -p $(BUILD)/signoff/scripts
-	@start=$$(date +%s); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(BUILD)/signoff/$(TOP).log 2>&1 || status=$$?; \
-	grep -E "^(PASS|FAIL|N/A|OPEN|ERROR) |^  figures|^SIGNOFF" $(BUILD)/signoff/$(TOP).log; \
-	echo "signoff run: exit $$status after $$(( $$(date +%s) - start )) s"
-	@failed=""; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-		$(MAKE) --no-print-directory $$script > $(BUILD)/signoff/scripts/$$script.log 2>&1 \
-			&& echo "pass $$script" || { failed="$$failed $$script"; echo "FAIL $$script:"; \
-			grep -E "FAIL|rror" $(BUILD)/signoff/scripts/$$script.log | head -n 20; }; \
-	done; \
-	echo "stage times:"; cat $(BUILD)/*/*.time 2>/dev/null | sed 's/^/  /'; \
-	verdict=$$(grep -E "^SIGNOFF " $(BUILD)/signoff/$(TOP).log | tail -n 1); \
-	echo "verdict: $${verdict:-none (the sign-off command gave no verdict)}"; \
-	echo "project scripts failed:$${failed:- none}"; \
-	case "$$verdict" in "SIGNOFF PASS"*) test -z "$$failed" ;; *) exit 1 ;; esac
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_ARGS),$(SIGNOFF_DIR),$(BUILD)/signoff/$(TOP).log,$(MAKE) --no-print-directory,$(BUILD)/signoff/scripts)
+
+# The ECO from the routed block that signoff-release built
+signoff-eco1:
+	rm -rf $(ECO_DIR) $(BUILD)/signoff/eco1-scripts
+	$(MAKE) eco
+	$(call signoff_run,$(ECO_CONFIG),$(ECO_SIGNOFF_ARGS),$(ECO_SIGNOFF_DIR),$(BUILD)/signoff/$(TOP)_eco1.log,$(ECO_MAKE),$(BUILD)/signoff/eco1-scripts)
 
 signoff-gate:
 	$(MAKE) gate
@@ -434,7 +507,7 @@ signoff-scan:
 
 signoff-clocks:
 	$(PYTHON) flow/clock_report.py --final $(FINAL_DIR)
-	$(PYTHON) flow/stage_report.py --build $(BUILD)
+	$(PYTHON) flow/stage_report.py --build $(BUILD) --stages $(LAYOUT_STAGES)
 
 signoff-equiv:
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v

@@ -4,40 +4,10 @@
 set timing_corners {SS FF}
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
-set eco_dir $::env(ECO_DIR)
-set reports $eco_dir/route
-file mkdir $reports
+source [file dirname [info script]]/eco_common.tcl
 read_db $::env(ECO_START)
 apply_settings
 set block [ord::get_db_block]
-
-# Parasitics go in ahead of the constraints, as in sign-off. The port budgets
-# count from the register nearest the mean clock arrival, which is only
-# found right once the clock nets have wires.
-proc read_extracted {name} {
-    global platform reports timing_corners
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $reports/$name.spef
-    foreach timing_corner $timing_corners {
-        read_spef -corner $timing_corner $reports/$name.spef
-    }
-}
-
-proc report_port_hold {file} {
-    set out [open $file w]
-    foreach {label from to} {
-        "req_* inputs" req_* {}
-        "rsp_ready inputs" rsp_ready* {}
-        "req_ready outputs" {} req_ready*
-        "rsp_valid and rsp_symbol outputs" {} {rsp_valid* rsp_symbol*}
-    } {
-        set paths [expr {$from ne "" ? [find_timing_paths -path_delay min -from [get_ports $from]]
-                                     : [find_timing_paths -path_delay min -to [get_ports $to]]}]
-        set slack [get_property [lindex $paths 0] slack]
-        puts $out [format "%-34s worst hold %.2f ps" $label $slack]
-    }
-    close $out
-}
 
 read_extracted start
 read_sdc $::env(SDC)
@@ -45,35 +15,9 @@ report_port_hold $reports/port_hold_start.rpt
 tee -file $reports/timing_start.rpt {report_worst_slack -max -digits 3}
 tee -append -file $reports/timing_start.rpt {report_worst_slack -min -digits 3}
 
-# the start, for the counts at the end
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set start_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set start_nets [$net getName] [net_pins $net]
-    }
-}
-
+# the start, for the later sessions and the counts at the end
 remove_fillers
-
-# The global routes of the released block, kept up to date from here on
-global_route -congestion_report_file $reports/congestion_start.rpt
-global_route -start_incremental
+record_start $block
 
 # edits from the cone comparison
 source $eco_dir/cones/edits.tcl
@@ -226,6 +170,10 @@ while {[llength $queue]} {
     lappend queue {*}$inputs
 }
 puts "eco: [llength $new_cells] cells added, [llength $removed] dead cells removed"
+set file [open $reports/edits.rpt w]
+puts $file "cone_cells_added [llength $new_cells]"
+puts $file "dead_cells_swept [llength $removed]"
+close $file
 
 # New cells start at the mean place of the pins they connect to, pass by
 # pass from the placed side inward. A few rounds of averaging then pull each
@@ -317,21 +265,6 @@ proc place_near {insts} {
     }
 }
 
-proc legalize_new {} {
-    global block start_cells
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
 place_near $new_cells
 
 # The placer then spreads the new cells for wire length, with every released
@@ -348,48 +281,71 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 legalize_new
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_edits.rpt
-estimate_parasitics -global_routing
-tee -file $reports/global_timing.rpt {report_worst_slack -max -digits 3}
-tee -append -file $reports/global_timing.rpt {report_worst_slack -min -digits 3}
+count_moved placement
+
+# Timing from here to routing: each new or changed net on the estimates of
+# a whole global route, which counts the detours of a crowded block, and each
+# unchanged net on its extracted wires from the start. A whole global route
+# leaves the detailed wires as they are, where an incremental session takes
+# off the wires of nets around its congestion.
+set eco_flow [file dirname [info script]]
+proc eco_estimates {label} {
+    global block reports timing_corners eco_flow
+    global_route -allow_congestion -congestion_report_file $reports/congestion_[string map {" " _} $label].rpt
+    estimate_parasitics -global_routing
+    set file [open $reports/estimated_nets.txt w]
+    foreach net [$block getNets] {
+        if {[signal_net $net] && ![unchanged_net $net]} {
+            puts $file [$net getName]
+        }
+    }
+    close $file
+    puts [exec python3 $eco_flow/eco_spef.py --spef $reports/start.spef --drop $reports/estimated_nets.txt \
+              --out $reports/kept.spef]
+    foreach timing_corner $timing_corners {
+        read_spef -corner $timing_corner $reports/kept.spef
+    }
+    set file [open $reports/global_timing.rpt a]
+    puts $file "$label:"
+    close $file
+    tee -append -file $reports/global_timing.rpt {report_worst_slack -max -digits 3}
+    tee -append -file $reports/global_timing.rpt {report_worst_slack -min -digits 3}
+}
+eco_estimates edits
 
 # The new cones come from synthesis, sized for wires of no length, so they
-# are repaired on the global routes. The released cells are held, and only
-# the new ones are sized or buffered here.
-global_route -start_incremental
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
+# are repaired on these estimates, with the released block held and no cell
+# moved; then the released cells on the ECO's nets may change their
+# threshold voltage, which keeps their footprint. Each round ends with new
+# global routes, whose estimates the next round repairs.
+#
+# Hold is only mended where it fails on these estimates (a margin just under
+# zero pads no end that meets it). The aim of 15 ps comes after detailed
+# routing, on extracted wires, where the released block's narrow ends read as
+# the sign-off reads them.
+for {set round 1} {$round <= 3} {incr round} {
+    hold_released
+    repair_design
+    repair_timing -setup -setup_margin 10 -skip_cell_moves
+    free_released
+    hold_released 1
+    repair_timing -setup -setup_margin 10 -skip_cell_moves -match_cell_footprint
+    set_dont_use {BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
+    repair_timing -hold -hold_margin -0.001 -skip_cell_moves -match_cell_footprint
+    unset_dont_use {BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
+    free_released
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] in {NONE UNPLACED}} {
+            error "eco: [$inst getName] was added unplaced"
+        }
     }
+    legalize_new
+    count_moved "repair round $round"
+    eco_estimates "repair round $round"
 }
-repair_design
-repair_timing -setup -setup_margin 10
-
-# Hold is only mended where it fails on these estimates. The aim of 15 ps
-# comes after detailed routing, on extracted wires, where the released
-# block's narrow ends read as the sign-off reads them.
-set_dont_use {BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 0
-unset_dont_use {BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
-foreach inst $held {
-    $inst setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] in {NONE UNPLACED}} {
-        error "eco: [$inst getName] was added unplaced"
-    }
-}
-legalize_new
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
-estimate_parasitics -global_routing
-tee -append -file $reports/global_timing.rpt {report_worst_slack -max -digits 3}
-tee -append -file $reports/global_timing.rpt {report_worst_slack -min -digits 3}
-
 
 # Wires go only from nets whose pins changed, or whose cells were added,
-# resized or moved, and the router lays those again.
+# resized or moved; the next session routes those, and only those.
 set moved_or_resized [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -404,13 +360,12 @@ foreach inst [$block getInsts] {
         dict set moved_or_resized $name moved
     }
 }
-set rerouted 0
+set touched_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+    if {![signal_net $net]} {
         continue
     }
-    set name [$net getName]
-    set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+    set touched [expr {![unchanged_net $net]}]
     foreach iterm [$net getITerms] {
         if {[dict exists $moved_or_resized [[$iterm getInst] getName]]} {
             set touched 1
@@ -420,58 +375,12 @@ foreach net [$block getNets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        incr rerouted
+        lappend touched_nets [$net getName]
     }
 }
-
-detailed_route -output_drc $reports/drc.rpt -verbose 1
-stage_hook post_detailed_route
-
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement
-
-# the change in figures
-set counts [dict create added 0 removed 0 resized 0 moved 0]
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^(FILLER)} [[$inst getMaster] getName]]} {
-        continue
-    }
-    if {![dict exists $start_cells $name]} {
-        dict incr counts added
-        continue
-    }
-    lassign [dict get $start_cells $name] master location orient
-    if {$master ne [[$inst getMaster] getName]} {
-        dict incr counts resized
-    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-        dict incr counts moved
-        lappend moved $name
-    }
-}
-set removed_all {}
-dict for {name entry} $start_cells {
-    if {[$block findInst $name] eq "NULL" && ![string match FILLER* [lindex $entry 0]]} {
-        dict incr counts removed
-        lappend removed_all $name
-    }
-}
-set file [open $reports/eco.rpt w]
-dict for {kind count} $counts {
-    puts $file "cells_$kind $count"
-}
-puts $file "nets_rerouted_before_repair $rerouted"
-puts $file "dead_cells_swept [llength $removed]"
+set file [open $reports/touched_nets.txt w]
+puts $file [join [lsort $touched_nets] \n]
 close $file
-set file [open $reports/removed.txt w]
-puts $file [join [lsort $removed_all] \n]
-close $file
-set file [open $reports/moved.txt w]
-puts $file [join [lsort $moved] \n]
-close $file
-
-read_extracted end
-report_port_hold $reports/port_hold_end.rpt
-write_stage $eco_dir/route
+puts "eco: [llength $touched_nets] nets to route"
+write_db $reports/pre_route.odb
+write_def $reports/pre_route.def

@@ -20,10 +20,12 @@ def read_figures(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True)
+    parser.add_argument("--stages", nargs="+", default=list(STAGES), choices=STAGES,
+                        help="the stages that the build folder holds")
     args = parser.parse_args()
     build = Path(args.build)
     failed = []
-    for stage in STAGES:
+    for stage in args.stages:
         path = build / stage / "slvt.txt"
         try:
             figures = read_figures(path)
