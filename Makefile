@@ -387,17 +387,17 @@ eco: $(ECO_ROUTE_DIR)/$(TOP).odb
 	cp $(PLACE_DIR)/scan_chains.txt $(ECO_DIR)/place/
 	$(ECO_MAKE) final views
 
-# The [frozen] table follows from the ECO's own lists, and is committed.
-eco-frozen: $(ECO_ROUTE_DIR)/$(TOP).odb
-	$(PYTHON) flow/eco_frozen.py --start $(FINAL_DIR)/$(TOP).def --removed $(ECO_ROUTE_DIR)/removed.txt \
-		--moved $(ECO_ROUTE_DIR)/moved.txt --out $(ECO_FROZEN)
+# The [frozen] table follows from the released and the ECO's routed DEF, and is committed.
+eco-frozen: eco
+	$(PYTHON) flow/eco_frozen.py --start $(FINAL_DIR)/$(TOP).def --eco $(ECO_DIR)/final/$(TOP).def \
+		--out $(ECO_FROZEN)
 
 # The ECO's own bars: the flow's gate on its routed block, the committed
 # [frozen] table, and equivalence of its routed netlist with the patched RTL
 eco-gate: eco
 	$(ECO_MAKE) gate
-	$(PYTHON) flow/eco_frozen.py --start $(FINAL_DIR)/$(TOP).def --removed $(ECO_ROUTE_DIR)/removed.txt \
-		--moved $(ECO_ROUTE_DIR)/moved.txt --out $(ECO_FROZEN) --check
+	$(PYTHON) flow/eco_frozen.py --start $(FINAL_DIR)/$(TOP).def --eco $(ECO_DIR)/final/$(TOP).def \
+		--out $(ECO_FROZEN) --check
 	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final/$(TOP).v
 
 # VP9 counts past 2^20 on one lane and on four (about a minute), and to
