@@ -371,7 +371,7 @@ $(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: $(ECO_ROUTE_DIR)/inpu
 # every project script run on it with BUILD set to it.
 # ECO_BUILD passes down to every make below it, where the earlier stages'
 # rules then only check that their files are there.
-ECO_MAKE = $(MAKE) --no-print-directory ECO_BUILD=1 BUILD=$(ECO_DIR) LIB_DIR=$(LIB_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+ECO_MAKE = $(MAKE) -j 1 --no-print-directory ECO_BUILD=1 BUILD=$(ECO_DIR) LIB_DIR=$(LIB_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	RTL_FILES=$(ECO_RTL_FILES) BENCH_TB_DIR=$(ECO_SRC)/tb
 
 ECO_CONFIG := signoff/$(TOP)_eco1.toml
@@ -413,13 +413,13 @@ count-carry count-limit: count-%: eco-source
 eco-function: eco-source
 	cd $(ECO_SRC) && python3 -m pytest -q tests
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco1-function
-	$(MAKE) count-carry
-	$(MAKE) eco-synth
+	$(MAKE) -j 1 count-carry
+	$(MAKE) -j 1 eco-synth
 
 # Continuous integration: model tests; then, side by side, the release's
 # function checks and flow, and the ECO's function checks and synthesis; then
 # the ECO stage on the flow's routed block and its gate, beside the early
-# sign-off of the placed block
+# sign-off of the placed block. Each side runs its own steps one at a time.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: ci-release ci-early eco-function
@@ -432,8 +432,8 @@ ci:
 
 ci-release:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
-	$(MAKE) xstate reset-random lane-clocks
-	$(MAKE) flow ir
+	$(MAKE) -j 1 xstate reset-random lane-clocks
+	$(MAKE) -j 1 flow ir
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/early

@@ -313,3 +313,24 @@ design is not changed to remove them.
        interface leaves that cycle free (section Throughput and latency).
      - ``bool_timing`` checks every value and the order of bools three to
        six cycles behind symbols on both banks
+
+On the patched RTL of ECO 1 the sign-off's draw (run 015) leaves three
+mutants alive: the two above, on the same expressions, and one in the ECO's
+own logic, which is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Mutant
+     - Why no bench catches it
+     - Test that would show it
+   * - lane 3's ``carry_zero[3]`` stuck at 0 in the slot merge (the carry
+       of probability 3's zero count into its upper bits)
+     - A carry needs a count past 2^20. The sign-off's benches never get
+       there; ``make count-carry`` carries probabilities 1 and 2 on every
+       lane and ``make count-limit`` carries probability 3's zeros on lane 0
+       only, so lane 3's probability 3 is never carried.
+     - open: a case that carries every probability's zero and one counts on
+       every lane past 2^20 (about eight million bools a lane), outside CI;
+       not written yet

@@ -1093,9 +1093,13 @@ there (``req_mode[8]`` +16.6 ps in the router against +7.4 ps at sign-off;
 the +15 ps once quoted was the block's worst hold, on a scan path) and output
 hold worse. The released stages are left as they are, so that release 1.0
 rebuilds. The ECO stage reads the extracted parasitics before the
-constraints, and its routed hold repair aims 15 ps past the figure that the
-sign-off will see (``req_*`` +7.8 ps before the ECO, +20.5 ps after, in the
-router, run 013).
+constraints, so its figures are those that the sign-off will see. Its
+routed hold repair aims 15 ps past them on the ECO's own paths, and leaves
+released ends and nets that the ECO did not change as they were: ``req_*``
++7.8 ps before the ECO and +8.6 ps after, in the router; the sign-off's worst
+hold after the ECO is +5.2 ps at FF, on ``ctx_in_data[39]`` (run 015). The
+repair of runs 013 and 014 had padded released ends too (``req_*`` +20.5 ps,
+with 1,036 hold buffers in run 014).
 
 Flat implementation
 ~~~~~~~~~~~~~~~~~~~
