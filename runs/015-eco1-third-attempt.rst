@@ -177,5 +177,11 @@ VSS, power 257.0 mW against 258.2 mW recorded for 1.0), clock and stage
 reports, and the equivalence proof of the ECO's routed netlist against the
 patched RTL (31 s).
 
+``.ci/run`` on a clean clone of 9f3e7ae (empty HOME) passed in 2,386 s, over the
+30-minute aim; its ECO stage gave the same figures as this run (the same
+7,037 routed and 3,742 freed nets, 513 resized cells), and the committed
+[frozen] table matched. The picture of the ECO's routed layout is
+``pyrrhotite_ec_eco1_routed.png``.
+
 Not done: ``make signoff`` and ``make handoff`` from a clean checkout, and
 the ``--release`` run, since the ECO misses two of its goals.
