@@ -290,7 +290,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl model tb tests
 # cases that the patched model writes, too long to keep as patches
-ECO_CASES := count_carry count_limit
+ECO_CASES := count_carry count_limit count_every
 ECO_SOURCE_INPUTS := design.json flow/eco_source.py $(ECO_PATCHES) \
 	$(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*'))
 
@@ -378,7 +378,7 @@ ECO_CONFIG := signoff/$(TOP)_eco1.toml
 ECO_FROZEN := signoff/$(TOP)_eco1.frozen.toml
 ECO_CASES_DIR := $(ECO_SRC)/tests/cases
 
-.PHONY: eco-frozen eco-gate count-carry count-limit
+.PHONY: eco-frozen eco-gate count-carry count-limit count-every
 
 eco: $(ECO_ROUTE_DIR)/$(TOP).odb
 	@mkdir -p $(ECO_DIR)/floorplan $(ECO_DIR)/place
@@ -400,9 +400,10 @@ eco-gate: eco
 		--out $(ECO_FROZEN) --check
 	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final/$(TOP).v
 
-# VP9 counts past 2^20 on one lane and on four (about a minute), and to
-# 2^23 - 1 and beyond (about four minutes, outside CI)
-count-carry count-limit: count-%: eco-source
+# VP9 counts past 2^20 on one lane and on four (about a minute), to
+# 2^23 - 1 and beyond, and past 2^20 on every count of every lane (about
+# five minutes each, outside CI)
+count-carry count-limit count-every: count-%: eco-source
 	$(ECO_MAKE) $(ECO_DIR)/bench/plain/bench
 	@log=$(ECO_DIR)/bench/count_$*.log; \
 	$(ECO_DIR)/bench/plain/bench +test=count_$* +cases=$(ECO_CASES_DIR) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \

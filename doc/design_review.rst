@@ -316,21 +316,25 @@ design is not changed to remove them.
 
 On the patched RTL of ECO 1 the sign-off's draw (run 015) leaves three
 mutants alive: the two above, on the same expressions, and one in the ECO's
-own logic, which is open.
+own logic.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 45 25
 
    * - Mutant
-     - Why no bench catches it
-     - Test that would show it
+     - Why the sign-off's benches miss it
+     - Test that shows it
    * - lane 3's ``carry_zero[3]`` stuck at 0 in the slot merge (the carry
        of probability 3's zero count into its upper bits)
-     - A carry needs a count past 2^20. The sign-off's benches never get
-       there; ``make count-carry`` carries probabilities 1 and 2 on every
-       lane and ``make count-limit`` carries probability 3's zeros on lane 0
-       only, so lane 3's probability 3 is never carried.
-     - open: a case that carries every probability's zero and one counts on
-       every lane past 2^20 (about eight million bools a lane), outside CI;
-       not written yet
+     - A carry needs a count past 2^20, which no sign-off bench reaches.
+       ``make count-carry`` carries probabilities 1 and 2 on every lane and
+       ``make count-limit`` carries probability 3's zeros on lane 0 only, so
+       lane 3's probability 3 was never carried.
+     - ``make count-every`` (outside CI, 28,366,374 cycles, 212 s) carries
+       all eight counts of one row on every lane past 2^20; its case
+       generator checks that a lost carry on any one count of any one lane
+       changes the merged field. It passes on the patched RTL and fails on
+       a copy with ``carry_zero[3]`` held at 0 in every lane ("BENCH FAIL
+       ctx_out 600"). The sign-off's own draw cannot run it, so the mutant
+       stays alive there.

@@ -48,7 +48,7 @@ index 8379a1b..ea1015c 100644
                  if not config.vp9 and tile.start.symbol & 2:
                      update_streams += 1
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 99d6c6e..7eefb77 100644
+index 99d6c6e..e61f533 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -8,7 +8,10 @@ import zlib
@@ -171,7 +171,7 @@ index 99d6c6e..7eefb77 100644
          lengths[f"lane{index}_bsin.hex"] = write_hex(
              folder / f"lane{index}_bsin.hex", case.name, [word68(w) for w in bs_in[index]], 17)
          lengths[f"lane{index}_rsp.hex"] = write_hex(
-@@ -697,6 +781,157 @@ def case_bool_timing():
+@@ -697,6 +781,206 @@ def case_bool_timing():
      return case
  
  
@@ -240,6 +240,55 @@ index 99d6c6e..7eefb77 100644
 +        require(case, case.merged(number, row, prob, lane_count=saturating(20)) != exact,
 +                "20-bit counts would merge alike")
 +    require(case, 200_000 <= case.counts(1, CARRY_ROW, CARRY_PROB)[0][1] < 1 << 20, "ones of lane 0")
++    return case
++
++
++EVERY_ROW = 300
++EVERY_REPEATS = 262_200
++
++
++def case_count_every():
++    """Every in-row VP9 count of a row carried past 2^20, on every lane.
++
++    Each lane counts row 300 (coefficient class), five zeros and four ones
++    a probability in each of 262,200 rounds, first on probabilities 0 and 1,
++    then on 2 and 3:
++    1,311,000 zeros and 1,048,800 ones each, so that every one of the eight
++    counts of every lane carries into its upper bits once. A carry lost on
++    any one count of any one lane changes that probability's merged field,
++    and so do counts saturated at 2^20 - 1. Lanes 0 and 2 encode, lanes 1
++    and 3 decode.
++    """
++    mode = VP9 | ADAPT_COEFFICIENT | ADAPT_MODE | ADAPT_MOTION_VECTOR | ADAPT_HIGH_PRECISION
++    case = ProgramCase("count_every", Config.ring_bytes(mode, ALL_LANES, [0] * LANES))
++    rnd = case.rnd
++    rows = vp9_context(rnd)
++    row = EVERY_ROW
++    for prob, saved in enumerate((70, 110, 150, 190)):
++        counted_row(rows, row, COEFFICIENT, prob, saved, saved)
++    pattern = [step for prob in range(4) for step in ((row, prob, 0, 5), (row, prob, 1, 4))]
++    runs = [(EVERY_REPEATS, pattern[:4]), (EVERY_REPEATS, pattern[4:])]
++    case.frame(rows, {lane: (lane % 2 == 0, runs) for lane in range(LANES)})
++
++    _, _, _, result = case.build()
++    config = case.config
++    cls = field(case.contexts[0][row], 14) & 3
++    for prob in range(4):
++        counts = case.counts(0, row, prob)
++        require(case, all(1 << 20 < count < 1 << 21 for pair in counts for count in pair),
++                "a count is not between 2^20 and 2^21")
++        exact = case.merged(0, row, prob)
++        require(case, case.streamed(result, 0, row, prob) == exact, "the model does not merge exactly")
++        require(case, case.merged(0, row, prob, lane_count=saturating(20)) != exact,
++                "20-bit counts would merge alike")
++        saved = field(case.contexts[0][row], prob)
++        for lane in range(LANES):
++            for bit in (0, 1):
++                # the lane's count wrapped at 2^20: 2^20 less in the sum
++                sums = [sum(pair[half] for pair in counts) for half in (0, 1)]
++                sums[bit] -= 1 << 20
++                require(case, merge_field(saved, sums[0], sums[1], cls, config) != exact,
++                        f"a lost carry of lane {lane}'s count {bit} of probability {prob} would merge alike")
 +    return case
 +
 +
@@ -329,12 +378,13 @@ index 99d6c6e..7eefb77 100644
  CASES = {
      "basic": case_basic,
      "latency": case_latency,
-@@ -708,6 +943,8 @@ CASES = {
+@@ -708,6 +992,9 @@ CASES = {
      "above": case_above,
      "streams": case_streams,
      "bool_timing": case_bool_timing,
 +    "count_carry": case_count_carry,
 +    "count_limit": case_count_limit,
++    "count_every": case_count_every,
  }
  
  

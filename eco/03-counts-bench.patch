@@ -1,5 +1,5 @@
 diff --git a/tb/pyrrhotite_ec_tb.sv b/tb/pyrrhotite_ec_tb.sv
-index 2164a92..b9810db 100644
+index 2164a92..a1d0793 100644
 --- a/tb/pyrrhotite_ec_tb.sv
 +++ b/tb/pyrrhotite_ec_tb.sv
 @@ -13,6 +13,8 @@ module pyrrhotite_ec_tb;
@@ -287,14 +287,15 @@ index 2164a92..b9810db 100644
      for (int i = 0; i < req_total[1]; i++) begin
        if (word_mode(req_mem[REQ_DEPTH + i]) == TILE_START && req_mem[REQ_DEPTH + i][0]) begin
          firsts++;
-@@ -1644,6 +1774,14 @@ module pyrrhotite_ec_tb;
+@@ -1644,6 +1774,15 @@ module pyrrhotite_ec_tb;
          add(PAIRS_END);
        end
        "av1_slots", "vp9_merge", "above": add_run(name);
-+      // Count-only bools past 2^20 (count_carry) and to 2^23 - 1 and beyond
-+      // (count_limit), with requests held back now and then so that the bools
-+      // on one row come at gaps of 3 to 5 cycles.
-+      "count_carry", "count_limit": begin
++      // Count-only bools past 2^20 (count_carry), to 2^23 - 1 and beyond
++      // (count_limit), and past 2^20 on every count of every lane
++      // (count_every), with requests held back now and then so that the
++      // bools on one row come at gaps of 3 to 5 cycles.
++      "count_carry", "count_limit", "count_every": begin
 +        add(SHAPE, 85, 100);
 +        add_run(name);
 +        add(SHAPE, 100, 100);
@@ -302,7 +303,7 @@ index 2164a92..b9810db 100644
        "tiles": begin
          add(SHAPE, 85, 100, STARVE_AND_PROBE);
          add_run("tiles");
-@@ -1781,6 +1919,7 @@ module pyrrhotite_ec_tb;
+@@ -1781,6 +1920,7 @@ module pyrrhotite_ec_tb;
          REFUSE: refuse_window(lane);
          PAUSE: feed_limit[lane] = req_done[lane];
          PAUSE_AFTER_TILE: begin
@@ -310,7 +311,7 @@ index 2164a92..b9810db 100644
            feed_limit[lane] = req_done[lane];
            while (feed_limit[lane] < req_total[lane] && word_mode(req_mem[lane * REQ_DEPTH + feed_limit[lane]]) != TILE_END) begin
              feed_limit[lane]++;
-@@ -1901,7 +2040,7 @@ module pyrrhotite_ec_tb;
+@@ -1901,7 +2041,7 @@ module pyrrhotite_ec_tb;
      failures = 0;
      stopping = 1'b0;
      cycle = 0;
@@ -319,7 +320,7 @@ index 2164a92..b9810db 100644
      traffic_on = 1'b0;
      valid_pct = 100;
      ready_pct = 100;
-@@ -1945,7 +2084,7 @@ module pyrrhotite_ec_tb;
+@@ -1945,7 +2085,7 @@ module pyrrhotite_ec_tb;
        bs_out_stalled[lane] = 1'b0;
        bs_out_stalled_word[lane] = '0;
        lane_vp9[lane] = 1'b0;
@@ -328,7 +329,7 @@ index 2164a92..b9810db 100644
        refuse[lane] = 1'b0;
        refuse_reported[lane] = 1'b0;
        clock_expect[lane] = CLOCK_ANY;
-@@ -1970,6 +2109,8 @@ module pyrrhotite_ec_tb;
+@@ -1970,6 +2110,8 @@ module pyrrhotite_ec_tb;
      end
      ctx_in_total = 0;
      ctx_out_total = 0;

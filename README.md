@@ -45,9 +45,9 @@ Three attempts were made (records `runs/013` to `runs/015`). The first left 124 
 | nets rerouted | at most 10,000 | 12,606 (open) |
 | setup, hold | not negative | +20.5 ps, +5.2 ps (sign-off) |
 
-The whole `signoff run signoff/pyrrhotite_ec_eco1.toml` on run 015's layout passed 28 checks, among them frozen (ports, pins, pin order, outline, placement and clock tree, 1,803 listed changes), DRC, LVS, slack, electrical, power (258.8 mW), IR, routing, equiv, rtl, gatesim, coverage and mutants, and failed the two goals above and the record check, the latter only on a pending row that the run's own `--record` made stale and that was then removed; the SLVT share is 22.37% and no removed master is used. Those two goals stand in `signoff/pending`, so the ECO reads SIGNOFF OPEN at best: release 1.1 is not signed off. Every project script of the sign-off passed on the ECO's layout. The hold at the request ports (`req_*`, router) is +7.82 ps before the ECO and +8.58 ps after; the sign-off's worst hold is +5.2 ps at FF on `ctx_in_data[39]`, against +7.4 ps for release 1.0. One new mutant in the ECO's carry logic survives without a test (`doc/design_review.rst`).
+The whole `signoff run signoff/pyrrhotite_ec_eco1.toml` on run 015's layout passed 28 checks, among them frozen (ports, pins, pin order, outline, placement and clock tree, 1,803 listed changes), DRC, LVS, slack, electrical, power (258.8 mW), IR, routing, equiv, rtl, gatesim, coverage and mutants, and failed the two goals above and the record check, the latter only on a pending row that the run's own `--record` made stale and that was then removed; the SLVT share is 22.37% and no removed master is used. Those two goals stand in `signoff/pending`, so the ECO reads SIGNOFF OPEN at best: release 1.1 is not signed off. Every project script of the sign-off passed on the ECO's layout. The hold at the request ports (`req_*`, router) is +7.82 ps before the ECO and +8.58 ps after; the sign-off's worst hold is +5.2 ps at FF on `ctx_in_data[39]`, against +7.4 ps for release 1.0. One new mutant in the ECO's carry logic survives the sign-off's draw; `make count-every` (outside CI) catches it (`doc/design_review.rst`).
 
-The patched bench passes its twelve runs; `make count-carry` (counts past 2^20 on one lane and on four, in CI) passes on the patched RTL and fails on the released one; `make count-limit` (to 2^23 - 1 and beyond, outside CI) passed in run 015 (32,028,951 cycles). `make handoff` with the ECO's views, the clean-checkout `make signoff` of both configurations and the `--release` run have not been made for 1.1, because the ECO does not meet its goals.
+The patched bench passes its twelve runs; `make count-carry` (counts past 2^20 on one lane and on four, in CI) passes on the patched RTL and fails on the released one; `make count-limit` (to 2^23 - 1 and beyond, outside CI) passed in run 015 (32,028,951 cycles), and `make count-every` (every count of a row past 2^20 on every lane, outside CI) passed (28,366,374 cycles). `make handoff` with the ECO's views, the clean-checkout `make signoff` of both configurations and the `--release` run have not been made for 1.1, because the ECO does not meet its goals.
 
 ## Open items
 
