@@ -55,7 +55,7 @@ Release 1.0's sign-off has no open item. For the ECO, `signoff/pending` lists it
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests; then, side by side, release 1.0's checks and the ECO's function checks; then the ECO stage and its gate beside the early sign-off. Release 1.0's part: `signoff run signoff/pyrrhotite_ec.toml --only lock,design,bench,mutants,coverage`, the four-state reset simulation, the resets at their minimum lengths from eight random start states, the probe bench at every lane's clock-gate output, the flow at full size from synthesis through detailed routing, fill, the final views and the GDS, the flow's own gate (negative slack, router violations, unconstrained endpoints, constraints that match nothing, illegal macros, open supplies or unrouted nets that `signoff/pending` does not list), the floorplan and scan check on the placed and the routed DEF, the cell-list report, the clock and SLVT reports, the scan shift simulation and the equivalence proof of the routed netlist, the IR-drop estimate on the routed block (within 8% of the sign-off's figure on its worse rail, run 012's layout), and `signoff run --early` on the placed DEF. The ECO's part: the patches applied to a copy, the patched model's tests, `signoff run signoff/pyrrhotite_ec_eco1.toml --only lock,design,bench,mutants,coverage`, `make count-carry`, synthesis of the patched RTL, the ECO stage on the routed block that the flow just built, its final views, the flow's gate on them, the [frozen] table's match and the equivalence proof of the ECO's routed netlist. On this machine, on a clean clone of 9f3e7ae with an empty HOME, it passed in 40 minutes (2,386 s), ten over the 30-minute aim: the two halves side by side took about 27 minutes, and the ECO's cone comparison, stage (about 12.5 minutes, most of it the two routing passes and the routed repair), final views and gate about 17 more after the flow. The ECO stage in CI gave the same layout as run 015, so the committed [frozen] table matched.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests; then, side by side, release 1.0's checks and the ECO's function checks; then the ECO stage and its gate beside the early sign-off. Release 1.0's part: `signoff run signoff/pyrrhotite_ec.toml --only lock,design,bench,mutants,coverage`, the four-state reset simulation, the resets at their minimum lengths from eight random start states, the probe bench at every lane's clock-gate output, the flow at full size from synthesis through detailed routing, fill, the final views and the GDS, the flow's own gate (negative slack, router violations, unconstrained endpoints, constraints that match nothing, illegal macros, open supplies or unrouted nets that `signoff/pending` does not list), the floorplan and scan check on the placed and the routed DEF, the cell-list report, the clock and SLVT reports, the scan shift simulation and the equivalence proof of the routed netlist, the IR-drop estimate on the routed block (within 8% of the sign-off's figure on its worse rail, run 012's layout), and `signoff run --early` on the placed DEF. The ECO's part: the patches applied to a copy, the patched model's tests, `signoff run signoff/pyrrhotite_ec_eco1.toml --only lock,design,bench,mutants,coverage`, `make count-carry`, synthesis of the patched RTL, the ECO stage on the routed block that the flow just built, its final views, the flow's gate on them, the [frozen] table's match and the equivalence proof of the ECO's routed netlist. On this machine, on clean clones with an empty HOME, it passed in 40 minutes (2,386 s, 9f3e7ae) and 36 minutes (2,183 s, 2550f61), over the 30-minute aim: the two halves side by side took about 27 minutes, and the ECO's cone comparison, stage (about 12.5 minutes, most of it the two routing passes and the routed repair), final views and gate about 17 more after the flow. The ECO stage in CI gave the same layout as run 015, so the committed [frozen] table matched.
 
 `make signoff` rebuilds release 1.0 from a clean build folder, runs its whole `signoff run` (about 80 minutes at `-j 4`) and every project script of the sign-off (gate, floorplan check, cell report, scan shift, four-state reset, random-start resets, lane clocks, IR drop, clock figures and SLVT per stage, equivalence); then it rebuilds the ECO on that routed block, runs `signoff run signoff/pyrrhotite_ec_eco1.toml` and the same scripts on the ECO's layout (`make signoff-release` and `make signoff-eco1` run each half). It ends with status 0 only on SIGNOFF PASS for both with every script passing. `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass `--release` or `--record` to each run; the command refuses the two together (run 010). It runs outside CI.
 
