@@ -28,8 +28,9 @@ define update_stamp
 cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-# cell list and run-time Liberty
-$(LIB_DIR)/inputs.sha256: FORCE
+# cell list and run-time Liberty. With LIB_READY set, makes that run side by
+# side take the cell list as built and leave its stamp alone.
+$(LIB_DIR)/inputs.sha256: $(if $(LIB_READY),,FORCE)
 	@mkdir -p $(@D)
 	@sha256sum tools/synth.mk flow/cell_list.py $(KIT_LIBS) $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) > $@.new
 	@$(update_stamp)
