@@ -411,88 +411,130 @@ count-carry count-limit count-every: count-%: eco-source
 
 # The ECO's function: model tests and bench on the patched copy, the
 # sign-off's function checks on it, counts carried past 2^20, and synthesis
-eco-function: eco-source
+eco-function:
 	cd $(ECO_SRC) && python3 -m pytest -q tests
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco1-function
+	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco1-function
 	$(MAKE) -j 1 count-carry
 	$(MAKE) -j 1 eco-synth
 
-# Continuous integration: model tests; then, side by side, the release's
-# function checks and flow, and the ECO's function checks and synthesis; then
-# the ECO stage on the flow's routed block and its gate, beside the early
-# sign-off of the placed block. Each side runs its own steps one at a time.
+# Continuous integration: model tests, the cell list and the ECO's sources;
+# then three lanes side by side: the release's function checks, the ECO's
+# function checks and synthesis, and the release's flow. The ECO stage and its
+# gate start once the flow and the ECO's synthesis are done, beside the early
+# sign-off of the placed block. Stage rules run in one lane at a time, since
+# two makes would write the same stamps. The function checks take fewer cores,
+# so that the flow keeps its threads.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_FUNCTION_JOBS ?= 3
 
-.PHONY: ci-release ci-early eco-function
+.PHONY: ci-lanes ci-release ci-layout ci-eco ci-early eco-function
 
 ci:
 	python3 -m pytest -q tests
-	$(MAKE) lib
-	$(MAKE) -j 2 --output-sync=recurse ci-release eco-function
-	$(MAKE) -j 2 --output-sync=recurse ci-early eco-gate
+	$(MAKE) lib eco-source
+	$(MAKE) -j 3 --output-sync=recurse ci-lanes LIB_READY=1
+
+ci-lanes: ci-release ci-eco
 
 ci-release:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 	$(MAKE) -j 1 xstate reset-random lane-clocks
+
+ci-layout:
 	$(MAKE) -j 1 flow ir
+
+ci-eco: ci-layout eco-function
+	$(MAKE) -j 2 --output-sync=recurse ci-early eco-gate
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/early
 
-# The whole sign-off from a clean build, for release 1.0 and then for the
-# ECO on it, each followed by every project script that the sign-off needs on
-# its routed block. The target ends with status 0 only on SIGNOFF PASS for
-# both, with every script passing; SIGNOFF OPEN and every failing script fail
-# it, each printed.
+# The whole sign-off from a clean build, for release 1.0 and for the ECO on
+# it, each followed by every project script that the sign-off needs on its
+# routed block. The ECO stage runs beside release 1.0's sign-off run, and
+# release 1.0's scripts beside the ECO's run, so that only one sign-off run
+# holds the machine at a time. The target ends with status 0 only on SIGNOFF
+# PASS for both, with every script passing; SIGNOFF OPEN and every failing
+# script fail it, each printed.
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco1
+SIGNOFF_LOG := $(BUILD)/signoff/$(TOP).log
+ECO_SIGNOFF_LOG := $(BUILD)/signoff/$(TOP)_eco1.log
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
 ECO_SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := signoff-gate signoff-floorplan signoff-cells signoff-scan xstate reset-random lane-clocks ir \
 	signoff-clocks signoff-equiv
 
-.PHONY: $(SIGNOFF_SCRIPTS) signoff-release signoff-eco1
+.PHONY: $(SIGNOFF_SCRIPTS) signoff-release signoff-eco1 signoff-release-run signoff-release-scripts \
+	signoff-eco1-run signoff-eco1-scripts
 
-# signoff_run CONFIG,ARGS,OUT,LOG,MAKE,SCRIPT_LOGS: one configuration's run,
-# then the project scripts through the given make, then the verdict
-define signoff_run
-	@mkdir -p $(6)
+# signoff_command CONFIG,ARGS,OUT,LOG: one configuration's run, its report lines and exit status
+define signoff_command
+	@mkdir -p $(dir $(4))
 	@start=$$(date +%s); status=0; \
 	signoff run $(1) -j 4 $(2) --out $(3) > $(4) 2>&1 || status=$$?; \
 	grep -E "^(PASS|FAIL|N/A|OPEN|ERROR) |^  figures|^SIGNOFF" $(4); \
 	echo "signoff run $(1): exit $$status after $$(( $$(date +%s) - start )) s"
+endef
+
+# signoff_scripts CONFIG,LOG,MAKE,SCRIPT_LOGS: the project scripts through the
+# given make, then the verdict of both
+define signoff_scripts
+	@mkdir -p $(4)
 	@failed=""; \
 	for script in $(SIGNOFF_SCRIPTS); do \
-		$(5) $$script > $(6)/$$script.log 2>&1 \
+		$(3) $$script > $(4)/$$script.log 2>&1 \
 			&& echo "pass $$script" || { failed="$$failed $$script"; echo "FAIL $$script:"; \
-			grep -E "FAIL|rror" $(6)/$$script.log | head -n 20; }; \
+			grep -E "FAIL|rror" $(4)/$$script.log | head -n 20; }; \
 	done; \
-	verdict=$$(grep -E "^SIGNOFF " $(4) | tail -n 1); \
+	verdict=$$(grep -E "^SIGNOFF " $(2) 2>/dev/null | tail -n 1); \
 	echo "$(1) verdict: $${verdict:-none (the sign-off command gave no verdict)}"; \
 	echo "$(1) project scripts failed:$${failed:- none}"; \
 	case "$$verdict" in "SIGNOFF PASS"*) test -z "$$failed" ;; *) exit 1 ;; esac
 endef
 
+RELEASE_BUILT := $(BUILD)/lib $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) \
+	$(IR_DIR) $(BUILD)/scan_sim_final $(BUILD)/signoff/scripts
+
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	rm -rf $(RELEASE_BUILT) $(ECO_DIR) $(BUILD)/signoff/eco1-scripts
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory final views || status=1; \
+	if [ $$status -eq 0 ]; then \
+		$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-release-run eco || status=1; \
+		$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-release-scripts signoff-eco1-run || status=1; \
+		$(MAKE) --no-print-directory signoff-eco1-scripts || status=1; \
+	fi; \
 	echo "stage times:"; cat $(BUILD)/*/*.time $(ECO_DIR)/*/*.time 2>/dev/null | sed 's/^/  /'; \
-	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) (release 1.0 and ECO 1)"; \
+	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) (release 1.0 and ECO 1) after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-signoff-release:
-	rm -rf $(BUILD)/lib $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) \
-		$(IR_DIR) $(BUILD)/scan_sim_final $(BUILD)/signoff/scripts
-	$(MAKE) final views
-	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_ARGS),$(SIGNOFF_DIR),$(BUILD)/signoff/$(TOP).log,$(MAKE) --no-print-directory,$(BUILD)/signoff/scripts)
+signoff-release-run:
+	$(call signoff_command,$(SIGNOFF_CONFIG),$(SIGNOFF_ARGS),$(SIGNOFF_DIR),$(SIGNOFF_LOG))
 
-# The ECO from the routed block that signoff-release built
+signoff-release-scripts:
+	$(call signoff_scripts,$(SIGNOFF_CONFIG),$(SIGNOFF_LOG),$(MAKE) --no-print-directory,$(BUILD)/signoff/scripts)
+
+signoff-eco1-run:
+	$(call signoff_command,$(ECO_CONFIG),$(ECO_SIGNOFF_ARGS),$(ECO_SIGNOFF_DIR),$(ECO_SIGNOFF_LOG))
+
+signoff-eco1-scripts:
+	$(call signoff_scripts,$(ECO_CONFIG),$(ECO_SIGNOFF_LOG),$(ECO_MAKE),$(BUILD)/signoff/eco1-scripts)
+
+# One configuration alone: release 1.0 from a clean build, or the ECO from the
+# routed block that the release's build holds
+signoff-release:
+	rm -rf $(RELEASE_BUILT)
+	$(MAKE) final views
+	$(MAKE) --no-print-directory signoff-release-run
+	$(MAKE) --no-print-directory signoff-release-scripts
+
 signoff-eco1:
 	rm -rf $(ECO_DIR) $(BUILD)/signoff/eco1-scripts
 	$(MAKE) eco
-	$(call signoff_run,$(ECO_CONFIG),$(ECO_SIGNOFF_ARGS),$(ECO_SIGNOFF_DIR),$(BUILD)/signoff/$(TOP)_eco1.log,$(ECO_MAKE),$(BUILD)/signoff/eco1-scripts)
+	$(MAKE) --no-print-directory signoff-eco1-run
+	$(MAKE) --no-print-directory signoff-eco1-scripts
 
 signoff-gate:
 	$(MAKE) gate
