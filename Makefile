@@ -239,7 +239,8 @@ BENCH_JOBS ?= 4
 BENCH_PERIOD_NS := 0.952
 BENCH_KIT_MODEL := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_TB_DIR ?= tb
-BENCH_SOURCES := $(shell sed -e 's/[#].*//' -e 's|//.*||' $(RTL_FILES)) sim/fakeram_256x64.sv sim/fakeram7_256x256.sv \
+BENCH_MODELS ?= sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
+BENCH_SOURCES := $(shell sed -e 's/[#].*//' -e 's|//.*||' $(RTL_FILES)) $(BENCH_MODELS) \
 	$(BENCH_DIR)/asap7_seq_lvt.v $(BENCH_TB_DIR)/pyrrhotite_ec_tb.sv
 VERILATE := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	--x-initial unique --x-assign unique
@@ -288,9 +289,9 @@ lane-clocks: $(BENCH_DIR)/probe/bench
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl model tb tests
+ECO_COPIED := rtl model tb tests sim
 # cases that the patched model writes, too long to keep as patches
-ECO_CASES := count_carry count_limit count_every
+ECO_CASES := count_carry count_limit count_every count_near
 ECO_SOURCE_INPUTS := design.json flow/eco_source.py $(ECO_PATCHES) \
 	$(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*'))
 
@@ -302,7 +303,8 @@ $(ECO_DIR)/source.sha256: FORCE
 	$(call stage_stamp,$(ECO_SOURCE_INPUTS))
 
 $(ECO_SRC)/design.json $(ECO_SRC)/files.f &: $(ECO_DIR)/source.sha256
-	$(PYTHON) flow/eco_source.py --copy $(ECO_COPIED) --patches $(ECO_PATCHES) --design design.json --out $(ECO_SRC)
+	$(PYTHON) flow/eco_source.py --copy $(ECO_COPIED) --patches $(ECO_PATCHES) --design design.json --out $(ECO_SRC) \
+		--join vp9_merge=count_near
 	cd $(ECO_SRC) && $(PYTHON) -m model.gen_cases $(ECO_CASES)
 
 ECO_RTL_FILES := $(ECO_SRC)/files.f
@@ -372,9 +374,10 @@ $(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: $(ECO_ROUTE_DIR)/inpu
 # ECO_BUILD passes down to every make below it, where the earlier stages'
 # rules then only check that their files are there.
 ECO_MAKE = $(MAKE) -j 1 --no-print-directory ECO_BUILD=1 BUILD=$(ECO_DIR) LIB_DIR=$(LIB_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	RTL_FILES=$(ECO_RTL_FILES) BENCH_TB_DIR=$(ECO_SRC)/tb
+	RTL_FILES=$(ECO_RTL_FILES) BENCH_TB_DIR=$(ECO_SRC)/tb BENCH_MODELS="$(ECO_BENCH_MODELS)"
 
 ECO_CONFIG := signoff/$(TOP)_eco1.toml
+ECO_BENCH_MODELS := $(addprefix $(ECO_SRC)/sim/,sram_backdoor.sv fakeram_256x64.sv fakeram7_256x256.sv)
 ECO_FROZEN := signoff/$(TOP)_eco1.frozen.toml
 ECO_CASES_DIR := $(ECO_SRC)/tests/cases
 

@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--patches", nargs="*", default=[])
     parser.add_argument("--design", required=True, help="the released design description")
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the project root")
+    parser.add_argument("--join", action="append", default=[], metavar="RUN=TEST",
+                        help="add TEST to the bench run +test=RUN, which then reads the copy's cases")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -56,6 +58,15 @@ def main():
     bench["inc"] = [moved(path, args.copy, args.out) for path in bench["inc"]]
     bench["data"] = [moved(path, args.copy, args.out) for path in bench["data"]]
     design["model"] = moved(design["model"], args.copy, args.out)
+
+    # The bench has as many runs as it may, so a new test joins a run. Its
+    # case comes from the patched generator, so that run reads the copy's cases.
+    for join in args.join:
+        run, _, test = join.partition("=")
+        entries = [index for index, entry in enumerate(bench["plusargs"]) if entry == f"+test={run}"]
+        if len(entries) != 1 or not test:
+            sys.exit(f"eco_source: no single bench run +test={run} to join {test}")
+        bench["plusargs"][entries[0]] = f"+test={run},{test} +cases={args.out}/tests/cases"
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_source: {len(args.patches)} patches applied in {out}")
 

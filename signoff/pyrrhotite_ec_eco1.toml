@@ -16,14 +16,15 @@ sdc = ["constraints/pyrrhotite_ec.sdc"]
 name = "shift"
 sdc = ["constraints/pyrrhotite_ec.sdc"]
 
-# Macros, with our own simulation models
+# Macros, with the patched copy's simulation models. The 256x64 model takes
+# backdoor writes from the bench through the package ahead of it.
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
+model = ["build/eco/src/sim/sram_backdoor.sv", "build/eco/src/sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
-model = ["sim/fakeram7_256x256.sv"]
+model = ["build/eco/src/sim/fakeram7_256x256.sv"]
 
 # Scan is stitched after placement of the released block and kept by the ECO
 [[inserted]]
