@@ -470,7 +470,7 @@ SIGNOFF_SCRIPTS := signoff-gate signoff-floorplan signoff-cells signoff-scan xst
 	signoff-clocks signoff-equiv
 
 .PHONY: $(SIGNOFF_SCRIPTS) signoff-release signoff-eco1 signoff-release-run signoff-release-scripts \
-	signoff-eco1-run signoff-eco1-scripts
+	signoff-eco1-run signoff-eco1-scripts power-split
 
 # signoff_command CONFIG,ARGS,OUT,LOG: one configuration's run, its report lines and exit status
 define signoff_command
@@ -508,10 +508,16 @@ signoff:
 		$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-release-run eco || status=1; \
 		$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-release-scripts signoff-eco1-run || status=1; \
 		$(MAKE) --no-print-directory signoff-eco1-scripts || status=1; \
+		$(MAKE) --no-print-directory power-split || status=1; \
 	fi; \
 	echo "stage times:"; cat $(BUILD)/*/*.time $(ECO_DIR)/*/*.time 2>/dev/null | sed 's/^/  /'; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) (release 1.0 and ECO 1) after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# Power of both layouts by group and kind, from the sign-off runs' own reports
+power-split:
+	$(PYTHON) flow/power_split.py $(SIGNOFF_DIR) | tee $(BUILD)/signoff/power_split.txt
+	$(PYTHON) flow/power_split.py $(ECO_SIGNOFF_DIR) | tee $(BUILD)/signoff/power_split_eco1.txt
 
 signoff-release-run:
 	$(call signoff_command,$(SIGNOFF_CONFIG),$(SIGNOFF_ARGS),$(SIGNOFF_DIR),$(SIGNOFF_LOG))
@@ -564,14 +570,24 @@ clean-layout:
 # hand-off views
 # What the parent takes, in one folder, and the checks that each view loads
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_PENDING_KEY ?= handoff_
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_parent.sdc \
 	cells.rpt pins.csv $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef))
 
-.PHONY: handoff handoff-check pin-map
+.PHONY: handoff handoff-check pin-map eco-handoff
 
+# The ECO's views, from its routed block, in build/eco/handoff. Its open rows
+# in signoff/pending start eco1_handoff_.
+eco-handoff: eco
+	$(ECO_MAKE) handoff HANDOFF_PENDING_KEY=eco1_handoff_
+
+# make handoff builds release 1.0's views and then the ECO's.
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) handoff-check
+ifeq ($(ECO_BUILD),)
+	$(MAKE) eco-handoff
+endif
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(@D)
@@ -617,7 +633,7 @@ $(HANDOFF_DIR)/pins.csv: $(FINAL_DIR)/$(TOP).def flow/pin_map.py flow/abstract_l
 handoff-check:
 	$(PYTHON) flow/handoff_check.py --handoff $(HANDOFF_DIR) --def $(FINAL_DIR)/$(TOP).def \
 		--floorplan $(FLOORPLAN_DIR)/floorplan.json --constraints $(SDC) --platform $(PLATFORM) --jobs $(THREADS) \
-		--router $(PNR_EXE)
+		--router $(PNR_EXE) --pending-key $(HANDOFF_PENDING_KEY)
 
 # The committed pin map and its figure, from the routed DEF
 pin-map: $(FINAL_DIR)/$(TOP).def

@@ -505,7 +505,8 @@ def main():
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="ps")
-    parser.add_argument("--pending", default="signoff/pending", help="open items, rows keyed handoff_NAME")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, rows keyed KEY followed by NAME")
+    parser.add_argument("--pending-key", default="handoff_", help="the start of this block's rows in the pending list")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--router", help="command of the router that wrote the timing model, to time the routed "
                         "block with its own timer as well")
@@ -772,7 +773,7 @@ def main():
         detail = getattr(error, "stderr", None) or str(error)
         report.check("check_ran", False, detail.strip())
 
-    # A miss that signoff/pending lists under handoff_NAME stays printed and
+    # A miss that signoff/pending lists under KEY followed by NAME stays printed and
     # open; a listed check that passes fails, so that its row is removed.
     # A row of arcs begins with the number of arcs that it lists, and more
     # misses than that fail.
@@ -780,8 +781,8 @@ def main():
     if args.pending and Path(args.pending).exists():
         for line in Path(args.pending).read_text().splitlines():
             words = line.split()
-            if words and words[0].startswith("handoff_"):
-                pending[words[0][len("handoff_"):]] = " ".join(words[1:])
+            if words and words[0].startswith(args.pending_key):
+                pending[words[0][len(args.pending_key):]] = " ".join(words[1:])
     names = {line.split()[1].rstrip(":") for line in report.lines}
     # Only a measured miss can stay open; a check that could not run fails.
     open_items = []
