@@ -299,7 +299,8 @@ ECO_SOURCE_INPUTS := design.json flow/eco_source.py $(ECO_PATCHES) \
 
 eco-source: $(ECO_SRC)/design.json
 
-$(ECO_DIR)/source.sha256: FORCE
+# With ECO_SOURCE_READY set, makes that run side by side take the copy as built.
+$(ECO_DIR)/source.sha256: $(if $(ECO_SOURCE_READY),,FORCE)
 	$(call stage_stamp,$(ECO_SOURCE_INPUTS))
 
 $(ECO_SRC)/design.json $(ECO_SRC)/files.f &: $(ECO_DIR)/source.sha256
@@ -413,31 +414,31 @@ count-carry count-limit count-every: count-%: eco-source
 	status=$$?; $(call bench_verdict,count-$*,$$log)
 
 # The ECO's function: model tests and bench on the patched copy, the
-# sign-off's function checks on it, counts carried past 2^20, and synthesis
+# sign-off's function checks on it, and counts carried past 2^20
 eco-function:
 	cd $(ECO_SRC) && python3 -m pytest -q tests
 	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco1-function
 	$(MAKE) -j 1 count-carry
-	$(MAKE) -j 1 eco-synth
 
 # Continuous integration: model tests, the cell list and the ECO's sources;
-# then three lanes side by side: the release's function checks, the ECO's
-# function checks and synthesis, and the release's flow. The ECO stage and its
+# then lanes side by side: the release's function checks, the ECO's function
+# checks, the release's flow and the ECO's synthesis. The ECO stage and its
 # gate start once the flow and the ECO's synthesis are done, beside the early
-# sign-off of the placed block. Stage rules run in one lane at a time, since
-# two makes would write the same stamps. The function checks take fewer cores,
-# so that the flow keeps its threads.
+# sign-off of the placed block. A stage's rules run in one lane only, since two
+# makes would write the same stamps, and the lanes take the cell list and the
+# ECO's sources as built. The function checks take fewer cores, so that the
+# flow keeps its threads.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_FUNCTION_JOBS ?= 3
 
-.PHONY: ci-lanes ci-release ci-layout ci-eco ci-early eco-function
+.PHONY: ci-lanes ci-release ci-layout ci-eco ci-eco-synth ci-early eco-function
 
 ci:
 	python3 -m pytest -q tests
 	$(MAKE) lib eco-source
-	$(MAKE) -j 3 --output-sync=recurse ci-lanes LIB_READY=1
+	$(MAKE) -j 4 --output-sync=recurse ci-lanes LIB_READY=1 ECO_SOURCE_READY=1
 
-ci-lanes: ci-release ci-eco
+ci-lanes: ci-release eco-function ci-eco
 
 ci-release:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
@@ -446,7 +447,10 @@ ci-release:
 ci-layout:
 	$(MAKE) -j 1 flow ir
 
-ci-eco: ci-layout eco-function
+ci-eco-synth:
+	$(MAKE) -j 1 eco-synth
+
+ci-eco: ci-layout ci-eco-synth
 	$(MAKE) -j 2 --output-sync=recurse ci-early eco-gate
 
 ci-early:
