@@ -314,27 +314,34 @@ design is not changed to remove them.
      - ``bool_timing`` checks every value and the order of bools three to
        six cycles behind symbols on both banks
 
-On the patched RTL of ECO 1 the sign-off's draw (run 015) leaves three
-mutants alive: the two above, on the same expressions, and one in the ECO's
-own logic.
+On the patched RTL of ECO 1 the sign-off's draw left three mutants alive in
+run 015: the two above, on the same expressions, and one in the ECO's own
+logic. A short bench run now catches the third, and the draw of run 016
+leaves only the two above (29 of 30 over all modules, 19 of 20 in control
+logic, against 29 of 30 and 18 of 20 before).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 45 25
 
    * - Mutant
-     - Why the sign-off's benches miss it
+     - Why the sign-off's benches missed it
      - Test that shows it
    * - lane 3's ``carry_zero[3]`` stuck at 0 in the slot merge (the carry
        of probability 3's zero count into its upper bits)
-     - A carry needs a count past 2^20, which no sign-off bench reaches.
+     - A carry needs a count past 2^20, which no sign-off bench reached.
        ``make count-carry`` carries probabilities 1 and 2 on every lane and
        ``make count-limit`` carries probability 3's zeros on lane 0 only, so
        lane 3's probability 3 was never carried.
-     - ``make count-every`` (outside CI, 28,366,374 cycles, 212 s) carries
-       all eight counts of one row on every lane past 2^20; its case
-       generator checks that a lost carry on any one count of any one lane
-       changes the merged field. It passes on the patched RTL and fails on
-       a copy with ``carry_zero[3]`` held at 0 in every lane ("BENCH FAIL
-       ctx_out 600"). The sign-off's own draw cannot run it, so the mutant
-       stays alive there.
+     - The patched bench's ``count_near`` test, which joins the
+       ``vp9_merge`` run (49,503 cycles, 0.6 s), writes all eight counts of
+       row 310 of every lane one to three below a carry by backdoor into the
+       CDF macros' simulation models, once the tile-start load has cleared
+       them, and then carries each with three bools. Its case generator
+       checks that a lost carry on any one count of any one lane, and counts
+       saturated at 2^20 - 1, change the merged field. It passes on the
+       patched RTL, on both netlists in the sign-off's gate-level runs, and
+       fails with ``carry_zero[3]`` held at 0 in every lane ("BENCH FAIL
+       ctx_out 620") and on the released RTL. The sign-off's draw now
+       catches the mutant in that run. ``make count-every`` (outside CI,
+       28,366,374 cycles) still carries the same counts by traffic alone.
