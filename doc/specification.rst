@@ -1079,6 +1079,59 @@ estimate leaves 0.26 points to the limit on its worse rail, against 0.39 at
 sign-off, and it fails when its power strays more than 10% from the recorded
 sign-off power.
 
+Power by group
+~~~~~~~~~~~~~~
+
+The sign-off computes power at TT with the activity of the workload run
+(258 mW for release 1.0). ``flow/power_split.py`` splits it by group of
+cells and by kind from the run's own instance table, and ``make signoff``
+ends with it for both layouts. The SRAMs' share rests on their typical
+Liberty view and on the access power that this section states (2 and 6 mW a
+macro), which the sign-off adds as a figure of its own, so it is an estimate,
+and so is the total. Run 016 gave, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Release 1.1 (ECO 1)
+   * - clock tree (buffers and lane clock gates)
+     - 8.29
+     - 8.37
+   * - registers
+     - 19.06
+     - 19.15
+   * - combinational logic
+     - 12.06
+     - 12.43
+   * - hold buffers
+     - 0.64
+     - 0.65
+   * - SRAM macros, Liberty power (estimate)
+     - 126.16
+     - 126.20
+   * - SRAM access, stated (estimate)
+     - 92.00
+     - 92.00
+   * - total (estimate)
+     - 258.21
+     - 258.80
+   * - internal, switching, leakage (cells and SRAM Liberty)
+     - 142.50, 18.08, 5.63
+     - 142.57, 18.58, 5.64
+   * - SLVT cells' leakage
+     - 0.167 (76.9% of the standard cells')
+     - 0.176 (77.7%)
+
+SRAM access is more than a third of the total, and the SRAMs' Liberty power
+(internal power at every clock edge, 2.8 mW a 256x64 macro) almost half.
+The clock tree and the registers take about 11%. Leakage is 2.2% at TT, and
+the SLVT cells, which are about a fifth of the logic cells, give over three
+quarters of the standard cells' leakage. Physical cells (taps and fill) draw
+nothing. The ECO adds 0.59 mW, most of it switching power in the new and
+rebuffered logic of the counts.
+
 Port timing in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~
 
