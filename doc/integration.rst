@@ -12,7 +12,8 @@ Every figure below names the run in the run table that produced it.
 Deliverables
 ------------
 
-``make handoff`` collects the block's views in ``build/handoff/``.
+``make handoff`` collects the views of release 1.0 in ``build/handoff/`` and
+those of release 1.1 in ``build/eco/handoff/``, the same set for each.
 
 =====================  ======================================================
 View                   Contents
@@ -214,6 +215,36 @@ through a macro is therefore an estimate. That holds for the sign-off slack of
 run 011 (+48.0 ps setup, +7.4 ps hold over every mode and corner) and for
 the Liberty views.
 The power and the static drop above are estimates for the same reason.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is release 1.0 with functional ECO 1, which makes the VP9
+in-row counts 23 bits wide. It is not signed off: its sign-off reads
+SIGNOFF OPEN on two of the ECO's own size goals (run 016,
+``doc/release-1.1.rst``). What the parent sees change:
+
+* Frame context. Bits 249:226 of VP9 rows 0 to 495 (field 14 bits 15:2 and
+  field 15 bits 9:0) now hold the upper bits of the in-row counts. Software
+  must write 0 there in every VP9 frame context and keep no data of its own
+  in them. The merged context returns them as loaded. AV1 contexts and
+  every other row are unchanged.
+* Hold. The worst hold is +5.2 ps at FF, from ``ctx_in_data[39]`` into
+  ``u_engine.half_row[39]``, against +7.4 ps in release 1.0 (run 016). Hold
+  inside a block can read 4 to 6 ps worse in flat timing at the parent than
+  alone, so this margin may not survive there. The parent must time the
+  context interface flat with the ECO's netlist and SPEF, and add hold delay
+  on its side of ``ctx_in_data`` where that shows a miss.
+* Power. The workload takes 258.8 mW against 258.2 mW, 0.6 mW more,
+  almost all switching power in the new count logic (specification,
+  section Power by group). The static drop and the bump plan are unchanged.
+* Timing model. The ECO's views differ from its routed block at the same
+  seven arcs as release 1.0's, up to 9.1 ps and all pessimistic, for the
+  same cause. They stand as open rows ``eco1_handoff_arcs_*``.
+* Unchanged. Ports, pins, pin order, outline, the placement of every
+  released cell but 53, the clock tree and the scan chains are those of
+  release 1.0, as the sign-off's [frozen] check shows, and the pin map in
+  this document matches the ECO's routed DEF.
 
 Known limitations
 -----------------
