@@ -146,8 +146,8 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` on clean clones with an empty HOME. The lanes of ebf0103 and
-6a93282 start the release's flow at once instead of after its function
-checks; 6a93282 also starts the ECO's synthesis at once.
+later start the release's flow at once instead of after its function checks;
+from 6a93282 the ECO's synthesis also starts at once.
 
 .. list-table::
    :header-rows: 1
@@ -173,15 +173,18 @@ checks; 6a93282 also starts the ECO's synthesis at once.
      - 11.4 min
      - 21.6 min, from 11.5 min
      - release 1.0's sign-off run at ``-j 4`` throughout
+   * - 8420d68 (documents only after 6a93282)
+     - 1,692 s
+     - 9.0 min
+     - 19.1 min, from 9.1 min
+     - none
 
-In the run of 6a93282 the flow lane and the ECO stage are the whole
-critical path: 11.4 minutes to the release's routed block and its checks,
-then 5.4 for the cone comparison (3.4 of them building the miter), 12.5 for
-the ECO's three routing sessions, 3.2 for its final views and GDS and 0.6
-for its proof. The function checks of both configurations ended within 14
-minutes, beside the flow and the ECO stage. Without load the flow lane took
-8.8 minutes (ebf0103) and the ECO part 19.6 (2550f61), which adds up to
-about 29 minutes for 6a93282 on an idle machine; that has not been
-measured. The thread counts that fix the layouts are unchanged, so the
+On an idle machine (8420d68) CI takes 28.2 minutes, within the 30-minute
+aim. The flow lane and the ECO stage are the whole critical path: 9.0
+minutes to the release's routed block and its checks, then 4.7 for the cone
+comparison (about half of it building the miter), 10.9 for the ECO's three
+routing sessions, 3.0 for its final views and GDS and 0.5 for its proof. The
+function checks of both configurations end beside them after 12.5 minutes.
+A sign-off run beside CI stretched it to 1,981 s (6a93282). The thread counts that fix the layouts are unchanged, so the
 ECO's routing, the longest part, cannot be shortened without changing its
 layout.

@@ -66,7 +66,7 @@ Figures that rest on the typical-only SRAM views and the specification's SRAM po
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, builds the cell list and the ECO's patched copy, and then runs four lanes side by side: release 1.0's function checks, the ECO's function checks, release 1.0's flow, and the ECO's synthesis. Once the flow and the ECO's synthesis are done, the ECO stage and its gate run beside the early sign-off. Release 1.0's part: `signoff run signoff/pyrrhotite_ec.toml --only lock,design,bench,mutants,coverage`, the four-state reset simulation, the resets at their minimum lengths from eight random start states, the probe bench at every lane's clock-gate output, the flow at full size from synthesis through detailed routing, fill, the final views and the GDS, the flow's own gate (negative slack, router violations, unconstrained endpoints, constraints that match nothing, illegal macros, open supplies or unrouted nets that `signoff/pending` does not list), the floorplan and scan check on the placed and the routed DEF, the cell-list report, the clock and SLVT reports, the scan shift simulation and the equivalence proof of the routed netlist, the IR-drop estimate on the routed block (within 8% of the sign-off's figure on its worse rail, run 012's layout), and `signoff run --early` on the placed DEF. The ECO's part: the patches applied to a copy, the patched model's tests, `signoff run signoff/pyrrhotite_ec_eco1.toml --only lock,design,bench,mutants,coverage`, `make count-carry`, synthesis of the patched RTL, the ECO stage on the routed block that the flow just built, its final views, the flow's gate on them, the [frozen] table's match and the equivalence proof of the ECO's routed netlist.
 
-On this machine, on clean clones with an empty HOME, CI passed in 2,183 s with the earlier order (2550f61), and in 2,013 s (ebf0103) and 1,981 s (6a93282) with the lanes, both of the latter with a sign-off run beside them. That is still over the 30-minute aim. The critical path is the flow lane (11.4 minutes in the run of 6a93282, 8.8 without load) and then the ECO part: cone comparison 5.4 minutes, the ECO's three routing sessions 12.5, its final views 3.2 and its proof 0.6 (19.6 minutes in all without load, in the run of 2550f61). The function checks finish beside them within 14 minutes. Without load the two add up to about 29 minutes, which has not been measured. The thread counts that fix both layouts stay pinned, so the ECO's routing, the longest part, cannot be shortened without changing its layout (`runs/016-release-1.1-signoff.rst`, section Continuous integration). The ECO stage in CI gives the same layout as runs 015 and 016, so the committed [frozen] table matches.
+On this machine, on a clean clone of 8420d68 with an empty HOME and nothing else running, CI passed in 1,692 s (28.2 minutes), within the 30-minute aim; with the earlier order it took 2,183 s (2550f61). The critical path is the flow lane (9.0 minutes to the release's routed block and its checks) and then the ECO part: cone comparison 4.7 minutes, the ECO's three routing sessions 10.9, its final views 3.0 and its proof 0.5. The function checks of both releases end beside them after 12.5 minutes. With a sign-off run beside it, CI took 1,981 s (6a93282). The thread counts that fix both layouts stay pinned (`runs/016-release-1.1-signoff.rst`, section Continuous integration). The ECO stage in CI gives the same layout as runs 015 and 016, so the committed [frozen] table matches.
 
 `make signoff` rebuilds release 1.0 from a clean build folder, runs its whole `signoff run` (78 minutes at `-j 4` in run 016) and every project script of the sign-off (gate, floorplan check, cell report, scan shift, four-state reset, random-start resets, lane clocks, IR drop, clock figures and SLVT per stage, equivalence). The ECO stage runs beside that sign-off run, on the routed block just built; then `signoff run signoff/pyrrhotite_ec_eco1.toml` runs beside release 1.0's scripts, and the same scripts follow on the ECO's layout. It ends with the power split of both layouts (`flow/power_split.py`), took 10,036 s in run 016, and ends with status 0 only on SIGNOFF PASS for both with every script passing (`make signoff-release` and `make signoff-eco1` run each half alone). `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass `--release` or `--record` to each run; the command refuses the two together (run 010). It runs outside CI.
 
