@@ -47,7 +47,6 @@ floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 $(FLOORPLAN_DIR)/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call stage_stamp,$(FLOORPLAN_INPUTS))
 
-ifeq ($(ECO_BUILD),)
 $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def $(BUMPS_TOML) &: $(FLOORPLAN_DIR)/inputs.sha256
 	@rm -f $(FLOORPLAN_DIR)/$(TOP).odb
 	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
@@ -55,7 +54,6 @@ $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def $(BUMPS_TOML) &: $(FLOOR
 	$(PYTHON) flow/bumps.py --floorplan $(FLOORPLAN_DIR)/floorplan.json --toml $(BUMPS_TOML) \
 		--out $(FLOORPLAN_DIR)
 	$(call pnr_run,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
-endif
 
 # placement and placed timing at SS
 PLACE_DIR := $(BUILD)/place
@@ -66,12 +64,10 @@ place: $(PLACE_DIR)/$(TOP).odb
 $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
 	$(call stage_stamp,$(PLACE_INPUTS))
 
-ifeq ($(ECO_BUILD),)
 $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.txt &: $(PLACE_DIR)/inputs.sha256
 	@rm -f $(PLACE_DIR)/$(TOP).odb
 	$(call pnr_run,flow/place.tcl,$(PLACE_DIR)/place.log)
 	@grep -E "^(worst slack|tns)" $(PLACE_DIR)/place.log
-endif
 
 # first global route
 GRT_DIR := $(BUILD)/grt
@@ -82,11 +78,9 @@ grt: $(GRT_DIR)/$(TOP).odb
 $(GRT_DIR)/inputs.sha256: $(GRT_INPUTS) FORCE
 	$(call stage_stamp,$(GRT_INPUTS))
 
-ifeq ($(ECO_BUILD),)
 $(GRT_DIR)/$(TOP).odb $(GRT_DIR)/$(TOP).def &: $(GRT_DIR)/inputs.sha256
 	@rm -f $(GRT_DIR)/$(TOP).odb
 	$(call pnr_run,flow/global_route.tcl,$(GRT_DIR)/global_route.log)
-endif
 
 # scan shift through every chain of a netlist, by default the placed one
 SCAN_NETLIST ?= $(PLACE_DIR)/$(TOP).v
@@ -105,11 +99,9 @@ cts: $(CTS_DIR)/$(TOP).odb
 $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
 	$(call stage_stamp,$(CTS_INPUTS))
 
-ifeq ($(ECO_BUILD),)
 $(CTS_DIR)/$(TOP).odb $(CTS_DIR)/$(TOP).def &: $(CTS_DIR)/inputs.sha256
 	@rm -f $(CTS_DIR)/$(TOP).odb
 	$(call pnr_run,flow/cts.tcl,$(CTS_DIR)/cts.log)
-endif
 
 # global and detailed routing, fillers
 ROUTE_DIR := $(BUILD)/route
@@ -120,23 +112,12 @@ route: $(ROUTE_DIR)/$(TOP).odb
 $(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
 	$(call stage_stamp,$(ROUTE_INPUTS))
 
-ifeq ($(ECO_BUILD),)
 $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def &: $(ROUTE_DIR)/inputs.sha256
 	@rm -f $(ROUTE_DIR)/$(TOP).odb
 	$(call pnr_run,flow/route.tcl,$(ROUTE_DIR)/route.log)
-endif
 
 # the layout stages that a build folder holds
-LAYOUT_STAGES := $(if $(ECO_BUILD),route,floorplan place cts route)
-
-ifneq ($(ECO_BUILD),)
-# In the ECO's build folder the routed database comes from the ECO stage, and
-# the floorplan files and scan chains are copies: nothing here rebuilds them.
-$(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def \
-$(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.txt $(GRT_DIR)/$(TOP).odb $(GRT_DIR)/$(TOP).def \
-$(CTS_DIR)/$(TOP).odb $(CTS_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def:
-	@test -f $@ || { echo "$@ is not in the ECO's build folder, and only the ECO stage makes it"; exit 1; }
-endif
+LAYOUT_STAGES := floorplan place cts route
 
 # final views: DEF, netlist, abstract, constraints, parasitics; then the GDS
 FINAL_DIR := $(BUILD)/final
@@ -238,10 +219,9 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS := 0.952
 BENCH_KIT_MODEL := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_TB_DIR ?= tb
-BENCH_MODELS ?= sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
+BENCH_MODELS := sim/sram_backdoor.sv sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
 BENCH_SOURCES := $(shell sed -e 's/[#].*//' -e 's|//.*||' $(RTL_FILES)) $(BENCH_MODELS) \
-	$(BENCH_DIR)/asap7_seq_lvt.v $(BENCH_TB_DIR)/pyrrhotite_ec_tb.sv
+	$(BENCH_DIR)/asap7_seq_lvt.v tb/pyrrhotite_ec_tb.sv
 VERILATE := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	--x-initial unique --x-assign unique
 RESET_SEEDS ?= 1 2 3 4 5 6 7 8
@@ -265,7 +245,7 @@ $(BENCH_DIR)/plain/bench: $(BENCH_SOURCES)
 	$(VERILATE) --top-module pyrrhotite_ec_tb --Mdir $(@D) -o bench $^ > $(BENCH_DIR)/plain.log 2>&1 \
 		|| { tail -n 20 $(BENCH_DIR)/plain.log; exit 1; }
 
-$(BENCH_DIR)/probe/bench: $(BENCH_SOURCES) $(BENCH_TB_DIR)/pyrrhotite_ec_probe_tb.sv
+$(BENCH_DIR)/probe/bench: $(BENCH_SOURCES) tb/pyrrhotite_ec_probe_tb.sv
 	$(VERILATE) --top-module pyrrhotite_ec_probe_tb --Mdir $(@D) -o bench $^ > $(BENCH_DIR)/probe.log 2>&1 \
 		|| { tail -n 20 $(BENCH_DIR)/probe.log; exit 1; }
 
@@ -284,270 +264,98 @@ lane-clocks: $(BENCH_DIR)/probe/bench
 		$(call bench_verdict,lane-clocks: $$test,$$log); \
 	done
 
-# Functional ECO 1: the released RTL, model and bench stay as they are, and
-# the patches in eco/ are applied to a copy of them in the build folder.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl model tb tests sim
-# cases that the patched model writes, too long to keep as patches
-ECO_CASES := count_carry count_limit count_every count_near
-ECO_SOURCE_INPUTS := design.json flow/eco_source.py $(ECO_PATCHES) \
-	$(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*'))
-
-.PHONY: eco-source eco-synth
-
-eco-source: $(ECO_SRC)/design.json
-
-# With ECO_SOURCE_READY set, makes that run side by side take the copy as built.
-$(ECO_DIR)/source.sha256: $(if $(ECO_SOURCE_READY),,FORCE)
-	$(call stage_stamp,$(ECO_SOURCE_INPUTS))
-
-$(ECO_SRC)/design.json $(ECO_SRC)/files.f &: $(ECO_DIR)/source.sha256
-	$(PYTHON) flow/eco_source.py --copy $(ECO_COPIED) --patches $(ECO_PATCHES) --design design.json --out $(ECO_SRC) \
-		--join vp9_merge=count_near
-	cd $(ECO_SRC) && $(PYTHON) -m model.gen_cases $(ECO_CASES)
-
-ECO_RTL_FILES := $(ECO_SRC)/files.f
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-
-eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
-
-ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_FILES) FORCE
-	$(MAKE) --no-print-directory synth RTL_FILES=$(ECO_RTL_FILES) SYNTH_DIR=$(ECO_SYNTH_DIR)
-endif
-
-# Endpoints whose logic the patch changes, and their new cones. The cones are
-# compared with the routed database's own netlist, so that every net that
-# they take from the database is proved there.
-ECO_CONES_DIR := $(ECO_DIR)/cones
-ECO_CONES_INPUTS := $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).v flow/eco_cones.py \
-	$(LIB_DIR)/dont_use.txt
-
-$(ECO_CONES_DIR)/inputs.sha256: $(ECO_CONES_INPUTS) FORCE
-	$(call stage_stamp,$(ECO_CONES_INPUTS))
-
-$(ECO_CONES_DIR)/edits.tcl: $(ECO_CONES_DIR)/inputs.sha256
-	@rm -f $@
-	$(PYTHON) flow/eco_cones.py --released $(FINAL_DIR)/$(TOP).v --patched $(ECO_SYNTH_DIR)/$(TOP).v \
-		--lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
-		--liberty $(abspath $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib)) \
-		--database $(FINAL_DIR)/$(TOP).v --out $(ECO_CONES_DIR)/edits.json > $(ECO_CONES_DIR)/cones.log 2>&1 || { cat $(ECO_CONES_DIR)/cones.log; exit 1; }
-	@cat $(ECO_CONES_DIR)/cones.log
-
-# The ECO stage on the released routed database
-ECO_ROUTE_DIR := $(ECO_DIR)/route
-ECO_INPUTS := $(FLOW_COMMON) $(ROUTE_DIR)/$(TOP).odb $(ECO_CONES_DIR)/edits.tcl flow/eco.tcl flow/eco_common.tcl \
-	flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl
-
-.PHONY: eco eco-route
-
-eco-route: $(ECO_ROUTE_DIR)/$(TOP).odb
-
-$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
-	$(call stage_stamp,$(ECO_INPUTS))
-
-$(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: export ECO_DIR := $(ECO_DIR)
-$(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: export ECO_START := $(ROUTE_DIR)/$(TOP).odb
-$(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: $(ECO_ROUTE_DIR)/inputs.sha256
-	@rm -f $(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/global_timing.rpt
-	$(call pnr_run,flow/eco.tcl,$(ECO_ROUTE_DIR)/eco.log)
-	@rm -f $(ECO_ROUTE_DIR)/route_hot.txt $(ECO_ROUTE_DIR)/route_release.txt
-	@for pass in 1 2 3; do \
-		start=$$(date +%s); \
-		nice $(PNR_EXE) -threads $(THREADS) -no_splash -exit flow/eco_route.tcl > $(ECO_ROUTE_DIR)/eco_route_$$pass.log 2>&1 \
-			|| { tail -n 40 $(ECO_ROUTE_DIR)/eco_route_$$pass.log; echo "eco_route pass $$pass failed"; exit 1; }; \
-		left=$$(cat $(ECO_ROUTE_DIR)/route_violations.txt); \
-		echo "eco_route.tcl pass $$pass $$(( $$(date +%s) - start )) s, $$left violations left" \
-			| tee $(ECO_ROUTE_DIR)/eco_route_$$pass.time; \
-		[ "$$left" = 0 ] && break; \
-	done
-	$(PYTHON) flow/eco_splice.py --base $(ECO_ROUTE_DIR)/pre_route.def --routed $(ECO_ROUTE_DIR)/routed.def \
-		--nets $(ECO_ROUTE_DIR)/touched_nets.txt --movable $(ECO_ROUTE_DIR)/movable_nets.txt \
-		--out $(ECO_ROUTE_DIR)/spliced.def
-	$(call pnr_run,flow/eco_finish.tcl,$(ECO_ROUTE_DIR)/eco_finish.log)
-	@cat $(ECO_ROUTE_DIR)/edits.rpt $(ECO_ROUTE_DIR)/eco.rpt $(ECO_ROUTE_DIR)/port_hold_start.rpt \
-		$(ECO_ROUTE_DIR)/port_hold_end.rpt
-
-# The ECO's build folder mirrors the release's, so that the final views and
-# every project script run on it with BUILD set to it.
-# ECO_BUILD passes down to every make below it, where the earlier stages'
-# rules then only check that their files are there.
-ECO_MAKE = $(MAKE) -j 1 --no-print-directory ECO_BUILD=1 BUILD=$(ECO_DIR) LIB_DIR=$(LIB_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-	RTL_FILES=$(ECO_RTL_FILES) BENCH_TB_DIR=$(ECO_SRC)/tb BENCH_MODELS="$(ECO_BENCH_MODELS)"
-
-ECO_CONFIG := signoff/$(TOP)_eco1.toml
-ECO_BENCH_MODELS := $(addprefix $(ECO_SRC)/sim/,sram_backdoor.sv fakeram_256x64.sv fakeram7_256x256.sv)
-ECO_FROZEN := signoff/$(TOP)_eco1.frozen.toml
-ECO_CASES_DIR := $(ECO_SRC)/tests/cases
-
-.PHONY: eco-frozen eco-gate count-carry count-limit count-every
-
-eco: $(ECO_ROUTE_DIR)/$(TOP).odb
-	@mkdir -p $(ECO_DIR)/floorplan $(ECO_DIR)/place
-	cp $(FLOORPLAN_DIR)/floorplan.tcl $(FLOORPLAN_DIR)/floorplan.json $(FLOORPLAN_DIR)/VDD.vsrc \
-		$(FLOORPLAN_DIR)/VSS.vsrc $(ECO_DIR)/floorplan/
-	cp $(PLACE_DIR)/scan_chains.txt $(ECO_DIR)/place/
-	$(ECO_MAKE) final views
-
-# The [frozen] table follows from the released and the ECO's routed DEF, and is committed.
-eco-frozen: eco
-	$(PYTHON) flow/eco_frozen.py --start $(FINAL_DIR)/$(TOP).def --eco $(ECO_DIR)/final/$(TOP).def \
-		--out $(ECO_FROZEN)
-
-# The ECO's own bars: the flow's gate on its routed block, the committed
-# [frozen] table, and equivalence of its routed netlist with the patched RTL
-eco-gate: eco
-	$(ECO_MAKE) gate
-	$(PYTHON) flow/eco_frozen.py --start $(FINAL_DIR)/$(TOP).def --eco $(ECO_DIR)/final/$(TOP).def \
-		--out $(ECO_FROZEN) --check
-	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final/$(TOP).v
-
 # VP9 counts past 2^20 on one lane and on four (about a minute), to
 # 2^23 - 1 and beyond, and past 2^20 on every count of every lane (about
 # five minutes each, outside CI)
-count-carry count-limit count-every: count-%: eco-source
-	$(ECO_MAKE) $(ECO_DIR)/bench/plain/bench
-	@log=$(ECO_DIR)/bench/count_$*.log; \
-	$(ECO_DIR)/bench/plain/bench +test=count_$* +cases=$(ECO_CASES_DIR) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+.PHONY: count-carry count-limit count-every
+
+count-carry count-limit count-every: count-%: $(BENCH_DIR)/plain/bench
+	@log=$(BENCH_DIR)/count_$*.log; \
+	$< +test=count_$* +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	status=$$?; $(call bench_verdict,count-$*,$$log)
 
-# The ECO's function: model tests and bench on the patched copy, the
-# sign-off's function checks on it, and counts carried past 2^20
-eco-function:
-	cd $(ECO_SRC) && python3 -m pytest -q tests
-	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco1-function
-	$(MAKE) -j 1 count-carry
-
-# Continuous integration: model tests, the cell list and the ECO's sources;
-# then lanes side by side: the release's function checks, the ECO's function
-# checks, the release's flow and the ECO's synthesis. The ECO stage and its
-# gate start once the flow and the ECO's synthesis are done, beside the early
-# sign-off of the placed block. A stage's rules run in one lane only, since two
-# makes would write the same stamps, and the lanes take the cell list and the
-# ECO's sources as built. The function checks take fewer cores, so that the
-# flow keeps its threads.
+# Continuous integration: model tests and the cell list; then two lanes side
+# by side, the function checks and the flow, with the early sign-off of the
+# placed block after the flow. The lanes take the cell list as built, since
+# two makes would write the same stamps. The function checks take fewer
+# cores, so that the flow keeps its threads.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_FUNCTION_JOBS ?= 3
 
-.PHONY: ci-lanes ci-release ci-layout ci-eco ci-eco-synth ci-early eco-function
+.PHONY: ci-lanes ci-release ci-layout ci-early
 
 ci:
 	python3 -m pytest -q tests
-	$(MAKE) lib eco-source
-	$(MAKE) -j 4 --output-sync=recurse ci-lanes LIB_READY=1 ECO_SOURCE_READY=1
+	$(MAKE) lib
+	$(MAKE) -j 2 --output-sync=recurse ci-lanes LIB_READY=1
 
-ci-lanes: ci-release eco-function ci-eco
+ci-lanes: ci-release ci-layout
 
 ci-release:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
-	$(MAKE) -j 1 xstate reset-random lane-clocks
+	$(MAKE) -j 1 xstate reset-random lane-clocks count-carry
 
 ci-layout:
 	$(MAKE) -j 1 flow ir
-
-ci-eco-synth:
-	$(MAKE) -j 1 eco-synth
-
-ci-eco: ci-layout ci-eco-synth
-	$(MAKE) -j 2 --output-sync=recurse ci-early eco-gate
+	$(MAKE) -j 1 ci-early
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/early
 
-# The whole sign-off from a clean build, for release 1.0 and for the ECO on
-# it, each followed by every project script that the sign-off needs on its
-# routed block. The ECO stage runs beside release 1.0's sign-off run, and
-# release 1.0's scripts beside the ECO's run, so that only one sign-off run
-# holds the machine at a time. The target ends with status 0 only on SIGNOFF
-# PASS for both, with every script passing; SIGNOFF OPEN and every failing
-# script fail it, each printed.
+# The whole sign-off from a clean build, followed by every project script
+# that the sign-off needs on the routed block. The target ends with status 0
+# only on SIGNOFF PASS with every script passing; SIGNOFF OPEN and every
+# failing script fail it, each printed.
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
-ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco1
 SIGNOFF_LOG := $(BUILD)/signoff/$(TOP).log
-ECO_SIGNOFF_LOG := $(BUILD)/signoff/$(TOP)_eco1.log
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
-ECO_SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := signoff-gate signoff-floorplan signoff-cells signoff-scan xstate reset-random lane-clocks ir \
 	signoff-clocks signoff-equiv
 
-.PHONY: $(SIGNOFF_SCRIPTS) signoff-release signoff-eco1 signoff-release-run signoff-release-scripts \
-	signoff-eco1-run signoff-eco1-scripts power-split
-
-# signoff_command CONFIG,ARGS,OUT,LOG: one configuration's run, its report lines and exit status
-define signoff_command
-	@mkdir -p $(dir $(4))
-	@start=$$(date +%s); status=0; \
-	signoff run $(1) -j 4 $(2) --out $(3) > $(4) 2>&1 || status=$$?; \
-	grep -E "^(PASS|FAIL|N/A|OPEN|ERROR) |^  figures|^SIGNOFF" $(4); \
-	echo "signoff run $(1): exit $$status after $$(( $$(date +%s) - start )) s"
-endef
-
-# signoff_scripts CONFIG,LOG,MAKE,SCRIPT_LOGS: the project scripts through the
-# given make, then the verdict of both
-define signoff_scripts
-	@mkdir -p $(4)
-	@failed=""; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-		$(3) $$script > $(4)/$$script.log 2>&1 \
-			&& echo "pass $$script" || { failed="$$failed $$script"; echo "FAIL $$script:"; \
-			grep -E "FAIL|rror" $(4)/$$script.log | head -n 20; }; \
-	done; \
-	verdict=$$(grep -E "^SIGNOFF " $(2) 2>/dev/null | tail -n 1); \
-	echo "$(1) verdict: $${verdict:-none (the sign-off command gave no verdict)}"; \
-	echo "$(1) project scripts failed:$${failed:- none}"; \
-	case "$$verdict" in "SIGNOFF PASS"*) test -z "$$failed" ;; *) exit 1 ;; esac
-endef
+.PHONY: $(SIGNOFF_SCRIPTS) signoff-run signoff-scripts power-split
 
 RELEASE_BUILT := $(BUILD)/lib $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) \
 	$(IR_DIR) $(BUILD)/scan_sim_final $(BUILD)/signoff/scripts
 
 signoff:
-	rm -rf $(RELEASE_BUILT) $(ECO_DIR) $(BUILD)/signoff/eco1-scripts
+	rm -rf $(RELEASE_BUILT)
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory final views || status=1; \
 	if [ $$status -eq 0 ]; then \
-		$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-release-run eco || status=1; \
-		$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse signoff-release-scripts signoff-eco1-run || status=1; \
-		$(MAKE) --no-print-directory signoff-eco1-scripts || status=1; \
+		$(MAKE) --no-print-directory signoff-run || status=1; \
+		$(MAKE) --no-print-directory signoff-scripts || status=1; \
 		$(MAKE) --no-print-directory power-split || status=1; \
 	fi; \
-	echo "stage times:"; cat $(BUILD)/*/*.time $(ECO_DIR)/*/*.time 2>/dev/null | sed 's/^/  /'; \
-	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) (release 1.0 and ECO 1) after $$(( $$(date +%s) - start )) s"; \
+	echo "stage times:"; cat $(BUILD)/*/*.time 2>/dev/null | sed 's/^/  /'; \
+	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# Power of both layouts by group and kind, from the sign-off runs' own reports
+# the sign-off run, its report lines and exit status
+signoff-run:
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@start=$$(date +%s); status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|N/A|OPEN|ERROR) |^  figures|^SIGNOFF" $(SIGNOFF_LOG); \
+	echo "signoff run $(SIGNOFF_CONFIG): exit $$status after $$(( $$(date +%s) - start )) s"
+
+# the project scripts, then the verdict of both
+signoff-scripts:
+	@mkdir -p $(BUILD)/signoff/scripts
+	@failed=""; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+		$(MAKE) --no-print-directory $$script > $(BUILD)/signoff/scripts/$$script.log 2>&1 \
+			&& echo "pass $$script" || { failed="$$failed $$script"; echo "FAIL $$script:"; \
+			grep -E "FAIL|rror" $(BUILD)/signoff/scripts/$$script.log | head -n 20; }; \
+	done; \
+	verdict=$$(grep -E "^SIGNOFF " $(SIGNOFF_LOG) 2>/dev/null | tail -n 1); \
+	echo "$(SIGNOFF_CONFIG) verdict: $${verdict:-none (the sign-off command gave no verdict)}"; \
+	echo "$(SIGNOFF_CONFIG) project scripts failed:$${failed:- none}"; \
+	case "$$verdict" in "SIGNOFF PASS"*) test -z "$$failed" ;; *) exit 1 ;; esac
+
+# power by group and kind, from the sign-off run's own reports
 power-split:
 	$(PYTHON) flow/power_split.py $(SIGNOFF_DIR) | tee $(BUILD)/signoff/power_split.txt
-	$(PYTHON) flow/power_split.py $(ECO_SIGNOFF_DIR) | tee $(BUILD)/signoff/power_split_eco1.txt
-
-signoff-release-run:
-	$(call signoff_command,$(SIGNOFF_CONFIG),$(SIGNOFF_ARGS),$(SIGNOFF_DIR),$(SIGNOFF_LOG))
-
-signoff-release-scripts:
-	$(call signoff_scripts,$(SIGNOFF_CONFIG),$(SIGNOFF_LOG),$(MAKE) --no-print-directory,$(BUILD)/signoff/scripts)
-
-signoff-eco1-run:
-	$(call signoff_command,$(ECO_CONFIG),$(ECO_SIGNOFF_ARGS),$(ECO_SIGNOFF_DIR),$(ECO_SIGNOFF_LOG))
-
-signoff-eco1-scripts:
-	$(call signoff_scripts,$(ECO_CONFIG),$(ECO_SIGNOFF_LOG),$(ECO_MAKE),$(BUILD)/signoff/eco1-scripts)
-
-# One configuration alone: release 1.0 from a clean build, or the ECO from the
-# routed block that the release's build holds
-signoff-release:
-	rm -rf $(RELEASE_BUILT)
-	$(MAKE) final views
-	$(MAKE) --no-print-directory signoff-release-run
-	$(MAKE) --no-print-directory signoff-release-scripts
-
-signoff-eco1:
-	rm -rf $(ECO_DIR) $(BUILD)/signoff/eco1-scripts
-	$(MAKE) eco
-	$(MAKE) --no-print-directory signoff-eco1-run
-	$(MAKE) --no-print-directory signoff-eco1-scripts
 
 signoff-gate:
 	$(MAKE) gate
@@ -574,24 +382,15 @@ clean-layout:
 # hand-off views
 # What the parent takes, in one folder, and the checks that each view loads
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_PENDING_KEY ?= handoff_
+HANDOFF_PENDING_KEY := handoff_
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_parent.sdc \
 	cells.rpt pins.csv $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef))
 
-.PHONY: handoff handoff-check pin-map eco-handoff
+.PHONY: handoff handoff-check pin-map
 
-# The ECO's views, from its routed block, in build/eco/handoff. Its open rows
-# in signoff/pending start eco1_handoff_.
-eco-handoff: eco
-	$(ECO_MAKE) handoff HANDOFF_PENDING_KEY=eco1_handoff_
-
-# make handoff builds release 1.0's views and then the ECO's.
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) handoff-check
-ifeq ($(ECO_BUILD),)
-	$(MAKE) eco-handoff
-endif
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(@D)

@@ -69,7 +69,7 @@
       "+test=latency,bool_timing",
       "+test=av1_slots",
       "+test=tiles",
-      "+test=vp9_merge",
+      "+test=vp9_merge,count_near",
       "+test=vp9_tiles",
       "+test=above",
       "+test=stalls",

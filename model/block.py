@@ -7,7 +7,7 @@ with the AV1 context-update stream or the VP9 merge and its stream.
 """
 
 from .engine import CONTEXT_BEATS, Config, merge, rows_from_beats, stream
-from .lane import LANES, TILE_END, TILE_START, CaseError, Lane, Request
+from .lane import LANES, TILE_END, TILE_START, CaseError, Lane, Repeat, Request
 
 
 class Tile:
@@ -31,7 +31,13 @@ def lane_frames(index, requests):
     tiles = []
     tile = None
     for request in requests:
-        if request.mode == TILE_START:
+        if isinstance(request, Repeat):
+            if tile is None:
+                raise CaseError(f"lane {index}: {request} outside a tile")
+            if any(item.mode in (TILE_START, TILE_END) for item in request.requests):
+                raise CaseError(f"lane {index}: tile framing inside a repeat")
+            tile.body.append(request)
+        elif request.mode == TILE_START:
             if tile is not None:
                 raise CaseError(f"lane {index}: tile start inside a tile")
             first = bool(request.symbol & 1)
@@ -60,9 +66,12 @@ def frame_mask(tiles):
     return tiles[0].start.addr & ((1 << LANES) - 1)
 
 
-def run(requests, bs_in, ctx_in, ring=()):
-    """requests and bs_in per lane (Request lists, (last, bytes, data) lists),
-    ctx_in beats, ring bytes. Returns the expected outputs."""
+def run(requests, bs_in, ctx_in, ring=(), preloads=None):
+    """requests and bs_in per lane (lists of Request or Repeat, and of (last, bytes, data)),
+    ctx_in beats, ring bytes. preloads maps (frame, lane) to in-row counts
+    (row, prob, bit, value) that a bench writes into the lane's CDF store by
+    backdoor after the frame's tile-start load. Returns the expected outputs."""
+    preloads = preloads or {}
     config = Config.from_ring(ring)
     lanes = [Lane(index) for index in range(LANES)]
     pending = []
@@ -100,8 +109,14 @@ def run(requests, bs_in, ctx_in, ring=()):
                 loads = not config.vp9 or tile.start.symbol & 1
                 lane.begin_tile(tile.start, config.vp9, config.setup[index],
                                 context if loads else None)
+                if loads:
+                    for row, prob, bit, value in preloads.pop((frame, index), ()):
+                        lane.preload_count(row, prob, bit, value)
                 for request in tile.body:
-                    lane.request(request)
+                    if isinstance(request, Repeat):
+                        lane.repeat(request)
+                    else:
+                        lane.request(request)
                 lane.end_tile()
                 if not config.vp9 and tile.start.symbol & 2:
                     update_streams += 1
@@ -114,6 +129,8 @@ def run(requests, bs_in, ctx_in, ring=()):
             ctx_out.extend(stream(context))
         frame += 1
 
+    if preloads:
+        raise CaseError(f"preloads for frames and lanes that never load: {sorted(preloads)}")
     for lane in lanes:
         if lane.bs_in:
             raise CaseError(f"lane {lane.index}: bs_in words left over")

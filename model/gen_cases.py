@@ -8,10 +8,13 @@ import zlib
 
 from . import av1_symbol
 from . import block
-from .engine import CONTEXT_BEATS, Config, beats_from_rows, rows_from_beats
+from . import program
+from . import vp9_bool
+from .engine import (COEFFICIENT, CONTEXT_BEATS, MODE, MOTION_VECTOR, Config, beats_from_rows, merge_field,
+                     rows_from_beats)
 from .lane import (ABOVE_READ, ABOVE_WRITE, DECODE_BOOL, DECODE_SYMBOL, ENCODE_BOOL,
                    ENCODE_SYMBOL, FIELDS, LANES, MARKER, ROWS, VP9_COUNT_ROW, VP9_ROW_PROBS,
-                   CaseError, Lane, Request, field, pack_words, set_field, tile_end,
+                   CaseError, Lane, Request, field, pack_words, set_field, set_in_row_count, tile_end,
                    tile_start)
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
@@ -226,6 +229,8 @@ class FrameSpec:
 
 
 class Case:
+    program = None
+
     def __init__(self, name, ring=None):
         self.name = name
         self.rnd = random.Random(zlib.crc32(name.encode()))
@@ -282,6 +287,104 @@ class Case:
         return requests, bs_in, ctx_in, result
 
 
+class ProgramCase:
+    """VP9 frames of count-only bools, one tile a lane, kept as a request program."""
+
+    def __init__(self, name, ring):
+        self.name = name
+        self.rnd = random.Random(zlib.crc32(name.encode()))
+        self.ring = ring
+        self.config = Config.from_ring(ring)
+        self.contexts = []
+        self.program = []
+        self.bs_in = [[] for _ in range(LANES)]
+        self.tallies = []
+        self.preloads = {}
+
+    def frame(self, rows, tiles, preloads=None):
+        """tiles maps a lane to (encode, runs), a run being (times, [(row, prob, bit, count), ...]).
+        preloads maps a lane to in-row counts (row, prob, bit, value) set by
+        backdoor after the tile-start load, in the first frame only."""
+        if preloads and self.contexts:
+            raise CaseError(f"{self.name}: preloads in a frame after the first")
+        for lane, counts in (preloads or {}).items():
+            self.preloads[(0, lane)] = list(counts)
+        self.contexts.append(list(rows))
+        mask = sum(1 << lane for lane in tiles)
+        tally = {}
+        for lane, (encode, runs) in sorted(tiles.items()):
+            mode = ENCODE_BOOL if encode else DECODE_BOOL
+            self.program.append(program.Line(lane, 1, [(tile_start(True, encode=encode, mask=mask), 1)]))
+            for times, steps in runs:
+                requests = [(Request(mode, (row << 4) | prob, 1, bit), count) for row, prob, bit, count in steps]
+                self.program.append(program.Line(lane, times, requests))
+                for row, prob, bit, count in steps:
+                    counts = tally.setdefault((row, prob), [[0, 0] for _ in range(LANES)])
+                    counts[lane][bit] += times * count
+            self.program.append(program.Line(lane, 1, [(tile_end(True), 1)]))
+            if not encode:
+                self.bs_in[lane].extend(pack_words(vp9_bool.BoolEncoder().finish()))
+        self.tallies.append(tally)
+
+    def build(self):
+        ctx_in = [beat for rows in self.contexts for beat in beats_from_rows(rows)]
+        requests = program.lane_requests(self.program)
+        result = block.run(requests, self.bs_in, ctx_in, self.ring, dict(self.preloads))
+        return requests, self.bs_in, ctx_in, result
+
+    def counts(self, number, row_index, prob):
+        """Each lane's (ct0, ct1) of one probability in frame number, as preloaded and counted by the program."""
+        pairs = [list(pair) for pair in self.tallies[number][(row_index, prob)]]
+        for (frame, lane), counts in self.preloads.items():
+            for row, preload_prob, bit, value in counts:
+                if frame == number and (row, preload_prob) == (row_index, prob):
+                    pairs[lane][bit] += value
+        return [tuple(pair) for pair in pairs]
+
+    def preload_lines(self):
+        """One line a preloaded row: lane, row, then the row's mask and value in 64 hex digits."""
+        rows = {}
+        for (_, lane), counts in sorted(self.preloads.items()):
+            for row, prob, bit, value in counts:
+                mask, data = rows.get((lane, row), (0, 0))
+                full = (1 << 23) - 1
+                mask = set_in_row_count(mask, prob, bit, full)
+                data = set_in_row_count(data, prob, bit, value)
+                rows[(lane, row)] = (mask, data)
+        return [f"{lane} {row} {mask:064x} {data:064x}" for (lane, row), (mask, data) in sorted(rows.items())]
+
+    def merged(self, number, row_index, prob, lane_count=None, total=None):
+        """The merged field from the program's counts, each lane's count passed through
+        lane_count and the sums through total."""
+        rows = self.contexts[number]
+        lane_count = lane_count or (lambda count: count)
+        total = total or (lambda count: count)
+        sums = [total(sum(lane_count(pair[bit]) for pair in self.counts(number, row_index, prob)))
+                for bit in (0, 1)]
+        cls = field(rows[row_index], 14) & 3
+        return merge_field(field(rows[row_index], prob), sums[0], sums[1], cls, self.config)
+
+    def streamed(self, result, number, row_index, prob):
+        beats = [data for _, data in result.ctx_out[CONTEXT_BEATS * number:CONTEXT_BEATS * (number + 1)]]
+        return field(rows_from_beats(beats)[row_index], prob)
+
+
+def saturating(bits):
+    return lambda count: min(count, (1 << bits) - 1)
+
+
+def wrapping(bits):
+    return lambda count: count % (1 << bits)
+
+
+def counted_row(rows, row_index, cls, prob, saved, current):
+    """A VP9 row of the given class with one probability set and every spare bit of
+    fields 14 and 15 set, which the tile-start load has to clear."""
+    row = set_field(rows[row_index], prob, (saved << 8) | current)
+    row = set_field(row, 14, 0xFFFC | cls)
+    rows[row_index] = set_field(row, 15, 0xFFFF)
+
+
 # file output
 
 def header(name):
@@ -308,10 +411,23 @@ def write_case(case, out_dir):
     lengths = {}
     lengths["ring.hex"] = write_hex(folder / "ring.hex", case.name, list(case.ring or ()), 2)
     lengths["ctx_in.hex"] = write_hex(folder / "ctx_in.hex", case.name, ctx_in, 32)
+    if case.program is not None:
+        with open(folder / "program.txt", "w") as handle:
+            handle.write(header(case.name))
+            for line in case.program:
+                handle.write(line.text() + "\n")
+        lengths["program.txt"] = len(case.program)
+    preloads = case.preload_lines() if hasattr(case, "preload_lines") else []
+    if preloads:
+        with open(folder / "preload.txt", "w") as handle:
+            handle.write(header(case.name))
+            for line in preloads:
+                handle.write(line + "\n")
+        lengths["preload.txt"] = len(preloads)
     for index in range(LANES):
+        words = [] if case.program is not None else [request.word for request in requests[index]]
         lengths[f"lane{index}_req.hex"] = write_hex(
-            folder / f"lane{index}_req.hex", case.name,
-            [request.word for request in requests[index]], 8)
+            folder / f"lane{index}_req.hex", case.name, words, 8)
         lengths[f"lane{index}_bsin.hex"] = write_hex(
             folder / f"lane{index}_bsin.hex", case.name, [word68(w) for w in bs_in[index]], 17)
         lengths[f"lane{index}_rsp.hex"] = write_hex(
@@ -697,6 +813,264 @@ def case_bool_timing():
     return case
 
 
+def require(case, condition, claim):
+    if not condition:
+        raise CaseError(f"{case.name}: {claim}")
+
+
+CARRY_ROW = 37
+CARRY_PROB = 2
+CARRY_MERGE_ROW = 130
+CARRY_MERGE_PROB = 1
+
+
+def case_count_carry():
+    """In-row VP9 counts carried past 2^20, four lanes merged and then one lane alone.
+
+    In the first frame every lane counts row 130 probability 1 (mode class),
+    lanes 0 and 2 past 2^20 zeros and lanes 1 and 3 past 2^20 ones, with 41 of
+    the main value to one of the other, so that each carry into the upper
+    count bits comes right after a count of the other half. The exact sums
+    merge to a probability of 131, against 128 from counts saturated at
+    2^20 - 1, and the merged field is 104 against 103. Lanes 1 and 3 decode,
+    lanes 0 and 2 encode.
+
+    In the second frame lane 0 alone counts 1,149,000 zeros and 230,900 ones
+    on row 37 probability 2 (coefficient class), five zeros to a one. The
+    merged probability is 213, where counts saturated at 2^20 - 1 would give
+    210, and the merged field is 144 against 143. Lanes 1 to 3 sit the frame
+    out, so that the merge takes lane 0 alone.
+    """
+    mode = VP9 | ADAPT_COEFFICIENT | ADAPT_MODE | ADAPT_MOTION_VECTOR | ADAPT_HIGH_PRECISION
+    case = ProgramCase("count_carry", Config.ring_bytes(mode, ALL_LANES, [0] * LANES))
+    rnd = case.rnd
+
+    rows = vp9_context(rnd)
+    counted_row(rows, CARRY_MERGE_ROW, MODE, CARRY_MERGE_PROB, 77, 77)
+    row, prob = CARRY_MERGE_ROW, CARRY_MERGE_PROB
+    tiles = {}
+    for lane in range(LANES):
+        main = lane % 2
+        other = 1 - main
+        runs = [(100, [(row, 0, 0, 1), (row, 3, 1, 1), (row + 1, prob, other, 1)])]
+        runs.append((26_940 if main == 0 else 25_600, [(row, prob, main, 41), (row, prob, other, 1)]))
+        runs.append((500, [(row, 0, 1, 1), (row, 2, 0, 1), (row + 1, prob, main, 1)]))
+        tiles[lane] = (lane % 2 == 0, runs)
+    case.frame(rows, tiles)
+
+    _, _, _, result = case.build()
+    rows = vp9_next_context(rnd, rows_from_beats([data for _, data in result.ctx_out]))
+    counted_row(rows, CARRY_ROW, COEFFICIENT, CARRY_PROB, 90, 160)
+    row, prob = CARRY_ROW, CARRY_PROB
+    case.frame(rows, {0: (True, [
+        (100, [(row, 0, 0, 1), (row, 3, 1, 1), (row - 1, prob, 1, 1), (row, prob, 1, 1)]),
+        (229_800, [(row, prob, 0, 5), (row, prob, 1, 1)]),
+        (1_000, [(row, prob, 1, 1), (row, 1, 0, 1), (row, 3, 1, 1)]),
+    ])})
+
+    _, _, _, result = case.build()
+    for number, row, prob in ((0, CARRY_MERGE_ROW, CARRY_MERGE_PROB), (1, CARRY_ROW, CARRY_PROB)):
+        counts = case.counts(number, row, prob)
+        lanes = range(LANES) if number == 0 else range(1)
+        require(case, all(max(counts[lane]) > 1 << 20 for lane in lanes), "a lane stays below 2^20")
+        exact = case.merged(number, row, prob)
+        require(case, case.streamed(result, number, row, prob) == exact, "the model does not merge exactly")
+        require(case, case.merged(number, row, prob, lane_count=saturating(20)) != exact,
+                "20-bit counts would merge alike")
+    require(case, 200_000 <= case.counts(1, CARRY_ROW, CARRY_PROB)[0][1] < 1 << 20, "ones of lane 0")
+    return case
+
+
+EVERY_ROW = 300
+EVERY_REPEATS = 262_200
+
+
+def case_count_every():
+    """Every in-row VP9 count of a row carried past 2^20, on every lane.
+
+    Each lane counts row 300 (coefficient class), five zeros and four ones
+    a probability in each of 262,200 rounds, first on probabilities 0 and 1,
+    then on 2 and 3:
+    1,311,000 zeros and 1,048,800 ones each, so that every one of the eight
+    counts of every lane carries into its upper bits once. A carry lost on
+    any one count of any one lane changes that probability's merged field,
+    and so do counts saturated at 2^20 - 1. Lanes 0 and 2 encode, lanes 1
+    and 3 decode.
+    """
+    mode = VP9 | ADAPT_COEFFICIENT | ADAPT_MODE | ADAPT_MOTION_VECTOR | ADAPT_HIGH_PRECISION
+    case = ProgramCase("count_every", Config.ring_bytes(mode, ALL_LANES, [0] * LANES))
+    rnd = case.rnd
+    rows = vp9_context(rnd)
+    row = EVERY_ROW
+    for prob, saved in enumerate((70, 110, 150, 190)):
+        counted_row(rows, row, COEFFICIENT, prob, saved, saved)
+    pattern = [step for prob in range(4) for step in ((row, prob, 0, 5), (row, prob, 1, 4))]
+    runs = [(EVERY_REPEATS, pattern[:4]), (EVERY_REPEATS, pattern[4:])]
+    case.frame(rows, {lane: (lane % 2 == 0, runs) for lane in range(LANES)})
+
+    _, _, _, result = case.build()
+    config = case.config
+    cls = field(case.contexts[0][row], 14) & 3
+    for prob in range(4):
+        counts = case.counts(0, row, prob)
+        require(case, all(1 << 20 < count < 1 << 21 for pair in counts for count in pair),
+                "a count is not between 2^20 and 2^21")
+        exact = case.merged(0, row, prob)
+        require(case, case.streamed(result, 0, row, prob) == exact, "the model does not merge exactly")
+        require(case, case.merged(0, row, prob, lane_count=saturating(20)) != exact,
+                "20-bit counts would merge alike")
+        saved = field(case.contexts[0][row], prob)
+        for lane in range(LANES):
+            for bit in (0, 1):
+                # the lane's count wrapped at 2^20: 2^20 less in the sum
+                sums = [sum(pair[half] for pair in counts) for half in (0, 1)]
+                sums[bit] -= 1 << 20
+                require(case, merge_field(saved, sums[0], sums[1], cls, config) != exact,
+                        f"a lost carry of lane {lane}'s count {bit} of probability {prob} would merge alike")
+    return case
+
+
+NEAR_ROW = 310
+
+
+def near_count(lane, prob, bit):
+    """A preloaded count one to three below a carry: zeros of two lanes a
+    probability below 2^21, every other count below 2^20."""
+    carry = 2 if bit == 0 and (lane + prob) % 2 == 0 else 1
+    return (carry << 20) - 1 - (lane + prob + bit) % 3
+
+
+def case_count_near():
+    """Every in-row VP9 count of a row carried past 2^20 on every lane, from counts
+    preloaded just below a carry.
+
+    The bench writes the eight counts of row 310 (coefficient class) into each
+    lane's CDF store by backdoor once the tile-start load has cleared them,
+    one to three below 2^20, or below 2^21 for the zeros of two lanes a
+    probability, and each lane then counts three zeros and three ones on each
+    probability. Every count of every lane so carries into its upper bits
+    within a few hundred cycles. A carry lost on any one of them changes that
+    probability's merged field, and so do counts saturated at 2^20 - 1, since
+    the zeros sum to about 6 x 2^20 against 4 x 2^20 ones. Lanes 0 and 2
+    encode, lanes 1 and 3 decode.
+    """
+    mode = VP9 | ADAPT_COEFFICIENT | ADAPT_MODE | ADAPT_MOTION_VECTOR | ADAPT_HIGH_PRECISION
+    case = ProgramCase("count_near", Config.ring_bytes(mode, ALL_LANES, [0] * LANES))
+    rnd = case.rnd
+    rows = vp9_context(rnd)
+    row = NEAR_ROW
+    for prob, saved in enumerate((80, 120, 160, 200)):
+        counted_row(rows, row, COEFFICIENT, prob, saved, saved)
+    preloads = {lane: [(row, prob, bit, near_count(lane, prob, bit))
+                       for prob in range(4) for bit in (0, 1)] for lane in range(LANES)}
+    steps = [(row, prob, bit, 3) for prob in range(4) for bit in (0, 1)]
+    runs = [(1, steps[:4]), (1, steps[4:])]
+    case.frame(rows, {lane: (lane % 2 == 0, runs) for lane in range(LANES)}, preloads)
+
+    _, _, _, result = case.build()
+    config = case.config
+    cls = field(case.contexts[0][row], 14) & 3
+    for prob in range(4):
+        counts = case.counts(0, row, prob)
+        require(case, all(count % (1 << 20) < 3 for pair in counts for count in pair),
+                "a count does not end just past a multiple of 2^20")
+        exact = case.merged(0, row, prob)
+        require(case, case.streamed(result, 0, row, prob) == exact, "the model does not merge exactly")
+        require(case, case.merged(0, row, prob, lane_count=saturating(20)) != exact,
+                "20-bit counts would merge alike")
+        saved = field(case.contexts[0][row], prob)
+        for lane in range(LANES):
+            for bit in (0, 1):
+                sums = [sum(pair[half] for pair in counts) for half in (0, 1)]
+                sums[bit] -= 1 << 20
+                require(case, merge_field(saved, sums[0], sums[1], cls, config) != exact,
+                        f"a lost carry of lane {lane}'s count {bit} of probability {prob} would merge alike")
+    return case
+
+
+LIMIT_ROW = 400
+LIMIT_PROB = 3
+LIMIT_MERGE_ROW = 201
+LIMIT_MERGE_PROB = 0
+LIMIT_BEYOND = 3001
+
+
+def limit_ones(saved):
+    """Ones beside 2^23 - 1 + LIMIT_BEYOND zeros for which the merged field tells
+    saturation at 2^23 - 1 from no saturation and from a wrap (motion-vector class)."""
+    config = Config(mode=VP9 | ADAPT_MOTION_VECTOR)
+    zeros = (1 << 23) - 1 + LIMIT_BEYOND
+    for ones in range(116_000, 160_000):
+        merged = [merge_field((saved << 8) | saved, zeros_counted, ones, MOTION_VECTOR, config)
+                  for zeros_counted in (saturating(23)(zeros), zeros, wrapping(23)(zeros))]
+        if len(set(merged)) == 3:
+            return ones
+    raise CaseError("no count of ones separates saturation from no saturation")
+
+
+def case_count_limit():
+    """An in-row VP9 count taken to 2^23 - 1 and past it, and four lanes past 2^21.
+
+    The single frame runs on every lane. Lane 0 counts 2^23 - 1 + 3001 zeros
+    and 150,095 ones on row 400 probability 3 (motion-vector class, saved 101),
+    which no other lane counts. The merged probability is 251 with the zeros
+    saturated at 2^23 - 1, 252 with 2^23 + 3000 zeros and 5 with the count
+    wrapped to 3000, giving merged fields of 176, 177 and 53. Row 201
+    probability 0 (coefficient class) is counted by all four lanes, each past
+    2^21, and lane 3 also counts more than 2^21 ones. Its zeros sum to
+    8,840,320, past 2^23, and its merged probability is 190 (field 117)
+    against 202 (field 122) from counts saturated at 2^20 - 1 and 187
+    (field 116) from sums saturated at 2^23 - 1.
+    """
+    mode = VP9 | ADAPT_COEFFICIENT | ADAPT_MODE | ADAPT_MOTION_VECTOR | ADAPT_HIGH_PRECISION
+    case = ProgramCase("count_limit", Config.ring_bytes(mode, ALL_LANES, [0] * LANES))
+    rnd = case.rnd
+    rows = vp9_context(rnd)
+    saved = 101
+    counted_row(rows, LIMIT_ROW, MOTION_VECTOR, LIMIT_PROB, saved, 230)
+    counted_row(rows, LIMIT_MERGE_ROW, COEFFICIENT, LIMIT_MERGE_PROB, 60, 60)
+    row, prob = LIMIT_ROW, LIMIT_PROB
+    other, other_prob = LIMIT_MERGE_ROW, LIMIT_MERGE_PROB
+
+    extra_ones = limit_ones(saved) - 116_000
+    lane_zeros = (1 << 21) + 1000 - 116_000 * 17 - extra_ones
+    tiles = {0: (True, [
+        (100, [(row, 0, 1, 1), (row, 2, 0, 1), (row + 1, prob, 1, 1), (other, 1, 1, 1)]),
+        (116_000, [(row, prob, 0, 72), (other, other_prob, 0, 17), (row, prob, 1, 1)]),
+        (extra_ones, [(row, prob, 1, 1), (other, other_prob, 0, 1)]),
+        (9_902, [(row, prob, 0, 4), (other, other_prob, 1, 1), (row, 2, 1, 1)]),
+        (lane_zeros, [(other, other_prob, 0, 1)]),
+    ])}
+    for lane in (1, 2):
+        tiles[lane] = (lane == 2, [
+            (100, [(other, 1, 0, 1), (other, 3, 1, 1), (other - 1, other_prob, 0, 1)]),
+            (30_000, [(other, other_prob, 0, 74), (other, other_prob, 1, 1)]),
+            (27_152, [(other, other_prob, 0, 1)]),
+        ])
+    tiles[3] = (False, [(749_288, [(other, other_prob, 0, 3), (other, other_prob, 1, 4)])])
+    case.frame(rows, tiles)
+
+    _, _, _, result = case.build()
+    limit = case.counts(0, row, prob)
+    require(case, limit[0][0] == (1 << 23) - 1 + LIMIT_BEYOND and not any(map(any, limit[1:])),
+            "lane 0 alone takes the zeros past 2^23 - 1")
+    streamed = case.streamed(result, 0, row, prob)
+    require(case, streamed == case.merged(0, row, prob, lane_count=saturating(23)), "the count does not stop")
+    require(case, streamed != case.merged(0, row, prob), "saturation at 2^23 - 1 would not show")
+    require(case, streamed != case.merged(0, row, prob, lane_count=wrapping(23)), "a wrap would not show")
+
+    merge = case.counts(0, other, other_prob)
+    require(case, all(max(pair) > 1 << 21 for pair in merge), "a lane stays below 2^21")
+    require(case, sum(pair[0] for pair in merge) > 1 << 23, "the zeros sum below 2^23")
+    exact = case.merged(0, other, other_prob)
+    require(case, case.streamed(result, 0, other, other_prob) == exact, "the model does not merge exactly")
+    require(case, case.merged(0, other, other_prob, lane_count=saturating(20)) != exact,
+            "20-bit counts would merge alike")
+    require(case, case.merged(0, other, other_prob, total=saturating(23)) != exact,
+            "23-bit sums would merge alike")
+    return case
+
+
 CASES = {
     "basic": case_basic,
     "latency": case_latency,
@@ -708,6 +1082,10 @@ CASES = {
     "above": case_above,
     "streams": case_streams,
     "bool_timing": case_bool_timing,
+    "count_carry": case_count_carry,
+    "count_limit": case_count_limit,
+    "count_every": case_count_every,
+    "count_near": case_count_near,
 }
 
 

@@ -16,7 +16,9 @@ COUNT_WORDS = 256
 ABOVE_FIELDS = 2048
 VP9_COUNT_ROW = 496
 VP9_ROW_PROBS = 4
-IN_ROW_COUNT_BITS = 20
+IN_ROW_COUNT_BITS = 23
+IN_ROW_LOW_BITS = 20
+IN_ROW_HIGH_BITS = IN_ROW_COUNT_BITS - IN_ROW_LOW_BITS
 COUNT_WORD_BITS = 32
 WORD_BYTES = 8
 
@@ -32,6 +34,7 @@ TILE_END = 7
 MARKER = 0x8000
 COUNT_MASK = 0x3F
 IN_ROW_COUNTS = ((1 << 160) - 1) << 64
+IN_ROW_HIGH_COUNTS = ((1 << 24) - 1) << 226
 
 
 class CaseError(Exception):
@@ -66,12 +69,27 @@ def av1_load_row(row):
 
 def vp9_load_row(row_index, row):
     if row_index < VP9_COUNT_ROW:
-        row &= ~IN_ROW_COUNTS
+        row &= ~(IN_ROW_COUNTS | IN_ROW_HIGH_COUNTS)
     return row
 
 
 def in_row_count_low(prob, bit):
-    return 64 + 40 * prob + IN_ROW_COUNT_BITS * bit
+    return 64 + 40 * prob + IN_ROW_LOW_BITS * bit
+
+
+def in_row_count_high(prob, bit):
+    return 226 + 6 * prob + IN_ROW_HIGH_BITS * bit
+
+
+def in_row_count(row, prob, bit):
+    """One 23-bit in-row count, its upper bits in field 14 bits 15:2 and field 15."""
+    high = bits(row, in_row_count_high(prob, bit), IN_ROW_HIGH_BITS)
+    return (high << IN_ROW_LOW_BITS) | bits(row, in_row_count_low(prob, bit), IN_ROW_LOW_BITS)
+
+
+def set_in_row_count(row, prob, bit, value):
+    row = set_bits(row, in_row_count_low(prob, bit), IN_ROW_LOW_BITS, value)
+    return set_bits(row, in_row_count_high(prob, bit), IN_ROW_HIGH_BITS, value >> IN_ROW_LOW_BITS)
 
 
 class Request:
@@ -103,6 +121,23 @@ class Request:
 
     def __repr__(self):
         return f"Request(mode={self.mode}, addr={self.addr:#x}, size={self.size}, symbol={self.symbol})"
+
+
+class Repeat:
+    """A run of requests taken times over, in order."""
+
+    __slots__ = ("requests", "times")
+
+    def __init__(self, requests, times):
+        assert requests and times >= 1
+        self.requests = list(requests)
+        self.times = times
+
+    def __len__(self):
+        return len(self.requests) * self.times
+
+    def __repr__(self):
+        return f"Repeat({self.requests}, times={self.times})"
 
 
 def tile_start(first, update=False, encode=False, mask=(1 << LANES) - 1):
@@ -180,6 +215,12 @@ class Lane:
         data = unpack_words(words)
         self.coder = vp9_bool.BoolDecoder(data) if vp9 else av1_symbol.SymbolDecoder(data)
 
+    def preload_count(self, row, prob, bit, value):
+        """One in-row count set by backdoor, as a bench does before any traffic."""
+        if not (self.vp9 and row < VP9_COUNT_ROW and 0 <= prob < 4 and value < 1 << 23):
+            raise CaseError(f"lane {self.index}: no in-row count at row {row} probability {prob}")
+        self.store[row] = set_in_row_count(self.store[row], prob, bit, value)
+
     def end_tile(self):
         if not self.in_tile:
             raise CaseError(f"lane {self.index}: tile end outside a tile")
@@ -217,6 +258,30 @@ class Lane:
             self.above[request.addr & (ABOVE_FIELDS - 1)] = request.symbol
         else:
             raise CaseError(f"lane {self.index}: {request} is not a coding request")
+
+    def repeat(self, run):
+        """A Repeat, its first pass request by request.
+
+        When the run holds only count-only bools, the later passes are added
+        to the counts at once. Every count saturates on its own, so the order
+        of the increments cannot change the result.
+        """
+        for request in run.requests:
+            self.request(request)
+        if run.times == 1:
+            return
+        if not all(request.mode in (DECODE_BOOL, ENCODE_BOOL) and request.size & 1
+                   for request in run.requests):
+            for _ in range(run.times - 1):
+                for request in run.requests:
+                    self.request(request)
+            return
+        tally = {}
+        for request in run.requests:
+            key = (request.row, request.first_field, request.symbol & 1)
+            tally[key] = tally.get(key, 0) + 1
+        for (row_index, prob_index, bit), count in tally.items():
+            self._count(row_index, prob_index, bit, count * (run.times - 1))
 
     def _av1_symbol(self, request):
         symbols = request.size + 1
@@ -277,17 +342,17 @@ class Lane:
 
         self._count(row_index, prob_index, bit)
 
-    def _count(self, row_index, prob_index, bit):
+    def _count(self, row_index, prob_index, bit, times=1):
+        """Adds times to one count, which stops at its maximum."""
         if row_index < VP9_COUNT_ROW:
-            low = in_row_count_low(prob_index, bit)
             row = self.store[row_index]
-            value = min(bits(row, low, IN_ROW_COUNT_BITS) + 1, (1 << IN_ROW_COUNT_BITS) - 1)
-            self.store[row_index] = set_bits(row, low, IN_ROW_COUNT_BITS, value)
+            value = min(in_row_count(row, prob_index, bit) + times, (1 << IN_ROW_COUNT_BITS) - 1)
+            self.store[row_index] = set_in_row_count(row, prob_index, bit, value)
         else:
             address = 16 * (row_index - VP9_COUNT_ROW) + prob_index
             low = COUNT_WORD_BITS * bit
             word = self.counts[address]
-            value = min(bits(word, low, COUNT_WORD_BITS) + 1, (1 << COUNT_WORD_BITS) - 1)
+            value = min(bits(word, low, COUNT_WORD_BITS) + times, (1 << COUNT_WORD_BITS) - 1)
             self.counts[address] = set_bits(word, low, COUNT_WORD_BITS, value)
 
     # engine reads
@@ -296,7 +361,6 @@ class Lane:
         """(ct0, ct1) of one VP9 probability in this lane."""
         if row_index < VP9_COUNT_ROW:
             row = self.store[row_index]
-            return (bits(row, in_row_count_low(prob_index, 0), IN_ROW_COUNT_BITS),
-                    bits(row, in_row_count_low(prob_index, 1), IN_ROW_COUNT_BITS))
+            return in_row_count(row, prob_index, 0), in_row_count(row, prob_index, 1)
         word = self.counts[16 * (row_index - VP9_COUNT_ROW) + prob_index]
         return bits(word, 0, COUNT_WORD_BITS), bits(word, COUNT_WORD_BITS, COUNT_WORD_BITS)

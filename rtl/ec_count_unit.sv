@@ -23,6 +23,7 @@ module ec_count_unit (
 );
 
   logic [39:0] old_pair;
+  logic [5:0]  old_upper;
   logic [19:0] pair_zero;
   logic [19:0] pair_one;
   logic [31:0] word_zero;
@@ -30,10 +31,13 @@ module ec_count_unit (
   logic [7:0]  clear_addr;
   logic        engine_access;
 
-  // In-row pair {ct1, ct0} of probability prob_index
+  // In-row pair {ct1, ct0} of probability prob_index. Each count is 23 bits,
+  // the low 20 here and the upper 3 in bits 249:226. The low part wraps to 0
+  // on a carry, and the slot merge adds that carry to the upper bits in S4.
   assign old_pair  = row[64 + 40*prob_index +: 40];
-  assign pair_zero = (&old_pair[19:0])  ? old_pair[19:0]  : old_pair[19:0] + 20'd1;
-  assign pair_one  = (&old_pair[39:20]) ? old_pair[39:20] : old_pair[39:20] + 20'd1;
+  assign old_upper = row[226 + 6*prob_index +: 6];
+  assign pair_zero = (&{old_upper[2:0], old_pair[19:0]})  ? old_pair[19:0]  : old_pair[19:0] + 20'd1;
+  assign pair_one  = (&{old_upper[5:3], old_pair[39:20]}) ? old_pair[39:20] : old_pair[39:20] + 20'd1;
   assign pair      = bit_value ? {pair_one, old_pair[19:0]} : {old_pair[39:20], pair_zero};
 
   // Count word {ct1, ct0}, read in S2 and present in S3

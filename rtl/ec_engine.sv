@@ -731,8 +731,8 @@ module ec_engine #(
         acc_one[0]  <= acc_one[0] + {3'd0, ret_q[63:32]};
       end else if (beat_odd) begin
         for (int j = 0; j < 4; j++) begin
-          acc_zero[j] <= acc_zero[j] + {15'd0, full_row[64 + 40*j +: 20]};
-          acc_one[j]  <= acc_one[j] + {15'd0, full_row[84 + 40*j +: 20]};
+          acc_zero[j] <= acc_zero[j] + {12'd0, full_row[226 + 6*j +: 3], full_row[64 + 40*j +: 20]};
+          acc_one[j]  <= acc_one[j] + {12'd0, full_row[229 + 6*j +: 3], full_row[84 + 40*j +: 20]};
         end
       end
     end

@@ -286,7 +286,8 @@ module ec_lane #(
     load_row = bc_data;
     if (vp9) begin
       if (bc_row[8:4] != 5'b11111) begin
-        load_row[223:64] = '0;
+        load_row[223:64]  = '0;
+        load_row[249:226] = '0;
       end
     end else begin
       for (int f = 0; f < 16; f++) begin

@@ -28,6 +28,8 @@ module ec_slot_merge (
   logic [15:0] count_select_q;
   logic [3:0]  pair_select_q;
   logic [39:0] pair_q;
+  logic [3:0]  carry_zero;
+  logic [3:0]  carry_one;
 
   // Selects, decoded in S3 so that S4 is a plain mux
   assign span[1] = (size[3:2] == 2'd0) && size[1];
@@ -84,6 +86,15 @@ module ec_slot_merge (
     end
   end
 
+  // Carry into the upper count bits: the low part went from all ones to 0.
+  // The row register still holds the op's row in S4.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      carry_zero[j] = (&row[64 + 40*j +: 20]) && (pair_q[19:0] == '0);
+      carry_one[j]  = (&row[84 + 40*j +: 20]) && (pair_q[39:20] == '0);
+    end
+  end
+
   always_comb begin
     merged = row;
     for (int f = 0; f < 16; f++) begin
@@ -96,6 +107,8 @@ module ec_slot_merge (
     for (int j = 0; j < 4; j++) begin
       if (pair_select_q[j]) begin
         merged[64 + 40*j +: 40] = pair_q;
+        merged[226 + 6*j +: 3]  = row[226 + 6*j +: 3] + {2'd0, carry_zero[j]};
+        merged[229 + 6*j +: 3]  = row[229 + 6*j +: 3] + {2'd0, carry_one[j]};
       end
     end
   end

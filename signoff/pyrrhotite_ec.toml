@@ -15,10 +15,11 @@ sdc = ["constraints/pyrrhotite_ec.sdc"]
 name = "shift"
 sdc = ["constraints/pyrrhotite_ec.sdc"]
 
-# Macros, with our own simulation models
+# Macros, with our own simulation models. The 256x64 model takes backdoor
+# writes from the bench through the package ahead of it.
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
+model = ["sim/sram_backdoor.sv", "sim/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"

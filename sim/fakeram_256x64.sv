@@ -10,6 +10,9 @@ module fakeram_256x64 (
 );
 
   logic [63:0] mem [256];
+  int          backdoor_index;
+
+  initial backdoor_index = sram_backdoor::enrol($sformatf("%m"));
 
   // Every access returns the addressed word as it was before the edge, so a
   // write cycle reads back the old word. The output is only defined in the
@@ -22,6 +25,13 @@ module fakeram_256x64 (
       end
     end else begin
       rd_out <= 64'hDEAD_DEAD_DEAD_DEAD;
+    end
+
+    // backdoor write from a testbench
+    if (sram_backdoor::write[backdoor_index]) begin
+      mem[sram_backdoor::write_addr[backdoor_index]] <=
+        (mem[sram_backdoor::write_addr[backdoor_index]] & ~sram_backdoor::write_mask[backdoor_index])
+        | (sram_backdoor::write_data[backdoor_index] & sram_backdoor::write_mask[backdoor_index]);
     end
   end
 

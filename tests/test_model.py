@@ -9,7 +9,7 @@ import pytest
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(REPOSITORY))
 
-from model import av1_symbol, block, carry, engine, gen_cases, lane, vp9_bool  # noqa: E402
+from model import av1_symbol, block, carry, engine, gen_cases, lane, program, vp9_bool  # noqa: E402
 from model.lane import (ABOVE_READ, ABOVE_WRITE, DECODE_BOOL, DECODE_SYMBOL,  # noqa: E402
                         ENCODE_BOOL, ENCODE_SYMBOL, MARKER, CaseError, Lane, Request,
                         field, set_field, tile_end, tile_start)
@@ -257,11 +257,10 @@ def vp9_lane(rows=None):
 
 def test_count_saturation():
     unit = vp9_lane()
-    low = lane.in_row_count_low(2, 1)
-    unit.store[3] = lane.set_bits(unit.store[3], low, 20, (1 << 20) - 2)
+    unit.store[3] = lane.set_in_row_count(unit.store[3], 2, 1, (1 << 23) - 2)
     for _ in range(3):
         unit.request(Request(ENCODE_BOOL, (3 << 4) | 2, 1, 1))
-    assert unit.vp9_counts(3, 2) == (0, (1 << 20) - 1)
+    assert unit.vp9_counts(3, 2) == (0, (1 << 23) - 1)
 
     unit.counts[16 * 4 + 9] = (1 << 32) - 2
     for _ in range(3):
@@ -291,7 +290,8 @@ def test_vp9_in_row_counts_layout():
         assert (row >> (64 + 40 * prob)) & 0xFFFFF == prob + 1
         assert (row >> (84 + 40 * prob)) & 0xFFFFF == 2 * prob + 1
     assert row & 0xFFFF_FFFF_FFFF_FFFF == 0x8080_8080_8080_8080
-    assert row >> 224 == 0x8080_8080
+    # the load cleared the upper count bits 249:226 and kept the rest of fields 14 and 15
+    assert row >> 224 == 0x8080_8080 & ~(0xFF_FFFF << 2)
     with pytest.raises(CaseError):
         unit.request(Request(ENCODE_BOOL, (7 << 4) | 4, 0, 0))
 
@@ -304,13 +304,322 @@ def test_vp9_load_clears_counts():
     unit.begin_tile(tile_start(True, encode=True), True, 0, rows)
     assert unit.counts == [0] * lane.COUNT_WORDS
     assert unit.store[0] & lane.IN_ROW_COUNTS == 0
-    assert unit.store[0] >> 224 == 0xFFFF_FFFF
+    assert unit.store[0] >> 224 == 0xFFFF_FFFF & ~(0xFF_FFFF << 2)
+    assert unit.vp9_counts(0, 3) == (0, 0)
     assert unit.store[lane.VP9_COUNT_ROW] == rows[lane.VP9_COUNT_ROW]
     # A later tile of the frame keeps rows and counts.
     unit.request(Request(ENCODE_BOOL, 0, 0, 1))
     unit.end_tile()
     unit.begin_tile(tile_start(False, encode=True), True, 0, None)
     assert unit.vp9_counts(0, 0) == (0, 1)
+
+
+# 23-bit in-row counts
+
+COUNT_MAX = (1 << 23) - 1
+
+
+def count_only(row_index, prob, bit):
+    return Request(ENCODE_BOOL, (row_index << 4) | prob, 1, bit)
+
+
+def low_position(prob, bit):
+    return 64 + 40 * prob + 20 * bit
+
+
+def high_position(prob, bit):
+    return 226 + 6 * prob + 3 * bit
+
+
+def place_count(row, prob, bit, value):
+    """A 23-bit count put into a row by the layout: low 20 bits in fields 4 to 13,
+    upper 3 bits in bits 249:226."""
+    row &= ~(((1 << 20) - 1) << low_position(prob, bit))
+    row &= ~(7 << high_position(prob, bit))
+    return row | ((value & 0xFFFFF) << low_position(prob, bit)) | ((value >> 20) << high_position(prob, bit))
+
+
+def test_count_carries_past_two_to_the_twenty():
+    unit = vp9_lane()
+    unit.store[9] = place_count(unit.store[9], 1, 0, (1 << 20) - 3)
+    unit.store[9] = place_count(unit.store[9], 1, 1, 1000)
+    for _ in range(6):
+        unit.request(count_only(9, 1, 0))
+        unit.request(count_only(9, 1, 1))
+        unit.request(count_only(9, 0, 0))
+    assert unit.vp9_counts(9, 1) == ((1 << 20) + 3, 1006)
+    assert unit.vp9_counts(9, 0) == (6, 0)
+    row = unit.store[9]
+    assert (row >> low_position(1, 0)) & 0xFFFFF == 3
+    assert (row >> high_position(1, 0)) & 7 == 1
+    assert row >> 226 & ((1 << 24) - 1) == 1 << 6
+
+    # further carries, up to the top bit
+    unit._count(9, 1, 0, 3 << 20)
+    assert unit.vp9_counts(9, 1) == ((1 << 22) + 3, 1006)
+    assert (unit.store[9] >> high_position(1, 0)) & 7 == 4
+    unit._count(9, 1, 0, COUNT_MAX - (1 << 22) - 4)
+    assert unit.vp9_counts(9, 1) == (COUNT_MAX - 1, 1006)
+
+
+def test_count_stops_at_two_to_the_twenty_three():
+    unit = vp9_lane()
+    unit.store[12] = place_count(unit.store[12], 3, 0, COUNT_MAX - 1)
+    unit.store[12] = place_count(unit.store[12], 3, 1, 5)
+    unit.request(count_only(12, 3, 0))
+    assert unit.vp9_counts(12, 3) == (COUNT_MAX, 5)
+    full = unit.store[12]
+    assert (full >> low_position(3, 0)) & 0xFFFFF == 0xFFFFF
+    assert (full >> high_position(3, 0)) & 7 == 7
+
+    # one more, a coded one and a long run change nothing
+    unit.request(count_only(12, 3, 0))
+    assert unit.store[12] == full
+    unit.request(Request(ENCODE_BOOL, (12 << 4) | 3, 0, 0))
+    assert unit.store[12] == full
+    unit._count(12, 3, 0, 1 << 24)
+    assert unit.store[12] == full
+
+    # the other half still counts
+    unit.request(count_only(12, 3, 1))
+    assert unit.vp9_counts(12, 3) == (COUNT_MAX, 6)
+
+
+@pytest.mark.parametrize("prob", range(4))
+@pytest.mark.parametrize("bit", (0, 1))
+def test_upper_count_bits_in_the_row(prob, bit):
+    unit = vp9_lane()
+    before = place_count(unit.store[20], prob, bit, (1 << 20) - 1)
+    unit.store[20] = before
+    unit.request(count_only(20, prob, bit))
+    expected = before & ~(((1 << 20) - 1) << low_position(prob, bit))
+    expected |= 1 << high_position(prob, bit)
+    assert unit.store[20] == expected
+
+    # every upper bit of every count: field 14 bits 15:2 and field 15 bits 9:0
+    for other_prob in range(4):
+        for other_bit in (0, 1):
+            unit._count(20, other_prob, other_bit, COUNT_MAX)
+    row = unit.store[20]
+    assert field(row, 14) == 0xFFFC | field(before, 14) & 3
+    assert field(row, 15) == 0x03FF | field(before, 15) & 0xFC00
+    assert field(row, 3) == field(before, 3)
+
+
+def test_repeat_equals_single_requests():
+    rnd = random.Random(31)
+    for trial in range(30):
+        runs = []
+        for _ in range(rnd.randint(1, 4)):
+            requests = [count_only(rnd.choice((5, 6, 500)), rnd.randrange(4), rnd.randrange(2))
+                        for _ in range(rnd.randint(1, 4))]
+            runs.append(lane.Repeat(requests, rnd.randint(1, 40)))
+        start = [COUNT_MAX - rnd.randrange(100), (1 << 20) - rnd.randrange(100), rnd.randrange(1 << 23)]
+        single, repeated = vp9_lane(), vp9_lane()
+        for unit in (single, repeated):
+            for prob in range(4):
+                unit.store[5] = place_count(unit.store[5], prob, prob & 1, start[0])
+                unit.store[6] = place_count(unit.store[6], prob, 1 - (prob & 1), start[1 + prob % 2])
+            unit.counts[64] = ((1 << 32) - 10) << 32
+        for run in runs:
+            repeated.repeat(run)
+            for _ in range(run.times):
+                for request in run.requests:
+                    single.request(request)
+        assert single.store == repeated.store
+        assert single.counts == repeated.counts
+
+
+def spec_merge(saved, ct0, ct1, sat, upd):
+    """merge_prob as the VP9 merge section of the block specification states it."""
+    den = ct0 + ct1
+    prob = 128 if den == 0 else min(255, max(1, (ct0 * 256 + (den >> 1)) // den))
+    count = min(den, sat)
+    factor = upd * count // sat
+    return (saved * (256 - factor) + prob * factor + 128) >> 8
+
+
+MERGE_CASES = {
+    "one lane": [((1 << 20) + 12_345, 3 * (1 << 20) + 7)],
+    "one lane full": [(COUNT_MAX, (1 << 21) + 1)],
+    "four lanes": [((1 << 20) + 1, (1 << 21) + 5),
+                   ((1 << 21) + 99, 3 * (1 << 20)),
+                   (COUNT_MAX, 17),
+                   (5 * (1 << 20) + 3, (1 << 20) + 1)],
+}
+
+
+@pytest.mark.parametrize("after_key", (False, True), ids=("inter", "after_key"))
+@pytest.mark.parametrize("name", sorted(MERGE_CASES))
+def test_merge_sums_23_bit_counts(name, after_key):
+    counts = MERGE_CASES[name]
+    mode = 0x01 | 0x04 | 0x08 | 0x10 | 0x20 | (0x02 if after_key else 0)
+    config = engine.Config(mode=mode)
+    rnd = random.Random(len(counts))
+
+    # rows 0 to 3 of classes 0 to 3, spare bits of fields 14 and 15 all ones
+    context = [0x4040_4040_4040_4040] * lane.ROWS
+    for cls in range(4):
+        row = 0
+        for prob in range(4):
+            row = set_field(row, prob, (rnd.randint(1, 255) << 8) | rnd.randint(1, 255))
+        context[cls] = set_field(set_field(row, 14, 0xFFFC | cls), 15, 0xFFFF)
+
+    lanes = []
+    for index, (ct0, ct1) in enumerate(counts):
+        unit = Lane(index)
+        unit.store = list(context)
+        for cls in range(4):
+            for prob in range(4):
+                shift = (cls + prob) % 4
+                unit.store[cls] = place_count(unit.store[cls], prob, 0, ct0 >> shift)
+                unit.store[cls] = place_count(unit.store[cls], prob, 1, ct1 >> (3 - shift))
+        lanes.append(unit)
+
+    ct0_sum = sum(ct0 for ct0, _ in counts)
+    assert all(max(pair) > 1 << 20 for pair in counts)
+    if len(counts) == 4:
+        assert ct0_sum > 1 << 22
+
+    merged = engine.merge(context, lanes, config)
+    differs = 0
+    for cls in range(4):
+        if cls == 0:
+            sat, upd = 24, 128 if after_key else 112
+        else:
+            sat, upd = 20, 128
+        for prob in range(4):
+            shift = (cls + prob) % 4
+            ct0 = sum(pair[0] >> shift for pair in counts)
+            ct1 = sum(pair[1] >> (3 - shift) for pair in counts)
+            saved = field(context[cls], prob) >> 8
+            new = spec_merge(saved, ct0, ct1, sat, upd)
+            assert field(merged[cls], prob) == new * 0x101, (cls, prob)
+            narrow = spec_merge(saved, sum(min(pair[0] >> shift, (1 << 20) - 1) for pair in counts),
+                                sum(min(pair[1] >> (3 - shift), (1 << 20) - 1) for pair in counts), sat, upd)
+            differs += narrow != new
+        # counts go back as zero, fields 14 and 15 as the context had them
+        assert merged[cls] & lane.IN_ROW_COUNTS == 0
+        assert merged[cls] >> 224 == context[cls] >> 224
+    assert differs > 0
+
+
+def test_merge_in_a_frame_of_long_runs():
+    """Four lanes past 2^21 zeros on one probability, run as count-only repeats."""
+    rows = [0x5050] * lane.ROWS
+    rows[7] = set_field(set_field(0, 2, (90 << 8) | 200), 14, 0xFFFC)
+    ring = engine.Config.ring_bytes(0x01 | 0x04, 0xF, [0] * 4)
+    requests = []
+    for index in range(lane.LANES):
+        zeros = (1 << 21) + 1000 * index
+        requests.append([tile_start(True, encode=True),
+                         lane.Repeat([count_only(7, 2, 0)] * 4 + [count_only(7, 2, 1)], zeros // 4),
+                         tile_end(True)])
+    result = block.run(requests, [[], [], [], []], engine.beats_from_rows(rows), ring)
+    merged = engine.rows_from_beats([data for _, data in result.ctx_out])
+    ct0 = sum(((1 << 21) + 1000 * index) // 4 * 4 for index in range(lane.LANES))
+    ct1 = sum(((1 << 21) + 1000 * index) // 4 for index in range(lane.LANES))
+    assert ct0 > 1 << 23
+    assert field(merged[7], 2) == spec_merge(90, ct0, ct1, 24, 112) * 0x101
+    assert merged[7] >> 224 == rows[7] >> 224
+
+
+# request programs
+
+def test_program_lines():
+    line = program.Line(2, 7, [(count_only(40, 1, 1), 3), (tile_end(False), 1)])
+    again = program.Line.parse(line.text())
+    assert again.text() == line.text() == "2 7 00c50221 3 01c00000 1"
+    assert again.requests == 28
+    with pytest.raises(CaseError):
+        program.Line.parse("4 1 00c50221 1")
+    with pytest.raises(CaseError):
+        program.Line.parse("0 0 00c50221 1")
+    with pytest.raises(CaseError):
+        program.Line.parse("0 1 " + "00c50221 1 " * 5)
+    requests = program.lane_requests([program.Line(1, 1, [(tile_start(True), 1)]), line])
+    assert requests[1][0].mode == lane.TILE_START
+    assert len(requests[2][0]) == 28
+
+
+def test_count_carry_case():
+    case = gen_cases.case_count_carry()
+    result = case.build()[3]
+
+    # four lanes, each past 2^20 in one half of row 130 probability 1
+    counts = case.counts(0, gen_cases.CARRY_MERGE_ROW, gen_cases.CARRY_MERGE_PROB)
+    assert [max(pair) > 1 << 20 for pair in counts] == [True] * lane.LANES
+    # lane 0 alone, past 2^20 zeros and a few hundred thousand ones
+    counts = case.counts(1, gen_cases.CARRY_ROW, gen_cases.CARRY_PROB)
+    assert counts[0][0] > 1 << 20 and 200_000 <= counts[0][1] < 1 << 20
+    assert not any(map(any, counts[1:]))
+
+    for number, row, prob in ((0, gen_cases.CARRY_MERGE_ROW, gen_cases.CARRY_MERGE_PROB),
+                              (1, gen_cases.CARRY_ROW, gen_cases.CARRY_PROB)):
+        rows = case.contexts[number]
+        saved = field(rows[row], prob) >> 8
+        sat, upd = (24, 112) if field(rows[row], 14) & 3 == engine.COEFFICIENT else (20, 128)
+        pairs = case.counts(number, row, prob)
+        exact = spec_merge(saved, sum(p[0] for p in pairs), sum(p[1] for p in pairs), sat, upd)
+        narrow = spec_merge(saved, sum(min(p[0], (1 << 20) - 1) for p in pairs),
+                            sum(min(p[1], (1 << 20) - 1) for p in pairs), sat, upd)
+        assert case.streamed(result, number, row, prob) == exact * 0x101 != narrow * 0x101
+        # the load has to clear the upper count bits that the context carries
+        assert field(rows[row], 14) >> 2 == 0x3FFF and field(rows[row], 15) == 0xFFFF
+
+
+def test_count_near_case():
+    case = gen_cases.case_count_near()
+    result = case.build()[3]
+    row = gen_cases.NEAR_ROW
+    rows = case.contexts[0]
+    for prob in range(4):
+        pairs = case.counts(0, row, prob)
+        # every count one to three past a carry of its low 20 bits
+        assert all(0 <= count % (1 << 20) < 3 and count >= 1 << 20 for pair in pairs for count in pair)
+        saved = field(rows[row], prob) >> 8
+        ct0, ct1 = sum(p[0] for p in pairs), sum(p[1] for p in pairs)
+        streamed = case.streamed(result, 0, row, prob)
+        assert streamed == spec_merge(saved, ct0, ct1, 24, 112) * 0x101
+        assert streamed != spec_merge(saved, ct0 - (1 << 20), ct1, 24, 112) * 0x101
+        assert streamed != spec_merge(saved, ct0, ct1 - (1 << 20), 24, 112) * 0x101
+
+    # the preload file holds each lane's row with exactly the in-row counts under its mask
+    lines = case.preload_lines()
+    assert len(lines) == lane.LANES
+    index, row_index, mask, data = lines[0].split()
+    assert (int(index), int(row_index)) == (0, row)
+    assert int(mask, 16) == lane.IN_ROW_COUNTS | lane.IN_ROW_HIGH_COUNTS
+    assert lane.in_row_count(int(data, 16), 0, 0) == gen_cases.near_count(0, 0, 0)
+
+
+def test_preload_outside_a_loading_frame():
+    with pytest.raises(lane.CaseError):
+        block.run([[] for _ in range(lane.LANES)], [[] for _ in range(lane.LANES)], [], (),
+                  {(0, 0): [(310, 0, 0, 1)]})
+
+
+def test_count_limit_case():
+    case = gen_cases.case_count_limit()
+    result = case.build()[3]
+    row, prob = gen_cases.LIMIT_ROW, gen_cases.LIMIT_PROB
+    (zeros, ones), *others = case.counts(0, row, prob)
+    assert zeros > COUNT_MAX and not any(map(any, others))
+    saved = field(case.contexts[0][row], prob) >> 8
+    streamed = case.streamed(result, 0, row, prob)
+    assert streamed == spec_merge(saved, COUNT_MAX, ones, 20, 128) * 0x101
+    assert streamed != spec_merge(saved, zeros, ones, 20, 128) * 0x101
+    assert streamed != spec_merge(saved, zeros % (1 << 23), ones, 20, 128) * 0x101
+
+    row, prob = gen_cases.LIMIT_MERGE_ROW, gen_cases.LIMIT_MERGE_PROB
+    pairs = case.counts(0, row, prob)
+    assert all(max(pair) > 1 << 21 for pair in pairs)
+    saved = field(case.contexts[0][row], prob) >> 8
+    ct0, ct1 = sum(p[0] for p in pairs), sum(p[1] for p in pairs)
+    assert ct0 > 1 << 23
+    streamed = case.streamed(result, 0, row, prob)
+    assert streamed == spec_merge(saved, ct0, ct1, 24, 112) * 0x101
+    assert streamed != spec_merge(saved, min(ct0, COUNT_MAX), min(ct1, COUNT_MAX), 24, 112) * 0x101
 
 
 # slot packing
@@ -668,6 +977,11 @@ def test_case_lengths(name):
     folder = CASES_DIR / name
     lengths = gen_cases.read_lengths(folder)
     expected_files = {"ring.hex", "ctx_in.hex", "ctx_out.hex"}
+    if (folder / "program.txt").exists():
+        expected_files.add("program.txt")
+        assert all(lengths[f"lane{index}_req.hex"] == 0 for index in range(lane.LANES))
+    if (folder / "preload.txt").exists():
+        expected_files.add("preload.txt")
     expected_files |= {f"lane{index}_{kind}.hex" for index in range(lane.LANES)
                        for kind in ("req", "bsin", "rsp", "bsout")}
     assert set(lengths) == expected_files
@@ -688,9 +1002,23 @@ def test_case_replays_through_model(name):
     def words68(file):
         return [(value >> 67, (value >> 64) & 7, value & ((1 << 64) - 1)) for value in values(file)]
 
-    result = block.run_words([values(f"lane{index}_req.hex") for index in range(lane.LANES)],
-                             [words68(f"lane{index}_bsin.hex") for index in range(lane.LANES)],
-                             values("ctx_in.hex"), values("ring.hex"))
+    bs_in = [words68(f"lane{index}_bsin.hex") for index in range(lane.LANES)]
+    preloads = {}
+    if (folder / "preload.txt").exists():
+        # each preloaded row back to its in-row counts, all in the first frame
+        for line in read_items(folder / "preload.txt")[1]:
+            index, row, mask, data = line.split()
+            counts = preloads.setdefault((0, int(index)), [])
+            for prob in range(4):
+                for bit in (0, 1):
+                    if lane.in_row_count(int(mask, 16), prob, bit):
+                        counts.append((int(row), prob, bit, lane.in_row_count(int(data, 16), prob, bit)))
+    if (folder / "program.txt").exists():
+        lines = program.read((folder / "program.txt").read_text())
+        result = block.run(program.lane_requests(lines), bs_in, values("ctx_in.hex"), values("ring.hex"), preloads)
+    else:
+        result = block.run_words([values(f"lane{index}_req.hex") for index in range(lane.LANES)],
+                                 bs_in, values("ctx_in.hex"), values("ring.hex"))
     for index in range(lane.LANES):
         assert result.responses[index] == values(f"lane{index}_rsp.hex")
         assert result.bs_out[index] == words68(f"lane{index}_bsout.hex")
