@@ -5,7 +5,7 @@ RTL_FILES ?= rtl/files.f
 FLOW_HOME ?= /opt/orfs/flow
 XSTATE_DIR ?= $(BUILD)/xstate
 XSTATE_TB := tb/reset_xstate_tb.sv
-XSTATE_MODELS := sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
+XSTATE_MODELS := sim/sram_backdoor.sv sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
 XSTATE_KIT_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XSTATE_TIMEOUT_S ?= 300
 
