@@ -381,7 +381,7 @@ def check_scan(checks, design):
         """The driver behind any buffers and inverters that repair put on a net."""
         for _ in range(100):
             driver = net_driver.get(net)
-            if driver is None or not re.match(r"(BUF|INV|HB)", components[driver[0]][0]):
+            if driver is None or not re.match(r"(BUF|INV|CKINV|HB)", components[driver[0]][0]):
                 return driver
             net = inputs.get(driver[0])
         return None
@@ -425,7 +425,7 @@ def check_scan(checks, design):
                         length += 1
                         nxt = drivers.get((inst, "QN"))
                         break
-                    if pin not in ("QN", "Q", "Y") and re.match(r"(BUF|INV|HB)", components[inst][0]):
+                    if pin not in ("QN", "Q", "Y") and re.match(r"(BUF|INV|CKINV|HB)", components[inst][0]):
                         frontier.append(drivers.get((inst, "Y")))
                 if nxt is None and any(f"scan_out[{k}]" in ports.get(n, []) for n in visited):
                     ended = True

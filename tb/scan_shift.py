@@ -10,6 +10,8 @@ from pathlib import Path
 CHAINS = 10
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_(L|R|SL)$")
 REPO = Path(__file__).resolve().parent.parent
+# the 256x64 model takes testbench backdoor writes through a package
+MACRO_PACKAGES = [REPO / "sim" / "sram_backdoor.sv"]
 MACRO_MODELS = {
     "fakeram_256x64": REPO / "sim" / "fakeram_256x64.sv",
     "fakeram7_256x256": REPO / "sim" / "fakeram7_256x256.sv",
@@ -119,6 +121,7 @@ def main():
     (out / "cells.v").write_text(cell_models(cells, modules, primitives))
 
     files = [out.resolve() / "cells.v"]
+    files += MACRO_PACKAGES
     files += [MACRO_MODELS[name] for name in sorted(MACRO_MODELS) if name in cells]
     files += [netlist, REPO / "tb" / "scan_shift_tb.sv"]
     (out / "files.f").write_text("".join(f"{path}\n" for path in files))
