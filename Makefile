@@ -211,6 +211,40 @@ flow: final views check-floorplan gate
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_SIM_DIR=$(BUILD)/scan_sim_final
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
 
+# Hold buffers of a routed block by path kind and binding mode and corner,
+# and the SRAM clock lead, each mode and corner in a session of its own
+ROUTED_FINAL ?= $(FINAL_DIR)
+ROUTED_VIEWS := $(ROUTED_FINAL)/$(TOP).odb $(ROUTED_FINAL)/$(TOP).spef
+HOLD_SORT_DIR := $(ROUTED_FINAL)/hold_sort
+HOLD_SESSIONS := func_SS func_FF shift_SS shift_FF
+MACRO_LEAD_DIR := $(ROUTED_FINAL)/macro_lead
+LEAD_CORNERS := SS FF
+LEAD_ARGS ?=
+
+.PHONY: hold-sort macro-lead
+
+hold-sort: $(foreach session,$(HOLD_SESSIONS),$(HOLD_SORT_DIR)/$(session).tsv)
+	$(PYTHON) flow/hold_sort.py --sessions $(HOLD_SORT_DIR) --final $(ROUTED_FINAL) --pending signoff/pending
+
+$(HOLD_SORT_DIR)/%.tsv: export ROUTED_FINAL := $(ROUTED_FINAL)
+$(HOLD_SORT_DIR)/%.tsv: export SIGNOFF_MODE = $(firstword $(subst _, ,$*))
+$(HOLD_SORT_DIR)/%.tsv: export CORNER = $(lastword $(subst _, ,$*))
+$(HOLD_SORT_DIR)/%.tsv: export HOLD_SESSION = $@
+$(HOLD_SORT_DIR)/%.tsv: $(ROUTED_VIEWS) flow/hold_sort.tcl flow/common.tcl $(SDC)
+	@mkdir -p $(@D)
+	$(call pnr_run,flow/hold_sort.tcl,$(HOLD_SORT_DIR)/$*.log)
+
+macro-lead: $(foreach corner,$(LEAD_CORNERS),$(MACRO_LEAD_DIR)/$(corner).tsv)
+	$(PYTHON) flow/macro_lead.py --sessions $(MACRO_LEAD_DIR) --final $(ROUTED_FINAL) --corners $(LEAD_CORNERS) \
+		--pending signoff/pending $(LEAD_ARGS)
+
+$(MACRO_LEAD_DIR)/%.tsv: export ROUTED_FINAL := $(ROUTED_FINAL)
+$(MACRO_LEAD_DIR)/%.tsv: export CORNER = $*
+$(MACRO_LEAD_DIR)/%.tsv: export LEAD_SESSION = $@
+$(MACRO_LEAD_DIR)/%.tsv: $(ROUTED_VIEWS) flow/macro_lead.tcl flow/common.tcl $(SDC)
+	@mkdir -p $(@D)
+	$(call pnr_run,flow/macro_lead.tcl,$(MACRO_LEAD_DIR)/$*.log)
+
 # The bench in Verilator, as the sign-off builds it, for runs that the sign-off
 # list cannot hold: the resets at their minimum lengths from several random
 # start states, and the probe bench, which watches the gated lane clocks inside

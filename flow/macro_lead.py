@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+"""Clock lead of every SRAM over the registers that feed it, and the slack at its clock gate's enable."""
+
+import argparse
+import sys
+from pathlib import Path
+
+from gate import read_pending
+from hold_sort import simple_table
+
+UNCERTAINTY_PS = 10.0
+NUMBERS = ("clock_early", "clock_late", "feed_early", "feed_late", "lead_in", "capture_late", "lead_out",
+           "input_slack", "input_slack_unbuffered", "clock_to_output_min", "input_wire_min", "input_path_min",
+           "input_hold", "input_credit", "read_slack", "read_clock_to_output", "read_path_min", "read_hold",
+           "read_credit", "gate_setup", "gate_hold")
+
+
+def read_corner(path):
+    if not path.is_file():
+        raise SystemExit(f"macro_lead: {path} is missing")
+    lines = [line for line in path.read_text().splitlines() if line]
+    header = None
+    rows = {}
+    complete = False
+    for number, line in enumerate(lines, 1):
+        if line.startswith("# macros "):
+            complete = int(line.split()[2]) == len(rows)
+            continue
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            missing = {"macro", "gate", *NUMBERS} - set(header)
+            if missing:
+                raise SystemExit(f"macro_lead: {path.name} lacks the columns {', '.join(sorted(missing))}")
+            continue
+        if len(fields) != len(header):
+            raise SystemExit(f"macro_lead: {path.name}:{number}: unparsed row")
+        row = dict(zip(header, fields))
+        for column in NUMBERS:
+            try:
+                row[column] = None if row[column] == "-" else float(row[column])
+            except ValueError:
+                raise SystemExit(f"macro_lead: {path.name}:{number}: {column} '{row[column]}' is no number")
+        rows[row["macro"]] = row
+    if not complete or not rows:
+        raise SystemExit(f"macro_lead: {path} ends before its macro count")
+    return rows
+
+
+def ps(value):
+    return "-" if value is None else f"{value:+.1f}"
+
+
+def smallest(rows, column):
+    values = [row[column] for row in rows if row[column] is not None]
+    return min(values) if values else None
+
+
+def largest(rows, column):
+    values = [row[column] for row in rows if row[column] is not None]
+    return max(values) if values else None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sessions", required=True, help="folder of the corners' rows")
+    parser.add_argument("--final", required=True, help="final folder of the routed block")
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    # Placeholders until the window is derived from the routed block's own figures.
+    parser.add_argument("--lead-min", type=float, default=27.0, help="least lead_in at every corner, ps (FF binds)")
+    parser.add_argument("--lead-max", type=float, default=112.0, help="largest lead_in at every corner, ps (SS binds)")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    corners = {corner: read_corner(Path(args.sessions) / f"{corner}.tsv") for corner in args.corners}
+    macros = list(corners[args.corners[0]])
+    for corner, rows in corners.items():
+        if set(rows) != set(macros):
+            raise SystemExit(f"macro_lead: {corner} holds other macros than {args.corners[0]}")
+
+    sections = []
+    faults = []
+    for corner, rows in corners.items():
+        table = []
+        for macro in macros:
+            row = rows[macro]
+            lead = row["lead_in"]
+            # The macro clock can move by the unbuffered input slack one way and the read slack the other.
+            lower = None if lead is None or row["input_slack_unbuffered"] is None \
+                else lead - row["input_slack_unbuffered"]
+            upper = None if lead is None or row["read_slack"] is None else lead + row["read_slack"]
+            gate = row["gate"] != "-"
+            table.append([macro.removesuffix(".u_macro"), ps(lead), ps(row["lead_out"]), ps(row["input_slack"]),
+                          ps(row["input_slack_unbuffered"]), ps(row["read_slack"]), ps(lower), ps(upper),
+                          "yes" if gate else "none", ps(row["gate_setup"]), ps(row["gate_hold"])])
+            if lead is None:
+                faults.append(("no feeding register", f"{corner} {macro}"))
+            elif not args.lead_min <= lead <= args.lead_max:
+                faults.append(("lead_in outside the window", f"{corner} {macro} {lead:+.1f} ps"))
+            if not gate:
+                faults.append(("no clock gate at the clock pin", f"{corner} {macro}"))
+            else:
+                for column, check in (("gate_setup", "setup"), ("gate_hold", "hold")):
+                    if row[column] is None or row[column] < 0:
+                        faults.append((f"clock gate enable {check} slack negative",
+                                       f"{corner} {row['gate']}/ENA {ps(row[column])} ps"))
+        header = ["macro", "lead_in", "lead_out", "input hold", "unbuffered", "read hold", "lead from",
+                  "lead to", "clock gate", "ENA setup", "ENA hold"]
+        sections.append(f"Macro clock lead at {corner} in ps (lead from and lead to: the lead_in at which the "
+                        f"unbuffered input hold and the read hold reach zero, the macro clock alone moving):")
+        sections.append(simple_table(header, table))
+
+    # figures for the window, smallest or largest over every macro
+    rows = []
+    for corner, corner_rows in corners.items():
+        values = list(corner_rows.values())
+        spread = [row["lead_out"] - row["lead_in"] for row in values
+                  if row["lead_out"] is not None and row["lead_in"] is not None]
+        low = [row["input_hold"] + UNCERTAINTY_PS - row["input_credit"] - row["input_path_min"] for row in values
+               if None not in (row["input_hold"], row["input_credit"], row["input_path_min"])]
+        high = [row["read_clock_to_output"] + row["read_path_min"] - row["read_hold"] - UNCERTAINTY_PS
+                + row["read_credit"] - (row["lead_out"] - row["lead_in"]) for row in values
+                if None not in (row["read_clock_to_output"], row["read_path_min"], row["read_hold"],
+                                row["read_credit"], row["lead_out"], row["lead_in"])]
+        rows.append([corner, ps(smallest(values, "lead_in")), ps(largest(values, "lead_in")),
+                     ps(smallest(values, "clock_to_output_min")), ps(smallest(values, "input_wire_min")),
+                     ps(smallest(values, "input_path_min")), ps(largest(values, "input_hold")),
+                     ps(smallest(values, "input_credit")), ps(max(low) if low else None),
+                     ps(smallest(values, "read_clock_to_output")), ps(smallest(values, "read_path_min")),
+                     ps(largest(values, "read_hold")), ps(smallest(values, "read_credit")),
+                     ps(max(spread) if spread else None), ps(min(high) if high else None)])
+    header = ["corner", "lead_in least", "lead_in most", "clock to Q", "wire", "Q to pin", "macro hold", "credit",
+              "lower bound", "clock to rd_out", "read path", "flop hold", "read credit", "out less in",
+              "upper bound"]
+    sections.append("Figures for the window in ps, the least or largest over every macro (Q to pin: clock to "
+                    "output and wire of the fastest feeding path, without its hold buffers; credit: the "
+                    "common clock path given back on the worst path; out less in: lead_out less lead_in):")
+    sections.append(simple_table(header, rows))
+    report = "\n\n".join(sections)
+    (Path(args.final) / "macro_lead.rst").write_text(report + "\n")
+    print(report)
+    print()
+
+    pending = read_pending(args.pending)
+    passed = not faults
+    kinds = {}
+    for kind, text in faults:
+        kinds.setdefault(kind, []).append(text)
+    for kind, texts in kinds.items():
+        print(f"  {kind}: {len(texts)}, such as {texts[0]}")
+    text = (f"{len(macros)} macros at {', '.join(corners)}, lead_in in [{args.lead_min:g}, {args.lead_max:g}] ps "
+            f"and clock gate enables met: {len(faults)} {'fault' if len(faults) == 1 else 'faults'}")
+    if passed and "macro_lead" in pending:
+        verdict, failed = "FAIL (listed in pending, but it passes: remove the row)", True
+    elif passed:
+        verdict, failed = "pass", False
+    elif "macro_lead" in pending:
+        verdict, failed = "pending", False
+    else:
+        verdict, failed = "FAIL", True
+    print(f"{'macro_lead':26s} {verdict:10s} {text}")
+    print("macro_lead: FAIL" if failed else "macro_lead: PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
