@@ -212,7 +212,9 @@ flow: final views check-floorplan gate
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
 
 # Hold buffers of a routed block by path kind and binding mode and corner,
-# and the SRAM clock lead, each mode and corner in a session of its own
+# and the SRAM clock lead, each mode and corner in a session of its own. The
+# routed views are no prerequisite, since the sessions' corner and mode
+# would pass down to the stages that made them.
 ROUTED_FINAL ?= $(FINAL_DIR)
 ROUTED_VIEWS := $(ROUTED_FINAL)/$(TOP).odb $(ROUTED_FINAL)/$(TOP).spef
 HOLD_SORT_DIR := $(ROUTED_FINAL)/hold_sort
@@ -230,7 +232,8 @@ $(HOLD_SORT_DIR)/%.tsv: export ROUTED_FINAL := $(ROUTED_FINAL)
 $(HOLD_SORT_DIR)/%.tsv: export SIGNOFF_MODE = $(firstword $(subst _, ,$*))
 $(HOLD_SORT_DIR)/%.tsv: export CORNER = $(lastword $(subst _, ,$*))
 $(HOLD_SORT_DIR)/%.tsv: export HOLD_SESSION = $@
-$(HOLD_SORT_DIR)/%.tsv: $(ROUTED_VIEWS) flow/hold_sort.tcl flow/common.tcl $(SDC)
+$(HOLD_SORT_DIR)/%.tsv: flow/hold_sort.tcl flow/common.tcl $(SDC) FORCE
+	@for view in $(ROUTED_VIEWS); do test -f $$view || { echo "hold-sort: $$view is missing"; exit 1; }; done
 	@mkdir -p $(@D)
 	$(call pnr_run,flow/hold_sort.tcl,$(HOLD_SORT_DIR)/$*.log)
 
@@ -241,14 +244,15 @@ macro-lead: $(foreach corner,$(LEAD_CORNERS),$(MACRO_LEAD_DIR)/$(corner).tsv)
 $(MACRO_LEAD_DIR)/%.tsv: export ROUTED_FINAL := $(ROUTED_FINAL)
 $(MACRO_LEAD_DIR)/%.tsv: export CORNER = $*
 $(MACRO_LEAD_DIR)/%.tsv: export LEAD_SESSION = $@
-$(MACRO_LEAD_DIR)/%.tsv: $(ROUTED_VIEWS) flow/macro_lead.tcl flow/common.tcl $(SDC)
+$(MACRO_LEAD_DIR)/%.tsv: flow/macro_lead.tcl flow/common.tcl $(SDC) FORCE
+	@for view in $(ROUTED_VIEWS); do test -f $$view || { echo "macro-lead: $$view is missing"; exit 1; }; done
 	@mkdir -p $(@D)
 	$(call pnr_run,flow/macro_lead.tcl,$(MACRO_LEAD_DIR)/$*.log)
 
 # The bench in Verilator, as the sign-off builds it, for runs that the sign-off
 # list cannot hold: the resets at their minimum lengths from several random
-# start states, and the probe bench, which watches the gated lane clocks inside
-# the design where the sign-off bench may not reach.
+# start states, and the probe bench, which watches the gated lane and SRAM
+# clocks inside the design where the sign-off bench may not reach.
 BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS := 0.952
@@ -269,6 +273,13 @@ define bench_verdict
 	echo "$(1) PASS"
 endef
 
+# The macro clock checker prints its summary when the run ends. A run that
+# lacks it had no checker bound, and fails.
+define probe_verdict
+	grep "^macro clocks: " $(2) || echo "BENCH FAIL no macro clock summary" >> $(2); \
+	$(call bench_verdict,$(1),$(2))
+endef
+
 # The kit models only its RVT cells, and the lane clock gates are the LVT cell
 # of the same function.
 $(BENCH_DIR)/asap7_seq_lvt.v: $(BENCH_KIT_MODEL)
@@ -279,7 +290,7 @@ $(BENCH_DIR)/plain/bench: $(BENCH_SOURCES)
 	$(VERILATE) --top-module pyrrhotite_ec_tb --Mdir $(@D) -o bench $^ > $(BENCH_DIR)/plain.log 2>&1 \
 		|| { tail -n 20 $(BENCH_DIR)/plain.log; exit 1; }
 
-$(BENCH_DIR)/probe/bench: $(BENCH_SOURCES) tb/pyrrhotite_ec_probe_tb.sv
+$(BENCH_DIR)/probe/bench: $(BENCH_SOURCES) tb/pyrrhotite_ec_probe_tb.sv tb/macro_clock_check.sv
 	$(VERILATE) --top-module pyrrhotite_ec_probe_tb --Mdir $(@D) -o bench $^ > $(BENCH_DIR)/probe.log 2>&1 \
 		|| { tail -n 20 $(BENCH_DIR)/probe.log; exit 1; }
 
@@ -295,7 +306,30 @@ lane-clocks: $(BENCH_DIR)/probe/bench
 	@for test in $(PROBE_TESTS); do \
 		log=$(BENCH_DIR)/probe_$$test.log; \
 		$< +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
-		$(call bench_verdict,lane-clocks: $$test,$$log); \
+		$(call probe_verdict,lane-clocks: $$test,$$log); \
+	done
+
+# The macro clock checker on a netlist, by default the synthesized one. The
+# probe bench reaches the lane clocks by RTL names that a flat netlist does
+# not have, so the top-level testbench runs alone with the checker bound in.
+# The netlist is no prerequisite, because a routed one would pull in the
+# layout stages.
+NETLIST_BENCH_DIR := $(BENCH_DIR)/netlist
+NETLIST_TESTS ?= clock_gate disable
+
+.PHONY: macro-clocks-netlist
+
+macro-clocks-netlist: $(BENCH_MODELS) tb/pyrrhotite_ec_tb.sv tb/macro_clock_check.sv tb/netlist_cells.py
+	@test -f $(NETLIST) || { echo "macro-clocks-netlist: netlist $(NETLIST) is missing"; exit 1; }
+	@rm -rf $(NETLIST_BENCH_DIR)
+	$(PYTHON) tb/netlist_cells.py --netlist $(NETLIST) --out $(NETLIST_BENCH_DIR)/cells.v
+	$(VERILATE) --top-module pyrrhotite_ec_tb --Mdir $(NETLIST_BENCH_DIR) -o bench \
+		$(NETLIST_BENCH_DIR)/cells.v $(BENCH_MODELS) $(NETLIST) tb/pyrrhotite_ec_tb.sv tb/macro_clock_check.sv \
+		> $(BENCH_DIR)/netlist.log 2>&1 || { tail -n 20 $(BENCH_DIR)/netlist.log; exit 1; }
+	@for test in $(NETLIST_TESTS); do \
+		log=$(NETLIST_BENCH_DIR)/$$test.log; \
+		$(NETLIST_BENCH_DIR)/bench +verilator+rand+reset+2 +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; $(call probe_verdict,macro-clocks-netlist: $$test,$$log); \
 	done
 
 # VP9 counts past 2^20 on one lane and on four (about a minute), to

@@ -50,7 +50,8 @@ Ports
      - 1
      -
      - south
-     - scan shift enable, also the test enable of every clock gate
+     - scan shift enable, also the test enable of every clock gate but the
+       SRAM gates
    * - ``scan_in``
      - in
      - 10

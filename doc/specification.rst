@@ -45,8 +45,9 @@ Units
      - core side of the crossing, the applied configuration and lane enable
        sequencing
    * - clock gates
-     - ``gen_lane[n].u_clock_gate``
-     - gate each lane's copy of ``clk``
+     - ``gen_lane[n].u_clock_gate``, ``u_clock_gate`` in every SRAM wrapper
+     - gate each lane's copy of ``clk``, and each macro's clock by its chip
+       enable
    * - reset pipelines
      - ``u_core_reset``, ``u_ring_reset``
      - two-stage synchronous pipelines for ``rst_n`` and ``ring_rst_n``
@@ -748,6 +749,50 @@ falls, so that the lane registers the disable and drops its ready outputs
 before its clock stops. The gate's test enable is ``scan_en``, so shift clocks
 every flop. The engine, the configuration's core side and the reset pipelines
 run on ``clk`` directly, and the ring runs on ``ring_clk``.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Every macro has a clock gate of its own in its wrapper (``u_clock_gate`` in
+``sram_256x64`` and ``sram_256x256``), the same ``clock_gate`` on
+ICGx1_ASAP7_75t_L that the lanes use. Its enable is the macro's chip enable
+``ce``, which a register beside the macro loads in the cycle before the
+access. A macro therefore receives an edge exactly at the edges at which it
+sees ``ce_in`` high, that is at its own reads and writes, and none while it
+is idle. A lane's macros are gated from the lane clock and the engine's two
+frame-context macros from ``clk``. The gates save power, because a macro
+draws its internal power at every edge that reaches it (section Power by
+group).
+
+Read data is valid in the cycle after a read and holds that word until the
+macro's next access. A write to a 256x64 macro also reads the old word at its
+address, so that word is what the read data holds after a write. After a
+256x256 write the read data is undefined, and the model shows a fixed
+pattern. The design samples read data only in the cycle after a read. The
+models used to drive that pattern after an edge without an access as well, to
+catch a late sample, but such an edge no longer reaches a macro, so they now
+hold the last word as the macros do.
+
+The gates' test enable is tied low. In scan shift the chip-enable registers
+carry shift data, so a macro is clocked at the shift edges at which its
+``ce`` happens to be high. This is harmless because no macro is in a scan
+chain. Note that the macros' contents are not kept across a shift.
+
+The top-level testbench preloads rows into idle macros through the 256x64
+model's backdoor (package ``sram_backdoor``). An idle macro receives no edge,
+so the model merges a backdoor write as soon as the testbench sets the flag,
+and again whenever the address, mask or data change while the flag is set,
+without waiting for a clock edge. Clocked accesses behave as before.
+
+The probe bench checks every SRAM gate with a checker bound into both macro
+models, on the RTL (``make lane-clocks``) and on a netlist (``make
+macro-clocks-netlist``, the synthesized one unless ``NETLIST`` names
+another). At every rising edge of ``clk`` after the core's first reset, each
+macro's clock pin must pulse once if its ``ce_in`` was high and not at all
+otherwise. A gate whose enable is stuck on changes no functional output, so
+only this check catches it. Every run ends with a line that gives the macros
+checked, the pulses and the accesses, and a run without that line, with
+other than 42 macros or with no access fails.
 
 Resets
 ------

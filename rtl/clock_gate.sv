@@ -1,4 +1,4 @@
-// Lane clock gate on the kit's integrated clock gate cell
+// Clock gate on the kit's integrated clock gate cell
 module clock_gate (
   input  logic clk,
   input  logic enable,

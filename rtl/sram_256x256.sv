@@ -8,12 +8,24 @@ module sram_256x256 (
   output logic [255:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro sees only the edges at which its registered chip enable is
+  // high, so it holds its last read word between accesses. No macro is in a
+  // scan chain, so the test enable stays inactive.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x256 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce)
   );
 

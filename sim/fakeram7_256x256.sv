@@ -10,16 +10,15 @@ module fakeram7_256x256 (
 
   logic [255:0] mem [256];
 
-  // Read data is only valid in the cycle after a read. Every other cycle
-  // shows a fixed pattern so that a late or early sample is caught.
+  // Read data is valid in the cycle after a read and holds until the next
+  // access. A write defines no read data, so it shows a fixed pattern that
+  // catches a late sample.
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
     end
-    if (ce_in && !we_in) begin
-      rd_out <= mem[addr_in];
-    end else begin
-      rd_out <= {16{16'hDEAD}};
+    if (ce_in) begin
+      rd_out <= we_in ? {16{16'hDEAD}} : mem[addr_in];
     end
   end
 

@@ -15,21 +15,24 @@ module fakeram_256x64 (
   initial backdoor_index = sram_backdoor::enrol($sformatf("%m"));
 
   // Every access returns the addressed word as it was before the edge, so a
-  // write cycle reads back the old word. The output is only defined in the
-  // cycle after an access, so it drives a fixed pattern at all other times.
-  always_ff @(posedge clk) begin
+  // write cycle reads back the old word. Between accesses the output holds
+  // the last word read.
+  always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-    end else begin
-      rd_out <= 64'hDEAD_DEAD_DEAD_DEAD;
     end
+  end
 
-    // backdoor write from a testbench
+  // backdoor write from a testbench
+  // The wrapper gates the clock, so an idle macro sees no edge. A backdoor
+  // write is therefore merged as soon as it is posted, not at a clock edge.
+  always @(sram_backdoor::write[backdoor_index], sram_backdoor::write_addr[backdoor_index],
+           sram_backdoor::write_mask[backdoor_index], sram_backdoor::write_data[backdoor_index]) begin
     if (sram_backdoor::write[backdoor_index]) begin
-      mem[sram_backdoor::write_addr[backdoor_index]] <=
+      mem[sram_backdoor::write_addr[backdoor_index]] =
         (mem[sram_backdoor::write_addr[backdoor_index]] & ~sram_backdoor::write_mask[backdoor_index])
         | (sram_backdoor::write_data[backdoor_index] & sram_backdoor::write_mask[backdoor_index]);
     end

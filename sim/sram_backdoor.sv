@@ -6,7 +6,8 @@ package sram_backdoor;
 
   // Each model enrols under its instance path at time 0. A testbench that sets
   // write[i] has model i merge write_data under write_mask into word
-  // write_addr at every clock edge until it clears write[i].
+  // write_addr at once, and again at every change of these, until it clears
+  // write[i]. No clock edge is needed.
   int          enrolled = 0;
   string       names [MACROS];
   bit          write [MACROS] = '{default: 1'b0};
