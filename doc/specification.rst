@@ -754,8 +754,8 @@ SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
 Every macro has a clock gate of its own in its wrapper (``u_clock_gate`` in
-``sram_256x64`` and ``sram_256x256``), the same ``clock_gate`` on
-ICGx1_ASAP7_75t_L that the lanes use. Its enable is the macro's chip enable
+``sram_256x64`` and ``sram_256x256``), the same ``clock_gate`` that the
+lanes use, which the flow sizes up to ICGx4 (section Clock tree). Its enable is the macro's chip enable
 ``ce``, which a register beside the macro loads in the cycle before the
 access. A macro therefore receives an edge exactly at the edges at which it
 sees ``ce_in`` high, that is at its own reads and writes, and none while it
@@ -919,16 +919,69 @@ and the macros as their models (``make scan-sim``).
 Clock tree
 ----------
 
-The register tree is built once scan is stitched, with the SRAM clock pins
-left off it, because the tree builder would otherwise put the macros on a
-tree of their own, clocked well ahead of the registers. Each SRAM then gets a
-BUFx4 of its own beside its clock pin, driven by the net that feeds the leaf
-buffer nearest to it. Hanging the SRAMs straight on leaf nets slowed those
-leaves past the clock slew limit of 60 ps (typical corner) at their
-registers. Clock wires are estimated on M5, and from the tree on every repair
-sees the SS and FF corners together. The lane clock gates sit on the tree
-like registers, so a lane's registers are clocked one gate later than the
-engine's and the tree balances that.
+The register tree is built once scan is stitched. The tree builder is given
+neither the SRAM clock gates nor, later, the place of the lane gates, because
+it would balance every gate with the registers, and a macro clocked with its
+registers misses the macro's 50 ps input hold at FF on every pin. In release
+1.0 this cost 2,839 hold buffers at macro inputs (run 017). Clock wires are
+estimated on M5, and from the tree on every repair sees the SS and FF corners
+together.
+
+After the tree is built, the flow makes room for the macros ahead of the
+registers:
+
+* A chain of buffers below the root buffer delays every register by about
+  90 ps (SS). It is common to both ends of every register path, so register
+  timing is as before, and the port budgets count from the mean arrival.
+* Each lane gate moves above that chain, on the root net, with repeaters every
+  60 um so that the way there is mostly buffer delay and scales with the
+  corner as the core chain does. A chain of buffers below the gate takes the
+  lane's registers back to the median arrival that the tree builder gave them,
+  plus the core chain's delay. The gate is sized ICGx8DC for its wires.
+* Each SRAM gate is sized ICGx4, placed at its macro's clock pin, and driven
+  by a BUFx12f of its own from a net of the branch above the register leaf
+  nearest to the macro. The buffer stands beside that net's driver, so the
+  long wire loads the buffer. For a lane's macro the branch runs up through
+  the lane chain to the lane gate, and for a frame-context macro up through
+  the core chain to the root. The flow moves each buffer along its branch
+  until the macro is clocked 108 to 138 ps (SS, on placement wires) ahead of
+  the earliest register that feeds it, which puts its lead in the window
+  below.
+
+The macro clock lead
+~~~~~~~~~~~~~~~~~~~~
+
+We measure a macro's lead as the earliest clock arrival at the registers that
+feed its pins (early derate) less the latest arrival at its clock pin (late
+derate), so the 5% OCV is inside the figure. Its window follows from the two
+hold checks around the macro, each taken with no hold buffer:
+
+* Input hold binds at FF. A feeding path delivers its data at least a flop's
+  clock-to-output (26.6 ps at FF, the fastest LVT scan flop) plus the wire to
+  the pin (at least 4.9 ps) after its clock, and the macro needs it stable for
+  its 50 ps hold plus the 10 ps uncertainty after its own clock. So the lead
+  must be at least 60 - 32.8 = 27.2 ps, without the credit of the common clock
+  path (10 to 22 ps on the worst paths), which we keep as margin. The window's
+  lower bound is 27 ps at every corner.
+* Read-data hold binds at SS. The macro's view gives 218 ps from clock to
+  ``rd_out`` at every corner, 196.2 ps with the early derate, and the shortest
+  read path to a capturing flop adds 23.2 ps. The capturing flop, clocked
+  about the lead later than the macro and further by the spread of its
+  registers, needs at most 9.2 ps of hold plus the 10 ps uncertainty. Taken
+  per macro, with the spread between its feeding and its capturing registers
+  (up to 129 ps at SS), this allows a lead of at most 112 ps at SS.
+
+So every macro's lead must lie in [27, 112] ps at SS and at FF. ``make
+macro-lead`` reports each macro's lead, the registers' spread and its gate's
+enable slack at SS and FF, each corner in a session of its own with the
+routed parasitics, and fails (key ``macro_lead``) when a lead leaves the
+window or an enable misses. The derivation's figures are measured on release
+1.1's routed block (run 017).
+
+The gate's enable is the macro's chip-enable register beside it, launched
+on the register tree, and the gate is clocked the lead earlier, so its hold
+is met by the lead and its setup loses it from a full cycle. The enable
+slacks of all 42 gates are in the same report.
 
 The tree's figures for the routed layout are in the run record. The
 sign-off command measures the skew at port registers against the

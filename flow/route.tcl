@@ -15,13 +15,13 @@ tee -file $reports/global_timing.rpt {report_worst_slack -max -digits 3}
 tee -append -file $reports/global_timing.rpt {report_worst_slack -min -digits 3}
 
 # Setup repair keeps 15 ps in hand on the global routes, because the return
-# of SLVT cells and detailed routing each take a few picoseconds of it.
+# of SLVT cells and detailed routing each take a few picoseconds of it. Hold
+# is left to the repair on extracted wires after detailed routing: of the
+# hold buffers that repair on these estimates added, most were not needed
+# once the wires were extracted (run 018).
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 15
-set_dont_use {BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 10
-unset_dont_use {BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 return_slvt $slvt_target $slvt_keep
 detailed_placement
 global_route -end_incremental

@@ -142,7 +142,7 @@ foreach clock {clk ring_clk} {
             } elseif {[$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
                 dict set gates $name $clock
                 foreach out [output_nets $inst] {
-                    lappend pending [list $out $name]
+                    lappend pending [list $out [concat $gate [list $name]]]
                 }
             } elseif {[repeater_kind $inst] ne ""} {
                 foreach out [output_nets $inst] {
@@ -160,10 +160,27 @@ dict for {name inst} $scan_flops {
     }
 }
 
-# Lane chains shift only if every clock gate opens with scan_en, so each
-# gate's test enable is traced back to the port.
+# Lane chains shift only if every clock gate in front of a scan flop opens
+# with scan_en, so each such gate's test enable is traced back to the port.
+# The SRAM clock gates drive macros alone and keep their test enable tied off.
+set gates_of_flops [dict create]
+dict for {name chain} $gate_of {
+    foreach gate $chain {
+        dict set gates_of_flops $gate 1
+    }
+}
 dict for {gate clock} $gates {
     set inst [$block findInst $gate]
+    if {![dict exists $gates_of_flops $gate]} {
+        foreach out [output_nets $inst] {
+            foreach iterm [$out getITerms] {
+                if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+                    stitch_error "clock gate $gate drives [[$iterm getInst] getName] but no scan flop"
+                }
+            }
+        }
+        continue
+    }
     set net [pin_net $inst SE]
     set inversions 0
     while 1 {
@@ -215,9 +232,9 @@ dict for {name inst} $scan_flops {
     if {$clock eq "ring_clk"} {
         dict lappend groups ring $name
     } elseif {[regexp {^gen_lane\\\[(\d+)\\\]\.u_lane\.} $name -> lane]} {
-        set gate [dict get $gate_of $name]
-        if {$gate ne "gen_lane\\\[$lane\\\].u_clock_gate.u_icg"} {
-            stitch_error "$name of lane $lane is clocked through '$gate'"
+        set chain [dict get $gate_of $name]
+        if {[lindex $chain 0] ne "gen_lane\\\[$lane\\\].u_clock_gate.u_icg"} {
+            stitch_error "$name of lane $lane is clocked through '$chain'"
         }
         dict lappend groups lane$lane $name
     } else {
