@@ -43,3 +43,29 @@ scheme = "qualified"
 from = ["u_ring.committed"]
 to = ["u_config.cfg_mode", "u_config.cfg_tile_setup", "u_config.enable_target"]
 reason = "the committed registers change only at the ring's copy, before it raises its request, and stay stable until the acknowledge returns; the core captures them only on its synchronised request"
+
+# Release 1.2 targets on the sign-off's own figures. Power rests on the
+# macros' typical-only views and the stated access power, so these three are
+# estimates. The stated access power is 2 mW for each of the 40 256x64 macros
+# and 6 mW for each of the two 256x256 macros, 92 mW in all.
+[[goal]]
+figure = "power_mw"
+max = 180
+
+[[goal]]
+figure = "macro_liberty_power_mw"
+value = "macro_power_mw - 92.0"
+max = 50
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 36
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
