@@ -944,7 +944,7 @@ registers:
   long wire loads the buffer. For a lane's macro the branch runs up through
   the lane chain to the lane gate, and for a frame-context macro up through
   the core chain to the root. The flow moves each buffer along its branch
-  until the macro is clocked 108 to 138 ps (SS, on placement wires) ahead of
+  until the macro is clocked 104 to 130 ps (SS, on placement wires) ahead of
   the earliest register that feeds it, which puts its lead in the window
   below.
 

@@ -262,9 +262,9 @@ proc net_arrival {net} {
 # specification. The buffer stands beside the branch net's driver, so the long
 # wire to the gate loads the buffer rather than the branch. The gate drives
 # the macro's clock pin alone and is sized for its edge.
-set macro_lead_ps 122.0
-set macro_lead_low_ps 108.0
-set macro_lead_high_ps 138.0
+set macro_lead_ps 118.0
+set macro_lead_low_ps 104.0
+set macro_lead_high_ps 130.0
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set ::clock_tree_built 1
