@@ -48,6 +48,9 @@ Units
      - ``gen_lane[n].u_clock_gate``, ``u_clock_gate`` in every SRAM wrapper
      - gate each lane's copy of ``clk``, and each macro's clock by its chip
        enable
+   * - register clock gates
+     - ``u_*_gate`` beside their registers
+     - gate the clocks of wide registers between their loads
    * - reset pipelines
      - ``u_core_reset``, ``u_ring_reset``
      - two-stage synchronous pipelines for ``rst_n`` and ``ring_rst_n``
@@ -748,7 +751,9 @@ a disable never stops work in flight, such as a final-CDF stream or a last
 falls, so that the lane registers the disable and drops its ready outputs
 before its clock stops. The gate's test enable is ``scan_en``, so shift clocks
 every flop. The engine, the configuration's core side and the reset pipelines
-run on ``clk`` directly, and the ring runs on ``ring_clk``.
+run on ``clk`` directly, and the ring runs on ``ring_clk``. Wide registers in
+the lanes and the engine have gates of their own below these clocks (section
+Register clock gates).
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -876,6 +881,232 @@ five edges are margin that keeps the specified minimum longer than the core
 side of the handshake. The four-phase handshake survives a reset of either
 side in any of its phases, because the committed registers stay stable and
 each side restarts from idle.
+
+Register clock gates
+--------------------
+
+Wide registers that load only now and then get a clock gate of their own,
+written in the RTL as a ``clock_gate`` instance beside the register, so the
+netlist keeps them and the constraints see every one. There are 43 of them,
+eight per lane and eleven in the engine, in front of 5,662 flops. Release 1.2
+adds them because the power split of run 016 (section Power by group) put
+19.2 mW in the registers and 8.4 mW in the clock tree, while the wide
+registers took a clock edge in every cycle and loaded in about a third of
+the cycles or far fewer.
+
+A gate's enable is the register's whole load condition, which is every
+writer in the table below, or the core reset. The reset is there so that a
+synchronous reset still reaches every flop behind the gate. The register
+keeps its load condition in its own data path too, so an edge in a cycle
+without a load changes nothing. The test enable is ``scan_en``, as for the
+lane gates. A gate in a lane is clocked by the lane clock, so those
+registers sit two gates below ``clk``.
+
+Every enable is decoded from registers in at most about seven gates, and
+four of them also from a port within its budget (``ctx_in_valid`` for the
+half row and the row buffer, ``bs_in_valid`` for the input words and
+``ctx_out_ready`` for the output register). None comes from the range
+recurrence (S2, S3, S4) or from the S4-to-S1 row forwarding, because an
+enable has a setup to the gate's own clock edge, which arrives early in the
+tree. Registers whose load is decided late stay ungated. The carry unit's
+byte queue is one, because its load depends on the bytes that S4 emits in
+the same cycle. The packer's word and output registers (64 bits each) are
+the others, because they load when the carry unit passes a byte, which it
+decides from the head of its byte queue about a dozen gates into the cycle.
+
+The loads per 1000 cycles are from the bench run ``+test=workload``
+(10,719 cycles from power-up), where lanes 0 and 1 decode and lanes 2 and 3
+encode. Where the two kinds differ, the decode figure comes first. The lane
+registers are named from ``gen_lane[n].u_lane`` and the others from
+``u_engine``. The reset is listed among the writers where it sets the
+register, and it is in every enable either way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 6 29 30 12
+
+   * - Register
+     - Width
+     - Clock
+     - Writers
+     - Enable
+     - Loads per 1000 cycles
+   * - ``row`` (row register)
+     - 256
+     - lane
+     - S1 of a symbol-class op that reads its row, from the bank or a
+       forwarding source. An engine read returning a row or a count word
+     - ``!rst_n || (stage_valid[1] && stage[1].row_read) || engine_valid[2]``
+     - 274
+   * - ``write_row`` (write-back register)
+     - 256
+     - lane
+     - a broadcast row of the tile-start load. The merged row of an
+       updating op in S4
+     - ``!rst_n || load_write || (stage_valid[4] && stage[4].update)``
+     - 322
+   * - ``u_coder.range_q``, ``value_q``, ``low_q``, ``count_q``
+     - 61
+     - lane
+     - the tile start (range 32768). The window load of a decode tile (range
+       and code value). S4 of every coded op. The reset
+     - ``!rst_n || tile_begin || (state_q == LOAD && window_ready) || s4_valid_q``
+     - 280
+   * - ``u_coder.u_bitin.word_q`` (input words)
+     - 128
+     - lane
+     - a bitstream word taken from ``bs_in``
+     - ``!rst_n || (take && !drop)``
+     - 8, 0
+   * - ``u_coder.u_bitin.window_q``, ``window_bits_q``
+     - 38
+     - lane
+     - the clear at the tile start and end. Bits consumed by S4 or the
+       window load. A refill. The reset
+     - ``!rst_n || clear || consume || refill``
+     - 341, 0.2
+   * - ``u_counts.sram_wdata``
+     - 64
+     - lane
+     - the clear of the 256 count words at a VP9 frame's first tile start.
+       The update of a count word in S3
+     - ``!rst_n || clearing || word_update``
+     - 0
+   * - ``u_above.word``
+     - 64
+     - lane
+     - the macro word of an above-row access
+     - ``!rst_n || stage_valid[1]``
+     - 0
+   * - ``u_above.sram_wdata``
+     - 64
+     - lane
+     - the merged word of an above-row write
+     - ``!rst_n || (stage_valid[2] && stage_write[2])``
+     - 0
+   * - ``half_row``
+     - 128
+     - ``clk``
+     - an even beat of the context load. An even beat of a merge gather
+     - ``!rst_n || (load_take && !load_beat[0]) || (ret_q_valid && !beat_odd)``
+     - 48
+   * - ``rdata_q`` (broadcast bus)
+     - 256
+     - ``clk``
+     - every frame-macro read, of a broadcast pass or of the merge
+     - ``!rst_n || read_q2``
+     - 48
+   * - ``row_buffer`` (frame-macro write data)
+     - 256
+     - ``clk``
+     - a context-load row. In the merge, the row read, each field kept or
+       merged, and the row written back
+     - ``!rst_n || (frame_state == EMPTY ? sram_write : (merge_state == M_WAIT && rdata_valid) ||
+       (merge_state == M_FIELD && !field_enabled) || (merge_state == M_BLEND && merge_done) ||
+       merge_write)``
+     - 48
+   * - ``ret_q``
+     - 128
+     - ``clk``
+     - a beat returned by a lane read
+     - ``!rst_n || (|ret_valid)``
+     - 0
+   * - ``fifo_mem`` (output buffer, four entries)
+     - 516
+     - ``clk``
+     - a stream beat. A merged half row
+     - ``!rst_n || push``
+     - 0
+   * - ``out_data``, ``out_last``
+     - 129
+     - ``clk``
+     - an entry moved to ``ctx_out``
+     - ``!rst_n || pop``
+     - 0
+   * - ``acc_zero``, ``acc_one`` (count sums)
+     - 280
+     - ``clk``
+     - the clear before a gather. A gathered count beat
+     - ``!rst_n || sum_clear || sum_add``
+     - 0
+   * - ``u_merge`` operands (``saved_q``, ``zero_q``, ``one_q``,
+       ``coefficient_q``, ``after_key_q``)
+     - 80
+     - ``clk``
+     - the start of a field's merge
+     - ``!rst_n || start``
+     - 0
+   * - ``u_merge.total``
+     - 36
+     - ``clk``
+     - the count sum step
+     - ``!rst_n || sum_step``
+     - 0
+   * - ``u_merge.saved_part``, ``observed_part``
+     - 32
+     - ``clk``
+     - the end of the division
+     - ``!rst_n || divide_done``
+     - 0
+   * - ``u_merge.u_divider.remainder``, ``divisor``, ``quotient``
+     - 97
+     - ``clk``
+     - the start and each of the nine steps of a division
+     - ``!rst_n || start || (steps != 0)``
+     - 0
+
+Each writer is in its enable because it is a load that the register would
+otherwise miss:
+
+* The row register also carries the engine's reads of a lane's rows and
+  count words, so without the engine return the final-CDF stream and the VP9
+  merge would read a stale row.
+* The tile-start load writes the broadcast rows into the store through the
+  write-back register. Without ``load_write`` a load after a write-back
+  would write the last merged row into every row of the store.
+* The tile start and the window load both write the range and the code
+  value. Without them the first decode symbol of tile 2 would use tile 1's
+  final range and window.
+* The input words load only from ``bs_in``.
+* The bit window is emptied at every tile start and end and would otherwise
+  start a tile with the last tile's bits. Consumption and refill are its
+  normal traffic.
+* The count write data carries the zeros of the count clear, without which
+  the clear would write the last updated word into all 256 count words, and
+  the incremented word of each count update.
+* The above-row word takes every access's read data, and its write data
+  only a write's merged word.
+* The half row takes the low beat both for a context load and for a merge
+  gather, and the row buffer every row and field on its way into the frame
+  macros.
+* The broadcast register, the return register and the output register each
+  have one writer, and the output buffer takes both the stream's beats and
+  the merge's half rows.
+* The count sums are cleared before each gather and add each gathered beat.
+* Each register of the merge unit and its divider loads in one step of the
+  merge, which is its only writer.
+
+As an example, lane 0 in the bench run ``+test=tiles`` ends its first AV1
+decode tile with the range at 0x9AA0. Its second tile-start load follows
+1,971 write-backs of that tile. The tile start then sets the range to
+0x8000 and the window load sets it again and fills the code value from the
+window, before the first symbol of the tile reaches S3.
+
+The probe bench checks at every ``clk`` edge that each gated clock pulses
+exactly when its parent clock pulses and a writer or the reset asks for a
+load (``make lane-clocks``). It computes the expectation from the writers'
+own signals and never reads the gate's enable, and it prints the pulses
+that each gate gave.
+
+Wide registers that load in every cycle have no load enable and are not
+gated. These are the coder's S3 and S4 data registers (``s3_bound_q``,
+``s3_entries_q``, ``adp_entries`` and the smaller ones beside them, about
+750 flops a lane), the op registers of the lane pipeline (``stage``, five of
+34 bits), the request queue, whose free entry loads in every cycle, the slot
+merge's ``pair_q`` and the above-row store's field pipeline. Registers of
+fewer than 32 flops are not gated, nor are the configuration's applied
+registers, which are the receiving end of the ring crossing, or the ring,
+whose clock runs at a tenth of ``clk``.
 
 Scan
 ----
@@ -1271,6 +1502,8 @@ check's re-emitted RTL read the variable part-select writes wrongly, and
 ``ctx_out_last`` became qualified by ``ctx_out_valid``, because the four-state
 reset simulation found it unknown after reset. A later RTL change needs a
 reason from a report, a review or a failing test, and the run that shows it.
+The register clock gates of release 1.2 have theirs in the power split of
+run 016 (section Register clock gates).
 
 A change that moves the slot rotate into S1 was built and measured on the
 routed flow's predecessor and not taken. The run records give its figures.

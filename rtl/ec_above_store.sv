@@ -3,6 +3,7 @@
 module ec_above_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        issue,
   input  logic        write,
   input  logic [10:0] field,
@@ -61,7 +62,19 @@ module ec_above_store (
                    (stage_valid[2] && stage_write[2]);
   assign busy    = access_valid || (|stage_valid);
 
-  always_ff @(posedge clk) begin
+  logic word_load;
+  logic word_clk;
+
+  assign word_load = !rst_n || stage_valid[1];
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (stage_valid[1]) begin
       word <= sram_rdata;
     end
@@ -96,10 +109,28 @@ module ec_above_store (
 
   always_ff @(posedge clk) begin
     if (stage_valid[2] && stage_write[2]) begin
-      sram_addr  <= stage_field[2][10:3];
-      sram_wdata <= new_word;
+      sram_addr <= stage_field[2][10:3];
     end else begin
-      sram_addr  <= field[10:3];
+      sram_addr <= field[10:3];
+    end
+  end
+
+  // Write data, loaded only by a write-back
+  logic wdata_load;
+  logic wdata_clk;
+
+  assign wdata_load = !rst_n || (stage_valid[2] && stage_write[2]);
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (wdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    if (stage_valid[2] && stage_write[2]) begin
+      sram_wdata <= new_word;
     end
   end
 

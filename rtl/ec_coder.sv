@@ -8,6 +8,7 @@
 module ec_coder (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               tb_valid,
   input  logic               tb_encode,
@@ -91,6 +92,7 @@ module ec_coder (
   ec_coder_bitin u_bitin (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (bitin_clear),
     .fill         (bitin_fill),
     .drop         (state_q == DRAIN),
@@ -392,7 +394,21 @@ module ec_coder (
   end
 
   // coder state
-  always_ff @(posedge clk) begin
+  // The tile start and the decoder's window load write these registers as
+  // well as S4, so all three are in the gate's enable.
+  logic range_load;
+  logic range_clk;
+
+  assign range_load = !rst_n || tile_begin || (state_q == LOAD && window_ready) || s4_valid_q;
+
+  clock_gate u_range_gate (
+    .clk         (clk),
+    .enable      (range_load),
+    .test_enable (scan_en),
+    .gated_clk   (range_clk)
+  );
+
+  always_ff @(posedge range_clk) begin
     if (!rst_n) begin
       range_q <= 16'h8000;
       value_q <= '0;

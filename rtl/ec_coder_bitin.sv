@@ -3,6 +3,7 @@
 module ec_coder_bitin (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic               fill,
   input  logic               drop,
@@ -71,29 +72,58 @@ module ec_coder_bitin (
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      read_q        <= '0;
-      bytes_q       <= '0;
-      last_q        <= 1'b0;
-      window_q      <= '0;
-      window_bits_q <= '0;
+      read_q  <= '0;
+      bytes_q <= '0;
+      last_q  <= 1'b0;
     end else begin
       if (take) begin
         last_q <= bs_in_last;
       end
       read_q  <= read_q + 4'(used_bytes);
       bytes_q <= bytes_q - used_bytes + ((take && !drop) ? take_bytes : 5'd0);
-
-      if (consume) begin
-        window_q      <= window_q << consume_bits;
-        window_bits_q <= window_bits_q - {1'b0, consume_bits};
-      end else if (refill) begin
-        window_q      <= window_q | placed;
-        window_bits_q <= window_bits_q + (refill_two ? 6'd16 : 6'd8);
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Window register
+  logic window_load;
+  logic window_clk;
+
+  assign window_load = !rst_n || clear || consume || refill;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (!rst_n || clear) begin
+      window_q      <= '0;
+      window_bits_q <= '0;
+    end else if (consume) begin
+      window_q      <= window_q << consume_bits;
+      window_bits_q <= window_bits_q - {1'b0, consume_bits};
+    end else if (refill) begin
+      window_q      <= window_q | placed;
+      window_bits_q <= window_bits_q + (refill_two ? 6'd16 : 6'd8);
+    end
+  end
+
+  // Input words
+  logic word_load;
+  logic word_clk;
+
+  assign word_load = !rst_n || (take && !drop);
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (take && !drop) begin
       word_q[write_slot] <= bs_in_data;
     end

@@ -3,6 +3,7 @@
 module ec_count_unit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [255:0] row,
   input  logic [1:0]   prob_index,
   input  logic         bit_value,
@@ -66,7 +67,20 @@ module ec_count_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Write data, from the clear and from the bool updates
+  logic wdata_load;
+  logic wdata_clk;
+
+  assign wdata_load = !rst_n || clearing || word_update;
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (wdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     if (clearing) begin
       sram_wdata <= '0;
     end else if (word_update) begin

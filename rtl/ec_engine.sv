@@ -10,6 +10,7 @@ module ec_engine #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic [7:0]             cfg_mode,
 
   input  logic                   ctx_in_valid,
@@ -277,7 +278,19 @@ module ec_engine #(
   end
 
   // The low half of a row waits here, for a context load or a merge gather
-  always_ff @(posedge clk) begin
+  logic half_row_load;
+  logic half_row_clk;
+
+  assign half_row_load = !rst_n || (load_take && !load_beat[0]) || (ret_q_valid && !beat_odd);
+
+  clock_gate u_half_row_gate (
+    .clk         (clk),
+    .enable      (half_row_load),
+    .test_enable (scan_en),
+    .gated_clk   (half_row_clk)
+  );
+
+  always_ff @(posedge half_row_clk) begin
     if ((load_take && !load_beat[0]) || (ret_q_valid && !beat_odd)) begin
       half_row <= load_take ? ctx_in_data : ret_q;
     end
@@ -413,10 +426,25 @@ module ec_engine #(
   // Read data and broadcast bus
   // The broadcast bus runs to every lane, so it is driven straight from these
   // registers with no logic after them.
-  always_ff @(posedge clk) begin
+  logic rdata_load;
+  logic rdata_clk;
+
+  assign rdata_load = !rst_n || read_q2;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (read_q2) begin
       rdata_q <= select_q2 ? sram_rdata[1] : sram_rdata[0];
     end
+  end
+
+  always_ff @(posedge clk) begin
     bc_row_q <= row_q2;
   end
 
@@ -493,7 +521,19 @@ module ec_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic ret_load;
+  logic ret_clk;
+
+  assign ret_load = !rst_n || (|ret_valid);
+
+  clock_gate u_ret_gate (
+    .clk         (clk),
+    .enable      (ret_load),
+    .test_enable (scan_en),
+    .gated_clk   (ret_clk)
+  );
+
+  always_ff @(posedge ret_clk) begin
     if (|ret_valid) begin
       ret_q <= ret_any;
     end
@@ -548,10 +588,35 @@ module ec_engine #(
 
   assign pop = (fifo_count != '0) && (!out_valid || ctx_out_ready);
 
-  always_ff @(posedge clk) begin
+  logic fifo_load;
+  logic out_load;
+  logic fifo_clk;
+  logic out_clk;
+
+  assign fifo_load = !rst_n || push;
+  assign out_load  = !rst_n || pop;
+
+  clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (fifo_load),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
     if (push) begin
       fifo_mem[fifo_write] <= push_entry;
     end
+  end
+
+  always_ff @(posedge out_clk) begin
     if (pop) begin
       {out_last, out_data} <= fifo_mem[fifo_read];
     end
@@ -614,6 +679,7 @@ module ec_engine #(
   ec_engine_merge u_merge (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (merge_start),
     .saved       (field_saved),
     .count_zero  (field_zero),
@@ -693,8 +759,25 @@ module ec_engine #(
   // Row buffer
   // It is the write-data register of the macros and also holds the row that
   // is being merged, so a context-load row and a merged row both reach the
-  // macro straight from a register.
-  always_ff @(posedge clk) begin
+  // macro straight from a register. Its gate opens for every one of the
+  // writers below.
+  logic buffer_load;
+  logic buffer_clk;
+
+  assign buffer_load = !rst_n || ((frame_state == EMPTY) ? sram_write
+                                  : ((merge_state == M_WAIT && rdata_valid) ||
+                                     (merge_state == M_FIELD && !field_enabled) ||
+                                     (merge_state == M_BLEND && merge_done) ||
+                                     merge_write));
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_load),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (frame_state == EMPTY) begin
       if (sram_write) begin
         row_buffer <= sram_data;
@@ -719,8 +802,24 @@ module ec_engine #(
   end
 
   // Count sums, cleared before every gather
-  always_ff @(posedge clk) begin
-    if ((merge_state == M_WAIT) || (count_row && (merge_state == M_FIELD || merge_state == M_BLEND))) begin
+  logic sum_clear;
+  logic sum_add;
+  logic sum_load;
+  logic sum_clk;
+
+  assign sum_clear = (merge_state == M_WAIT) || (count_row && (merge_state == M_FIELD || merge_state == M_BLEND));
+  assign sum_add   = (merge_state == M_GATHER) && ret_q_valid && (count_row || beat_odd);
+  assign sum_load  = !rst_n || sum_clear || sum_add;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (sum_clear) begin
       for (int j = 0; j < 4; j++) begin
         acc_zero[j] <= '0;
         acc_one[j]  <= '0;

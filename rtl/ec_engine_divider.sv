@@ -4,6 +4,7 @@
 module ec_engine_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [43:0] numerator,
   input  logic [35:0] denominator,
@@ -32,7 +33,20 @@ module ec_engine_divider (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Datapath, clocked while a division runs
+  logic step_load;
+  logic step_clk;
+
+  assign step_load = !rst_n || start || (steps != 4'd0);
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       remainder <= numerator;
       divisor   <= {denominator, 8'h00};

@@ -6,6 +6,7 @@
 module ec_engine_merge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [7:0]  saved,
   input  logic [34:0] count_zero,
@@ -36,7 +37,19 @@ module ec_engine_merge (
   logic [15:0] blend;
 
   // Operands
-  always_ff @(posedge clk) begin
+  logic operand_load;
+  logic operand_clk;
+
+  assign operand_load = !rst_n || start;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (start) begin
       saved_q       <= saved;
       zero_q        <= count_zero;
@@ -62,7 +75,19 @@ module ec_engine_merge (
   end
 
   // Count sum
-  always_ff @(posedge clk) begin
+  logic total_load;
+  logic total_clk;
+
+  assign total_load = !rst_n || sum_step;
+
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (total_load),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
     if (sum_step) begin
       total <= {1'b0, zero_q} + {1'b0, one_q};
     end
@@ -92,6 +117,7 @@ module ec_engine_merge (
   ec_engine_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (divide_start),
     .numerator   ({1'b0, zero_q, 8'h00} + {8'h00, total[35:1]}),
     .denominator (total),
@@ -113,7 +139,19 @@ module ec_engine_merge (
   end
 
   // Blend and round
-  always_ff @(posedge clk) begin
+  logic blend_load;
+  logic blend_clk;
+
+  assign blend_load = !rst_n || divide_done;
+
+  clock_gate u_blend_gate (
+    .clk         (clk),
+    .enable      (blend_load),
+    .test_enable (scan_en),
+    .gated_clk   (blend_clk)
+  );
+
+  always_ff @(posedge blend_clk) begin
     if (divide_done) begin
       saved_part    <= 16'({8'd0, saved_q} * (16'd256 - {8'd0, factor}));
       observed_part <= {8'd0, observed} * {8'd0, factor};

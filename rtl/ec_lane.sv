@@ -11,6 +11,7 @@ module ec_lane #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              cfg_enable,
   input  logic [7:0]        cfg_mode,
   input  logic [7:0]        cfg_tile_setup,
@@ -298,7 +299,21 @@ module ec_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Write-back register. The broadcast rows of a tile-start load pass
+  // through it as well as the merged rows, so both are in the gate's enable.
+  logic write_row_load;
+  logic write_row_clk;
+
+  assign write_row_load = !rst_n || load_write || (stage_valid[4] && stage[4].update);
+
+  clock_gate u_write_row_gate (
+    .clk         (clk),
+    .enable      (write_row_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_row_clk)
+  );
+
+  always_ff @(posedge write_row_clk) begin
     if (load_write) begin
       write_row <= load_row;
     end else if (stage_valid[4] && stage[4].update) begin
@@ -350,8 +365,19 @@ module ec_lane #(
   // Engine reads of rows and count words return through it as well.
   logic [255:0] row;
   logic [63:0]  count_sram_rdata;
+  logic         row_load;
+  logic         row_clk;
 
-  always_ff @(posedge clk) begin
+  assign row_load = !rst_n || (stage_valid[1] && stage[1].row_read) || engine_valid[2];
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (stage_valid[1] && stage[1].row_read) begin
       if (forward_merge) begin
         row <= merged;
@@ -402,6 +428,7 @@ module ec_lane #(
   ec_count_unit u_counts (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .row         (row),
     .prob_index  (stage[3].field[1:0]),
     .bit_value   (bit_value),
@@ -456,6 +483,7 @@ module ec_lane #(
   ec_above_store u_above (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .issue      (issue_above),
     .write      (head_mode == MODE_ABOVE_WRITE),
     .field      (head_addr[10:0]),
@@ -507,6 +535,7 @@ module ec_lane #(
   ec_coder u_coder (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .tb_valid     (state == START_CODER),
     .tb_encode    (encode_tile),
     .tb_vp9       (vp9),

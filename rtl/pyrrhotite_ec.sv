@@ -148,6 +148,7 @@ module pyrrhotite_ec #(
   ) u_engine (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .cfg_mode      (cfg_mode),
     .ctx_in_valid  (ctx_in_valid),
     .ctx_in_ready  (ctx_in_ready),
@@ -195,6 +196,7 @@ module pyrrhotite_ec #(
     ) u_lane (
       .clk            (lane_clk),
       .rst_n          (lane_rst_n[n]),
+      .scan_en        (scan_en),
       .cfg_enable     (cfg_enable[n]),
       .cfg_mode       (cfg_mode),
       .cfg_tile_setup (cfg_tile_setup[8*n +: 8]),
