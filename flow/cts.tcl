@@ -176,16 +176,18 @@ foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
         continue
     }
-    # gates under another gate stay where the tree builder put them
-    set branch [tree_branch [[$inst findITerm CLK] getNet]]
-    set top_driver [[lindex $branch end] getFirstOutput]
-    if {[llength $branch] == 0 || $top_driver eq "NULL" || [string match ICG* [[[$top_driver getInst] getMaster] getName]]} {
-        continue
+    # Only the gates in front of SRAM gates move, and those are the lane
+    # gates. Register gates stay where the tree builder put them.
+    set gate_net [[$inst findITerm GCLK] getNet]
+    set drives_macros 0
+    foreach entry $macro_gates {
+        if {[lindex $entry 2] eq $gate_net} {
+            set drives_macros 1
+        }
     }
-    set arrivals [gate_register_arrivals $inst]
-    if {[llength $arrivals] >= 32} {
+    if {$drives_macros} {
         lappend lane_gates $inst
-        lappend lane_medians [median $arrivals]
+        lappend lane_medians [median [gate_register_arrivals $inst]]
     }
 }
 proc core_arrivals {} {
