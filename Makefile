@@ -365,7 +365,7 @@ ci-release:
 
 ci-layout:
 	$(MAKE) -j 1 flow ir
-	$(MAKE) -j 1 ci-early
+	$(MAKE) -j 1 hold-sort macro-lead ci-early
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/early
@@ -379,7 +379,7 @@ SIGNOFF_LOG := $(BUILD)/signoff/$(TOP).log
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := signoff-gate signoff-floorplan signoff-cells signoff-scan xstate reset-random lane-clocks ir \
-	signoff-clocks signoff-equiv
+	signoff-clocks signoff-equiv hold-sort macro-lead signoff-macro-clocks
 
 .PHONY: $(SIGNOFF_SCRIPTS) signoff-run signoff-scripts power-split
 
@@ -443,6 +443,9 @@ signoff-clocks:
 
 signoff-equiv:
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
+
+signoff-macro-clocks:
+	$(MAKE) macro-clocks-netlist NETLIST=$(FINAL_DIR)/$(TOP).v
 
 clean-layout:
 	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(GRT_DIR) $(IR_DIR) $(PICTURE_DIR)
