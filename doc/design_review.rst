@@ -284,6 +284,101 @@ rows below are its findings.
        drained tile end loads the row register. The RTL already works so.
      - ``stalls``, ``latency`` (gaps of 3 to 6 cycles)
 
+Release 1.2: gated SRAM clocks and register gates
+-------------------------------------------------
+
+The plan for release 1.2 (SRAM clock gates, a macro clock ahead of its
+registers, register clock gates, ECO 1's counts in the source) was read by one
+reviewer with the requirements and the design it lands in. The findings, and
+one found while writing the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - A gate enabled by "S4 valid or core reset" passes no edge during tile
+       2's tile-start load, which sets the range to 32768 and fills the code
+       window, so tile 2's first AV1 decode symbol uses tile 1's final range
+       and window. A write-back data register that the broadcast rows pass
+       through has the same hazard.
+     - medium
+     - Every gate's enable is its register's whole load condition, every
+       writer and the core reset, listed per register in the specification
+       (section Register clock gates).
+     - ``tiles``: lane 0's tile 1 ends with range 0x9AA0, and tile 2's
+       tile-start load follows 1,971 write-backs and sets 0x8000 before the
+       first decode. It passes on RTL and on both netlists in the sign-off's
+       gate-level runs, and fails with the range gate enabled by S4 valid or
+       reset alone ("BENCH FAIL lane 0 rsp 0: got 0f, expected 08"). The
+       probe bench fails the same copy ("gate gave 0 clock pulses where its
+       writers asked for 1").
+   * - R12-2
+     - The plan's pipeline made a macro's enable issue logic with up to
+       150 um of wire into a gate clocked ahead of the macro.
+     - medium
+     - As built, every macro's chip enable, write enable and address are
+       registers beside it, loaded in the cycle before the access, so the
+       gate's enable is a register output. The plan says so.
+     - ``make macro-lead``: the setup and hold slack at the enable of all 42
+       SRAM gates, routed, at SS and FF (runs 018 and 019)
+   * - R12-3
+     - The macros' typical-only view asks 50 ps of hold on every input, so
+       with the macro clock balanced to its registers most of the 2,839
+       macro-input buffers stay, and the other 5,455 would have to fall by 65
+       to 80%.
+     - medium
+     - The macro clocks lead the registers that feed them by a window that
+       the specification derives (section Clock tree), and the hold buffers
+       were sorted by mode, corner and path kind before any hold change. The
+       scan class stood for the routed repair's 15 ps aim alone, and the aim
+       now follows the +5 ps target.
+     - run 017 (the sort of release 1.1's 8,386 buffers), ``make
+       macro-lead`` and ``make hold-sort`` on the routed layout (runs 018
+       and 019)
+   * - R12-4
+     - The SLVT share rises by itself from 22.4% towards 24.3% as hold
+       buffers and enable multiplexers leave.
+     - low
+     - The share is counted at every stage, and register-to-macro paths are
+       fixed by the clock plan rather than by SLVT.
+     - the SLVT share per stage in the clock and stage report, and the
+       sign-off's SLVT figure (run 019)
+   * - R12-5
+     - 92 mW of stated access, 63 mW of macro Liberty power and 36 mW of
+       standard cells make 191 mW against a 190 mW total.
+     - low
+     - Macro Liberty power at most 50 mW and the total at most 180 mW, as
+       goals of the sign-off configuration.
+     - the sign-off's power figures and goals, and ``flow/power_split.py``
+       (run 019)
+   * - R12-6
+     - With gated macro clocks, the model's backdoor, which wrote only at the
+       model's own clock edges, would lose the bench's preload into idle
+       macros, and the model's fixed read pattern after an edge without an
+       access could no longer appear.
+     - medium
+     - The model merges a backdoor write without a clock edge, and the
+       specification says that read data holds the last word read between
+       accesses (section SRAM clock gates).
+     - ``vp9_merge,count_near`` on RTL and on both netlists in the
+       sign-off's gate-level runs. With the gates and the old model it fails
+       ("BENCH FAIL ctx_out 620").
+
+A gate whose enable is forced on changes no output of the block, so the
+sign-off's benches cannot catch such a mutant. The probe bench can: it
+checks every SRAM gate against its macro's ``ce_in`` (``make lane-clocks``,
+and ``make macro-clocks-netlist`` on a netlist) and every register gate
+against its writers' own conditions, and fails a copy with an SRAM gate's or
+the row gate's enable tied on ("1 macro clock edges with ce_in low", "gate
+gave 1 clock pulses where its writers asked for 0"). A survivor of that kind
+in the sign-off's draw is explained by this paragraph.
+
 Surviving mutants
 -----------------
 
