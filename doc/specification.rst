@@ -1115,8 +1115,9 @@ The block has full scan with synchronous resets. Scan flops (SDFHx*, which
 have only an inverted output) are swapped in after the floorplan, and the
 chains are stitched by location right after global placement. There are ten
 chains, and a chain never crosses a clock domain. The stitch finds each
-flop's domain by tracing the clock nets through buffers and the lane clock
-gates, and checks it against the instance names.
+flop's domain by tracing the clock nets through buffers and clock gates, and
+checks it against the instance names. Every gate in front of a scan flop must
+open with ``scan_en``; the SRAM gates, which drive only macros, are exempt.
 
 .. list-table::
    :header-rows: 1
@@ -1137,8 +1138,12 @@ gates, and checks it against the instance names.
 
 Every chain has an odd length, so every chain inverts. A synchronizer's first
 stage is always followed in its chain by its own second stage, so its output
-feeds nothing else and no chain ends on it. Each chain walks its region in
-serpentine strips from its ``scan_in`` pin, and the last flop drives the
+feeds nothing else and no chain ends on it. Within a chain the flops behind
+one clock gate are walked together, gate after gate, each group in serpentine
+strips that start where the last group ended, so that a shift path seldom
+joins two gated branches of the tree. The first walk from the ``scan_in`` pin
+ignored the register gates, and their skew at FF then cost 982 hold buffers
+at scan inputs (run 018). The last flop drives the
 ``scan_out`` port buffer, which the RTL ties low. The lengths are from the
 placed layout of the routed run in the run table. Chain 8 sets the shift time
 (2,197 cycles at 100 MHz, about 22 us a load).

@@ -259,14 +259,16 @@ proc net_arrival {net} {
 
 # Each macro's gate hangs from the branch of the register leaf nearest to it,
 # through a buffer of its own, at the level that clocks the macro
-# macro_lead_ps ahead of the earliest register that feeds it (SS). The lead
+# its aim ahead of the earliest register that feeds it (SS). The lead
 # covers the macro's 50 ps input hold at FF; its window is derived in the
 # specification. The buffer stands beside the branch net's driver, so the long
 # wire to the gate loads the buffer rather than the branch. The gate drives
 # the macro's clock pin alone and is sized for its edge.
-set macro_lead_ps 118.0
-set macro_lead_low_ps 104.0
-set macro_lead_high_ps 130.0
+# The frame-context macros' feeding registers spread wider than a lane's, so
+# at the same estimate their earliest register leads less at FF, and their aim
+# is higher.
+set lane_macro_aim {118.0 104.0 130.0}
+set frame_macro_aim {130.0 118.0 142.0}
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set ::clock_tree_built 1
@@ -333,47 +335,76 @@ foreach entry $macro_gates {
     set branch [tree_branch $best]
     set level [expr {min(2, [llength $branch] - 1)}]
     hang_gate $buffer [lindex $branch $level]
-    lappend hung [list $name $buffer $branch $level [tcl::mathfunc::min {*}$feed]]
+    set net_driver [$net getFirstOutput]
+    if {$net_driver ne "NULL" && [string match ICG* [[[$net_driver getInst] getMaster] getName]]} {
+        set aim $lane_macro_aim
+    } else {
+        set aim $frame_macro_aim
+    }
+    lappend hung [list $name $buffer $branch $level [tcl::mathfunc::min {*}$feed] $aim $level 1e9]
 }
 
 # Each round takes the delay from a gate's branch net to its macro as it
 # stands, and moves the gate to the branch net whose arrival then gives the
-# lead nearest to the aim, until every lead lies in the window.
+# lead nearest to the aim, or one level on where that is the net it hangs
+# from, until every lead lies in its window. Each gate ends on the level that
+# came nearest to its aim.
 for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     set moved 0
     set outside 0
     set updated {}
     foreach entry $hung {
-        lassign $entry name buffer branch level feed_ps
+        lassign $entry name buffer branch level feed_ps aim best_level best_error
+        lassign $aim aim_ps low_ps high_ps
         set clock_ps [get_property [get_pins $name/clk] arrival_max_rise]
         set lead [expr {$feed_ps - $clock_ps}]
-        if {$lead < $macro_lead_low_ps || $lead > $macro_lead_high_ps} {
+        if {abs($lead - $aim_ps) < $best_error} {
+            set best_error [expr {abs($lead - $aim_ps)}]
+            set best_level $level
+        }
+        if {$lead < $low_ps || $lead > $high_ps} {
             incr outside
             set offset [expr {$clock_ps - [net_arrival [lindex $branch $level]]}]
             set choice $level
             set error_ps 1e9
             for {set k 0} {$k < [llength $branch]} {incr k} {
-                set guess [expr {$feed_ps - [net_arrival [lindex $branch $k]] - $offset - $macro_lead_ps}]
+                set guess [expr {$feed_ps - [net_arrival [lindex $branch $k]] - $offset - $aim_ps}]
                 if {abs($guess) < $error_ps} {
                     set error_ps [expr {abs($guess)}]
                     set choice $k
                 }
             }
-            if {$choice != $level} {
+            if {$choice == $level} {
+                set choice [expr {$lead < $low_ps ? $level + 1 : $level - 1}]
+            }
+            if {$choice >= 0 && $choice < [llength $branch]} {
                 set level $choice
                 hang_gate $buffer [lindex $branch $level]
                 incr moved
             }
         }
-        lappend updated [list $name $buffer $branch $level $feed_ps]
+        lappend updated [list $name $buffer $branch $level $feed_ps $aim $best_level $best_error]
     }
     set hung $updated
-    puts "cts: round $round, $outside macro clocks outside the window, $moved moved"
+    puts "cts: round $round, $outside macro clocks outside their window, $moved moved"
     if {$moved == 0} {
         break
     }
 }
+estimate_parasitics -placement
+set updated {}
+foreach entry $hung {
+    lassign $entry name buffer branch level feed_ps aim best_level best_error
+    lassign $aim aim_ps low_ps high_ps
+    set lead [expr {$feed_ps - [get_property [get_pins $name/clk] arrival_max_rise]}]
+    if {abs($lead - $aim_ps) > $best_error && $best_level != $level} {
+        set level $best_level
+        hang_gate $buffer [lindex $branch $level]
+    }
+    lappend updated [list $name $buffer $branch $level $feed_ps $aim $best_level $best_error]
+}
+set hung $updated
 global_connect
 detailed_placement
 puts "cts: [llength $hung] macro clock gates on buffers of their own off the register tree"

@@ -420,6 +420,26 @@ proc serpentine {units start_x start_y} {
     return $walk
 }
 
+# A serpentine for the flops behind each clock gate in turn, each starting
+# where the last one ended, so that a shift path rarely joins two gated
+# branches of the tree, whose skew would cost hold buffers
+proc gated_walk {units start_x start_y} {
+    global gate_of scan_flops
+    set parts [dict create]
+    foreach unit $units {
+        dict lappend parts [lindex [dict get $gate_of [lindex $unit 2 0]] end] $unit
+    }
+    set walk {}
+    set x $start_x
+    set y $start_y
+    foreach gate [lsort [dict keys $parts]] {
+        set part [serpentine [dict get $parts $gate] $x $y]
+        lappend walk {*}$part
+        lassign [[dict get $scan_flops [lindex $part end]] getLocation] x y
+    }
+    return $walk
+}
+
 proc port_location {name} {
     global block
     set box [[$block findBTerm $name] getBBox]
@@ -435,7 +455,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     }
     set halves [split_halves [make_units [dict get $groups lane$lane]]]
     foreach k [list [expr {2 * $lane}] [expr {2 * $lane + 1}]] units $halves {
-        dict set chains $k [serpentine $units {*}[port_location "scan_in\[$k\]"]]
+        dict set chains $k [gated_walk $units {*}[port_location "scan_in\[$k\]"]]
         dict set chain_clock $k clk
     }
 }
@@ -443,7 +463,7 @@ foreach {k group clock} [list $core_chain core clk $ring_chain ring ring_clk] {
     if {![dict exists $groups $group]} {
         stitch_error "no scan flops for chain $k"
     }
-    dict set chains $k [serpentine [make_units [dict get $groups $group]] {*}[port_location "scan_in\[$k\]"]]
+    dict set chains $k [gated_walk [make_units [dict get $groups $group]] {*}[port_location "scan_in\[$k\]"]]
     dict set chain_clock $k $clock
 }
 
