@@ -1180,9 +1180,11 @@ registers:
   long wire loads the buffer. For a lane's macro the branch runs up through
   the lane chain to the lane gate, and for a frame-context macro up through
   the core chain to the root. The flow moves each buffer along its branch
-  until the macro is clocked 104 to 130 ps (SS, on placement wires) ahead of
-  the earliest register that feeds it, which puts its lead in the window
-  below.
+  until its lead, estimated at SS on placement wires with the feeding
+  register's clock early (its late arrival times 0.95/1.05), is 65 to 105 ps
+  for a lane's macro and 88 to 112 ps for a frame-context macro, whose
+  feeding registers spread wider. That aims at the window below; the
+  estimate and the routed figure differ by up to about 20 ps.
 
 The macro clock lead
 ~~~~~~~~~~~~~~~~~~~~

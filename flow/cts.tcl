@@ -264,11 +264,14 @@ proc net_arrival {net} {
 # specification. The buffer stands beside the branch net's driver, so the long
 # wire to the gate loads the buffer rather than the branch. The gate drives
 # the macro's clock pin alone and is sized for its edge.
-# The frame-context macros' feeding registers spread wider than a lane's, so
-# at the same estimate their earliest register leads less at FF, and their aim
-# is higher.
-set lane_macro_aim {118.0 104.0 130.0}
-set frame_macro_aim {130.0 118.0 142.0}
+# The lead is estimated at SS as the window is measured: the feeding
+# register's clock early, that is its late arrival scaled by the ratio of the
+# two derates, and the macro's late. The frame-context macros' feeding
+# registers spread wider than a lane's, so at the same estimate their
+# earliest register leads less at FF, and their aim is higher.
+set early_ratio [expr {0.95 / 1.05}]
+set lane_macro_aim {85.0 65.0 105.0}
+set frame_macro_aim {100.0 88.0 112.0}
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set ::clock_tree_built 1
@@ -341,7 +344,8 @@ foreach entry $macro_gates {
     } else {
         set aim $frame_macro_aim
     }
-    lappend hung [list $name $buffer $branch $level [tcl::mathfunc::min {*}$feed] $aim $level 1e9]
+    set feed_ps [expr {$early_ratio * [tcl::mathfunc::min {*}$feed]}]
+    lappend hung [list $name $buffer $branch $level $feed_ps $aim $level 1e9]
 }
 
 # Each round takes the delay from a gate's branch net to its macro as it
@@ -409,7 +413,8 @@ global_connect
 detailed_placement
 puts "cts: [llength $hung] macro clock gates on buffers of their own off the register tree"
 
-# the lead that each macro got, estimated on placement wires at SS
+# the lead that each macro got, estimated on placement wires at SS, with the
+# feeding register's clock early
 estimate_parasitics -placement
 set file [open $reports/macro_hang.rpt w]
 foreach entry $hung {
