@@ -504,6 +504,16 @@ $(HANDOFF_DIR)/pins.csv: $(FINAL_DIR)/$(TOP).def flow/pin_map.py flow/abstract_l
 	@mkdir -p $(@D)
 	$(PYTHON) flow/pin_map.py --def $< --csv $@
 
+# The abstract's size, outline, pins, pin order and pin shapes against an
+# earlier release's, built from that release's commit
+LEF_REFERENCE ?=
+
+.PHONY: lef-compare
+
+lef-compare: $(HANDOFF_DIR)/$(TOP).lef flow/lef_compare.py
+	@test -n "$(LEF_REFERENCE)" || { echo "lef-compare: give LEF_REFERENCE, the earlier release's abstract"; exit 1; }
+	$(PYTHON) flow/lef_compare.py $(LEF_REFERENCE) $<
+
 handoff-check:
 	$(PYTHON) flow/handoff_check.py --handoff $(HANDOFF_DIR) --def $(FINAL_DIR)/$(TOP).def \
 		--floorplan $(FLOORPLAN_DIR)/floorplan.json --constraints $(SDC) --platform $(PLATFORM) --jobs $(THREADS) \
