@@ -33,7 +33,7 @@ class ParseError(Exception):
 
 
 PHYSICAL_ONLY = r"(FILLER|TAPCELL|DECAP)"
-MASTER_NAME = re.compile(r"^(?P<function>[A-Z0-9_]+?)(?P<drive>x[0-9a-z]+)?_ASAP7_75t_(?P<flavour>L|R|SL)$")
+MASTER_NAME = re.compile(r"^(?P<function>[A-Z0-9_]+?)(?P<drive>x[0-9a-z]+(?:DC)?)?_ASAP7_75t_(?P<flavour>L|R|SL)$")
 
 
 def read_text(path):
