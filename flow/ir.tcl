@@ -15,15 +15,19 @@ set_power_activity -global -activity 0.1
 
 # macro power
 # The specification's access power comes on top of the macro's own Liberty
-# power (about 3 mW each at TT), as at sign-off. Taken alone it left the
-# block at half of its power.
+# power, as at sign-off. Taken alone it left the block at half of its power.
+# The Liberty power counts an edge in every cycle (about 3 mW a macro at TT),
+# but each macro's gate passes edges only at its accesses, and in the
+# workload the macros drew 0.27 of that (33.5 of 126.2 mW, runs 018 and
+# 016), so the estimate takes that share.
 set access_power {fakeram_256x64 2.0e-3 fakeram7_256x256 6.0e-3}
+set clocked_share 0.27
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $access_power $master]} {
         set liberty_power [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
         set_pdnsim_inst_power -inst [$inst getName] \
-            -power [expr {$liberty_power + [dict get $access_power $master]}]
+            -power [expr {$clocked_share * $liberty_power + [dict get $access_power $master]}]
     }
 }
 
