@@ -743,7 +743,8 @@ Clocks and clock gating
 to it. In scan shift both run at 100 MHz with ``scan_en`` high.
 
 Each lane runs on its own gated copy of ``clk`` from one ``clock_gate``
-wrapper on ICGx1_ASAP7_75t_L. The gate's enable is the applied lane enable,
+wrapper on ICGx1_ASAP7_75t_L, which the flow sizes up to ICGx8DC for the
+lane's SRAM gates hanging from it (section Clock tree). The gate's enable is the applied lane enable,
 or the core reset, or the lane busy, or engine work pending with the lane
 (a stream or count read). So a synchronous reset reaches a disabled lane, and
 a disable never stops work in flight, such as a final-CDF stream or a last
@@ -1432,33 +1433,43 @@ and so is the total. Run 016 gave, in mW:
    * - Group
      - Release 1.0
      - Release 1.1 (ECO 1)
-   * - clock tree (buffers and lane clock gates)
+     - Release 1.2 (run 019)
+   * - clock tree (buffers and every clock gate)
      - 8.29
      - 8.37
+     - 6.66
    * - registers
      - 19.06
      - 19.15
+     - 12.78
    * - combinational logic
      - 12.06
      - 12.43
+     - 12.79
    * - hold buffers
      - 0.64
      - 0.65
+     - 0.03
    * - SRAM macros, Liberty power (estimate)
      - 126.16
      - 126.20
+     - 33.52
    * - SRAM access, stated (estimate)
+     - 92.00
      - 92.00
      - 92.00
    * - total (estimate)
      - 258.21
      - 258.80
+     - 157.78
    * - internal, switching, leakage (cells and SRAM Liberty)
      - 142.50, 18.08, 5.63
      - 142.57, 18.58, 5.64
+     - 44.44, 15.71, 5.63
    * - SLVT cells' leakage
      - 0.167 (76.9% of the standard cells')
      - 0.176 (77.7%)
+     - 0.162 (74.8%)
 
 SRAM access is more than a third of the total, and the SRAMs' Liberty power
 (internal power at every clock edge, 2.8 mW a 256x64 macro) almost half.
@@ -1467,6 +1478,15 @@ the SLVT cells, which are about a fifth of the logic cells, give over three
 quarters of the standard cells' leakage. Physical cells (taps and fill) draw
 nothing. The ECO adds 0.59 mW, most of it switching power in the new and
 rebuffered logic of the counts.
+
+Release 1.2 gates every SRAM clock by its chip enable, so a macro's Liberty
+power follows its accesses (about a quarter of the cycles in the workload),
+and gates the clocks of 5,662 flops between their loads. The SRAMs' Liberty
+power falls by 92.7 mW and the standard cells' by 8.3 mW, to 32.3 mW. The
+stated access power is the same constant, and is now 58% of the total. The
+sign-off configuration holds the total to at most 180 mW, the SRAMs' Liberty
+power (the macros' power less the stated 92 mW) to at most 50 mW and the
+standard cells to at most 36 mW, as goals on its own figures.
 
 Port timing in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1519,6 +1539,54 @@ Measured figures
 ----------------
 
 These figures come from runs and are entered when the run has been made.
+Run 019 is ``make signoff`` on a clean checkout of commit 24a8177, with the
+RTL and layout of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run
+     - Value
+   * - cell count at ``LANES`` = 4
+     - synthesis
+     - 87,358 cells by the sign-off's count, 12,358 registers, 89 clock
+       gates (run 019)
+   * - logic cells routed, SLVT share, removed masters
+     - cell report on the routed DEF
+     - 105,879 cells, SLVT 22.62% placed, 22.50% after the tree, 22.48%
+       routed, no removed master (run 019)
+   * - worst setup and hold slack, routed
+     - flow's own extraction, SS and FF
+     - +22.3 ps setup at SS, +8.1 ps hold (run 019)
+   * - clock tree, ``clk``, late insertion at SS
+     - clock report on the routed layout
+     - 444.5 to 518.9 ps at the registers, 272.8 to 356.2 ps at the SRAM
+       clock pins (run 019)
+   * - SRAM clock lead over the feeding registers
+     - ``make macro-lead``
+     - 31.9 to 67.4 ps at FF, 67.9 to 130.9 ps at SS, four macros above the
+       window's 112 ps at SS (run 019)
+   * - hold buffers
+     - ``make hold-sort``
+     - 1,929, none at macro inputs: 256 at scan inputs, 1,476 at register
+       inputs, 197 other (run 019)
+   * - sign-off slack, every mode and corner
+     - whole sign-off
+     - +22.5 ps setup at SS, +6.7 ps hold at FF (run 019)
+   * - power in the workload
+     - sign-off power
+     - 157.8 mW, of which 33.5 mW SRAM Liberty power and 92 mW stated SRAM
+       access, an estimate (run 019)
+   * - static IR drop, worst rail
+     - sign-off IR check from the bumps
+     - 0.94% (6.6 mV), an estimate (run 019)
+   * - coverage and mutants
+     - sign-off
+     - 99.8% lines, 97.5% branches; 29 of 30 and 19 of 20 in control
+       caught, the two survivors of release 1.0 (run 019)
+
 Run 009 is ``make signoff`` on a clean checkout of commit 8392591, with the
 RTL as frozen and the layout that release 1.0 carries.
 
