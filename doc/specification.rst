@@ -422,6 +422,8 @@ row register, which still holds the op's row in S4, and the pair register:
 the low part went from all ones to 0. No register is added. The engine sums
 the 23-bit counts of the lanes into its 35-bit accumulators, which is exact
 for five lanes. The count macro, the AV1 rows and the ports do not change.
+Release 1.1 made this change as a functional ECO, and release 1.2 carries it
+in its RTL.
 
 The S4 carry relies on the row register holding one op's row from S2 to S4.
 Every request of the symbol class (symbols, bools, count-only bools) issues
@@ -1422,7 +1424,7 @@ Power by group
 The sign-off computes power at TT with the activity of the workload run
 (258 mW for release 1.0). ``flow/power_split.py`` splits it by group of
 cells and by kind from the run's own instance table, and ``make signoff``
-ends with it for both layouts. The SRAMs' share rests on their typical
+ends with it. The SRAMs' share rests on their typical
 Liberty view and on the access power that this section states (2 and 6 mW a
 macro), which the sign-off adds as a figure of its own, so it is an estimate,
 and so is the total. Run 016 gave, in mW:
