@@ -290,8 +290,8 @@ Known limitations
 * Sign-off. Release 1.2 is signed off: ``make signoff`` gave SIGNOFF PASS
   on a clean checkout of commit 24a8177 (run 019, with ``--record``) and
   every project script passed but the IR estimate, which has been mended
-  since. The run with the release bars (run 020, commit 107d1e0) was not
-  finished when these notes were written.
+  since. With the release bars, ``make signoff`` on a clean checkout of
+  commit 107d1e0 gave SIGNOFF PASS as well (run 020).
 * Hold. The block's worst hold is +6.7 ps at FF, from ``ctx_in_data[20]``
   into ``u_engine.half_row[20]`` (run 019). Hold inside a block can read a
   few picoseconds worse in flat timing at the parent than alone, so the

@@ -76,3 +76,18 @@ comparison ended OPEN on 7, 4 and 3 pessimistic arcs at SS, TT and FF, up to
 18.2 ps (``rsp_ready[2]`` hold), with the router's own timing within 4.6 ps;
 ``signoff/pending`` lists them. ``make lef-compare`` against release 1.1's
 abstract passed: 1,002 pins, size and outline unchanged.
+
+Run 020
+-------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
+107d1e0, which carries the mended estimate and this run's record. The routed
+DEF is byte for byte this run's.
+
+::
+
+  PASS  record       19 of 19 items passed
+  SIGNOFF PASS pyrrhotite_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its project scripts were still running when this record was written, and
+their results are not in it.
