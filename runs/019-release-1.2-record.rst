@@ -89,5 +89,8 @@ DEF is byte for byte this run's.
   PASS  record       19 of 19 items passed
   SIGNOFF PASS pyrrhotite_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its project scripts were still running when this record was written, and
-their results are not in it.
+Every project script passed (gate, floorplan, cells, scan shift, four-state
+reset, random-start resets, clock-gate probe, IR estimate at 167.0 mW and
+1.22% / 1.00%, clocks, equivalence, hold sort, macro lead with its pending
+row, the SRAM clock checker on the routed netlist), and the target ended
+``make signoff: PASS after 6629 s``.

@@ -4,7 +4,7 @@ Pyrrhotite-EC is the shared AV1/VP9 entropy codec block of the streaming SoC. It
 
 <img src="runs/pyrrhotite_ec_routed.png" alt="Routed layout of release 1.2" width="420">
 
-Release 1.2 is what main builds. It is release 1.1's function (the 23-bit VP9 counts of ECO 1, now in the RTL) and interface, re-implemented for power and clock quality: every SRAM is clocked through a gate of its own only when it is accessed, the macro clocks run ahead of the registers that feed them, 43 register clock gates stand in the RTL, and hold is repaired on extracted wires. Release 1.2 is signed off: run 019, `make signoff` on a clean checkout of commit 24a8177 with an empty build folder, gave SIGNOFF PASS with every locked limit and every goal, and every project script passed but the IR estimate, mended since (commit 0521caf). Run 020, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 107d1e0, which carries that mend and run 019's record, gave SIGNOFF PASS under the release bars (29 passed, record among them, the same routed DEF); its project scripts were still running when these documents were written. `doc/release-1.2.rst` has the release notes and `doc/integration.rst` the notes for chip integration. The picture is release 1.2's routed layout (run 019).
+Release 1.2 is what main builds. It is release 1.1's function (the 23-bit VP9 counts of ECO 1, now in the RTL) and interface, re-implemented for power and clock quality: every SRAM is clocked through a gate of its own only when it is accessed, the macro clocks run ahead of the registers that feed them, 43 register clock gates stand in the RTL, and hold is repaired on extracted wires. Release 1.2 is signed off: run 019, `make signoff` on a clean checkout of commit 24a8177 with an empty build folder, gave SIGNOFF PASS with every locked limit and every goal, and every project script passed but the IR estimate, mended since (commit 0521caf). Run 020, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 107d1e0, which carries that mend and run 019's record, gave SIGNOFF PASS under the release bars (29 passed, record among them, the same routed DEF) with every project script passing: `make signoff: PASS after 6629 s`. Release 1.2 is signed off. `doc/release-1.2.rst` has the release notes and `doc/integration.rst` the notes for chip integration. The picture is release 1.2's routed layout (run 019).
 
 ## Release 1.2: targets and measured results
 
