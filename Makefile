@@ -342,6 +342,38 @@ count-carry count-limit count-every: count-%: $(BENCH_DIR)/plain/bench
 	$< +test=count_$* +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	status=$$?; $(call bench_verdict,count-$*,$$log)
 
+# ECO 2 (VP9 counts off): the base's RTL, model and bench stay as they are,
+# and the patches in eco/ are applied to a copy of them in the build folder.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl model tb tests sim
+ECO_JOINS ?=
+ECO_SOURCE_INPUTS := design.json flow/eco_source.py $(ECO_PATCHES) \
+	$(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*'))
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_SRC)/design.json
+
+# With ECO_SOURCE_READY set, makes that run side by side take the copy as built.
+$(ECO_DIR)/source.sha256: $(if $(ECO_SOURCE_READY),,FORCE)
+	$(call stage_stamp,$(ECO_SOURCE_INPUTS))
+
+$(ECO_SRC)/design.json $(ECO_SRC)/files.f &: $(ECO_DIR)/source.sha256
+	$(PYTHON) flow/eco_source.py --copy $(ECO_COPIED) --patches $(ECO_PATCHES) --design design.json --out $(ECO_SRC) \
+		$(addprefix --join ,$(ECO_JOINS))
+
+ECO_RTL_FILES := $(ECO_SRC)/files.f
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_FILES) FORCE
+	$(MAKE) --no-print-directory synth RTL_FILES=$(ECO_RTL_FILES) SYNTH_DIR=$(ECO_SYNTH_DIR)
+endif
+
 # Continuous integration: model tests and the cell list; then two lanes side
 # by side, the function checks and the flow, with the early sign-off of the
 # placed block after the flow. The lanes take the cell list as built, since
