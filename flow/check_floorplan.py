@@ -367,7 +367,7 @@ def check_scan(checks, design):
         for inst, pin in connections:
             if inst == "PIN":
                 continue
-            if pin in ("QN", "Q", "Y"):
+            if pin in ("QN", "Q", "Y") or (pin == "L" and components[inst][0].startswith("TIELO")):
                 drivers[(inst, pin)] = net
                 net_driver[net] = (inst, pin)
             loads.setdefault(net, []).append((inst, pin))
@@ -391,6 +391,11 @@ def check_scan(checks, design):
         for inst, pin in connections:
             if pin == "SI" and inst in scan:
                 si_net[inst] = net
+
+    # Spare flops stay out of the chains while their inputs are tied.
+    tied = {n for n in scan if n.startswith("spare_") and net_driver.get(si_net.get(n))
+            and re.match(r"TIELO", components[net_driver[si_net[n]][0]][0])}
+    scan = scan - tied
     own = [n for n in scan if source(si_net.get(n)) == (n, "QN")]
     if len(own) == len(scan):
         checks.check("scan chains", True, "not stitched yet: every SI holds its own flop's output")
@@ -437,6 +442,7 @@ def check_scan(checks, design):
     broken = [f"chain {k}" for k, _, ended in chains if not ended]
     checks.check("scan chains", not broken and seen == scan,
                  f"{len(chains)} chains, {sum(c[1] for c in chains)} flops on them of {len(scan)}"
+                 + (f", {len(tied)} tied spare flops outside them" if tied else "")
                  + (", broken: " + ", ".join(broken) if broken else ""))
 
 

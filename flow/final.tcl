@@ -38,8 +38,13 @@ foreach timing_corner $timing_corners {
 set file [open $final/clock_tree.rpt w]
 foreach clock {clk ring_clk} {
     set arrivals [dict create registers {} srams {}]
+    # spare flops have their clock pin tied and no clock
     foreach pin [get_pins -hierarchical */CLK] {
-        if {[get_property $pin is_register_clock] && [lsearch [get_property [get_property $pin clocks] name] $clock] >= 0} {
+        set pin_clocks [get_property $pin clocks]
+        if {$pin_clocks eq ""} {
+            continue
+        }
+        if {[get_property $pin is_register_clock] && [lsearch [get_property $pin_clocks name] $clock] >= 0} {
             dict lappend arrivals registers [get_property $pin arrival_max_rise]
         }
     }

@@ -47,8 +47,22 @@ def main():
     timing = (final / "timing.rpt").read_text()
     setup = number(r"^worst slack max (\S+)", timing, "setup slack")
     hold = number(r"^worst slack min (\S+)", timing, "hold slack")
-    check_setup = [line for line in (final / "check_setup.rpt").read_text().splitlines()
-                   if line.startswith("Warning")]
+    # A warning lists its pins on the lines below it. The clock pins of spare
+    # flops are tied low, so those alone make no unclocked register.
+    check_setup = []
+    spare_clocks = 0
+    for line in (final / "check_setup.rpt").read_text().splitlines():
+        if line.startswith("Warning"):
+            check_setup.append([line, []])
+        elif line.strip() and check_setup:
+            check_setup[-1][1].append(line.strip())
+    for warning in check_setup:
+        if "unclocked register/latch pins" in warning[0]:
+            spares = [pin for pin in warning[1] if re.fullmatch(r"spare_\w+_flop\d+/CLK", pin)]
+            spare_clocks = len(spares)
+            warning[1] = [pin for pin in warning[1] if pin not in spares]
+    check_setup = [warning[0] + (f" ({len(warning[1])} not spare flop clocks)" if spare_clocks else "")
+                   for warning in check_setup if warning[1] or not spare_clocks or "unclocked" not in warning[0]]
     unmatched = [line for line in (final / "final.log").read_text().splitlines()
                  if re.search(r"\[WARNING STA-\d+\].*(not found|matches no)", line)]
     drc_text = Path(args.drc).read_text()
@@ -58,7 +72,8 @@ def main():
         ("routed_setup_slack", setup >= 0, f"{setup:.1f} ps worst setup slack at SS"),
         ("routed_hold_slack", hold >= 0, f"{hold:.1f} ps worst hold slack over SS and FF"),
         ("router_violations", violations == 0, f"{violations} router violations"),
-        ("unconstrained_endpoints", not check_setup, "; ".join(check_setup[:2]) or "constraints complete"),
+        ("unconstrained_endpoints", not check_setup, "; ".join(check_setup[:2]) or "constraints complete"
+         + (f", {spare_clocks} tied spare flop clocks" if spare_clocks else "")),
         ("unmatched_constraints", not unmatched, unmatched[0] if unmatched else "every constraint matches"),
         ("illegal_macros", figures["illegal_macros"][0] == 0, f"{figures['illegal_macros'][0]} illegal macros "
          f"{figures['illegal_macros'][1]}"),

@@ -51,6 +51,9 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "place: $added more port buffers"
 
+# spare groups, fixed before legalization
+source $::env(FLOW_DIR)/spares.tcl
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
