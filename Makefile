@@ -47,6 +47,7 @@ floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 $(FLOORPLAN_DIR)/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call stage_stamp,$(FLOORPLAN_INPUTS))
 
+ifeq ($(ECO_BUILD),)
 $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def $(BUMPS_TOML) &: $(FLOORPLAN_DIR)/inputs.sha256
 	@rm -f $(FLOORPLAN_DIR)/$(TOP).odb
 	$(PYTHON) flow/floorplan.py --netlist $(NETLIST) --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
@@ -54,20 +55,23 @@ $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def $(BUMPS_TOML) &: $(FLOOR
 	$(PYTHON) flow/bumps.py --floorplan $(FLOORPLAN_DIR)/floorplan.json --toml $(BUMPS_TOML) \
 		--out $(FLOORPLAN_DIR)
 	$(call pnr_run,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
+endif
 
 # placement and placed timing at SS
 PLACE_DIR := $(BUILD)/place
-PLACE_INPUTS := $(FLOW_COMMON) $(FLOORPLAN_DIR)/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := $(FLOW_COMMON) $(FLOORPLAN_DIR)/$(TOP).odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 
 place: $(PLACE_DIR)/$(TOP).odb
 
 $(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
 	$(call stage_stamp,$(PLACE_INPUTS))
 
+ifeq ($(ECO_BUILD),)
 $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.txt &: $(PLACE_DIR)/inputs.sha256
 	@rm -f $(PLACE_DIR)/$(TOP).odb
 	$(call pnr_run,flow/place.tcl,$(PLACE_DIR)/place.log)
 	@grep -E "^(worst slack|tns)" $(PLACE_DIR)/place.log
+endif
 
 # first global route
 GRT_DIR := $(BUILD)/grt
@@ -78,9 +82,11 @@ grt: $(GRT_DIR)/$(TOP).odb
 $(GRT_DIR)/inputs.sha256: $(GRT_INPUTS) FORCE
 	$(call stage_stamp,$(GRT_INPUTS))
 
+ifeq ($(ECO_BUILD),)
 $(GRT_DIR)/$(TOP).odb $(GRT_DIR)/$(TOP).def &: $(GRT_DIR)/inputs.sha256
 	@rm -f $(GRT_DIR)/$(TOP).odb
 	$(call pnr_run,flow/global_route.tcl,$(GRT_DIR)/global_route.log)
+endif
 
 # scan shift through every chain of a netlist, by default the placed one
 SCAN_NETLIST ?= $(PLACE_DIR)/$(TOP).v
@@ -99,9 +105,11 @@ cts: $(CTS_DIR)/$(TOP).odb
 $(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
 	$(call stage_stamp,$(CTS_INPUTS))
 
+ifeq ($(ECO_BUILD),)
 $(CTS_DIR)/$(TOP).odb $(CTS_DIR)/$(TOP).def &: $(CTS_DIR)/inputs.sha256
 	@rm -f $(CTS_DIR)/$(TOP).odb
 	$(call pnr_run,flow/cts.tcl,$(CTS_DIR)/cts.log)
+endif
 
 # global and detailed routing, fillers
 ROUTE_DIR := $(BUILD)/route
@@ -112,12 +120,23 @@ route: $(ROUTE_DIR)/$(TOP).odb
 $(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
 	$(call stage_stamp,$(ROUTE_INPUTS))
 
+ifeq ($(ECO_BUILD),)
 $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def &: $(ROUTE_DIR)/inputs.sha256
 	@rm -f $(ROUTE_DIR)/$(TOP).odb
 	$(call pnr_run,flow/route.tcl,$(ROUTE_DIR)/route.log)
+endif
 
 # the layout stages that a build folder holds
-LAYOUT_STAGES := floorplan place cts route
+LAYOUT_STAGES := $(if $(ECO_BUILD),route,floorplan place cts route)
+
+ifneq ($(ECO_BUILD),)
+# In the ECO's build folder the routed database comes from the ECO stage, and
+# the floorplan files and scan chains are copies: nothing here rebuilds them.
+$(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def \
+$(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.txt $(GRT_DIR)/$(TOP).odb $(GRT_DIR)/$(TOP).def \
+$(CTS_DIR)/$(TOP).odb $(CTS_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def:
+	@test -f $@ || { echo "$@ is not in the ECO's build folder, and only the ECO stage makes it"; exit 1; }
+endif
 
 # final views: DEF, netlist, abstract, constraints, parasitics; then the GDS
 FINAL_DIR := $(BUILD)/final
@@ -373,6 +392,59 @@ ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
 $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_FILES) FORCE
 	$(MAKE) --no-print-directory synth RTL_FILES=$(ECO_RTL_FILES) SYNTH_DIR=$(ECO_SYNTH_DIR)
 endif
+
+# The ECO stage on the base's routed database: the patch's cells on reused
+# spares, then only the touched nets routed, with every other net's wires
+# held, and the ECO's final views in a build folder of its own
+ECO_PATCH := $(ECO_DIR)/patch/patch.json
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_INPUTS := $(FLOW_COMMON) $(ROUTE_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt $(ECO_PATCH) \
+	flow/eco_assign.py flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl
+
+.PHONY: eco eco-route
+
+eco-route: $(ECO_ROUTE_DIR)/$(TOP).odb
+
+$(ECO_ROUTE_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
+	$(call stage_stamp,$(ECO_INPUTS))
+
+$(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: export ECO_DIR := $(ECO_DIR)
+$(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: export ECO_START := $(ROUTE_DIR)/$(TOP).odb
+$(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: $(ECO_ROUTE_DIR)/inputs.sha256
+	@rm -f $(ECO_ROUTE_DIR)/$(TOP).odb
+	$(PYTHON) flow/eco_assign.py --patch $(ECO_PATCH) --def $(FINAL_DIR)/$(TOP).def --chains $(PLACE_DIR)/scan_chains.txt \
+		--out $(ECO_ROUTE_DIR) > $(ECO_ROUTE_DIR)/assign.log || { cat $(ECO_ROUTE_DIR)/assign.log; exit 1; }
+	$(call pnr_run,flow/eco.tcl,$(ECO_ROUTE_DIR)/eco.log)
+	@rm -f $(ECO_ROUTE_DIR)/route_hot.txt $(ECO_ROUTE_DIR)/route_release.txt
+	@for pass in 1 2 3; do \
+		start=$$(date +%s); \
+		nice $(PNR_EXE) -threads $(THREADS) -no_splash -exit flow/eco_route.tcl > $(ECO_ROUTE_DIR)/eco_route_$$pass.log 2>&1 \
+			|| { tail -n 40 $(ECO_ROUTE_DIR)/eco_route_$$pass.log; echo "eco_route pass $$pass failed"; exit 1; }; \
+		left=$$(cat $(ECO_ROUTE_DIR)/route_violations.txt); \
+		echo "eco_route.tcl pass $$pass $$(( $$(date +%s) - start )) s, $$left violations left" \
+			| tee $(ECO_ROUTE_DIR)/eco_route_$$pass.time; \
+		[ "$$left" = 0 ] && break; \
+	done
+	$(PYTHON) flow/eco_splice.py --base $(ECO_ROUTE_DIR)/pre_route.def --routed $(ECO_ROUTE_DIR)/routed.def \
+		--nets $(ECO_ROUTE_DIR)/touched_nets.txt --movable $(ECO_ROUTE_DIR)/movable_nets.txt \
+		--out $(ECO_ROUTE_DIR)/spliced.def
+	$(call pnr_run,flow/eco_finish.tcl,$(ECO_ROUTE_DIR)/eco_finish.log)
+	@cat $(ECO_ROUTE_DIR)/eco.rpt $(ECO_ROUTE_DIR)/routed_timing.rpt $(ECO_ROUTE_DIR)/port_hold_end.rpt
+
+# The ECO's build folder mirrors the base's, so that the final views and
+# every project script run on it with BUILD set to it. ECO_BUILD passes down
+# to every make below it, where the earlier stages' rules then only check
+# that their files are there.
+ECO_BENCH_MODELS := $(addprefix $(ECO_SRC)/sim/,sram_backdoor.sv fakeram_256x64.sv fakeram7_256x256.sv)
+ECO_MAKE = $(MAKE) -j 1 --no-print-directory ECO_BUILD=1 BUILD=$(ECO_DIR) LIB_DIR=$(LIB_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	RTL_FILES=$(ECO_RTL_FILES) BENCH_TB_DIR=$(ECO_SRC)/tb BENCH_MODELS="$(ECO_BENCH_MODELS)"
+
+eco: $(ECO_ROUTE_DIR)/$(TOP).odb
+	@mkdir -p $(ECO_DIR)/floorplan $(ECO_DIR)/place
+	cp $(FLOORPLAN_DIR)/floorplan.tcl $(FLOORPLAN_DIR)/floorplan.json $(FLOORPLAN_DIR)/VDD.vsrc \
+		$(FLOORPLAN_DIR)/VSS.vsrc $(ECO_DIR)/floorplan/
+	cp $(ECO_ROUTE_DIR)/scan_chains.txt $(ECO_DIR)/place/
+	$(ECO_MAKE) final views
 
 # Continuous integration: model tests and the cell list; then two lanes side
 # by side, the function checks and the flow, with the early sign-off of the

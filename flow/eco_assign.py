@@ -1,0 +1,274 @@
+#!/usr/bin/env python3
+"""Assign ECO 2's new cells and registers to spare cells of the base layout."""
+
+import argparse
+import json
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+SPARE = re.compile(r"^spare_(\w+?)_([a-z]+)(\d+)$")
+POSITION = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def fail(message):
+    print(f"eco_assign: FAIL {message}")
+    sys.exit(1)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    """Cells with master and place, nets with their pins, and port places."""
+    cells = {}
+    nets = {}
+    ports = {}
+    section = None
+    entry = None
+    head = True
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if section is None:
+                for name in ("COMPONENTS", "NETS", "PINS"):
+                    if stripped.startswith(name + " "):
+                        section = name
+                continue
+            if stripped.startswith("END " + section):
+                section = None
+                continue
+            if stripped.startswith("- "):
+                entry = [stripped]
+                head = True
+            elif entry is not None and (head or section != "NETS"):
+                if section == "NETS" and stripped.startswith("+"):
+                    head = False
+                else:
+                    entry.append(stripped)
+            if entry is None or not stripped.endswith(";"):
+                continue
+            text = " ".join(entry)
+            words = text.split()
+            entry = None
+            if section == "COMPONENTS":
+                match = POSITION.search(text)
+                if match is None:
+                    fail(f"component {words[1]} has no place")
+                cells[words[1]] = (words[2], int(match.group(2)), int(match.group(3)))
+            elif section == "NETS":
+                nets[words[1]] = PIN.findall(text.split("+", 1)[0])
+            elif section == "PINS":
+                match = POSITION.search(text)
+                if match:
+                    ports[words[1]] = (int(match.group(2)), int(match.group(3)))
+    if not cells or not nets:
+        fail(f"{path} has no COMPONENTS or NETS section")
+    return cells, nets, ports
+
+
+def read_chains(path):
+    chains = {}
+    flops = defaultdict(list)
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "chain":
+            chains[int(fields[1])] = [int(fields[2]), int(fields[3]), fields[4], fields[5]]
+        elif fields[0] == "flop":
+            flops[int(fields[1])].append(fields[3])
+        else:
+            fail(f"{path}: line not understood: {line}")
+    for index, (length, _, _, _) in chains.items():
+        if len(flops[index]) != length:
+            fail(f"{path}: chain {index} lists {len(flops[index])} flops for {length}")
+    return chains, flops
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--patch", required=True, help="the ECO's list of new cells, registers and moved pins")
+    parser.add_argument("--def", dest="def_file", required=True, help="the base's routed DEF")
+    parser.add_argument("--chains", required=True, help="the base's scan chains")
+    parser.add_argument("--out", required=True, help="folder for the edits and reports")
+    args = parser.parse_args()
+
+    patch = json.loads(Path(args.patch).read_text())
+    cells, nets, ports = read_def(args.def_file)
+    chains, chain_flops = read_chains(args.chains)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    # names in the patch are the netlist's, without escapes
+    net_names = {plain(name): name for name in nets}
+    inst_names = {plain(name): name for name in cells}
+
+    def database_net(name):
+        return net_names.get(name, name)
+
+    def database_inst(name):
+        if name not in inst_names:
+            fail(f"instance {name} of the patch is not in the base layout")
+        return inst_names[name]
+
+    # spares by kind, with their places, and each group's tie net
+    spares = defaultdict(dict)
+    for name, (master, x, y) in cells.items():
+        match = SPARE.match(name)
+        if match and match.group(2) != "tie":
+            spares[match.group(2)][name] = (x, y, master)
+    if not spares:
+        fail("the base layout has no spare cells")
+
+    # net pins by place: what each net of the patch will join
+    pin_places = defaultdict(list)
+    for name, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                if pin in ports:
+                    pin_places[plain(name)].append(ports[pin])
+            elif inst in cells:
+                pin_places[plain(name)].append(cells[inst][1:3])
+    moved_away = defaultdict(list)
+    for move in patch["moves"]:
+        inst = database_inst(move["instance"])
+        pin_places[move["new_net"]].append(cells[inst][1:3])
+        moved_away[move["old_net"]].append(cells[inst][1:3])
+
+    def cost(place, pins, skip):
+        total = 0.0
+        for pin, net in pins.items():
+            if pin in skip or net not in pin_places or not pin_places[net]:
+                continue
+            total += min(math.hypot(place[0] - x, place[1] - y) for x, y in pin_places[net])
+        return total
+
+    # Order: registers first (their clock leaf pins fix them), then cells
+    # with the most pins on nets whose places are known.
+    items = []
+    for register in patch["registers"]:
+        pins = {"D": register["D"], "QN": register["QN"], "CLK": register["clock_net"]}
+        items.append(("flop", register["name"], pins, register))
+    for cell in patch["cells"]:
+        items.append((cell["kind"], cell["name"], dict(cell["pins"]), None))
+
+    assigned = {}
+    used = set()
+    edits = []
+    report = []
+    remaining = list(items)
+    while remaining:
+        remaining.sort(key=lambda item: -sum(1 for net in item[2].values() if pin_places.get(net)))
+        kind, name, pins, register = remaining.pop(0)
+        free = {spare: place for spare, place in spares.get(kind, {}).items() if spare not in used}
+        if not free:
+            fail(f"no free spare of kind {kind} for {name}")
+        skip = {"SE", "SI"}
+        best = min(free, key=lambda spare: (cost(free[spare][:2], pins, skip), spare))
+        used.add(best)
+        assigned[name] = best
+        x, y = free[best][:2]
+        for net in pins.values():
+            pin_places[net].append((x, y))
+        distance = cost((x, y), pins, skip) / 1000.0
+        report.append((kind, name, best, free[best][2], x / 1000.0, y / 1000.0, distance))
+
+    # Scan: each new flop goes into its clock_like register's chain, in
+    # front of the flop that follows that register (or in front of the
+    # register itself where it ends the chain).
+    chain_of = {}
+    for index, flops in chain_flops.items():
+        for position, flop in enumerate(flops):
+            chain_of[flop] = (index, position)
+    scan_in_net = {}
+    for name, pins in nets.items():
+        for inst, pin in pins:
+            if pin == "SI":
+                scan_in_net[inst] = name
+    new_chain_flops = {index: list(flops) for index, flops in chain_flops.items()}
+    register_map = []
+    for register in patch["registers"]:
+        spare = assigned[register["name"]]
+        companion = database_inst(register["clock_like_instance"])
+        if companion not in chain_of:
+            fail(f"{companion} is in no scan chain")
+        index, _ = chain_of[companion]
+        flops = new_chain_flops[index]
+        position = flops.index(companion)
+        follower = flops[position + 1] if position + 1 < len(flops) else companion
+        insert_at = flops.index(follower)
+        if follower not in scan_in_net:
+            fail(f"{follower} has no scan input net")
+        clock = chains[index][2]
+        into = scan_in_net[follower]
+        qn_net = database_net(register["QN"])
+        pins = {
+            "D": database_net(register["D"]),
+            "CLK": database_net(register["clock_net"]),
+            "SE": database_net(register["scan_enable_net"]),
+            "SI": into,
+            "QN": qn_net,
+        }
+        edits.append(("spare", spare, pins))
+        edits.append(("move", follower, "SI", qn_net))
+        scan_in_net[follower] = qn_net
+        scan_in_net[spare] = into
+        flops.insert(insert_at, spare)
+        register_map.append((register["name"], spare, clock, index))
+
+    for cell in patch["cells"]:
+        spare = assigned[cell["name"]]
+        edits.append(("spare", spare, {pin: database_net(net) for pin, net in cell["pins"].items()}))
+    for move in patch["moves"]:
+        edits.append(("move", database_inst(move["instance"]), move["pin"], database_net(move["new_net"])))
+
+    # edits for the layout session, in Tcl lists
+    with open(out / "edits.tcl", "w") as handle:
+        handle.write("# written by flow/eco_assign.py from the ECO's patch\n")
+        for edit in edits:
+            if edit[0] == "spare":
+                pins = " ".join(f"{{{pin}}} {{{net}}}" for pin, net in edit[2].items())
+                handle.write(f"eco_use_spare {{{edit[1]}}} [list {pins}]\n")
+            else:
+                handle.write(f"eco_move {{{edit[1]}}} {{{edit[2]}}} {{{edit[3]}}}\n")
+
+    # the ECO build's scan chains
+    with open(out / "scan_chains.txt", "w") as handle:
+        handle.write("# chain length inverted clock wire_um\n")
+        for index in sorted(chains):
+            length = len(new_chain_flops[index])
+            _, _, clock, wire = chains[index]
+            handle.write(f"chain {index} {length} {length % 2} {clock} {wire}\n")
+        for index in sorted(chains):
+            for position, flop in enumerate(new_chain_flops[index]):
+                handle.write(f"flop {index} {position} {flop}\n")
+
+    # reused and unused spares, and the new registers' spare names
+    all_spares = sorted(name for name in cells if SPARE.match(name))
+    (out / "spares_used.txt").write_text("".join(f"{plain(name)}\n" for name in sorted(used)))
+    (out / "spares_unused.txt").write_text(
+        "".join(f"{plain(name)}\n" for name in all_spares if name not in used))
+    with open(out / "register_map.txt", "w") as handle:
+        for rtl, spare, clock, index in register_map:
+            handle.write(f"{rtl} {plain(spare)} {clock} chain {index}\n")
+
+    lines = ["kind    new cell                          spare                    master                       x um     y um   pin wire um"]
+    for kind, name, spare, master, x, y, distance in report:
+        lines.append(f"{kind:7} {name:33} {plain(spare):24} {master:28} {x:7.2f} {y:8.2f} {distance:8.1f}")
+    lines.append("")
+    for rtl, spare, clock, index in register_map:
+        lines.append(f"register {rtl} is {plain(spare)}, on {clock}, in chain {index}")
+    (out / "assignment.rpt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"eco_assign: {len(report)} spares reused ({len(patch['registers'])} flops), "
+          f"{len(patch['moves'])} pins moved, {len(all_spares) - len(used)} spares left tied")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
