@@ -1,5 +1,19 @@
+diff --git a/rtl/ec_config.sv b/rtl/ec_config.sv
+index 3c0c54c..3f5834b 100644
+--- a/rtl/ec_config.sv
++++ b/rtl/ec_config.sv
+@@ -59,7 +59,8 @@ module ec_config #(
+     end else if (req_sync && !cfg_ack && settled) begin
+       cfg_ack        <= 1'b1;
+       cfg_wanted     <= 1'b0;
+-      cfg_mode       <= committed[7:0];
++      // A counts-off mode byte adapts no class at the frame's merge
++      cfg_mode       <= {committed[7:6], committed[5:2] & {4{!committed[6]}}, committed[1:0]};
+       enable_target  <= committed[8 +: LANES];
+       cfg_tile_setup <= committed[16 +: 8*LANES];
+     end else if (!req_sync && cfg_ack) begin
 diff --git a/rtl/ec_engine.sv b/rtl/ec_engine.sv
-index b90b07c..144061b 100644
+index b90b07c..71d9236 100644
 --- a/rtl/ec_engine.sv
 +++ b/rtl/ec_engine.sv
 @@ -33,6 +33,7 @@ module ec_engine #(
@@ -10,18 +24,20 @@ index b90b07c..144061b 100644
  
    input  logic [LANES-1:0]       te_valid,
    input  logic [LANES-1:0]       te_last,
-@@ -249,6 +250,10 @@ module ec_engine #(
-         frame_mask <= begin_mask;
+@@ -250,6 +251,12 @@ module ec_engine #(
          frame_vp9  <= begin_vp9;
          frame_mode <= cfg_mode;
-+        // A counts-off frame adapts no class at its merge
-+        if (cfg_mode[6]) begin
-+          frame_mode[5:2] <= 4'b0000;
-+        end
        end
++      // Bit 6 follows the applied byte until the frame begins and is held
++      // from then on. No lane reads it before its frame's load pass, and the
++      // frame's first tile start has no path to it.
++      if (frame_state == LOADED) begin
++        frame_mode[6] <= cfg_mode[6];
++      end
        if (frame_state == FINISH && frame_next == EMPTY) begin
          lane_done  <= '0;
-@@ -648,6 +653,8 @@ module ec_engine #(
+         frame_mask <= '0;
+@@ -648,6 +655,8 @@ module ec_engine #(
    // valid to keep it known from reset on.
    assign ctx_out_last  = out_valid && out_last;
  
@@ -31,7 +47,7 @@ index b90b07c..144061b 100644
  
    assign count_row     = (merge_row[8:4] == 5'b11111);
 diff --git a/rtl/ec_lane.sv b/rtl/ec_lane.sv
-index d5ebba3..18c49c4 100644
+index d5ebba3..40c9242 100644
 --- a/rtl/ec_lane.sv
 +++ b/rtl/ec_lane.sv
 @@ -45,6 +45,7 @@ module ec_lane #(
@@ -50,18 +66,26 @@ index d5ebba3..18c49c4 100644
    logic        no_adapt;
    logic        encode_tile;
    logic        first_tile;
-@@ -156,8 +158,8 @@ module ec_lane #(
-     head_op.coded        = !head_mode[2] && !head_count_only;
-     head_op.row_read     = !head_mode[2] && (!head_mode[1] || vp9);
-     head_op.adapt        = !head_mode[2] && !head_mode[1] && !vp9 && !no_adapt;
--    head_op.in_row       = head_bool && vp9 && !head_high_row;
--    head_op.counts       = head_bool && vp9 && head_high_row;
-+    head_op.in_row       = head_bool && vp9 && !counts_off && !head_high_row;
-+    head_op.counts       = head_bool && vp9 && !counts_off && head_high_row;
-     head_op.update       = head_op.adapt || head_op.in_row;
-     head_op.decode       = !head_mode[2] && !head_mode[0] && !head_count_only;
-     head_op.response     = (head_mode == MODE_DECODE) || (head_mode == MODE_ABOVE_READ) ||
-@@ -575,6 +577,7 @@ module ec_lane #(
+@@ -238,11 +240,18 @@ module ec_lane #(
+     end
+   end
+ 
++  // With counts off, an op leaves S0 without its in-row and count updates.
++  // The bit changes only in a tile-start load, when the stages are empty.
+   always_ff @(posedge clk) begin
+     stage[0] <= head_op;
+     for (int k = 1; k < 5; k++) begin
+       stage[k] <= stage[k-1];
+     end
++    if (counts_off) begin
++      stage[1].in_row <= 1'b0;
++      stage[1].counts <= 1'b0;
++      stage[1].update <= stage[0].adapt;
++    end
+   end
+ 
+   // Forwarding compare in S0. The op now in S3 leaves S4 as this op reads
+@@ -575,6 +584,7 @@ module ec_lane #(
      if (!rst_n) begin
        state       <= IDLE;
        vp9         <= 1'b0;
@@ -69,7 +93,7 @@ index d5ebba3..18c49c4 100644
        no_adapt    <= 1'b0;
        encode_tile <= 1'b0;
        first_tile  <= 1'b0;
-@@ -606,6 +609,10 @@ module ec_lane #(
+@@ -606,6 +616,10 @@ module ec_lane #(
            end
          end
          START_LOAD: begin
