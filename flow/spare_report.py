@@ -2,13 +2,16 @@
 """Spare-cell groups of a routed DEF: where they stand, how far each site is from a spare of each kind, and their ties."""
 
 import argparse
+import os
 import re
 import sys
 import traceback
 from collections import Counter
 from pathlib import Path
 
-import numpy as np
+# Nothing here uses the linear-algebra library, so its threads would only spin.
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+import numpy as np  # noqa: E402
 
 REACH = 25.0
 CLOCK_REACH = 50.0
@@ -554,7 +557,7 @@ def main():
     summary += [f"FAIL {problem}" for problem in problems]
     verdict = "FAIL" if problems else "PASS"
     summary.append(f"spare_report: {verdict} {group_count} groups, {cell_count} spare cells"
-                   + (f", {len(problems)} problems" if problems else ""))
+                   + (f", {len(problems)} problem{'s' if len(problems) > 1 else ''}" if problems else ""))
     if args.output:
         Path(args.output).write_text("\n".join(detail + summary) + "\n")
         print("\n".join(summary).lstrip("\n"))
