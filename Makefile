@@ -211,6 +211,19 @@ flow: final views check-floorplan gate
 	$(MAKE) scan-sim SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v SCAN_SIM_DIR=$(BUILD)/scan_sim_final
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v
 
+# Spare cells of the routed block: groups and contents, the reach from every
+# site, the regions that need two groups near them, and the ties. SPARE_ARGS
+# takes --eco for a layout that reuses spares.
+SPARE_DEF ?= $(FINAL_DIR)/$(TOP).def
+SPARE_REPORT ?= $(FINAL_DIR)/spares.rpt
+SPARE_ARGS ?=
+
+.PHONY: spare-check
+
+spare-check: $(SPARE_DEF) flow/spare_report.py
+	@mkdir -p $(dir $(SPARE_REPORT))
+	$(PYTHON) flow/spare_report.py --def $(SPARE_DEF) --lef $(KIT_LEFS) -o $(SPARE_REPORT) $(SPARE_ARGS)
+
 # Hold buffers of a routed block by path kind and binding mode and corner,
 # and the SRAM clock lead, each mode and corner in a session of its own. The
 # routed views are no prerequisite, since the sessions' corner and mode
@@ -397,7 +410,7 @@ ci-release:
 
 ci-layout:
 	$(MAKE) -j 1 flow ir
-	$(MAKE) -j 1 hold-sort macro-lead ci-early
+	$(MAKE) -j 1 hold-sort macro-lead spare-check ci-early
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/early
@@ -411,7 +424,7 @@ SIGNOFF_LOG := $(BUILD)/signoff/$(TOP).log
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := signoff-gate signoff-floorplan signoff-cells signoff-scan xstate reset-random lane-clocks ir \
-	signoff-clocks signoff-equiv hold-sort macro-lead signoff-macro-clocks
+	signoff-clocks signoff-equiv hold-sort macro-lead signoff-macro-clocks spare-check
 
 .PHONY: $(SIGNOFF_SCRIPTS) signoff-run signoff-scripts power-split
 
