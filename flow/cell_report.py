@@ -33,6 +33,7 @@ class ParseError(Exception):
 
 
 PHYSICAL_ONLY = r"(FILLER|TAPCELL|DECAP)"
+SPARE = re.compile(r"spare_.+_(?P<kind>[a-z]+)\d+$")
 MASTER_NAME = re.compile(r"^(?P<function>[A-Z0-9_]+?)(?P<drive>x[0-9a-z]+(?:DC)?)?_ASAP7_75t_(?P<flavour>L|R|SL)$")
 
 
@@ -106,13 +107,13 @@ def skip_group(tokens, index, opening, closing):
 
 
 def parse_instances(tokens):
-    """Master and instance count of one instance statement."""
+    """Master and the names and widths of one instance statement."""
     line = tokens[0][2]
     master = tokens[0][1]
     index = 1
     if index < len(tokens) and tokens[index][1] == "#":
         index = skip_group(tokens, index + 1, "(", ")")
-    count = 0
+    instances = []
     while True:
         if index >= len(tokens) or tokens[index][0] not in ("name", "escaped"):
             raise ParseError(f"line {line}: instance of {master} has no name")
@@ -127,17 +128,18 @@ def parse_instances(tokens):
             width = abs(int(bounds[0]) - int(bounds[2])) + 1
             index = end
         index = skip_group(tokens, index, "(", ")")
-        count += width
+        instances.append((name.lstrip("\\"), width))
         if index == len(tokens):
-            return master, count
+            return master, instances
         if tokens[index][1] != ",":
             raise ParseError(f"line {tokens[index][2]}: {tokens[index][1]!r} after instance {name}")
         index += 1
 
 
 def parse_verilog(text):
-    """{module: Counter(master)} of a structural netlist."""
+    """{module: Counter(master)} of a structural netlist, and {module: Counter((spare kind, master))}."""
     modules = {}
+    spares = {}
     current = None
     for tokens in verilog_statements(text):
         if not tokens:
@@ -152,6 +154,7 @@ def parse_verilog(text):
             if current in modules:
                 raise ParseError(f"line {line}: module {current} defined twice")
             modules[current] = Counter()
+            spares[current] = Counter()
         elif word == "endmodule" and kind == "name":
             if current is None:
                 raise ParseError(f"line {line}: endmodule without module")
@@ -163,18 +166,23 @@ def parse_verilog(text):
         elif word in KEYWORDS and kind == "name":
             raise ParseError(f"line {line}: {word!r} has no place in a gate netlist")
         elif kind in ("name", "escaped"):
-            master, count = parse_instances(tokens)
-            modules[current][master] += count
+            master, instances = parse_instances(tokens)
+            for name, width in instances:
+                spare = SPARE.match(name)
+                if spare:
+                    spares[current][(spare.group("kind"), master)] += width
+                else:
+                    modules[current][master] += width
         else:
             raise ParseError(f"line {line}: statement starting with {word!r} not understood")
     if current is not None:
         raise ParseError(f"module {current} not closed")
     if not modules:
         raise ParseError("no module found")
-    return modules
+    return modules, spares
 
 
-def flatten(modules, top):
+def flatten(modules, spares, top):
     if top is None:
         used = {master for counts in modules.values() for master in counts}
         tops = [name for name in modules if name not in used]
@@ -184,17 +192,20 @@ def flatten(modules, top):
     if top not in modules:
         raise ParseError(f"top module {top} not in the netlist")
     total = Counter()
+    total_spares = Counter()
 
     def visit(module, factor, path):
         if module in path:
             raise ParseError(f"module {module} instantiates itself")
+        for key, count in spares[module].items():
+            total_spares[key] += factor * count
         for master, count in modules[module].items():
             if master in modules:
                 visit(master, factor * count, path | {module})
             else:
                 total[master] += factor * count
     visit(top, 1, frozenset())
-    return total
+    return total, total_spares
 
 
 def parse_def(text):
@@ -203,6 +214,7 @@ def parse_def(text):
         raise ParseError("no COMPONENTS section")
     declared = int(match.group(1))
     counts = Counter()
+    spares = Counter()
     body = match.group(2)
     line = text[:match.start(2)].count("\n") + 1
     for statement in body.split(";"):
@@ -210,11 +222,16 @@ def parse_def(text):
         if words and not (words[0] == "-" and len(words) >= 3):
             raise ParseError(f"line {line}: component not understood: {' '.join(words[:4])}")
         if words:
-            counts[words[2]] += 1
+            spare = SPARE.match(words[1])
+            if spare:
+                spares[(spare.group("kind"), words[2])] += 1
+            else:
+                counts[words[2]] += 1
         line += statement.count("\n")
-    if sum(counts.values()) != declared:
-        raise ParseError(f"COMPONENTS declares {declared} but {sum(counts.values())} were read")
-    return counts
+    read = sum(counts.values()) + sum(spares.values())
+    if read != declared:
+        raise ParseError(f"COMPONENTS declares {declared} but {read} were read")
+    return counts, spares
 
 
 def read_list(path):
@@ -270,9 +287,13 @@ def main():
     macros = set(args.macro or DEFAULT_MACROS)
     text = read_text(args.design)
     is_def = re.search(r"^\s*DESIGN\s+\S+\s*;", text, re.M) is not None
-    counts = parse_def(text) if is_def else flatten(parse_verilog(text), args.top)
+    counts, spares = parse_def(text) if is_def else flatten(*parse_verilog(text), args.top)
+    spare_masters = Counter()
+    for (_, master), count in spares.items():
+        spare_masters[master] += count
 
-    unknown = sorted(m for m in counts if m not in removed and m not in allowed and m not in macros)
+    unknown = sorted(m for m in set(counts) | set(spare_masters)
+                     if m not in removed and m not in allowed and m not in macros)
     if unknown:
         raise ParseError(f"masters in no list: {', '.join(unknown[:8])}")
 
@@ -283,22 +304,38 @@ def main():
     cells = {m: n for m, n in every_cell.items() if m not in physical}
     standard = sum(cells.values())
     by_flavour = {name: sum(n for m, n in cells.items() if m.endswith(suffix)) for name, suffix in FLAVOURS}
-    bad = {m: n for m, n in every_cell.items() if m in removed}
+    bad = Counter({m: n for m, n in every_cell.items() if m in removed})
+    bad.update({m: n for m, n in spare_masters.items() if m in removed})
     slvt_share = by_flavour["SLVT"] / standard if standard else 0.0
-    passed = not bad and slvt_share <= SLVT_LIMIT and standard > 0
 
-    lines = [f"design: {args.design}", f"standard-cell instances: {standard}",
+    # Spares stay out of the logic cells and their SLVT share, but the cap
+    # is also held with them counted, since they are instances too.
+    spare_count = sum(spare_masters.values())
+    spare_slvt = sum(n for m, n in spare_masters.items() if m.endswith("_ASAP7_75t_SL"))
+    with_spares = (by_flavour["SLVT"] + spare_slvt) / (standard + spare_count) if standard else 0.0
+    passed = not bad and max(slvt_share, with_spares) <= SLVT_LIMIT and standard > 0
+
+    lines = [f"design: {args.design}", f"standard-cell instances: {standard} (logic cells, spares left out)",
              f"fillers, taps and decaps (out of the share): {sum(physical.values())}"]
     for name, _ in FLAVOURS:
         share = by_flavour[name] / standard if standard else 0.0
         lines.append(f"  {name:5} {by_flavour[name]:8} {100 * share:6.2f}%")
     lines.append(f"macro instances: {sum(n for m, n in counts.items() if m in macros)}")
-    lines.append(f"removed-master instances: {sum(bad.values())} (limit 0)")
+    kinds = Counter()
+    for (kind, _), count in spares.items():
+        kinds[kind] += count
+    lines.append(f"spare cells: {spare_count} (SLVT {spare_slvt}), by kind: "
+                 + (", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) or "none"))
+    lines.append(f"removed-master instances: {sum(bad.values())}, spares included (limit 0)")
     for master in sorted(bad):
         lines.append(f"  {master} {bad[master]}")
-    lines.append(f"SLVT share: {100 * slvt_share:.2f}% (limit {100 * SLVT_LIMIT:.0f}%)")
+    lines.append(f"SLVT share: {100 * slvt_share:.2f}% of logic cells, {100 * with_spares:.2f}% with spares "
+                 f"(limit {100 * SLVT_LIMIT:.0f}%)")
     if args.masters:
         lines += master_lines(cells)
+        lines.append(f"spare masters: {len(spare_masters)}")
+        for master in sorted(spare_masters, key=lambda m: (-spare_masters[m], m)):
+            lines.append(f"  {master:28} {spare_masters[master]:8}")
     lines.append(f"result: {'PASS' if passed else 'FAIL'}")
     report = "\n".join(lines) + "\n"
     if args.output:
