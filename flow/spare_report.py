@@ -41,7 +41,7 @@ REPEATER = re.compile(r"(BUF|INV|CKINV|HB)")
 CLOCK_GATE = re.compile(r"ICG")
 LANE = re.compile(r"gen_lane\[(\d+)\]\.u_lane\.")
 
-# regions that need spares near them, by register name; {lane} runs over the lanes
+# regions by register name, {lane} standing for each lane
 REGIONS = (
     ("lane {lane} control", r"gen_lane\[{lane}\]\.u_lane\.state"),
     ("lane {lane} counts", r"gen_lane\[{lane}\]\.u_lane\.u_counts\."),
@@ -512,7 +512,8 @@ def report(args):
         within = [(distance, group) for distance, group in near if distance <= args.reach]
         verdict = "pass" if len(within) >= REGION_GROUPS else "FAIL"
         if verdict == "FAIL":
-            problems.append(f"region {title}: {len(within)} groups within {args.reach:g} um of ({x:.1f}, {y:.1f})")
+            problems.append(f"region {title}: {len(within)} of the {REGION_GROUPS} groups needed within "
+                            f"{args.reach:g} um of ({x:.1f}, {y:.1f})")
         listed = ", ".join(f"{group} {distance:.1f}" for distance, group in near[:max(3, len(within))])
         rows.append((title, len(members), f"{x:.1f}", f"{y:.1f}", len(within), listed, verdict))
     summary += table(("region", "registers", "x", "y", "groups", "nearest groups (um)", ""), rows)
