@@ -48,6 +48,7 @@ REGIONS = (
     ("configuration and ring", r"(u_config|u_ring)\."),
 )
 REGION_GROUPS = 2
+SHOWN_FAILURES = 30
 
 
 class ReportError(Exception):
@@ -555,15 +556,17 @@ def main():
         return 1
 
     summary.append("")
-    summary += [f"FAIL {problem}" for problem in problems]
+    failures = [f"FAIL {problem}" for problem in problems]
     verdict = "FAIL" if problems else "PASS"
-    summary.append(f"spare_report: {verdict} {group_count} groups, {cell_count} spare cells"
-                   + (f", {len(problems)} problem{'s' if len(problems) > 1 else ''}" if problems else ""))
+    last = (f"spare_report: {verdict} {group_count} groups, {cell_count} spare cells"
+            + (f", {len(problems)} problem{'s' if len(problems) > 1 else ''}" if problems else ""))
     if args.output:
-        Path(args.output).write_text("\n".join(detail + summary) + "\n")
-        print("\n".join(summary).lstrip("\n"))
+        Path(args.output).write_text("\n".join(detail + summary + failures + [last]) + "\n")
+        if len(failures) > SHOWN_FAILURES:
+            failures = failures[:SHOWN_FAILURES] + [f"FAIL and {len(problems) - SHOWN_FAILURES} more in {args.output}"]
+        print("\n".join(summary + failures + [last]).lstrip("\n"))
     else:
-        print("\n".join(detail + summary))
+        print("\n".join(detail + summary + failures + [last]))
     return 0 if not problems else 1
 
 
