@@ -410,7 +410,7 @@ ci-release:
 
 ci-layout:
 	$(MAKE) -j 1 flow ir
-	$(MAKE) -j 1 hold-sort macro-lead spare-check ci-early
+	$(MAKE) -j 1 hold-sort macro-lead ci-early spare-check
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(BUILD)/signoff/early
