@@ -177,3 +177,14 @@ def test_bad_names_and_no_spares_fail(tmp_path):
                                                  for group in GROUPS for member, _ in GROUP})
     assert status == 1
     assert lines[-1].startswith("spare_report: FAIL could not run: no spare cell")
+
+
+def test_cut_def_fails(tmp_path):
+    write_lef(tmp_path / "cells.lef")
+    write_def(tmp_path / "small.def")
+    text = (tmp_path / "small.def").read_text()
+    (tmp_path / "cut.def").write_text(text[:text.index("END NETS")])
+    result = subprocess.run([sys.executable, str(SCRIPT), "--def", str(tmp_path / "cut.def"),
+                             "--lef", str(tmp_path / "cells.lef")], capture_output=True, text=True, timeout=120)
+    assert result.returncode == 1
+    assert result.stdout.splitlines()[-1].startswith("spare_report: FAIL could not run")
