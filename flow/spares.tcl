@@ -166,7 +166,7 @@ proc make_group {name row_y places} {
             continue
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+            if {[$iterm getSigType] ni {POWER GROUND} && [$iterm isInputSignal]} {
                 $iterm connect $tie_net
             }
         }
@@ -284,7 +284,58 @@ while {1} {
     }
     set distances $updated
 }
+# Each lane's control and count registers, and the configuration logic
+# beside the ring, get two groups within the reach of their centroid.
+set region_limit [expr {23.0 * $dbu}]
+set region_sums [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp {^gen_lane\[(\d+)\]\.u_lane\.state} $name -> lane]} {
+        set region "lane $lane control"
+    } elseif {[regexp {^gen_lane\[(\d+)\]\.u_lane\.u_counts\.} $name -> lane]} {
+        set region "lane $lane counts"
+    } elseif {[regexp {^(u_config|u_ring)\.} $name]} {
+        set region "configuration and ring"
+    } else {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {![dict exists $region_sums $region]} {
+        dict set region_sums $region {0 0 0}
+    }
+    lassign [dict get $region_sums $region] sx sy count
+    dict set region_sums $region [list [expr {$sx + $x}] [expr {$sy + $y}] [incr count]]
+}
+set region_groups 0
+dict for {region sums} $region_sums {
+    lassign $sums sx sy count
+    set x [expr {$sx / $count}]
+    set y [expr {$sy / $count}]
+    for {set attempt 0} {$attempt < 2} {incr attempt} {
+        set near 0
+        foreach {name centre} $groups {
+            lassign $centre cx cy
+            if {hypot($x - $cx, $y - $cy) <= $region_limit} {
+                incr near
+            }
+        }
+        if {$near >= 2} {
+            break
+        }
+        incr region_groups
+        set name [format "spare_c%02d" $region_groups]
+        set centre [place_group $name $x $y]
+        if {$centre eq {}} {
+            error "spares: no group fits near $region"
+        }
+        lappend groups $name $centre
+    }
+}
+
 global_connect
-puts [format "spares: %d groups (%d on the %.0f um grid, %d in gaps), %d cells, worst centre distance %.1f um" \
-          [expr {[llength $groups] / 2}] $grid_groups $spare_pitch $gap_groups \
+puts [format "spares: %d groups (%d on the %.0f um grid, %d in gaps, %d beside control registers), %d cells, worst centre distance %.1f um" \
+          [expr {[llength $groups] / 2}] $grid_groups $spare_pitch $gap_groups $region_groups \
           [expr {[llength $groups] / 2 * [llength $spare_kinds] / 2}] [expr {$worst / double($dbu)}]]
