@@ -1389,6 +1389,79 @@ and from 16 um below it to 40 um above it. Standard-cell
 corridors carry the bitstream and engine links, and their crossing demand is
 counted per layer at the first global route.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the layout carries spare cells, so that a later change of
+function can be made in metal and vias alone. They are not logic of the
+design: every input of a spare is held low by a tie cell of its group, and
+its output is open. They draw leakage only. A group holds these cells in one
+row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Kind
+     - Master
+     - Count and use
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - two, the design's own scan flop, never SLVT
+   * - ``nand``, ``nor``, ``inv``
+     - ``NAND2xp5``, ``NOR2xp67``, ``INVx1``
+     - two of each
+   * - ``ao``, ``aoi``, ``oai``, ``xor``
+     - ``AO22x1``, ``AOI21xp5``, ``OAI21xp5``, ``XOR2xp5``
+     - one of each (the library has no mux cell, so ``AO22`` serves)
+   * - ``buf``
+     - ``BUFx4``
+     - two, for long new nets
+   * - ``delay``
+     - ``HB1xp67``
+     - one, for hold on a new path
+   * - ``tie``
+     - ``TIELOx1``
+     - one, holding every input of the group low, clock, scan-in and scan
+       enable included
+
+The gates take the threshold flavour that is most common among the
+combinational cells within about 20 um, so a reused gate is as fast as the
+logic that it joins. Instances are named ``spare_<group>_<kind><n>`` (for
+example ``spare_r03c07_nand1``), and scripts and the sign-off configuration
+find them by that pattern. The gates and tie cells are held against repair.
+The flops are not, because a held flop stops the clock tree builder; they
+have no timing arcs to repair, since their clocks are tied. Spares are in no
+scan chain and on no clock tree in the base.
+
+A change should find a spare of each kind within 25 um of any standard-cell
+site, which keeps a new gate's wire to a few picoseconds at SS. On a square
+grid of pitch p the farthest point from the grid lies at the middle of a
+square, p / sqrt(2) from its corners. A group spans about 7 um of one row, so
+its cells lie within 3.5 um of its centre, and
+
+.. code-block:: text
+
+   p / sqrt(2) + 3.5 um <= 25 um   gives   p <= 30.4 um
+
+We use a 30 um grid. ``flow/spares.tcl`` runs in placement after global
+placement and before legalization. It puts a group at each grid point that
+has rows within half a pitch, in the free sites of the nearest row that fit
+the whole group, and fixes it there, so that legalization and every later step
+work around it. Macros leave rows without a grid point nearby, so the script
+then samples every fourth row at 1 um and adds a group at the point farthest
+from any group centre until every point lies within 21.5 um of one (25 um
+less the group's half width). Last, each lane's control and count registers
+and the configuration logic beside the ring get two groups within reach of
+their centroid, because a change of function most often lands there.
+
+``flow/spare_report.py`` (``make spare-check``, in CI on the routed DEF)
+reports each group's place, contents and distance to the nearest register of
+each clock and gated branch, and the worst distance from a standard-cell site
+to a spare of each kind. It fails when that distance passes 25 um, when a
+region has fewer than two groups, and, with ``--eco``, when a spare has some
+inputs tied and some not.
+
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
