@@ -349,6 +349,8 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl model tb tests sim
 ECO_JOINS ?=
+# cases that the patched model writes, too long to keep as patches
+ECO_CASES := counts_off counts_off_short
 ECO_SOURCE_INPUTS := design.json flow/eco_source.py $(ECO_PATCHES) \
 	$(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*'))
 
@@ -363,6 +365,7 @@ $(ECO_DIR)/source.sha256: $(if $(ECO_SOURCE_READY),,FORCE)
 $(ECO_SRC)/design.json $(ECO_SRC)/files.f &: $(ECO_DIR)/source.sha256
 	$(PYTHON) flow/eco_source.py --copy $(ECO_COPIED) --patches $(ECO_PATCHES) --design design.json --out $(ECO_SRC) \
 		$(addprefix --join ,$(ECO_JOINS))
+	cd $(ECO_SRC) && $(PYTHON) -m model.gen_cases $(ECO_CASES)
 
 ECO_RTL_FILES := $(ECO_SRC)/files.f
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
