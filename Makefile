@@ -348,7 +348,8 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl model tb tests sim
-ECO_JOINS ?=
+# The counts-off tests join two of the sign-off bench's runs.
+ECO_JOINS ?= vp9_tiles=counts_off reset_core,reset_ports=counts_off_reset
 # cases that the patched model writes, too long to keep as patches
 ECO_CASES := counts_off counts_off_short
 ECO_SOURCE_INPUTS := design.json flow/eco_source.py $(ECO_PATCHES) \
