@@ -494,6 +494,56 @@ core applies a configuration as follows.
 The committed configuration cannot be read back. ``ring_out`` only shows the
 chain.
 
+VP9 counts off (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 gives R0 bit 6 a meaning in the ECO 2 layout. The base layout keeps it
+reserved, as the table above says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Register
+     - Bits
+     - Meaning (ECO 2 layout)
+   * - R0 mode
+     - 6
+     - VP9 counts off: the frame counts nothing, and its merge adapts no
+       class
+
+A VP9 stream coded with frame-parallel decoding or error resilience does no
+backward adaptation, so its counts are never used. In a VP9 frame with bit 6
+set, VP9 bools and count-only bools change no count. The lane codes and
+returns every bool as it would with the bit clear, so ``rsp_symbol`` and
+``bs_out`` do not change, but for these requests it writes back no CDF row
+and does not access its count macro. The counts stay as the frame's first
+tile start cleared them.
+
+The frame-end merge of such a frame adapts no class, whatever bits 2 to 5
+say. Every probability comes back as ``{cur, cur}``, with zeros in fields 4
+to 13 and fields 14 and 15 as loaded, so the frame context keeps the
+probabilities that the frame header set. Take the coefficient probability
+loaded as ``0x80C8`` (saved 128, current 200) from the example above, coded
+with 12 zeros and 12 ones. With bits 2 and 6 set it comes back as ``0xC8C8``.
+With bit 2 alone it comes back as ``0x8080``, and merging zero counts would
+also give ``0x8080`` because the merge starts from the saved probability.
+
+Like the rest of the mode byte, the bit takes effect for the next frame. The
+engine latches it when it accepts the frame's first tile start. Each lane
+takes the engine's copy when its own first load pass of the frame begins and
+keeps it for its later tiles of the frame. A lane never takes the bit from
+the applied configuration, which may already be the next frame's. So a mode
+byte applied while the previous frame merges acts on the next frame only,
+and a lane that starts a frame after software has applied the next frame's
+mode byte still counts as the frame does. A lane that sits out a frame takes
+the bit of the next frame it codes.
+
+The core reset clears the bit with the rest of the mode byte, and the
+committed configuration then comes back as for any core reset. A ring reset
+clears the chain, so the bit is 0 in a later commit that shifts nothing new,
+but the core keeps the bit that it applied last. AV1 frames ignore the bit.
+
 Resets
 ------
 

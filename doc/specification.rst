@@ -681,6 +681,75 @@ the frame header, and the frame counts 12 zeros and 12 ones. Then
 ``new`` = (128 * 144 + 128 * 112 + 128) >> 8 = 128. Merging from the current
 200 would give 169, which is wrong.
 
+VP9 counts off (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 gives R0 bit 6 the meaning "VP9 counts off" (interface specification,
+section VP9 counts off (ECO 2)). The base RTL keeps the bit reserved. The
+change is a patch in eco/ that make applies to a copy of the sources, and it
+sits at register boundaries so that spare cells can carry it in a metal-only
+change. The ring and the core already pass the whole mode byte, but nothing
+reads bit 6 in the base, so synthesis keeps none of the registers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 28 18
+
+   * - Register
+     - Instance
+     - Clock
+     - Loads
+     - Reset
+   * - ``committed[6]``
+     - ``u_ring``
+     - ``ring_clk``
+     - at the ring's copy of the chain
+     - none, as for the other committed bits
+   * - ``cfg_mode[6]``
+     - ``u_config``
+     - ``clk``
+     - when the core captures the committed bus
+     - core reset, to 0
+   * - ``frame_mode[6]``
+     - ``u_engine``
+     - ``clk``
+     - when the engine accepts the frame's first tile start
+     - core reset, to 0
+   * - ``counts_off``
+     - ``gen_lane[n].u_lane``, one per lane
+     - lane clock
+     - in every cycle of ``START_LOAD`` of a first tile
+     - core reset, to 0
+
+The engine loads its frame copy of bits 5:2 as 0 when ``cfg_mode[6]`` is set,
+in the same cycle that it latches the rest of the mode byte. Every field of
+the merge then finds its class disabled and takes ``{cur, cur}``, which is the
+path that a disabled class already takes, so the merge itself does not change.
+It still gathers the lanes' counts, which are all zero.
+
+The lane gates the ``in_row`` and ``counts`` bits of its head decode with
+``counts_off``. A VP9 bool then carries no update, so S4 writes back no row,
+the forwarding compares and the bank-busy check never see it, and the count
+unit gets neither a word read in S1 nor an update in S3. The bool still reads
+its row in S1 for its probability, so coding is unchanged.
+
+The lane takes ``frame_counts_off`` (the engine's ``frame_mode[6]``) in
+``START_LOAD``. It reaches that state only after the engine has accepted its
+tile start, so for a first tile the engine has already latched this frame's
+mode byte. A later VP9 tile of the frame passes ``START_LOAD`` with
+``first_tile`` low and keeps the copy. Two other places were rejected. The
+lane's tile start can leave its queue while the engine still merges the
+previous frame, and it then waits in ``START_REQUEST``, so a copy taken there
+would be the previous frame's. ``cfg_mode[6]`` can already hold the next
+frame's byte when a lane starts the frame late. Either way a lane could count
+nothing in a frame whose merge needs its counts. The testbench tests both
+cases (tests ``counts_off`` and ``counts_off_reset``).
+
+``frame_counts_off`` runs from the engine to every lane, but it changes only
+when a frame begins, and a lane samples it at least one cycle later and again
+in every cycle of its load pass, so a full cycle is enough and no timing
+exception is needed.
+
 Configuration ring
 ------------------
 
