@@ -257,9 +257,10 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS := 0.952
 BENCH_KIT_MODEL := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_MODELS := sim/sram_backdoor.sv sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
+BENCH_TB_DIR ?= tb
+BENCH_MODELS ?= sim/sram_backdoor.sv sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
 BENCH_SOURCES := $(shell sed -e 's/[#].*//' -e 's|//.*||' $(RTL_FILES)) $(BENCH_MODELS) \
-	$(BENCH_DIR)/asap7_seq_lvt.v tb/pyrrhotite_ec_tb.sv
+	$(BENCH_DIR)/asap7_seq_lvt.v $(BENCH_TB_DIR)/pyrrhotite_ec_tb.sv
 VERILATE := verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	--x-initial unique --x-assign unique
 RESET_SEEDS ?= 1 2 3 4 5 6 7 8
@@ -290,7 +291,7 @@ $(BENCH_DIR)/plain/bench: $(BENCH_SOURCES)
 	$(VERILATE) --top-module pyrrhotite_ec_tb --Mdir $(@D) -o bench $^ > $(BENCH_DIR)/plain.log 2>&1 \
 		|| { tail -n 20 $(BENCH_DIR)/plain.log; exit 1; }
 
-$(BENCH_DIR)/probe/bench: $(BENCH_SOURCES) tb/pyrrhotite_ec_probe_tb.sv tb/macro_clock_check.sv
+$(BENCH_DIR)/probe/bench: $(BENCH_SOURCES) $(BENCH_TB_DIR)/pyrrhotite_ec_probe_tb.sv $(BENCH_TB_DIR)/macro_clock_check.sv
 	$(VERILATE) --top-module pyrrhotite_ec_probe_tb --Mdir $(@D) -o bench $^ > $(BENCH_DIR)/probe.log 2>&1 \
 		|| { tail -n 20 $(BENCH_DIR)/probe.log; exit 1; }
 
@@ -377,6 +378,52 @@ ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
 $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_FILES) FORCE
 	$(MAKE) --no-print-directory synth RTL_FILES=$(ECO_RTL_FILES) SYNTH_DIR=$(ECO_SYNTH_DIR)
 endif
+
+# The bench targets on the patched copy, built in the ECO's build folder
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+ECO_BENCH_MODELS := $(addprefix $(ECO_SRC)/sim/,sram_backdoor.sv fakeram_256x64.sv fakeram7_256x256.sv)
+ECO_BENCH_MAKE = $(MAKE) -j 1 --no-print-directory BENCH_DIR=$(ECO_BENCH_DIR) RTL_FILES=$(ECO_RTL_FILES) \
+	BENCH_TB_DIR=$(ECO_SRC)/tb BENCH_MODELS="$(ECO_BENCH_MODELS)"
+ECO_CONFIG := signoff/$(TOP)_eco2.toml
+
+.PHONY: eco-function eco-reset-random eco-lane-clocks eco-mutants
+
+eco-reset-random eco-lane-clocks: eco-%: eco-source
+	$(ECO_BENCH_MAKE) $*
+
+# The ECO's function: model tests on the patched copy, the sign-off's
+# function checks on it, and the bench runs that the sign-off list cannot hold
+eco-function: eco-source
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests
+	signoff run $(ECO_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco2-function
+	$(MAKE) --no-print-directory eco-reset-random eco-lane-clocks
+
+# Hand-made mutants of the counts-off logic on the patched copy, each built
+# alone and run against the tests that must catch it (about fifteen minutes,
+# outside CI). The target fails when a mutant passes every test.
+ECO_MUTANTS_DIR := $(ECO_DIR)/mutants
+ECO_MUTANTS ?= counts_never_set in_row_ungated counts_ungated merge_unmasked lane_takes_ring_bit taken_at_tile_start
+ECO_MUTANT_TESTS ?= counts_off counts_off_reset vp9_tiles vp9_merge
+
+eco-mutants: eco-source
+	@survivors=""; \
+	for mutant in $(ECO_MUTANTS); do \
+		dir=$(ECO_MUTANTS_DIR)/$$mutant; \
+		$(PYTHON) flow/eco_mutants.py --source $(ECO_SRC) --mutant $$mutant --out $$dir || exit 1; \
+		$(MAKE) -j 1 --no-print-directory BENCH_DIR=$$dir/bench RTL_FILES=$$dir/files.f BENCH_TB_DIR=$(ECO_SRC)/tb \
+			BENCH_MODELS="$(ECO_BENCH_MODELS)" $$dir/bench/plain/bench > $$dir/build.log 2>&1 \
+			|| { tail -n 20 $$dir/build.log; exit 1; }; \
+		caught=""; \
+		for test in $(ECO_MUTANT_TESTS); do \
+			log=$$dir/$$test.log; \
+			$$dir/bench/plain/bench +test=$$test +cases=$(ECO_SRC)/tests/cases +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+			if [ $$? -ne 0 ] || grep -q "BENCH FAIL" $$log || ! grep -q "^BENCH PASS" $$log; then caught="$$caught $$test"; fi; \
+		done; \
+		echo "mutant $$mutant caught by:$${caught:- none}"; \
+		[ -n "$$caught" ] || survivors="$$survivors $$mutant"; \
+	done; \
+	echo "eco-mutants survivors:$${survivors:- none}"; \
+	test -z "$$survivors"
 
 # Continuous integration: model tests and the cell list; then two lanes side
 # by side, the function checks and the flow, with the early sign-off of the
