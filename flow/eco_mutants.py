@@ -11,11 +11,17 @@ MUTANTS = {
     "counts_never_set": [
         ("ec_lane.sv", "counts_off <= frame_counts_off;", "counts_off <= 1'b0;")],
     "in_row_ungated": [
-        ("ec_lane.sv", "head_bool && vp9 && !counts_off && !head_high_row;", "head_bool && vp9 && !head_high_row;")],
+        ("ec_lane.sv", "stage[1].in_row <= 1'b0;", "stage[1].in_row <= stage[0].in_row;")],
     "counts_ungated": [
-        ("ec_lane.sv", "head_bool && vp9 && !counts_off && head_high_row;", "head_bool && vp9 && head_high_row;")],
+        ("ec_lane.sv", "stage[1].counts <= 1'b0;", "stage[1].counts <= stage[0].counts;")],
+    "update_ungated": [
+        ("ec_lane.sv", "stage[1].update <= stage[0].adapt;", "stage[1].update <= stage[0].update;")],
     "merge_unmasked": [
-        ("ec_engine.sv", "frame_mode[5:2] <= 4'b0000;", "frame_mode[5:2] <= cfg_mode[5:2];")],
+        ("ec_config.sv", "committed[5:2] & {4{!committed[6]}}", "committed[5:2]")],
+    # the engine's bit follows the applied byte through the frame as well
+    "engine_bit_unheld": [
+        ("ec_engine.sv", "if (frame_state == LOADED) begin\n        frame_mode[6] <= cfg_mode[6];",
+         "if (1'b1) begin\n        frame_mode[6] <= cfg_mode[6];")],
     "lane_takes_ring_bit": [
         ("ec_lane.sv", "counts_off <= frame_counts_off;", "counts_off <= cfg_mode[6];")],
     # the engine's copy when the lane takes a first tile start from its queue
