@@ -713,7 +713,8 @@ reads bit 6 in the base, so synthesis keeps none of the registers below.
    * - ``frame_mode[6]``
      - ``u_engine``
      - ``clk``
-     - when the engine accepts the frame's first tile start
+     - in every cycle of ``LOADED``, so last when the engine accepts the
+       frame's first tile start
      - core reset, to 0
    * - ``counts_off``
      - ``gen_lane[n].u_lane``, one per lane
@@ -721,17 +722,31 @@ reads bit 6 in the base, so synthesis keeps none of the registers below.
      - in every cycle of ``START_LOAD`` of a first tile
      - core reset, to 0
 
-The engine loads its frame copy of bits 5:2 as 0 when ``cfg_mode[6]`` is set,
-in the same cycle that it latches the rest of the mode byte. Every field of
+The core's ``cfg_mode`` takes bits 5:2 as 0 when committed bit 6 is set, so
+the engine's frame copy of a counts-off byte enables no class. Every field of
 the merge then finds its class disabled and takes ``{cur, cur}``, which is the
 path that a disabled class already takes, so the merge itself does not change.
-It still gathers the lanes' counts, which are all zero.
+It still gathers the lanes' counts, which are all zero. The mask sits at the
+core's capture of the committed bus, a crossing from the ring that the
+timing does not constrain, and away from the frame-begin logic, whose paths
+have little slack.
 
-The lane gates the ``in_row`` and ``counts`` bits of its head decode with
-``counts_off``. A VP9 bool then carries no update, so S4 writes back no row,
-the forwarding compares and the bank-busy check never see it, and the count
-unit gets neither a word read in S1 nor an update in S3. The bool still reads
-its row in S1 for its probability, so coding is unchanged.
+The engine's bit 6 follows ``cfg_mode[6]`` while the engine waits for a
+frame (state ``LOADED``) and holds from the frame's first accepted tile start
+to the frame's end. Its last load is therefore the one in the cycle that
+begins the frame, as for the other bits, but its own load condition is a
+state decode, again off the frame-begin paths. No lane reads it before its
+frame has begun.
+
+With ``counts_off`` set, an op leaves S0 without its ``in_row`` and
+``counts`` bits, and its ``update`` bit keeps only the AV1 adaptation. A VP9
+bool then carries no update from S1 on, so S4 writes back no row, the
+forwarding compares and the bank-busy check never see it, and the count unit
+gets neither a word read in S1 nor an update in S3. The bool still reads its
+row in S1 for its probability, so coding is unchanged. The bit changes only in
+a tile-start load, when every stage is empty, so it makes no difference
+whether it acts at S0 or S1. Acting at S1 keeps the new gates off the request
+paths into S0, which start at the ports.
 
 The lane takes ``frame_counts_off`` (the engine's ``frame_mode[6]``) in
 ``START_LOAD``. It reaches that state only after the engine has accepted its
@@ -745,10 +760,9 @@ frame's byte when a lane starts the frame late. Either way a lane could count
 nothing in a frame whose merge needs its counts. The testbench tests both
 cases (tests ``counts_off`` and ``counts_off_reset``).
 
-``frame_counts_off`` runs from the engine to every lane, but it changes only
-when a frame begins, and a lane samples it at least one cycle later and again
-in every cycle of its load pass, so a full cycle is enough and no timing
-exception is needed.
+``frame_counts_off`` runs from the engine to every lane. It changes only
+while the engine waits for a frame, and a lane samples it in every cycle of
+its load pass, so a full cycle is enough and no timing exception is needed.
 
 Configuration ring
 ------------------
