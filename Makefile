@@ -374,6 +374,30 @@ $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_FILES) FORCE
 	$(MAKE) --no-print-directory synth RTL_FILES=$(ECO_RTL_FILES) SYNTH_DIR=$(ECO_SYNTH_DIR)
 endif
 
+# ECO 2's new logic on the spare kinds over the base's routed netlist: the
+# changed cones, patch.json for the layout, and the routed netlist with the
+# patch applied, which must prove equal to the patched RTL.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH_INPUTS := $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).v flow/eco_patch.py \
+	$(LIB_DIR)/dont_use.txt
+
+.PHONY: eco-patch
+
+eco-patch: $(ECO_PATCH_DIR)/patch.json
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_PATCH_DIR)/patched.v RTL_FILES=$(ECO_RTL_FILES) \
+		SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_PATCH_DIR)/equiv
+
+$(ECO_PATCH_DIR)/inputs.sha256: $(ECO_PATCH_INPUTS) FORCE
+	$(call stage_stamp,$(ECO_PATCH_INPUTS))
+
+$(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/patched.v &: $(ECO_PATCH_DIR)/inputs.sha256
+	@rm -f $(ECO_PATCH_DIR)/patch.json
+	$(PYTHON) flow/eco_patch.py --base $(SYNTH_DIR)/$(TOP).v --patched $(ECO_SYNTH_DIR)/$(TOP).v \
+		--routed $(FINAL_DIR)/$(TOP).v --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
+		--liberty $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib --out $(ECO_PATCH_DIR) \
+		> $(ECO_PATCH_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_PATCH_DIR)/patch.log; exit 1; }
+	@cat $(ECO_PATCH_DIR)/patch.log
+
 # Continuous integration: model tests and the cell list; then two lanes side
 # by side, the function checks and the flow, with the early sign-off of the
 # placed block after the flow. The lanes take the cell list as built, since
