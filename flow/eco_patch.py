@@ -14,6 +14,7 @@ from pathlib import Path
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+EXAMPLES = []
 TIE = re.compile(r"^TIE(HI|LO)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -272,7 +273,11 @@ class Design:
     # random simulation, leaves keyed by name so that netlists share them
     def leaf(self, key):
         digest = hashlib.sha256(f"{self.seed}:{key}".encode()).digest()
-        return random.Random(digest).getrandbits(WIDTH)
+        value = random.Random(digest).getrandbits(WIDTH)
+        for bit, example in enumerate(EXAMPLES):
+            if key in example:
+                value = value & ~(1 << bit) | example[key] << bit
+        return value
 
     def evaluate(self, name):
         master, pins = self.instances[name]
@@ -463,7 +468,8 @@ def split_patterns(signatures, on, off):
 # the patch on the routed netlist
 
 class Patch:
-    def __init__(self, routed, patched, tables, prefix):
+    def __init__(self, routed, patched, tables, prefix, spare):
+        self.spare = spare
         self.routed = routed
         self.patched = patched
         self.tables = tables
@@ -490,6 +496,8 @@ class Patch:
             value = self.routed.value(net)
             name = source[0]
             master = self.routed.instances[name][0] if name != "port" else ""
+            if name.startswith(self.spare) or (value in (0, MASK) and not TIE.match(master)):
+                continue
             if re.match(r"^(BUF|HB\d|CKBUF)", master):
                 buffered.append((value, net))
                 continue
@@ -560,7 +568,14 @@ class Patch:
         the patterns where it must be 1 and where it must be 0. Where no tree of
         three cells serves, a NAND or NOR of two pool nets joins the pool."""
         values = {net: self.routed.value(net) for net in pool}
-        best = self.search(on, off, list(pool), values, {}, most)
+        pool = list(pool)
+        for first, second in itertools.combinations(list(pool), 2):
+            for kind in ("nand", "nor", "xor"):
+                found = self.known(kind_function(kind, [values[first], values[second]], MASK))
+                if found is not None and found not in values and len(pool) < 16:
+                    values[found] = self.routed.value(found)
+                    pool.append(found)
+        best = self.search(on, off, pool, values, {}, most)
         if best is not None:
             return best
         extra = {}
@@ -736,50 +751,102 @@ def clock_like(register, patched, routed, support):
     return min(candidates)[5]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", required=True, help="synthesized netlist of the base RTL")
-    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--routed", required=True, help="routed netlist of the base")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--out", required=True, help="output folder")
-    parser.add_argument("--prefix", default="eco2_")
-    parser.add_argument("--scan-ports", nargs="*", default=["scan_out"])
-    parser.add_argument("--scan-enable", default="scan_en")
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--depth", type=int, default=5, help="levels before a changed endpoint searched for a gate to patch")
-    args = parser.parse_args()
-    out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    started = time.time()
+def cone_text(design, nets, module, names):
+    """A module of the cones of some nets, their cut points as inputs named by key."""
+    cells = []
+    inner = set()
+    leaves = {}
+    seen = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        source = design.driver.get(net)
+        if source is None:
+            leaves[net] = f"open:{net}"
+            continue
+        name, pin = source
+        if name == "port":
+            leaves[net] = f"port:{pin}"
+            continue
+        master, pins = design.instances[name]
+        if TIE.match(master):
+            leaves[net] = "1'b1" if master.startswith("TIEHI") else "1'b0"
+            continue
+        if design.boundary(name):
+            leaves[net] = f"{name}/{pin}"
+            continue
+        cells.append(name)
+        for p, n in pins.items():
+            if design.output(master, p):
+                inner.add(n)
+            else:
+                stack.append(n)
 
-    def note(text):
-        print(f"eco_patch: {text} ({time.time() - started:.0f} s)", flush=True)
+    def signal(net):
+        if net in inner:
+            return "w_" + re.sub(r"\W", "_", net)
+        key = leaves[net]
+        if key.startswith("1'b"):
+            return key
+        return names.setdefault(key, f"leaf_{len(names)}")
 
-    directions = read_directions(args.lef)
-    evaluators, sequential = read_liberty(args.liberty)
-    for kind, (master, _, _) in list(KINDS.items()) + [("flop", FLOP)]:
-        if master + FLAVOUR not in directions:
-            fail(f"no LEF for the spare master {master}{FLAVOUR}")
+    lines = [f"  wire {signal(net)};" for net in sorted(inner)]
+    for index, name in enumerate(sorted(cells)):
+        master, pins = design.instances[name]
+        lines.append(f"  {master} c_{index} (" + ", ".join(f".{p}({signal(n)})" for p, n in pins.items()) + ");")
+    lines += [f"  assign point_{index} = {signal(net)};" for index, net in enumerate(nets)]
+    return lines
 
-    # changed cones
-    base = Design(args.base, directions, evaluators, sequential, args.seed)
-    patched = Design(args.patched, directions, evaluators, sequential, args.seed)
-    for design in (base, patched):
-        design.values[args.scan_enable] = 0
-    note(f"read {len(base.instances)} and {len(patched.instances)} synthesized instances")
-    changed, added, lost, restructured = compare_cones(base, patched, args.scan_ports)
-    if lost:
-        fail(f"the patch loses registers or macros, such as {lost[:3]}")
-    new_registers = [name for name in added if name in patched.registers()]
-    if len(new_registers) != len(added):
-        fail(f"the patch adds boundary cells that are no registers: {sorted(set(added) - set(new_registers))[:3]}")
-    note(f"{len(changed)} endpoints changed, {len(new_registers)} new registers, "
-         f"{restructured} restructured with the same function")
 
+def prove(patched, routed, points, liberty, folder):
+    """Prove the patched cones equal to the patched netlist's, with registers
+    as cut points; a counterexample comes back as values of the cut points."""
+    import subprocess
+    folder.mkdir(parents=True, exist_ok=True)
+    names = {}
+    golden = [pin if name == "port" else patched.instances[name][1][pin] for name, pin in points]
+    candidate = [pin if name == "port" else routed.instances[name][1][pin] for name, pin in points]
+    bodies = [("golden", cone_text(patched, golden, "golden", names)), ("candidate", cone_text(routed, candidate, "candidate", names))]
+    inputs = list(names.values())
+    outputs = [f"point_{index}" for index in range(len(points))]
+    text = []
+    for module, lines in bodies:
+        text.append(f"module {module} ({', '.join(inputs + outputs)});")
+        text += [f"  input {name};" for name in inputs] + [f"  output {name};" for name in outputs] + lines + ["endmodule"]
+    (folder / "cones.v").write_text("\n".join(text) + "\n")
+    held = names.get("port:scan_en")
+    script = [f"read_liberty -ignore_miss_func {lib}" for lib in liberty]
+    script += ["read_verilog cones.v", "hierarchy -check", "flatten", "techmap", "opt -fast",
+               "miter -equiv -flatten -make_outputs golden candidate miter", "hierarchy -top miter",
+               "sat -prove trigger 0 -show-inputs" + (f" -set in_{held} 0" if held else "") + " miter"]
+    (folder / "cones.ys").write_text("\n".join(script) + "\n")
+    result = subprocess.run(["yosys", "-s", "cones.ys"], cwd=folder, capture_output=True, text=True)
+    (folder / "cones.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        fail(f"the proof of the cones did not run, see {folder}/cones.log")
+    if "SAT proof finished - no model found: SUCCESS!" in result.stdout:
+        return None
+    if "SAT proof finished - model found: FAIL!" not in result.stdout:
+        fail(f"the proof of the cones gave no verdict, see {folder}/cones.log")
+    values = {}
+    for line in result.stdout.splitlines():
+        match = re.match(r"^\s+\\in_(leaf_\d+)\s+\S+\s+\S+\s+([01])$", line)
+        if match:
+            values[match.group(1)] = int(match.group(2))
+    keys = {name: key for key, name in names.items()}
+    example = {keys[name]: value for name, value in values.items()}
+    if not example:
+        fail(f"the proof of the cones failed without a counterexample, see {folder}/cones.log")
+    return example
+
+
+def attempt(args, base, patched, changed, new_registers, note, library, tables):
+    """The patch over a fresh read of the routed netlist."""
     # the routed netlist, with the new registers as fresh cut points
-    routed = Design(args.routed, directions, evaluators, sequential, args.seed)
+    routed = Design(args.routed, *library, args.seed)
     routed.values[args.scan_enable] = 0
     note(f"read {len(routed.instances)} routed instances")
     missing = sorted(name for name in base.instances if base.boundary(name) and name not in routed.instances)
@@ -793,10 +860,11 @@ def main():
         if routed.value(routed.instances[name][1][pin]) != old:
             fail(f"the routed netlist differs from the base at {point}")
 
-    patch = Patch(routed, patched, Tables(), args.prefix)
+    patch = Patch(routed, patched, tables, args.prefix, args.spare_prefix)
     patch.build_index()
     note(f"{len(patch.index)} routed signatures")
-    ties = [pins.get("L") for name, (master, pins) in routed.instances.items() if master.startswith("TIELO")]
+    ties = [pins.get("L") for name, (master, pins) in routed.instances.items()
+            if master.startswith("TIELO") and not name.startswith(args.spare_prefix)]
     tie = next((net for net in ties if net), None)
     for register in new_registers:
         qn = patch.new_net()
@@ -901,36 +969,79 @@ def main():
         if not now:
             fail(f"patching {net} fixed no endpoint")
 
-    # a second set of patterns over the whole patch
-    check = {}
-    for design in (patched, routed):
-        design.seed = args.seed + 1000
-        design.values = {args.scan_enable: 0}
     affected = set(targets)
     for move in patch.moves:
         affected |= patch.fanout(move["new_net"])[1] or set()
-    mismatches = []
-    for endpoint in sorted(affected):
-        name, pin = endpoint
-        if name == "port":
-            want = patched.value(pin)
-        elif name in patched.instances:
-            want = patched.value(patched.instances[name][1][pin])
-        else:
-            continue
-        if routed.value(patch.endpoint_net(endpoint)) != want:
-            mismatches.append(f"{name}/{pin}")
-    for register in new_registers:
-        if routed.value(routed.instances[register][1]["D"]) != patched.value(patched.instances[register][1]["D"]):
-            mismatches.append(f"{register}/D")
-    check = {"endpoints": len(affected) + len(new_registers), "patterns": WIDTH, "mismatches": mismatches}
-    note(f"second pattern set: {len(mismatches)} of {check['endpoints']} endpoints differ")
+    points = [(name, pin) for name, pin in sorted(affected) if name == "port" or name in patched.instances]
+    points += [(register, "D") for register in new_registers]
+    return patch, routed, rounds, points
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", required=True, help="synthesized netlist of the base RTL")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--routed", required=True, help="routed netlist of the base")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--prefix", default="eco2_")
+    parser.add_argument("--scan-ports", nargs="*", default=["scan_out"])
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--spare-prefix", default="spare_", help="spare cells, whose nets the patch never takes")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--attempts", type=int, default=8)
+    parser.add_argument("--depth", type=int, default=5, help="levels before a changed endpoint searched for a gate to patch")
+    args = parser.parse_args()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    started = time.time()
+
+    def note(text):
+        print(f"eco_patch: {text} ({time.time() - started:.0f} s)", flush=True)
+
+    directions = read_directions(args.lef)
+    evaluators, sequential = read_liberty(args.liberty)
+    for kind, (master, _, _) in list(KINDS.items()) + [("flop", FLOP)]:
+        if master + FLAVOUR not in directions:
+            fail(f"no LEF for the spare master {master}{FLAVOUR}")
+
+    # changed cones
+    base = Design(args.base, directions, evaluators, sequential, args.seed)
+    patched = Design(args.patched, directions, evaluators, sequential, args.seed)
+    for design in (base, patched):
+        design.values[args.scan_enable] = 0
+    note(f"read {len(base.instances)} and {len(patched.instances)} synthesized instances")
+    changed, added, lost, restructured = compare_cones(base, patched, args.scan_ports)
+    if lost:
+        fail(f"the patch loses registers or macros, such as {lost[:3]}")
+    new_registers = [name for name in added if name in patched.registers()]
+    if len(new_registers) != len(added):
+        fail(f"the patch adds boundary cells that are no registers: {sorted(set(added) - set(new_registers))[:3]}")
+    note(f"{len(changed)} endpoints changed, {len(new_registers)} new registers, "
+         f"{restructured} restructured with the same function")
+
+    tables = Tables()
+    # Patterns alone can take two rare nets for equal, so every patch is proved
+    # on its cones, and a counterexample joins the patterns for the next try.
+    for attempt_number in range(1, args.attempts + 1):
+        for design in (base, patched):
+            design.values = {args.scan_enable: 0}
+        patch, routed, rounds, points = attempt(args, base, patched, changed, new_registers, note,
+                                                (directions, evaluators, sequential), tables)
+        example = prove(patched, routed, points, args.liberty, out / "proof")
+        if example is None:
+            break
+        EXAMPLES.append(example)
+        note(f"attempt {attempt_number}: the cones differ on a counterexample, which joins the patterns")
+    else:
+        fail(f"no proved patch after {args.attempts} attempts")
+    check = {"endpoints": len(points), "attempts": attempt_number, "result": "proved"}
+    note(f"patch proved on {len(points)} endpoints in attempt {attempt_number}")
 
     write_outputs(args, out, patch, changed, new_registers, restructured, rounds, check, routed)
     write_netlist(Path(args.routed), out / "patched.v", patch, routed)
     note(f"wrote {out}")
-    if mismatches:
-        fail(f"the patch differs from the patched netlist at {mismatches[:3]}")
 
 
 def table(header, rows):
@@ -982,8 +1093,8 @@ def write_outputs(args, out, patch, changed, new_registers, restructured, rounds
                           [[m["instance"], m["pin"], m["old_net"], m["new_net"]] for m in patch.moves])
     lines += [""] + table(["patched net", "new net", "cells", "endpoints fixed"],
                           [[r["net"], r["new_net"], r["cells"], len(r["fixed"])] for r in rounds])
-    lines += ["", f"Second pattern set ({check['patterns']} patterns): {len(check['mismatches'])} of "
-              f"{check['endpoints']} endpoints differ from the patched netlist."]
+    lines += ["", f"The patched cones of {check['endpoints']} endpoints were proved equal to the patched "
+              f"synthesized netlist's in attempt {check['attempts']}."]
     (out / "patch.rpt").write_text("\n".join(lines) + "\n")
 
 
