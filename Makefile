@@ -390,8 +390,10 @@ eco-patch: $(ECO_PATCH_DIR)/patch.json
 $(ECO_PATCH_DIR)/inputs.sha256: $(ECO_PATCH_INPUTS) FORCE
 	$(call stage_stamp,$(ECO_PATCH_INPUTS))
 
-$(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/patched.v &: $(ECO_PATCH_DIR)/inputs.sha256
-	@rm -f $(ECO_PATCH_DIR)/patch.json
+# patched.v is left out of the targets, so that the equivalence run below,
+# with the ECO's synthesis folder in SYNTH_DIR, takes it as built.
+$(ECO_PATCH_DIR)/patch.json: $(ECO_PATCH_DIR)/inputs.sha256
+	@rm -f $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/patched.v
 	$(PYTHON) flow/eco_patch.py --base $(SYNTH_DIR)/$(TOP).v --patched $(ECO_SYNTH_DIR)/$(TOP).v \
 		--routed $(FINAL_DIR)/$(TOP).v --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
 		--liberty $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib --out $(ECO_PATCH_DIR) \
