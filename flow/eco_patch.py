@@ -751,7 +751,7 @@ def clock_like(register, patched, routed, support):
     return min(candidates)[5]
 
 
-def cone_text(design, nets, module, names):
+def cone_text(design, nets, names):
     """A module of the cones of some nets, their cut points as inputs named by key."""
     cells = []
     inner = set()
@@ -809,7 +809,7 @@ def prove(patched, routed, points, liberty, folder):
     names = {}
     golden = [pin if name == "port" else patched.instances[name][1][pin] for name, pin in points]
     candidate = [pin if name == "port" else routed.instances[name][1][pin] for name, pin in points]
-    bodies = [("golden", cone_text(patched, golden, "golden", names)), ("candidate", cone_text(routed, candidate, "candidate", names))]
+    bodies = [("golden", cone_text(patched, golden, names)), ("candidate", cone_text(routed, candidate, names))]
     inputs = list(names.values())
     outputs = [f"point_{index}" for index in range(len(points))]
     text = []
