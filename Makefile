@@ -411,6 +411,32 @@ $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_RTL_FILES) FORCE
 	$(MAKE) --no-print-directory synth RTL_FILES=$(ECO_RTL_FILES) SYNTH_DIR=$(ECO_SYNTH_DIR)
 endif
 
+# ECO 2's new logic on the spare kinds over the base's routed netlist: the
+# changed cones, patch.json for the layout, and the routed netlist with the
+# patch applied, which must prove equal to the patched RTL.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH_INPUTS := $(SYNTH_DIR)/$(TOP).v $(ECO_SYNTH_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).v flow/eco_patch.py \
+	$(LIB_DIR)/dont_use.txt
+
+.PHONY: eco-patch
+
+eco-patch: $(ECO_PATCH_DIR)/patch.json
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_PATCH_DIR)/patched.v RTL_FILES=$(ECO_RTL_FILES) \
+		SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_PATCH_DIR)/equiv
+
+$(ECO_PATCH_DIR)/inputs.sha256: $(ECO_PATCH_INPUTS) FORCE
+	$(call stage_stamp,$(ECO_PATCH_INPUTS))
+
+# patched.v is left out of the targets, so that the equivalence run below,
+# with the ECO's synthesis folder in SYNTH_DIR, takes it as built.
+$(ECO_PATCH_DIR)/patch.json: $(ECO_PATCH_DIR)/inputs.sha256
+	@rm -f $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/patched.v
+	$(PYTHON) flow/eco_patch.py --base $(SYNTH_DIR)/$(TOP).v --patched $(ECO_SYNTH_DIR)/$(TOP).v \
+		--routed $(FINAL_DIR)/$(TOP).v --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
+		--liberty $(LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib --out $(ECO_PATCH_DIR) \
+		> $(ECO_PATCH_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO_PATCH_DIR)/patch.log; exit 1; }
+	@cat $(ECO_PATCH_DIR)/patch.log
+
 # The bench targets on the patched copy, built in the ECO's build folder
 ECO_BENCH_DIR := $(ECO_DIR)/bench
 ECO_BENCH_MODELS := $(addprefix $(ECO_SRC)/sim/,sram_backdoor.sv fakeram_256x64.sv fakeram7_256x256.sv)
@@ -462,7 +488,7 @@ eco-mutants: eco-source
 # The ECO stage on the base's routed database: the patch's cells on reused
 # spares, then only the touched nets routed, with every other net's wires
 # held, and the ECO's final views in a build folder of its own
-ECO_PATCH := $(ECO_DIR)/patch/patch.json
+ECO_PATCH := $(ECO_PATCH_DIR)/patch.json
 ECO_ROUTE_DIR := $(ECO_DIR)/route
 ECO_INPUTS := $(FLOW_COMMON) $(ROUTE_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt $(ECO_PATCH) \
 	flow/eco_assign.py flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl
