@@ -449,10 +449,11 @@ ECO_CONFIG := signoff/$(TOP)_eco2.toml
 eco-reset-random eco-lane-clocks: eco-%: eco-source
 	$(ECO_BENCH_MAKE) $*
 
-# The ECO's function: model tests on the patched copy, the sign-off's
+# The ECO's function: model tests on the patched copy (the spare report's
+# test belongs to the layout and stays with the base), the sign-off's
 # function checks on it, and the bench runs that the sign-off list cannot hold
 eco-function: eco-source
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests --ignore=tests/test_spare_report.py
 	signoff run $(ECO_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco2-function
 	$(MAKE) --no-print-directory eco-reset-random eco-lane-clocks
 
