@@ -32,6 +32,13 @@ FLOP = ("SDFHx1", ["CLK", "D", "SE", "SI"], "QN")
 FLAVOUR = "_ASAP7_75t_R"
 
 
+# levels given to an input port's net, and the deepest routed net that a new
+# register's logic may start from
+PORT_DEPTH = 20
+NEW_REGISTER_DEPTH = 3
+PATCH_DEPTH_WEIGHT = 0.05
+
+
 def fail(message):
     sys.exit(f"eco_patch: {message}")
 
@@ -325,6 +332,35 @@ class Design:
                 fail(f"{master} has no function for the output of {name}")
         return self.values[net]
 
+    def depth(self, net):
+        """Gate levels from the nearest registers, with an input port's cone
+        counted as late, since the ports arrive at a third to a half of the
+        period."""
+        if not hasattr(self, "depths"):
+            self.depths = {}
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.depths:
+                stack.pop()
+                continue
+            source = self.driver.get(top)
+            if source is None:
+                self.depths[top] = 0
+            elif source[0] == "port":
+                self.depths[top] = PORT_DEPTH
+            elif not self.combinational(source[0]):
+                self.depths[top] = 0
+            else:
+                inputs = self.fanin(top)[1]
+                pending = [n for n in inputs if n not in self.depths]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                self.depths[top] = 1 + max((self.depths[n] for n in inputs), default=0)
+            stack.pop()
+        return self.depths[net]
+
     def fanin(self, net):
         """The gate driving a net and its input nets, or None at a cut point."""
         source = self.driver.get(net)
@@ -514,8 +550,11 @@ class Patch:
                 return self.index[signature]
         return None
 
-    def frontier(self, net, limit=4000):
-        """Nets of the routed netlist or of the patch that cut the patched cone of a net."""
+    def frontier(self, net, limit=4000, shallow=None):
+        """Nets of the routed netlist or of the patch that cut the patched cone of a
+        net. With shallow, a routed net deeper than that many levels is passed
+        through where the patched cone goes on below it, so that a new
+        register's logic starts near registers and off the port paths."""
         found = []
         seen = set()
         stack = [net]
@@ -527,6 +566,9 @@ class Patch:
             if len(seen) > limit:
                 break
             match = self.known(self.patched.value(top))
+            if (match is not None and shallow is not None and match in self.routed.driver
+                    and self.routed.depth(match) > shallow and self.patched.fanin(top) is not None):
+                match = None
             if match is not None:
                 if match not in found:
                     found.append(match)
@@ -563,7 +605,7 @@ class Patch:
         inputs = [self.build(child, support) for child in tree[1]]
         return self.add_cell(tree[0], inputs)
 
-    def synthesize(self, on, off, pool, most=4):
+    def synthesize(self, on, off, pool, most=4, shallow=None):
         """Smallest tree over a support taken from the pool for a target given by
         the patterns where it must be 1 and where it must be 0. Where no tree of
         three cells serves, a NAND or NOR of two pool nets joins the pool."""
@@ -572,6 +614,9 @@ class Patch:
         for first, second in itertools.combinations(list(pool), 2):
             for kind in ("nand", "nor", "xor"):
                 found = self.known(kind_function(kind, [values[first], values[second]], MASK))
+                if (found is not None and shallow is not None and found in self.routed.driver
+                        and self.routed.depth(found) > shallow):
+                    continue
                 if found is not None and found not in values and len(pool) < 16:
                     values[found] = self.routed.value(found)
                     pool.append(found)
@@ -818,7 +863,7 @@ def prove(patched, routed, points, liberty, folder):
         text += [f"  input {name};" for name in inputs] + [f"  output {name};" for name in outputs] + lines + ["endmodule"]
     (folder / "cones.v").write_text("\n".join(text) + "\n")
     held = names.get("port:scan_en")
-    script = [f"read_liberty -ignore_miss_func {lib}" for lib in liberty]
+    script = [f"read_liberty -ignore_miss_func {Path(lib).resolve()}" for lib in liberty]
     script += ["read_verilog cones.v", "hierarchy -check", "flatten", "techmap", "opt -fast",
                "miter -equiv -flatten -make_outputs golden candidate miter", "hierarchy -top miter",
                "sat -prove trigger 0 -show-inputs" + (f" -set in_{held} 0" if held else "") + " miter"]
@@ -877,8 +922,11 @@ def attempt(args, base, patched, changed, new_registers, note, library, tables):
     for register in new_registers:
         net = patched.instances[register][1]["D"]
         target = patched.value(net)
-        pool = patch.frontier(net)
-        best = patch.synthesize(target, MASK ^ target, pool, most=5)
+        pool = patch.frontier(net, shallow=NEW_REGISTER_DEPTH)
+        best = patch.synthesize(target, MASK ^ target, pool, most=5, shallow=NEW_REGISTER_DEPTH)
+        if best is None:
+            pool = patch.frontier(net)
+            best = patch.synthesize(target, MASK ^ target, pool, most=5)
         if best is None:
             fail(f"no small function gives the next state of {rtl_name(register)} from {pool}")
         d = patch.build(best[1], best[2])
@@ -946,7 +994,10 @@ def attempt(args, base, patched, changed, new_registers, note, library, tables):
             solved = patch.synthesize(allow_high & ~allow_low & MASK, allow_low & ~allow_high & MASK, pool)
             if solved is None:
                 continue
-            score = (solved[0] / len(fixed & remaining), -len(fixed & remaining))
+            # A patch deep in a cone lengthens its paths, so a shallower net
+            # wins where it costs no more cells.
+            score = (solved[0] / len(fixed & remaining) + PATCH_DEPTH_WEIGHT * routed.depth(net),
+                     -len(fixed & remaining))
             if best is None or score < best[0]:
                 best = (score, net, solved, gates, fixed)
         if best is None:
