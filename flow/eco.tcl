@@ -33,12 +33,17 @@ proc eco_net {name} {
     return $net
 }
 
+# The tie nets and the spare gates are held in the base, so the hold is
+# lifted for each edit and put back after it.
 proc eco_connect {iterm net} {
     global touched
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set touched [$old getName] 1
+        set held [$old isDoNotTouch]
+        $old setDoNotTouch 0
         $iterm disconnect
+        $old setDoNotTouch $held
     }
     $iterm connect $net
     dict set touched [$net getName] 1
@@ -54,7 +59,7 @@ proc eco_use_spare {name pins} {
     }
     set given [dict keys $pins]
     foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ne "SIGNAL"} {
+        if {[$iterm getSigType] in {POWER GROUND}} {
             continue
         }
         set pin [[$iterm getMTerm] getName]
@@ -62,6 +67,7 @@ proc eco_use_spare {name pins} {
             error "eco: input $name/$pin is not in the patch and would stay tied"
         }
     }
+    $inst setDoNotTouch 0
     dict for {pin net_name} $pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {
@@ -87,7 +93,10 @@ proc eco_move {name pin net_name} {
 
 source $reports/edits.tcl
 
-# no driverless or loadless net left by the edits
+# No net may be left without a driver or with two. A base net can be left
+# without loads where the patch takes its only load away; its driver stays,
+# since no cell may go.
+set dead {}
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     set drivers 0
@@ -106,10 +115,17 @@ foreach name [dict keys $touched] {
             incr loads
         }
     }
-    if {$drivers != 1 || $loads == 0} {
+    if {$drivers != 1 || ($loads == 0 && [string match eco2_net_* $name])} {
         error "eco: net $name has $drivers drivers and $loads loads after the edits"
     }
+    if {$loads == 0} {
+        lappend dead $name
+    }
 }
+set file [open $reports/unloaded_nets.txt w]
+puts $file [join [lsort $dead] \n]
+close $file
+puts "eco: [llength $dead] base nets left without loads: [lsort $dead]"
 
 # the touched nets lose their wires, which the next session routes anew
 set file [open $reports/touched_nets.txt w]

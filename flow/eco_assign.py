@@ -9,6 +9,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+# wire, in nm, that an inverter's extra stage is worth against a far AO22
+AO22_PAIR_PENALTY = 20000
+
 SPARE = re.compile(r"^spare_(\w+?)_([a-z]+)(\d+)$")
 POSITION = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -170,13 +173,135 @@ def main():
             fail(f"no free spare of kind {kind} for {name}")
         skip = {"SE", "SI"}
         best = min(free, key=lambda spare: (cost(free[spare][:2], pins, skip), spare))
+
+        # Each group has one AO22 but two of each small gate. Where the
+        # patch uses an AO22 as A1 & (A2 | B2) (or, with A2 = B2, as an AND),
+        # an OAI21 or NAND2 and an inverter of one group nearer by do the same.
+        if kind == "ao" and pins["A1"] == pins["B1"]:
+            pair_kind = "nand" if pins["A2"] == pins["B2"] else "oai"
+            inner = {"A": pins["A1"], "B": pins["A2"]} if pair_kind == "nand" else \
+                {"A1": pins["A2"], "A2": pins["B2"], "B": pins["A1"]}
+            outer_pins = {"Y": pins["Y"]}
+            best_pair = None
+            for first, place in spares[pair_kind].items():
+                if first in used:
+                    continue
+                group = SPARE.match(first).group(1)
+                partners = [spare for spare in spares["inv"] if spare not in used
+                            and SPARE.match(spare).group(1) == group]
+                if not partners:
+                    continue
+                score = cost(place[:2], {**inner, **outer_pins}, skip) + AO22_PAIR_PENALTY
+                if best_pair is None or (score, first) < best_pair[:2]:
+                    best_pair = (score, first, partners[0])
+            if best_pair is not None and best_pair[0] < cost(free[best][:2], pins, skip):
+                middle = f"eco2_net_{name}_inner"
+                inner["Y"] = middle
+                for cell in patch["cells"]:
+                    if cell["name"] == name:
+                        patch["cells"].remove(cell)
+                        break
+                patch["cells"] += [{"name": f"{name}_{pair_kind}", "kind": pair_kind, "pins": inner},
+                                   {"name": f"{name}_inv", "kind": "inv", "pins": {"A": middle, "Y": pins["Y"]}}]
+                for new_name, spare, new_kind, new_pins in (
+                        (f"{name}_{pair_kind}", best_pair[1], pair_kind, inner),
+                        (f"{name}_inv", best_pair[2], "inv", {"A": middle, "Y": pins["Y"]})):
+                    used.add(spare)
+                    assigned[new_name] = spare
+                    x, y = spares[new_kind][spare][:2]
+                    report.append((new_kind, new_name, spare, spares[new_kind][spare][2], x / 1000.0, y / 1000.0,
+                                   cost((x, y), new_pins, skip) / 1000.0))
+                    for net in new_pins.values():
+                        pin_places[net].append((x, y))
+                continue
         used.add(best)
         assigned[name] = best
         x, y = free[best][:2]
+        distance = cost((x, y), pins, skip) / 1000.0
         for net in pins.values():
             pin_places[net].append((x, y))
-        distance = cost((x, y), pins, skip) / 1000.0
         report.append((kind, name, best, free[best][2], x / 1000.0, y / 1000.0, distance))
+
+    # Long new nets: a spare BUFx4 next to each group of far loads, and one
+    # next to a flop or small gate that would otherwise drive them all.
+    places = {}
+    for kind, name, spare, master, x, y, distance in report:
+        places[name] = (x * 1000, y * 1000)
+    output_pins = {"Y", "QN"}
+    drivers = {}
+    loads = defaultdict(list)
+    for register in patch["registers"]:
+        drivers[register["QN"]] = register["name"]
+        loads[register["D"]].append(("cell", register["name"], "D"))
+    for cell in patch["cells"]:
+        for pin, net in cell["pins"].items():
+            if pin in output_pins:
+                drivers[net] = cell["name"]
+            else:
+                loads[net].append(("cell", cell["name"], pin))
+    for index, move in enumerate(patch["moves"]):
+        loads[move["new_net"]].append(("move", index, move["pin"]))
+    cell_by_name = {cell["name"]: cell for cell in patch["cells"]}
+    register_by_name = {register["name"]: register for register in patch["registers"]}
+
+    def load_place(load):
+        if load[0] == "cell":
+            return places[load[1]]
+        return cells[database_inst(patch["moves"][load[1]]["instance"])][1:3]
+
+    def retarget(load, net):
+        if load[0] == "move":
+            patch["moves"][load[1]]["new_net"] = net
+        elif load[1] in cell_by_name:
+            cell_by_name[load[1]]["pins"][load[2]] = net
+        else:
+            register_by_name[load[1]][load[2]] = net
+
+    def take_buffer(near, label):
+        free = {spare: place for spare, place in spares["buf"].items() if spare not in used}
+        if not free:
+            fail("no free spare buffer")
+        best = min(free, key=lambda spare: (math.hypot(free[spare][0] - near[0], free[spare][1] - near[1]), spare))
+        used.add(best)
+        report.append(("buf", label, best, free[best][2], free[best][0] / 1000.0, free[best][1] / 1000.0,
+                       math.hypot(free[best][0] - near[0], free[best][1] - near[1]) / 1000.0))
+        return best, free[best][:2]
+
+    buffer_reach = 40000
+    cluster_radius = 25000
+    buffers = []
+    buffer_count = 0
+    for net, driver in sorted(drivers.items()):
+        origin = places[driver]
+        far = [load for load in loads[net] if math.dist(origin, load_place(load)) > buffer_reach]
+        if not far:
+            continue
+        clusters = []
+        while far:
+            seed = max(far, key=lambda load: math.dist(origin, load_place(load)))
+            cluster = [load for load in far if math.dist(load_place(seed), load_place(load)) <= cluster_radius]
+            far = [load for load in far if load not in cluster]
+            clusters.append(cluster)
+        feed = net
+        if driver in register_by_name or len(clusters) > 1:
+            buffer_count += 1
+            root = f"eco2_net_buf{buffer_count}"
+            spare, _ = take_buffer(origin, f"{net} root")
+            buffers.append((spare, net, root))
+            for load in loads[net]:
+                retarget(load, root)
+            feed = root
+        for cluster in clusters:
+            buffer_count += 1
+            branch = f"eco2_net_buf{buffer_count}"
+            centre = (sum(load_place(load)[0] for load in cluster) / len(cluster),
+                      sum(load_place(load)[1] for load in cluster) / len(cluster))
+            spare, _ = take_buffer(centre, f"{net} branch")
+            buffers.append((spare, feed, branch))
+            for load in cluster:
+                retarget(load, branch)
+    for spare, source, sink in buffers:
+        edits.append(("spare", spare, {"A": database_net(source), "Y": sink}))
 
     # Scan: each new flop goes into its clock_like register's chain, in
     # front of the flop that follows that register (or in front of the
@@ -256,6 +381,30 @@ def main():
     with open(out / "register_map.txt", "w") as handle:
         for rtl, spare, clock, index in register_map:
             handle.write(f"{rtl} {plain(spare)} {clock} chain {index}\n")
+
+    # The sign-off configuration's part that names reused spares: the new
+    # ring-to-core bit keeps its spare name, so the crossing table names it.
+    spare_of = {rtl: plain(spare) for rtl, spare, clock, index in register_map}
+    ring_bits = [rtl for rtl in spare_of if rtl.startswith("u_ring.committed")]
+    core_bits = [rtl for rtl in spare_of if rtl.startswith("u_config.cfg_mode")]
+    if len(ring_bits) != 1 or len(core_bits) != 1:
+        fail(f"expected one new committed bit and one new cfg_mode bit, found {ring_bits} and {core_bits}")
+    with open(out / "signoff.toml", "w") as handle:
+        handle.write(f"""# Written by flow/eco_assign.py from the ECO's spare assignment; make eco-config
+# copies it into signoff/, and make eco-gate fails while the two differ.
+
+[frozen]
+start = "build/final/pyrrhotite_ec.def"
+keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "ECO 2 is a metal-only change on the base's routed database: spares are reused in place and only the touched nets are routed"
+
+# {ring_bits[0]} is {spare_of[ring_bits[0]]} and {core_bits[0]} is {spare_of[core_bits[0]]}
+[[crossing]]
+scheme = "qualified"
+from = ["{spare_of[ring_bits[0]]}"]
+to = ["{spare_of[core_bits[0]]}", "u_config.cfg_mode"]
+reason = "committed bit 6 on a reused spare flop changes only at the ring's copy, like the other committed bits, and the core captures it and masks bits 5:2 with it only on its synchronised request"
+""")
 
     lines = ["kind    new cell                          spare                    master                       x um     y um   pin wire um"]
     for kind, name, spare, master, x, y, distance in report:
