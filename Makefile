@@ -518,6 +518,7 @@ $(ECO_ROUTE_DIR)/$(TOP).odb $(ECO_ROUTE_DIR)/$(TOP).def &: $(ECO_ROUTE_DIR)/inpu
 			| tee $(ECO_ROUTE_DIR)/eco_route_$$pass.time; \
 		[ "$$left" = 0 ] && break; \
 	done
+	cp $(ECO_ROUTE_DIR)/drc_held.rpt $(ECO_ROUTE_DIR)/drc.rpt
 	$(PYTHON) flow/eco_splice.py --base $(ECO_ROUTE_DIR)/pre_route.def --routed $(ECO_ROUTE_DIR)/routed.def \
 		--nets $(ECO_ROUTE_DIR)/touched_nets.txt --movable $(ECO_ROUTE_DIR)/movable_nets.txt \
 		--out $(ECO_ROUTE_DIR)/spliced.def
@@ -538,6 +539,23 @@ eco: $(ECO_ROUTE_DIR)/$(TOP).odb
 	cp $(ECO_ROUTE_DIR)/scan_chains.txt $(ECO_DIR)/place/
 	$(ECO_MAKE) final views
 
+# The part of the ECO's configuration that names reused spares comes from
+# the assignment and is committed; eco-config renews it.
+ECO_SIGNOFF_PART := signoff/$(TOP)_eco2.spares.toml
+
+.PHONY: eco-config eco-gate
+
+eco-config: eco
+	cp $(ECO_ROUTE_DIR)/signoff.toml $(ECO_SIGNOFF_PART)
+
+# The ECO's own bars: the flow's gate and the spare report on its routed
+# block, the committed configuration part, and equivalence with the patched RTL
+eco-gate: eco
+	$(ECO_MAKE) gate spare-check SPARE_ARGS=--eco
+	@cmp -s $(ECO_ROUTE_DIR)/signoff.toml $(ECO_SIGNOFF_PART) \
+		|| { echo "eco-gate: $(ECO_SIGNOFF_PART) differs from the ECO just built; make eco-config renews it"; exit 1; }
+	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final/$(TOP).v
+
 # Continuous integration: model tests and the cell list; then two lanes side
 # by side, the function checks and the flow, with the early sign-off of the
 # placed block after the flow. The lanes take the cell list as built, since
@@ -546,14 +564,28 @@ eco: $(ECO_ROUTE_DIR)/$(TOP).odb
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_FUNCTION_JOBS ?= 3
 
-.PHONY: ci-lanes ci-release ci-layout ci-early
+.PHONY: ci-lanes ci-release ci-layout ci-early ci-eco-function ci-eco-synth ci-eco
 
 ci:
 	python3 -m pytest -q tests
-	$(MAKE) lib
-	$(MAKE) -j 2 --output-sync=recurse ci-lanes LIB_READY=1
+	$(MAKE) lib eco-source
+	$(MAKE) -j 3 --output-sync=recurse ci-lanes LIB_READY=1 ECO_SOURCE_READY=1
 
-ci-lanes: ci-release ci-layout
+ci-lanes: ci-release ci-eco-function ci-eco
+
+# ECO 2: its function checks beside the base's, and its stage on the base
+# that the flow lane routes, once the patched copy is synthesized
+ci-eco-function:
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests --ignore=tests/test_spare_report.py
+	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
+		--out $(BUILD)/signoff/eco2-function
+	$(MAKE) -j 1 eco-reset-random eco-lane-clocks
+
+ci-eco-synth:
+	$(MAKE) -j 1 eco-synth
+
+ci-eco: ci-layout ci-eco-synth
+	$(MAKE) -j 1 eco-gate
 
 ci-release:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function

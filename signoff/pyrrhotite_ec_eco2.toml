@@ -1,4 +1,5 @@
-include = ["signoff/pyrrhotite_ec_eco2.limits.toml", "signoff/pyrrhotite_ec.bumps.toml"]
+include = ["signoff/pyrrhotite_ec_eco2.limits.toml", "signoff/pyrrhotite_ec.bumps.toml",
+           "signoff/pyrrhotite_ec_eco2.spares.toml"]
 design = "build/eco/src/design.json"
 
 [files]
@@ -70,3 +71,26 @@ min = 0.020
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
+
+# A metal-only change: no cell added, removed, moved or resized, and few
+# nets rerouted. The new logic needs about 50 nets, and the clock leaves,
+# scan links and tie nets that it touches about as many again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 500
