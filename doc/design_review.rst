@@ -379,6 +379,88 @@ the row gate's enable tied on ("1 macro clock edges with ce_in low", "gate
 gave 1 clock pulses where its writers asked for 0"). A survivor of that kind
 in the sign-off's draw is explained by this paragraph.
 
+Release 1.3: spare cells and a metal-only ECO
+---------------------------------------------
+
+The plan for release 1.3 (spare cells in the base layout, and ECO 2, R0 bit
+6 "VP9 counts off", made on the base's routed database with metal alone) was
+read by one reviewer with the requirements, the plan, and the specification
+and interface of the built design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - A coefficient field loaded as saved 128, current 200, in a frame with
+       bits 6 and 2 set: no lane counts, the merge gets zero counts and
+       factor 0 and writes 128 from the saved value, so the header's 200 is
+       lost.
+     - high
+     - With bit 6 set the applied mode byte enables no class, so the merge
+       adapts nothing and writes every field as ``{cur, cur}``
+       (specification, section VP9 counts off (ECO 2)).
+     - ``counts_off`` in the patched bench: the field merges to 0xC8C8 with
+       bits 2 and 6 set and to 0x8080 with bit 2 alone, checked against the
+       patched model. It fails with the mask left out (mutant
+       ``merge_unmasked``, ``make eco-mutants``).
+   * - R13-2
+     - A lane that copies the engine's bit at its tile start can take it
+       while the engine still merges the previous frame (case A), and one
+       that copies the applied byte can take the next frame's value (case
+       B). Either way a lane counts nothing in a frame whose merge needs its
+       counts.
+     - high
+     - Each lane takes the engine's frame copy in every cycle of the load
+       pass of its first tile of the frame, and keeps it for its later
+       tiles.
+     - ``counts_off`` (cases A and B both ways, lanes starting at different
+       times, a lane disabled across a counts-off frame, a ring reset alone)
+       and ``counts_off_reset`` (a core reset alone). The mutants
+       ``taken_at_tile_start``, ``lane_takes_ring_bit`` and
+       ``engine_bit_unheld`` fail them.
+   * - R13-3
+     - The ring's committed bit and the core's copy sit where the ring and
+       configuration logic meet, so the nearest chain can be of the other
+       clock, which crosses ``clk`` and ``ring_clk`` in shift.
+     - medium
+     - The ECO stitches each new flop into the chain of the register whose
+       clock leaf it shares, right after it, so a ``ring_clk`` flop joins
+       the ``ring_clk`` chain.
+     - The scan shift simulation of the ECO netlist through every chain, and
+       the sign-off's shift-mode timing of the ECO layout.
+   * - R13-4
+     - Reused flops keep their spare names, so the crossing entry for the
+       committed bits misses the new ring-to-core bit, and an allowance by
+       spare pattern would also hide a reused gate left with one input on its
+       tie.
+     - medium
+     - The ECO script writes the part of the configuration that names
+       reused spares (``signoff/pyrrhotite_ec_eco2.spares.toml``, a
+       qualified crossing entry for the new bit), and ``make eco-gate``
+       fails while the committed part differs. The sign-off's structure
+       check passes the base with every spare tied and no allowance, since
+       a tied spare drives nothing, so the ECO lists none either. A reused
+       spare with an input left on its tie is caught by the spare report
+       (``--eco``), which fails a spare with some inputs tied and some not.
+     - ``make eco-gate``, the ECO's sign-off (crossings, structure, equiv),
+       and the spare report's test with a half-tied spare.
+   * - R13-5
+     - At a 35 um pitch the middle of a grid square is 24.75 um from the
+       nearest points, and a group's single AO22, AOI21, OAI21 and XOR2 sit a
+       few um off the point, so the 25 um reach fails in open rows.
+     - low
+     - The pitch is set from the reach to the nearest cell of each kind: 30
+       um, with groups added in the gaps that macros leave and beside the
+       control registers (specification, section Spare cells).
+     - ``make spare-check`` on the routed DEF in CI, which fails on a
+       layout with a group removed (its test).
+
 Surviving mutants
 -----------------
 
