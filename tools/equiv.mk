@@ -19,7 +19,7 @@ $(EQUIV_DIR)/inputs.sha256: $(EQUIV_NETLIST) $(SYNTH_DIR)/pyrrhotite_ec.v FORCE
 	@test -f $(RTL_FILES) || { echo "equiv: file list $(RTL_FILES) is missing"; exit 1; }
 	@{ echo "LANES=$(LANES) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_WALL_S=$(EQUIV_WALL_S)" && \
 		gatesyn --version && eqcheck --version && \
-		sha256sum tools/equiv.mk tools/equiv_job.py $(EQUIV_NETLIST) $(RTL_FILES) \
+		sha256sum tools/equiv.mk tools/equiv_job.py $(EQUIV_NETLIST) $(EQUIV_RENAME) $(RTL_FILES) \
 		$$(sed -e 's/[#].*//' -e 's|//.*||' $(RTL_FILES)) \
 		$(SYNTH_DIR)/stages/hints.lec $(SYNTH_DIR)/stages/ladder.txt $(EQUIV_LIBS); } > $@.new
 	@$(update_stamp)
@@ -36,7 +36,7 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 	$(PYTHON) tools/equiv_job.py --netlist $(EQUIV_NETLIST) --reference $(EQUIV_DIR)/in/ref.v \
 		--stages $(SYNTH_DIR)/stages --liberty $(EQUIV_LIBS) --clock clk ring_clk --constant scan_en=0 \
 		--remove-port scan_out --physical $(foreach pattern,$(EQUIV_PHYSICAL),'$(pattern)') \
-		--threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --out $(EQUIV_DIR)
+		$(if $(EQUIV_RENAME),--rename $(EQUIV_RENAME)) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --out $(EQUIV_DIR)
 	@dir=$$(realpath -e $(EQUIV_DIR)) && cd "$$dir" || exit 1; \
 		start=$$(date +%s); status=0; \
 		timeout --kill-after=30 $$(( $(EQUIV_WALL_S) + 120 )) nice eqcheck --config job.yaml > eqcheck.out 2>&1 \

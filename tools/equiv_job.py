@@ -61,6 +61,21 @@ def drop_physical(text, patterns):
     return text, dropped
 
 
+def rename_instances(text, table):
+    """Give instances the names of the reference's registers, one pair a line."""
+    renamed = 0
+    for line in Path(table).read_text().splitlines():
+        if not line.strip():
+            continue
+        old, new = line.split()
+        pattern = re.compile(r"^([ \t]*[A-Za-z_][\w$]*[ \t]+)" + re.escape(old) + r"(\s*\()", re.M)
+        text, count = pattern.subn(lambda match: match.group(1) + "\\" + new + " " + match.group(2), text)
+        if count != 1:
+            sys.exit(f"equiv_job: instance {old} appears {count} times in the netlist")
+        renamed += 1
+    return text, renamed
+
+
 def link_tree(source, target):
     # Hard links save copying the stages each run, where the folders share a file system.
     def link_or_copy(src, dst):
@@ -82,6 +97,7 @@ def main():
     parser.add_argument("--constant", nargs="*", default=[], help="NAME=0|1 held during the proof")
     parser.add_argument("--remove-port", nargs="*", default=[], help="outputs that the reference lacks")
     parser.add_argument("--physical", nargs="*", default=[], help="masters of physical-only cells (patterns)")
+    parser.add_argument("--rename", help="file of instance pairs: the netlist's name and the reference's")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, required=True, help="budget in seconds")
     parser.add_argument("--out", required=True, help="working folder")
@@ -106,6 +122,9 @@ def main():
         text = remove_ports(text, args.top, args.remove_port)
     text, dropped = drop_physical(text, args.physical)
     print(f"equiv_job: {dropped} physical-only instances left out of the copy")
+    if args.rename:
+        text, renamed = rename_instances(text, args.rename)
+        print(f"equiv_job: {renamed} instances renamed after the reference's registers")
     (inputs / "net.v").write_text(text)
 
     stages = inputs / "stages"
