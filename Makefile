@@ -554,7 +554,7 @@ eco-gate: eco
 	$(ECO_MAKE) gate spare-check SPARE_ARGS=--eco
 	@cmp -s $(ECO_ROUTE_DIR)/signoff.toml $(ECO_SIGNOFF_PART) \
 		|| { echo "eco-gate: $(ECO_SIGNOFF_PART) differs from the ECO just built; make eco-config renews it"; exit 1; }
-	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final/$(TOP).v
+	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final/$(TOP).v EQUIV_RENAME=$(ECO_ROUTE_DIR)/equiv_map.txt
 
 # Continuous integration: model tests and the cell list; then two lanes side
 # by side, the function checks and the flow, with the early sign-off of the

@@ -382,6 +382,12 @@ def main():
         for rtl, spare, clock, index in register_map:
             handle.write(f"{rtl} {plain(spare)} {clock} chain {index}\n")
 
+    # each reused flop and the synthesized register that it stands for, for
+    # the equivalence proof, which matches registers by name
+    with open(out / "equiv_map.txt", "w") as handle:
+        for register in patch["registers"]:
+            handle.write(f"{plain(assigned[register['name']])} {register['instance']}\n")
+
     # The sign-off configuration's part that names reused spares: the new
     # ring-to-core bit keeps its spare name, so the crossing table names it.
     spare_of = {rtl: plain(spare) for rtl, spare, clock, index in register_map}
