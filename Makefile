@@ -615,13 +615,14 @@ RELEASE_BUILT := $(BUILD)/lib $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_D
 	$(IR_DIR) $(BUILD)/scan_sim_final $(BUILD)/signoff/scripts
 
 signoff:
-	rm -rf $(RELEASE_BUILT)
+	rm -rf $(RELEASE_BUILT) $(ECO_DIR)
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory final views || status=1; \
 	if [ $$status -eq 0 ]; then \
 		$(MAKE) --no-print-directory signoff-run || status=1; \
 		$(MAKE) --no-print-directory signoff-scripts || status=1; \
 		$(MAKE) --no-print-directory power-split || status=1; \
+		$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	fi; \
 	echo "stage times:"; cat $(BUILD)/*/*.time 2>/dev/null | sed 's/^/  /'; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) after $$(( $$(date +%s) - start )) s"; \
@@ -652,6 +653,27 @@ signoff-scripts:
 # power by group and kind, from the sign-off run's own reports
 power-split:
 	$(PYTHON) flow/power_split.py $(SIGNOFF_DIR) | tee $(BUILD)/signoff/power_split.txt
+
+# ECO 2 on the base just signed off: its stage and gate, its own sign-off
+# run, and every project script in its build folder. ECO_SIGNOFF_ARGS passes
+# --record or --release to its run.
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco2
+ECO_SIGNOFF_LOG := $(BUILD)/signoff/$(TOP)_eco2.log
+ECO_SIGNOFF_ARGS ?=
+
+.PHONY: signoff-eco2
+
+signoff-eco2:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-gate || status=1; \
+	if [ $$status -eq 0 ]; then \
+		$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+			SIGNOFF_LOG=$(ECO_SIGNOFF_LOG) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
+		$(ECO_MAKE) signoff-scripts SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_LOG=$(ECO_SIGNOFF_LOG) SPARE_ARGS=--eco \
+			EQUIV_RENAME=$(ECO_ROUTE_DIR)/equiv_map.txt || status=1; \
+		$(PYTHON) flow/power_split.py $(ECO_SIGNOFF_DIR) | tee $(BUILD)/signoff/power_split_eco2.txt || status=1; \
+	fi; \
+	exit $$status
 
 signoff-gate:
 	$(MAKE) gate
