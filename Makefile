@@ -462,7 +462,7 @@ eco-function: eco-source
 # outside CI). The target fails when a mutant passes every test. The script's
 # every_tile mutant is left out because it changes no output.
 ECO_MUTANTS_DIR := $(ECO_DIR)/mutants
-ECO_MUTANTS ?= counts_never_set in_row_ungated counts_ungated update_ungated merge_unmasked engine_bit_unheld \
+ECO_MUTANTS ?= counts_never_set counts_ungated update_ungated merge_unmasked engine_bit_unheld \
 	lane_takes_ring_bit taken_at_tile_start
 ECO_MUTANT_TESTS ?= counts_off counts_off_reset vp9_tiles vp9_merge
 

@@ -738,12 +738,15 @@ begins the frame, as for the other bits, but its own load condition is a
 state decode, again off the frame-begin paths. No lane reads it before its
 frame has begun.
 
-With ``counts_off`` set, an op leaves S0 without its ``in_row`` and
-``counts`` bits, and its ``update`` bit keeps only the AV1 adaptation. A VP9
-bool then carries no update from S1 on, so S4 writes back no row, the
-forwarding compares and the bank-busy check never see it, and the count unit
-gets neither a word read in S1 nor an update in S3. The bool still reads its
-row in S1 for its probability, so coding is unchanged. The bit changes only in
+With ``counts_off`` set, an op leaves S0 without its ``counts`` bit, and
+its ``update`` bit keeps only the AV1 adaptation. A VP9 bool then carries no
+update from S1 on, so S4 writes back no row, the forwarding compares and the
+bank-busy check never see it, and the count unit gets neither a word read in
+S1 nor an update in S3. Its ``in_row`` bit stays, so the slot merge still adds
+the bool to the row register's counts in S3, but that row is neither written
+back nor forwarded, so nothing sees it. Clearing ``in_row`` as well would take
+a gate in each lane that changes no output. The bool still reads its row in
+S1 for its probability, so coding is unchanged. The bit changes only in
 a tile-start load, when every stage is empty, so it makes no difference
 whether it acts at S0 or S1. Acting at S1 keeps the new gates off the request
 paths into S0, which start at the ports.

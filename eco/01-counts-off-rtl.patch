@@ -47,7 +47,7 @@ index b90b07c..71d9236 100644
  
    assign count_row     = (merge_row[8:4] == 5'b11111);
 diff --git a/rtl/ec_lane.sv b/rtl/ec_lane.sv
-index d5ebba3..40c9242 100644
+index d5ebba3..5c2fe55 100644
 --- a/rtl/ec_lane.sv
 +++ b/rtl/ec_lane.sv
 @@ -45,6 +45,7 @@ module ec_lane #(
@@ -66,26 +66,27 @@ index d5ebba3..40c9242 100644
    logic        no_adapt;
    logic        encode_tile;
    logic        first_tile;
-@@ -238,11 +240,18 @@ module ec_lane #(
+@@ -238,11 +240,19 @@ module ec_lane #(
      end
    end
  
-+  // With counts off, an op leaves S0 without its in-row and count updates.
-+  // The bit changes only in a tile-start load, when the stages are empty.
++  // With counts off, an op leaves S0 without its count-macro update, and
++  // without its write-back unless it adapts an AV1 row. Its in-row merge
++  // then goes nowhere. The bit changes only in a tile-start load, when the
++  // stages are empty.
    always_ff @(posedge clk) begin
      stage[0] <= head_op;
      for (int k = 1; k < 5; k++) begin
        stage[k] <= stage[k-1];
      end
 +    if (counts_off) begin
-+      stage[1].in_row <= 1'b0;
 +      stage[1].counts <= 1'b0;
 +      stage[1].update <= stage[0].adapt;
 +    end
    end
  
    // Forwarding compare in S0. The op now in S3 leaves S4 as this op reads
-@@ -575,6 +584,7 @@ module ec_lane #(
+@@ -575,6 +585,7 @@ module ec_lane #(
      if (!rst_n) begin
        state       <= IDLE;
        vp9         <= 1'b0;
@@ -93,7 +94,7 @@ index d5ebba3..40c9242 100644
        no_adapt    <= 1'b0;
        encode_tile <= 1'b0;
        first_tile  <= 1'b0;
-@@ -606,6 +616,10 @@ module ec_lane #(
+@@ -606,6 +617,10 @@ module ec_lane #(
            end
          end
          START_LOAD: begin

@@ -10,8 +10,6 @@ from pathlib import Path
 MUTANTS = {
     "counts_never_set": [
         ("ec_lane.sv", "counts_off <= frame_counts_off;", "counts_off <= 1'b0;")],
-    "in_row_ungated": [
-        ("ec_lane.sv", "stage[1].in_row <= 1'b0;", "stage[1].in_row <= stage[0].in_row;")],
     "counts_ungated": [
         ("ec_lane.sv", "stage[1].counts <= 1'b0;", "stage[1].counts <= stage[0].counts;")],
     "update_ungated": [
