@@ -12,6 +12,10 @@ from pathlib import Path
 # wire, in nm, that an inverter's extra stage is worth against a far AO22
 AO22_PAIR_PENALTY = 20000
 
+# the farthest, in nm, that a new gate may read a base net from its pins
+# before the net gets a buffer of its own there
+TAP_REACH = 15000
+
 SPARE = re.compile(r"^spare_(\w+?)_([a-z]+)(\d+)$")
 POSITION = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -300,6 +304,30 @@ def main():
             buffers.append((spare, feed, branch))
             for load in cluster:
                 retarget(load, branch)
+    # A base net that a new gate reads far from its own pins would load its
+    # driver with that wire and slow the base's paths through it. Such a net
+    # is tapped by a spare buffer beside its nearest pin instead.
+    base_pins = defaultdict(list)
+    for name, pins in nets.items():
+        for inst, pin in pins:
+            if inst in cells:
+                base_pins[plain(name)].append(cells[inst][1:3])
+    taps = {}
+    for cell in patch["cells"]:
+        for pin, net in list(cell["pins"].items()):
+            if pin in output_pins or net not in base_pins or cell["name"] not in places:
+                continue
+            place = places[cell["name"]]
+            nearest = min(base_pins[net], key=lambda point: math.dist(point, place))
+            if math.dist(nearest, place) <= TAP_REACH:
+                continue
+            if net not in taps:
+                buffer_count += 1
+                tap_net = f"eco2_net_buf{buffer_count}"
+                spare, _ = take_buffer(nearest, f"{net} tap")
+                buffers.append((spare, net, tap_net))
+                taps[net] = tap_net
+            cell["pins"][pin] = taps[net]
     for spare, source, sink in buffers:
         edits.append(("spare", spare, {"A": database_net(source), "Y": sink}))
 
