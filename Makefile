@@ -712,6 +712,14 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(TO
 
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) handoff-check
+	$(MAKE) eco-handoff
+
+# ECO 2's views in its own build folder, checked the same way
+.PHONY: eco-handoff
+
+eco-handoff: eco
+	$(ECO_MAKE) $(subst $(BUILD)/,$(ECO_DIR)/,$(HANDOFF_VIEWS))
+	$(ECO_MAKE) handoff-check HANDOFF_PENDING_KEY=eco2_handoff_
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(@D)

@@ -20,6 +20,7 @@ write_spef $final/$top.spef
 foreach timing_corner $timing_corners {
     read_spef -corner $timing_corner $final/$top.spef
 }
+read_sdc $::env(SDC)
 tee -file $final/timing.rpt {report_worst_slack -max -digits 3}
 tee -append -file $final/timing.rpt {report_tns -max -digits 3}
 tee -append -file $final/timing.rpt {report_worst_slack -min -digits 3}

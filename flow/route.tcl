@@ -31,6 +31,19 @@ tee -append -file $reports/global_timing.rpt {report_worst_slack -min -digits 3}
 
 # detailed route
 detailed_route -output_drc $reports/drc.rpt -verbose 1
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints can find only once the clock nets have wires. Read
+# before them, the constraints took another register, and the flow's worst
+# hold read +8.2 ps where the sign-off's read +1.1 ps (run 021). So the
+# repair on extracted wires starts, as the sign-off does, from parasitics
+# first.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/$top.spef
+foreach timing_corner $timing_corners {
+    read_spef -corner $timing_corner $reports/$top.spef
+}
+read_sdc $::env(SDC)
 stage_hook post_detailed_route
 
 # Fillers carry only the rails. Decap cells are left out because their
