@@ -218,6 +218,35 @@ run 011 (+48.0 ps setup, +7.4 ps hold over every mode and corner) and for
 the Liberty views.
 The power and the static drop above are estimates for the same reason.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is in progress and not signed off. It has two layouts. The base
+is release 1.2's design with spare cells in its layout; ECO 2 is the base's
+routed layout with R0 bit 6 given a meaning, made in metal and vias alone.
+What the parent will see change from release 1.2:
+
+* Unchanged at the edge. The ports, pins, pin order and outline of both
+  layouts are release 1.2's by construction: the spares sit in the core, and
+  the ECO keeps the base's ports, pins, pin order and outline, which its
+  sign-off checks under [frozen] (run 023). ``make lef-compare`` against
+  release 1.2's abstract has not been run on release 1.3 yet.
+* Spare cells. The core holds 84 groups of 16 spare cells (1,344 cells,
+  named ``spare_<group>_<kind><n>``), every input tied low and every output
+  open. They draw leakage only, and take 2.7% of the cell area. They are in
+  no scan chain and on no clock tree, so scan and the clock tree are as in
+  release 1.2.
+* The new bit (ECO 2 layout only). R0 bit 6 becomes "VP9 counts off"
+  (``doc/interface.rst``, section VP9 counts off (ECO 2)). Software that
+  writes it as 0, as release 1.2 requires, sees no change. With it set for
+  a VP9 frame the block writes back no CDF row and accesses no count macro
+  for VP9 bools, so the frame's power drops, and the frame context comes back
+  with the probabilities that the header set.
+* ECO 2's scan chains. Its seven new flops join the chains of their own
+  clock, so four ``clk`` chains grow by one flop, chain 8 by two and the
+  ``ring_clk`` chain by one; a tester's pattern set must take the ECO
+  layout's chain file (``build/eco/place/scan_chains.txt``).
+
 Changes in release 1.2
 ----------------------
 

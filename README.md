@@ -4,9 +4,28 @@ Pyrrhotite-EC is the shared AV1/VP9 entropy codec block of the streaming SoC. It
 
 <img src="runs/pyrrhotite_ec_routed.png" alt="Routed layout of release 1.2" width="420">
 
-Release 1.2 is what main builds. It is release 1.1's function (the 23-bit VP9 counts of ECO 1, now in the RTL) and interface, re-implemented for power and clock quality: every SRAM is clocked through a gate of its own only when it is accessed, the macro clocks run ahead of the registers that feed them, 43 register clock gates stand in the RTL, and hold is repaired on extracted wires. Release 1.2 is signed off: run 019, `make signoff` on a clean checkout of commit 24a8177 with an empty build folder, gave SIGNOFF PASS with every locked limit and every goal, and every project script passed but the IR estimate, mended since (commit 0521caf). Run 020, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 107d1e0, which carries that mend and run 019's record, gave SIGNOFF PASS under the release bars (29 passed, record among them, the same routed DEF) with every project script passing: `make signoff: PASS after 6629 s`. Release 1.2 is signed off. `doc/release-1.2.rst` has the release notes and `doc/integration.rst` the notes for chip integration. The picture is release 1.2's routed layout (run 019).
+Main builds release 1.3, which is not signed off yet. Its base is release 1.2's design with 84 groups of spare cells added to the layout, so that a later change of function can be made in metal and vias alone, and ECO 2 is such a change, made on the base's routed database: R0 bit 6, reserved until now, becomes "VP9 counts off" (`doc/interface.rst`, section VP9 counts off (ECO 2)). `make` builds both layouts, the ECO's in `build/eco`. Release 1.2 is signed off and rebuilds from a checkout of its commit (below). The picture is release 1.2's routed layout (run 019).
+
+## Release 1.3, in progress: development figures
+
+No clean `make signoff` of release 1.3 has run yet. The figures come from development builds of main: the base's first whole sign-off (run 021, commit 9dbb5fa), the ECO's trials (run 022) and the ECO's first whole sign-off (run 023, on run 021's base). Since then the routing stage reads the constraints again once the parasitics are in, which changes the base layout; its hold figure below is the router's on the sign-off's reference register, not the sign-off's.
+
+| target | goal | base | ECO 2 | source |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (run 021): hold goal and record | see run 023 | `signoff run` |
+| spare groups, reach | about 70 to 90 groups; every standard-cell site within 25 um of a spare of each kind | 84 groups, 1,344 cells (1.26% of the cells), worst site 23.7 um (delay cells) | 66 spares reused, the rest tied | `make spare-check` |
+| worst setup, worst hold | at least +20 ps, at least +5 ps | +31.9 ps, +1.1 ps at FF (run 021, missed); +20.9 ps, +8.2 ps in the router after the routing change | +20.1 ps, +6.5 ps in the router | sign-off slack, the flow's gate |
+| power in the workload, TT | at most 180 mW; SRAM Liberty at most 50, standard cells at most 36 | 158.5 mW; 33.5 and 33.0 mW (run 021), estimates | see run 023 | sign-off power |
+| cells added, removed, moved, resized by the ECO | 0 | | 0 | the ECO stage, sign-off frozen |
+| nets rerouted by the ECO | at most 500 | | 157 routed, 29 moved by the router (run 022) | the ECO stage, sign-off frozen |
+| SLVT share, removed masters | at most 25%, 0 | 22.65% of logic cells (22.47% with spares), 0 | the same cells | cell report |
+| scan | ten chains; every ECO flop in a chain of its own clock | ten chains, spares outside | ten chains, 7 flops stitched beside a register of their own clock leaf | scan shift simulation |
+| throughput, decode latency, coverage, mutants | no worse than 1.2 | 1333, 5; 99.8%, 97.5%; 29 of 30, 19 of 20 | 1333, 5; 99.8%, 97.6%; 29 of 30, 19 of 20; 7 of 7 hand-made mutants of the new logic caught | sign-off bench, coverage, mutants; `make eco-mutants` |
+| equivalence | proved | proved | proved against the patched RTL (30 s), with the reused flops renamed after their registers | `make equiv`, `make eco-gate` |
 
 ## Release 1.2: targets and measured results
+
+Release 1.2 is signed off: run 019, `make signoff` on a clean checkout of commit 24a8177, gave SIGNOFF PASS, and run 020, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 107d1e0, gave SIGNOFF PASS under the release bars with every project script passing (`make signoff: PASS after 6629 s`). It landed as commit a36bb9c; `git checkout 107d1e0 && make signoff` rebuilds it, and `make handoff` there builds its views. `doc/release-1.2.rst` has its release notes.
 
 Every figure is from run 019 (`make signoff` on a clean checkout of commit 24a8177 with an empty build folder, `runs/019-release-1.2-record.rst`) unless the row names another run. The release 1.1 column is run 016.
 
@@ -50,7 +69,12 @@ Each rebuilds from a checkout of its commit, not from main: `git checkout 469cbd
 
 ## Open items
 
-Release 1.2's sign-off has no open item. `signoff/pending` lists the project's own, each with its figure and cause:
+Release 1.3 is not signed off. Still to do: a whole `make signoff` of both layouts on a clean checkout, then `--record` and `--release` for both; the hand-off views of both layouts (`make handoff`, not yet run for release 1.3); `make lef-compare` against release 1.2's abstract; `doc/release-1.3.rst` and the integration notes of release 1.3. `signoff/pending` lists what run 021 left open on the base:
+
+- `pyrrhotite_ec:goals:hold_slack_ns`: +1.1 ps at FF on `ctx_in_data[44]` against +5 ps. The flow measured the input ports from another register than the sign-off, because it read the constraints before the clock nets had wires; it now reads them again after extraction, which a sign-off run has yet to confirm.
+- `pyrrhotite_ec:record:cell_area_um2` and `pyrrhotite_ec:record:standard_cell_power_mw`: the spares add 2.7% of cell area and raise the standard cells' power from 32.3 to 33.0 mW; the release's record run renews `runs/signoff.csv`.
+
+Release 1.2's sign-off has no open item. `signoff/pending` also lists the project's own, each with its figure and cause:
 
 - `macro_lead`: four of the 42 SRAMs lead their feeding registers by more than the window's 112 ps at SS (up to 130.9 ps, lane 3), after three aims (run 018). Every lead at FF lies in the window and no macro input has a hold buffer; above the bound only a macro's read paths may need hold buffers, which the routed repair adds.
 - `handoff_arcs_SS`, `handoff_arcs_TT`, `handoff_arcs_FF`: the hand-off check finds 7, 4 and 3 of the 132 timing-model arcs per corner more than 5 ps from the routed block's own timing, up to 18.2 ps, all pessimistic, because the router that writes the model shortens a multi-input gate's minimum delay where its inputs can switch together and the sign-off's timer does not; the router's own timing agrees with the model within 4.6 ps.
@@ -59,11 +83,11 @@ Hold inside the block can read 4 to 6 ps worse in flat timing at the parent than
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests and builds the cell list, and then two lanes side by side. The function lane runs `signoff run signoff/pyrrhotite_ec.toml --only lock,design,bench,mutants,coverage`, the four-state reset simulation, the resets at their minimum lengths from eight random start states, the probe bench (every lane, register and SRAM clock gate against the conditions that must open it) and `make count-carry`. The flow lane runs the flow at full size from synthesis through detailed routing, fill, the final views and the GDS, the flow's own gate (negative slack, router violations, unconstrained endpoints, constraints that match nothing, illegal macros, open supplies or unrouted nets that `signoff/pending` does not list), the floorplan and scan check on the placed and the routed DEF, the cell-list report, the clock and SLVT reports, the scan shift simulation and the equivalence proof of the routed netlist, the IR-drop estimate on the routed block, the hold-buffer sort with its targets, the macro clock lead report, and `signoff run --early` on the placed DEF. On this machine, on a clean clone of commit 8d15955 with an empty HOME, CI passed in 977 s (16.3 minutes), within the 30-minute aim, with run 019's sign-off run beside it; the flow lane sets the time. The flow runs at 8 threads, and a layout repeats exactly at a fixed thread count (runs 019 and 020 gave the same routed DEF as run 018's last step).
+The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests and builds the cell list and ECO 2's patched copy of the sources, and then three lanes side by side. The function lane runs `signoff run signoff/pyrrhotite_ec.toml --only lock,design,bench,mutants,coverage`, the four-state reset simulation, the resets at their minimum lengths from eight random start states, the probe bench (every lane, register and SRAM clock gate against the conditions that must open it) and `make count-carry`. The ECO function lane runs the same sign-off checks on the patched copy (`signoff/pyrrhotite_ec_eco2.toml`, with the `counts_off` tests joined to its bench runs) and its random-start resets and probe bench. The flow lane runs the flow at full size from synthesis through detailed routing, fill, the final views and the GDS, the flow's own gate (negative slack, router violations, unconstrained endpoints, constraints that match nothing, illegal macros, open supplies or unrouted nets that `signoff/pending` does not list), the floorplan and scan check on the placed and the routed DEF, the cell-list report, the clock and SLVT reports, the scan shift simulation and the equivalence proof of the routed netlist, the IR-drop estimate on the routed block, the hold-buffer sort with its targets, the macro clock lead report, `signoff run --early` on the placed DEF and the spare report. Once the flow is done and the patched copy is synthesized, it runs ECO 2's stage on the base it routed (`make eco-gate`): the patch over the routed netlist, the spare assignment, the edits, routing of the touched nets, the ECO's final views, the gate and the spare report on the ECO layout, the committed spare names, and the equivalence proof against the patched RTL. The flow runs at 8 threads, and a layout repeats exactly at a fixed thread count.
 
-`make signoff` rebuilds the block from a clean build folder, runs the whole `signoff run` and every project script of the sign-off (gate, floorplan check, cell report, scan shift, four-state reset, random-start resets, clock-gate probe, IR drop, clock figures and SLVT per stage, equivalence, hold-buffer sort, macro clock lead, and the SRAM clock checker on the routed netlist), and ends with the power split (`flow/power_split.py`). It ends with status 0 only on SIGNOFF PASS with every script passing. `SIGNOFF_ARGS` passes `--record` or `--release`; the command refuses the two together. It runs outside CI. `make count-limit` and `make count-every` carry VP9 counts to 2^23 - 1 and past 2^20 on every count, by traffic alone, outside CI.
+`make signoff` rebuilds the block from a clean build folder, runs the whole `signoff run` and every project script of the sign-off (gate, floorplan check, cell report, scan shift, four-state reset, random-start resets, clock-gate probe, IR drop, clock figures and SLVT per stage, equivalence, hold-buffer sort, macro clock lead, the SRAM clock checker on the routed netlist and the spare report) and the power split (`flow/power_split.py`), and then does the same for ECO 2 on that base (`make signoff-eco2`, the ECO's scripts with the spare report's ECO checks). It ends with status 0 only on SIGNOFF PASS at both levels with every script passing. `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass `--record` or `--release` to each run. It runs outside CI. `make eco-mutants` runs the hand-made mutants of the counts-off logic against the tests that must catch them; `make count-limit` and `make count-every` carry VP9 counts to 2^23 - 1 and past 2^20 on every count, by traffic alone. All three run outside CI.
 
-`make handoff` builds the views that chip integration takes into `build/handoff/`: GDS, abstract LEF with the L outline, Liberty at SS, TT and FF, the routed netlist with and without supply pins, SPEF, a standalone SDC for the parent and the cell-list report. It then checks that each loads in a fresh OpenROAD or OpenSTA session and that the timing model matches the routed block at 33 ports, timed both by OpenSTA and by the router that wrote the model. `make lef-compare LEF_REFERENCE=FILE` holds the abstract's size, outline, pins, pin order and pin shapes to an earlier release's. `doc/integration.rst` is written for the parent. `build/` should be a link to a folder outside the checkout.
+`make handoff` builds the views that chip integration takes into `build/handoff/`, and ECO 2's into `build/eco/handoff/`: GDS, abstract LEF with the L outline, Liberty at SS, TT and FF, the routed netlist with and without supply pins, SPEF, a standalone SDC for the parent and the cell-list report. It then checks that each loads in a fresh OpenROAD or OpenSTA session and that the timing model matches the routed block at 33 ports, timed both by OpenSTA and by the router that wrote the model. `make lef-compare LEF_REFERENCE=FILE` holds the abstract's size, outline, pins, pin order and pin shapes to an earlier release's. `doc/integration.rst` is written for the parent. `build/` should be a link to a folder outside the checkout.
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS counts as signed off. It also needs Verilator, OpenROAD, KLayout's Python module, Python 3 with pytest and the ASAP7 platform of OpenROAD-flow-scripts. The tools that synthesize, place and route, simulate and prove the design, and which step each runs, are described in `tools/README.rst`.
 
