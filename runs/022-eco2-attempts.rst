@@ -72,10 +72,34 @@ spare and register (``equiv_map.txt``), and the proof renames the copy's
 instances before it starts; it then took 30 s.
 
 ``make eco-mutants`` on the patch of 022d caught seven of eight hand-made
-mutants. The eighth cleared nothing in ``in_row``: with the update bit
-cleared the merged row is neither written back nor forwarded, so that bit
-changes no output. The RTL patch no longer clears it, which saves a gate in
-each lane, and the run after that change is recorded with the ECO's sign-off.
+mutants. The eighth left ``in_row`` uncleared: with the update bit cleared
+the merged row is neither written back nor forwarded, so that bit changes no
+output. The RTL patch no longer clears it, which saves a gate in each lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 14 14 32
+
+   * - Trial
+     - Change
+     - Spares, nets
+     - Setup, hold (ps)
+     - What it showed
+   * - 022e
+     - the RTL patch without the ``in_row`` gate (``make eco-gate``)
+     - (not kept), 134 and 25
+     - +3.2, +6.7 (gate)
+     - the patch read a reset net, driven by an ``INVx1``, at a spare far
+       from the net's own pins; the wire slowed the base's path through that
+       inverter into ``u_engine.frame_vp9`` by 160 ps
+   * - 022f
+     - a base net that a new gate reads farther than 15 um from its own pins
+       is tapped by a spare buffer beside its nearest pin (17 taps)
+     - 79, 157 and 29
+     - +20.1, +6.5 (gate)
+     - met; ``make eco-gate`` passed on run 021's base (run 023 is its
+       sign-off) and, after the routing change of run 021's record, on the
+       new base with +20.9 ps and +6.5 ps and the same spare names
 
 Project scripts on 022d's layout (in its own build folder, as ``make
 signoff`` runs them): gate, floorplan check, cell report, scan shift

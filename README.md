@@ -13,10 +13,10 @@ No clean `make signoff` of release 1.3 has run yet. The figures come from develo
 | target | goal | base | ECO 2 | source |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (run 021): hold goal and record | see run 023 | `signoff run` |
-| spare groups, reach | about 70 to 90 groups; every standard-cell site within 25 um of a spare of each kind | 84 groups, 1,344 cells (1.26% of the cells), worst site 23.7 um (delay cells) | 66 spares reused, the rest tied | `make spare-check` |
+| spare groups, reach | about 70 to 90 groups; every standard-cell site within 25 um of a spare of each kind | 84 groups, 1,344 cells (1.26% of the cells), worst site 23.7 um (delay cells) | 79 spares reused (7 flops, 43 gates, 29 buffers), the rest tied | `make spare-check` |
 | worst setup, worst hold | at least +20 ps, at least +5 ps | +31.9 ps, +1.1 ps at FF (run 021, missed); +20.9 ps, +8.2 ps in the router after the routing change | +20.1 ps, +6.5 ps in the router | sign-off slack, the flow's gate |
 | power in the workload, TT | at most 180 mW; SRAM Liberty at most 50, standard cells at most 36 | 158.5 mW; 33.5 and 33.0 mW (run 021), estimates | see run 023 | sign-off power |
-| cells added, removed, moved, resized by the ECO | 0 | | 0 | the ECO stage, sign-off frozen |
+| cells added, removed, moved, resized by the ECO | 0 | | 0 (run 022; see run 023) | the ECO stage, sign-off frozen |
 | nets rerouted by the ECO | at most 500 | | 157 routed, 29 moved by the router (run 022) | the ECO stage, sign-off frozen |
 | SLVT share, removed masters | at most 25%, 0 | 22.65% of logic cells (22.47% with spares), 0 | the same cells | cell report |
 | scan | ten chains; every ECO flop in a chain of its own clock | ten chains, spares outside | ten chains, 7 flops stitched beside a register of their own clock leaf | scan shift simulation |
