@@ -1548,6 +1548,52 @@ to a spare of each kind. It fails when that distance passes 25 um, when a
 region has fewer than two groups, and, with ``--eco``, when a spare has some
 inputs tied and some not.
 
+The metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 2 is made on the base's routed database, and no cell of the base may be
+added, removed, moved or resized. ``make eco`` runs these steps, each a
+script of its own:
+
+#. ``flow/eco_patch.py`` compares the patched RTL's synthesized netlist with
+   the base's, register by register, and lists the changed endpoints and new
+   registers. For each it searches the patched cone for nets that the routed
+   netlist already has (random patterns, then a SAT proof of every patched
+   cone), and builds what is left from the spare kinds alone. A new
+   register's logic starts from nets within three gate levels of registers,
+   so that it stays off the port paths, and a changed endpoint is patched at
+   the shallowest net that costs no more cells. The result,
+   ``build/eco/patch/patch.json``, is the ECO's list of new cells, nets and
+   moved pins.
+#. ``flow/eco_assign.py`` gives each new cell the free spare of its kind
+   that is nearest, summed over the pins that it joins. An AO22 used as an
+   AND is split into a NAND2 or OAI21 and an inverter of one nearer group,
+   since a group has one AO22 but two of the small gates. New nets with loads
+   beyond 40 um get spare buffers next to their loads, and a base net that a
+   new gate reads farther than 15 um from the net's own pins is tapped by a
+   spare buffer beside its nearest pin, so that no base driver takes the
+   long wire. Each new flop takes the clock leaf net of a register of its own
+   clock and always block (``clock_like``) and is stitched into that
+   register's chain right after it, so a chain keeps one clock. The script
+   writes the edits, the ECO build's scan chain file, the lists of reused and
+   unused spares, and the part of the sign-off configuration that names
+   reused spares (``signoff/pyrrhotite_ec_eco2.spares.toml``).
+#. ``flow/eco.tcl`` makes the edits in the routed database and removes the
+   wires of every net whose pins changed: the new nets, the nets that gain or
+   lose a pin, and the tie nets of the reused spares.
+#. ``flow/eco_route.tcl`` routes those nets alone. Every other net holds its
+   wires as special wires, which the router only routes around; nets with a
+   shape on M1 to M2 over a reused spare keep ordinary wires, because the
+   spare's output pin had no access before. ``flow/eco_splice.py`` puts the
+   routed nets into the base's DEF, so every other net keeps its wires exactly.
+#. ``flow/eco_finish.tcl`` extracts and times the result at SS and FF and
+   fails if any cell was added, removed, moved or resized. The final views
+   then come from the base's own final stage in ``build/eco``.
+
+Repair may use only free spares (buffers and delay cells) and wires. No
+repair has been needed so far: the ECO of run 022 met setup and hold on the
+flow's figures as placed.
+
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
