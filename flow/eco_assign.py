@@ -278,7 +278,10 @@ def main():
     for net, driver in sorted(drivers.items()):
         origin = places[driver]
         far = [load for load in loads[net] if math.dist(origin, load_place(load)) > buffer_reach]
-        if not far:
+        # A spare flop drives from a small QN stage, which left a 0.41 ns
+        # edge on five loads 20 um away (run 023), so its loads always take
+        # a buffer beside it; its scan successor stays on the QN.
+        if not far and driver not in register_by_name:
             continue
         clusters = []
         while far:
