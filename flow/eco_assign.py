@@ -12,6 +12,9 @@ from pathlib import Path
 # wire, in nm, that an inverter's extra stage is worth against a far AO22
 AO22_PAIR_PENALTY = 20000
 
+# how much a new flop's clock wire counts against its data wires
+CLOCK_WEIGHT = 4
+
 # the farthest, in nm, that a new gate may read a base net from its pins
 # before the net gets a buffer of its own there
 TAP_REACH = 15000
@@ -157,9 +160,45 @@ def main():
 
     # Order: registers first (their clock leaf pins fix them), then cells
     # with the most pins on nets whose places are known.
+    # Clock leaves: a new flop may take any leaf net of its register's gated
+    # branch, the one whose sinks lie nearest, so that its clock wire stays
+    # short (a leaf 20 um off gave a 69 ps clock edge at TT, run 023).
+    clock_driver = {}
+    for name, pins in nets.items():
+        for inst, pin in pins:
+            if inst in cells and pin in ("Y", "GCLK") and re.match(r"(BUF|CKINV|INV|ICG)", cells[inst][0]):
+                clock_driver[name] = (inst, pin)
+    input_net = {}
+    for name, pins in nets.items():
+        for inst, pin in pins:
+            if pin in ("A", "CLK") and inst in cells and re.match(r"(BUF|CKINV|INV|ICG)", cells[inst][0]):
+                input_net.setdefault(inst, name)
+
+    def branch_root(net):
+        for _ in range(60):
+            driver = clock_driver.get(net)
+            if driver is None:
+                return net
+            if cells[driver[0]][0].startswith("ICG"):
+                return driver[0]
+            net = input_net.get(driver[0])
+            if net is None:
+                return None
+        return None
+
+    leaves_of = defaultdict(list)
+    for name, pins in nets.items():
+        if name in clock_driver and any(pin == "CLK" and inst in cells and re.match(r"(SDF|DFF)", cells[inst][0])
+                                        for inst, pin in pins):
+            leaves_of[branch_root(name)].append(name)
+
     items = []
     for register in patch["registers"]:
-        pins = {"D": register["D"], "QN": register["QN"], "CLK": register["clock_net"]}
+        leaf = database_net(register["clock_net"])
+        if leaf not in clock_driver:
+            fail(f"the clock net {leaf} of {register['name']} has no clock buffer driving it")
+        register["clock_leaves"] = [plain(net) for net in leaves_of[branch_root(leaf)]] or [plain(leaf)]
+        pins = {"D": register["D"], "QN": register["QN"]}
         items.append(("flop", register["name"], pins, register))
     for cell in patch["cells"]:
         items.append((cell["kind"], cell["name"], dict(cell["pins"]), None))
@@ -176,7 +215,17 @@ def main():
         if not free:
             fail(f"no free spare of kind {kind} for {name}")
         skip = {"SE", "SI"}
-        best = min(free, key=lambda spare: (cost(free[spare][:2], pins, skip), spare))
+        if register is not None:
+            def flop_cost(spare):
+                place = free[spare][:2]
+                leaf = min(register["clock_leaves"], key=lambda net: (cost(place, {"CLK": net}, skip), net))
+                return (CLOCK_WEIGHT * cost(place, {"CLK": leaf}, skip) + cost(place, pins, skip), spare, leaf)
+            choice = min(flop_cost(spare) for spare in free)
+            best = choice[1]
+            register["clock_net"] = choice[2]
+            pins["CLK"] = choice[2]
+        else:
+            best = min(free, key=lambda spare: (cost(free[spare][:2], pins, skip), spare))
 
         # Each group has one AO22 but two of each small gate. Where the
         # patch uses an AO22 as A1 & (A2 | B2) (or, with A2 = B2, as an AND),
@@ -350,7 +399,12 @@ def main():
     register_map = []
     for register in patch["registers"]:
         spare = assigned[register["name"]]
-        companion = database_inst(register["clock_like_instance"])
+        # the chained register on the new flop's own leaf that lies nearest
+        spare_place = cells[spare][1:3]
+        on_leaf = [inst for inst, pin in nets.get(database_net(register["clock_net"]), [])
+                   if pin == "CLK" and inst in chain_of]
+        companion = min(on_leaf, key=lambda inst: (math.dist(cells[inst][1:3], spare_place), inst)) \
+            if on_leaf else database_inst(register["clock_like_instance"])
         if companion not in chain_of:
             fail(f"{companion} is in no scan chain")
         index, _ = chain_of[companion]
