@@ -37,9 +37,29 @@ buffer beside it. The same flop took its register's clock leaf 20 um from
 the leaf's sinks, and its clock edge was 68.5 ps at TT against 60 ps; a new
 flop now takes the leaf of its register's gated branch whose sinks lie
 nearest, and is stitched after the nearest chained register on that leaf.
-The worst hold was +1.8 ps at FF, on the base's ``ctx_in_data[44]`` path,
-which run 024 addresses. The run had not ended when this record was written;
-its last checks are not reported here.
+The run ended after 5,534 s with SIGNOFF FAIL: 26 passed; failed clocks,
+electrical (above), goals and record.
+
+.. code-block:: text
+
+   FAIL  goals        12 of 13 items passed
+           fail hold_slack_ns: 0.001756 (at least 0.005)
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for pyrrhotite_ec_eco2: run once with --record, and commit it
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=164
+            power_mw=158.58 setup_slack_ns=0.031963 hold_slack_ns=0.001756
+
+The worst hold, +1.8 ps at FF, is the base's ``ctx_in_data[44]`` path, which
+run 024 addresses. The record has no row for the ECO until a release run
+with ``--record`` writes one. DRC, LVS, routing, gatesim (24 of 24 on the ECO
+netlist with the patched bench), rtl, IR (1.36%), mutants (29 of 30, 19 of
+20, release 1.0's two survivors) and the ECO's own goals (no cell added,
+removed, moved or resized; 164 nets rerouted against at most 500) passed.
+
+Run 025 is ``signoff run signoff/pyrrhotite_ec_eco2.toml --only
+slack,electrical,clocks,frozen`` on the ECO as main now builds it, on run
+024's base (commit c413242): frozen passed (6 of 6), electrical passed (13 of
+13), slack passed with hold +7.3 ps at SS and +8.2 ps at FF.
 
 Run 024
 -------

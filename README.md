@@ -8,20 +8,20 @@ Main builds release 1.3, which is not signed off yet. Its base is release 1.2's 
 
 ## Release 1.3, in progress: development figures
 
-No clean `make signoff` of release 1.3 has run yet. The figures come from development builds of main: the base's first whole sign-off (run 021), the ECO's trials (run 022), the ECO's first whole sign-off (run 023, on run 021's base) and the base after two routing changes that run 021 called for (run 024, `signoff run --only slack,electrical`). The last column is the ECO as main now builds it on run 024's base, judged by the flow's gate and extraction.
+No clean `make signoff` of release 1.3 has run yet. The figures come from development builds of main: the base's first whole sign-off (run 021), the ECO's trials (run 022), the ECO's first whole sign-off (run 023, on run 021's base), the base after two routing changes that run 021 called for (run 024, `signoff run --only slack,electrical`) and the ECO as main now builds it on that base (run 025, `--only slack,electrical,clocks,frozen`).
 
 | target | goal | base | ECO 2 | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in run 021 (hold goal, record); run 024 passed slack and electrical, the rest not yet run on its layout | run 023 failed electrical and clocks on one reused flop, both mended since (run 023); not yet run whole again | `signoff run` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in run 021 (hold goal, record); run 024 passed slack and electrical, the rest not yet run on its layout | SIGNOFF FAIL in run 023 (26 passed; one reused flop's data and clock edges, both mended since, the base's hold, no record row yet); run 025 passed frozen, electrical and slack | `signoff run` |
 | spare groups, reach | about 70 to 90 groups; every standard-cell site within 25 um of a spare of each kind | 84 groups, 1,344 cells (1.26% of the cells), worst site 23.7 um (delay cells) | 81 spares reused (7 flops), 1,263 left tied | `make spare-check` |
-| worst setup, worst hold | at least +20 ps, at least +5 ps | +26.0 ps, +7.6 ps (run 024; run 021 had +1.1 ps) | +20.9 ps, +10.3 ps in the flow | sign-off slack; the flow's gate |
-| power in the workload, TT | at most 180 mW; SRAM Liberty at most 50, standard cells at most 36 | 158.5 mW; 33.5 and 33.0 mW (run 021), estimates | not yet measured | sign-off power |
+| worst setup, worst hold | at least +20 ps, at least +5 ps | +26.0 ps, +7.6 ps (run 024; run 021 had +1.1 ps) | +32.0 ps, +1.8 ps (run 023, the base's hold); hold +7.3 ps (run 025) | sign-off slack; the flow's gate |
+| power in the workload, TT | at most 180 mW; SRAM Liberty at most 50, standard cells at most 36 | 158.5 mW; 33.5 and 33.0 mW (run 021), estimates | 158.6 mW (run 023), an estimate | sign-off power |
 | hold buffers | at most 4,000, under 300 at macro inputs | 2,462, none at macro inputs (run 024's layout) | the base's | `make hold-sort` |
-| cells added, removed, moved, resized by the ECO | 0 | | 0 (the stage's count; [frozen] passed in run 023) | the ECO stage, sign-off frozen |
-| nets rerouted by the ECO | at most 500 | | 159 routed, 37 moved by the router | the ECO stage |
+| cells added, removed, moved, resized by the ECO | 0 | | 0 (runs 023 and 025, [frozen] passed) | the ECO stage, sign-off frozen |
+| nets rerouted by the ECO | at most 500 | | 164 (run 023); 159 routed and 37 moved by the router as now built | the ECO stage |
 | SLVT share, removed masters | at most 25%, 0 | 22.61% of logic cells (22.43% with spares), 0 | the same cells | cell report |
 | scan | ten chains; every ECO flop in a chain of its own clock | ten chains, spares outside | ten chains, each new flop stitched beside a register of its own clock leaf | scan shift simulation |
-| throughput, decode latency, coverage, mutants | no worse than 1.2 | 1333, 5; 99.8%, 97.5%; 29 of 30, 19 of 20 (run 021) | 1333, 5; 99.8%, 97.6%; 29 of 30, 19 of 20; 7 of 7 hand-made mutants of the new logic caught (both on the RTL patch before the in-row gate left it; `make eco-mutants` is being run again) | sign-off bench, coverage, mutants; `make eco-mutants` |
+| throughput, decode latency, coverage, mutants | no worse than 1.2 | 1333, 5; 99.8%, 97.5%; 29 of 30, 19 of 20 (run 021) | 1333, 5; 99.8%, 97.6%; 29 of 30, 19 of 20 (CI on commit c413242); 7 of 7 hand-made mutants of the new logic caught (`make eco-mutants`, 963 s) | sign-off bench, coverage, mutants; `make eco-mutants` |
 | equivalence | proved | proved | proved against the patched RTL (25 s), with the reused flops renamed after their registers | `make equiv`, `make eco-gate` |
 
 ## Release 1.2: targets and measured results
@@ -70,9 +70,10 @@ Each rebuilds from a checkout of its commit, not from main: `git checkout 469cbd
 
 ## Open items
 
-Release 1.3 is not signed off. Still to do: a whole `make signoff` of both layouts on a clean checkout, then `--record` and `--release` for both; the hand-off views of both layouts (`make handoff`, not yet run for release 1.3); `make lef-compare` against release 1.2's abstract; `doc/release-1.3.rst` and the integration notes of release 1.3. `signoff/pending` lists what run 021 left open on the base, where the hold goal also failed (+1.1 ps): the flow measured the input ports from another register than the sign-off, and it now reads the constraints again after extraction and aims hold higher (run 024: +7.6 ps).
+Release 1.3 is not signed off. Still to do: a whole `make signoff` of both layouts on a clean checkout, then `--record` and `--release` for both; the hand-off views of both layouts (`make handoff`, not yet run for release 1.3); `make lef-compare` against release 1.2's abstract; `doc/release-1.3.rst` and the integration notes of release 1.3. `signoff/pending` lists what run 021 left open on the base, where the hold goal also failed (+1.1 ps; run 023 inherited it as +1.8 ps): the flow measured the input ports from another register than the sign-off, and it now reads the constraints again after extraction and aims hold higher (run 024: +7.6 ps).
 
 - `pyrrhotite_ec:record:cell_area_um2` and `pyrrhotite_ec:record:standard_cell_power_mw`: the spares add 2.7% of cell area and raise the standard cells' power from 32.3 to 33.0 mW; the release's record run renews `runs/signoff.csv`.
+- `pyrrhotite_ec_eco2:record`: `runs/signoff.csv` has no row for ECO 2 until the release's record run writes one.
 
 Release 1.2's sign-off has no open item. `signoff/pending` also lists the project's own, each with its figure and cause:
 
