@@ -59,7 +59,10 @@ removed, moved or resized; 164 nets rerouted against at most 500) passed.
 Run 025 is ``signoff run signoff/pyrrhotite_ec_eco2.toml --only
 slack,electrical,clocks,frozen`` on the ECO as main now builds it, on run
 024's base (commit c413242): frozen passed (6 of 6), electrical passed (13 of
-13), slack passed with hold +7.3 ps at SS and +8.2 ps at FF.
+13), slack passed with hold +7.3 ps at SS and +8.2 ps at FF. Its clocks
+check, which took 48 minutes in run 023, had not ended after 75 minutes when
+this record was written, so the mended clock edge of run 023 is not yet
+confirmed at sign-off.
 
 Run 024
 -------

@@ -12,7 +12,7 @@ No clean `make signoff` of release 1.3 has run yet. The figures come from develo
 
 | target | goal | base | ECO 2 | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in run 021 (hold goal, record); run 024 passed slack and electrical, the rest not yet run on its layout | SIGNOFF FAIL in run 023 (26 passed; one reused flop's data and clock edges, both mended since, the base's hold, no record row yet); run 025 passed frozen, electrical and slack | `signoff run` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in run 021 (hold goal, record); run 024 passed slack and electrical, the rest not yet run on its layout | SIGNOFF FAIL in run 023 (26 passed; one reused flop's data and clock edges, both mended since, the base's hold, no record row yet); run 025 passed frozen, electrical and slack (its clocks check had not ended at this commit) | `signoff run` |
 | spare groups, reach | about 70 to 90 groups; every standard-cell site within 25 um of a spare of each kind | 84 groups, 1,344 cells (1.26% of the cells), worst site 23.7 um (delay cells) | 81 spares reused (7 flops), 1,263 left tied | `make spare-check` |
 | worst setup, worst hold | at least +20 ps, at least +5 ps | +26.0 ps, +7.6 ps (run 024; run 021 had +1.1 ps) | +32.0 ps, +1.8 ps (run 023, the base's hold); hold +7.3 ps (run 025) | sign-off slack; the flow's gate |
 | power in the workload, TT | at most 180 mW; SRAM Liberty at most 50, standard cells at most 36 | 158.5 mW; 33.5 and 33.0 mW (run 021), estimates | 158.6 mW (run 023), an estimate | sign-off power |
