@@ -95,7 +95,7 @@ index 3ed4d61..68f2f84 100644
      @classmethod
      def from_ring(cls, ring_bytes, lanes=LANES):
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 47d1aa8..545a7e3 100644
+index 6c7d8b8..b4a7229 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -26,6 +26,7 @@ ADAPT_COEFFICIENT = 0x04
@@ -168,7 +168,7 @@ index 47d1aa8..545a7e3 100644
      lengths["ctx_in.hex"] = write_hex(folder / "ctx_in.hex", case.name, ctx_in, 32)
      if case.program is not None:
          with open(folder / "program.txt", "w") as handle:
-@@ -1071,6 +1083,102 @@ def case_count_limit():
+@@ -1118,6 +1130,102 @@ def case_count_limit():
      return case
  
  
@@ -271,7 +271,7 @@ index 47d1aa8..545a7e3 100644
  CASES = {
      "basic": case_basic,
      "latency": case_latency,
-@@ -1086,6 +1194,8 @@ CASES = {
+@@ -1135,6 +1243,8 @@ CASES = {
      "count_limit": case_count_limit,
      "count_every": case_count_every,
      "count_near": case_count_near,

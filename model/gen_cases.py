@@ -637,6 +637,53 @@ def case_tiles():
     return case
 
 
+ORDER_ROWS = range(0, 16)
+
+
+def order_contexts():
+    """Two AV1 contexts of one slot layout with different CDFs, one for each
+    frame of the frame order run."""
+    rnd = random.Random(zlib.crc32(b"frame order"))
+    layout = {row: random_layout(rnd) for row in ORDER_ROWS}
+    return [Av1Context(rnd, layout, cdf_kind=mixed_kind) for _ in range(2)]
+
+
+def order_case(name, lanes, number):
+    """One short tile on each of the given lanes, a frame of their own.
+
+    The bench joins the two cases into one run, so each lane must code with
+    its own frame's context. Every lane's outputs are checked to differ under
+    the other context, which a lane that joins the wrong frame would use.
+    """
+    contexts = order_contexts()
+    context = contexts[number]
+    case = Case(name)
+    rnd = case.rnd
+    frame = case.frame(context.rows)
+    for lane in lanes:
+        tile = frame.tile(lane, rnd, encode=lane % 2 == 1)
+        av1_mixed_tile(case, tile, context, 18, spread=0.3)
+        tile.above_write(40 + lane, 3 * lane + 1)
+        tile.above_read(40 + lane)
+
+    requests, bs_in, _, result = case.build()
+    wrong = block.run(requests, bs_in, beats_from_rows(contexts[1 - number].rows))
+    for lane in lanes:
+        require(case, (result.responses[lane], result.bs_out[lane]) != (wrong.responses[lane], wrong.bs_out[lane]),
+                f"lane {lane} codes alike under the other frame's context")
+    return case
+
+
+def case_order_upper():
+    """Lanes 2 and 3 alone (mask 1100), decode and encode, with the first order context."""
+    return order_case("order_upper", (2, 3), 0)
+
+
+def case_order_lower():
+    """Lanes 0 and 1 alone (mask 0011), decode and encode, with the second order context."""
+    return order_case("order_lower", (0, 1), 1)
+
+
 def vp9_tile_ops(case, tile, rows, count, lanes_rows, count_only=0.05):
     rnd = case.rnd
     for _ in range(count):
@@ -1077,6 +1124,8 @@ CASES = {
     "workload": case_workload,
     "av1_slots": case_av1_slots,
     "tiles": case_tiles,
+    "order_upper": case_order_upper,
+    "order_lower": case_order_lower,
     "vp9_merge": case_vp9_merge,
     "vp9_tiles": case_vp9_tiles,
     "above": case_above,
