@@ -74,7 +74,7 @@
       "+test=above",
       "+test=stalls",
       "+test=reset_core,reset_ports",
-      "+test=reset_ring,reset_handshake",
+      "+test=reset_ring,reset_handshake,reset_core_update",
       "+test=reset_min,reset_both +verilator+rand+reset+2",
       "+test=disable,clock_gate"
     ]

@@ -28,7 +28,7 @@ index 7360770..57a2802 100644
      if (enrolled >= MACROS) begin
        $error("sram_backdoor: more than %0d macros", MACROS);
 diff --git a/tb/pyrrhotite_ec_tb.sv b/tb/pyrrhotite_ec_tb.sv
-index dff21c1..35c0339 100644
+index 3b9d78e..6999a2f 100644
 --- a/tb/pyrrhotite_ec_tb.sv
 +++ b/tb/pyrrhotite_ec_tb.sv
 @@ -16,6 +16,7 @@ module pyrrhotite_ec_tb;
@@ -39,7 +39,7 @@ index dff21c1..35c0339 100644
  
    localparam int CORE_RESET_CYCLES = 8;
    localparam int RING_RESET_CYCLES = 4;
-@@ -101,6 +102,7 @@ module pyrrhotite_ec_tb;
+@@ -102,6 +103,7 @@ module pyrrhotite_ec_tb;
    logic [127:0] ctx_in_mem [CTX_DEPTH];
    logic [128:0] ctx_out_mem [CTX_DEPTH];
    logic [7:0] ring_mem [RING_DEPTH];
@@ -47,7 +47,7 @@ index dff21c1..35c0339 100644
    bit starve_point [LANES * WORD_DEPTH];
    int listed [string];
  
-@@ -136,7 +138,25 @@ module pyrrhotite_ec_tb;
+@@ -137,7 +139,25 @@ module pyrrhotite_ec_tb;
    int ctx_in_total;
    int ctx_out_total;
    int ring_total;
@@ -74,7 +74,7 @@ index dff21c1..35c0339 100644
    // progress through the case
    int req_done [LANES];
    int bs_in_done [LANES];
-@@ -514,6 +534,9 @@ module pyrrhotite_ec_tb;
+@@ -515,6 +535,9 @@ module pyrrhotite_ec_tb;
  
      ring_total = case_items(folder, "ring.hex", RING_DEPTH);
      if (ring_total > 0) $readmemh({folder, "/ring.hex"}, ring_mem, 0, ring_total - 1);
@@ -84,7 +84,7 @@ index dff21c1..35c0339 100644
      ctx_in_total = case_items(folder, "ctx_in.hex", CTX_DEPTH);
      if (ctx_in_total > 0) $readmemh({folder, "/ctx_in.hex"}, ctx_in_mem, 0, ctx_in_total - 1);
      ctx_out_total = case_items(folder, "ctx_out.hex", CTX_DEPTH);
-@@ -594,6 +617,86 @@ module pyrrhotite_ec_tb;
+@@ -627,6 +650,86 @@ module pyrrhotite_ec_tb;
                     ctx_out_done, ctx_out_total));
    endfunction
  
@@ -171,7 +171,7 @@ index dff21c1..35c0339 100644
    // request fields
    function automatic logic [2:0] word_mode(logic [31:0] word);
      return word[24:22];
-@@ -647,6 +750,7 @@ module pyrrhotite_ec_tb;
+@@ -680,6 +783,7 @@ module pyrrhotite_ec_tb;
      logic [31:0] word;
      int slot;
      word = request_word(lane);
@@ -179,7 +179,7 @@ index dff21c1..35c0339 100644
      if (word_mode(word) == TILE_START) begin
        lane_vp9[lane] = applied_config[0];
        tile_start_cycle[lane] = cycle;
-@@ -749,6 +853,7 @@ module pyrrhotite_ec_tb;
+@@ -782,6 +886,7 @@ module pyrrhotite_ec_tb;
      index = ctx_out_done;
      if (index % CONTEXT_BEATS == 0) begin
        streaming_lane = update_lane_fifo.size() > 0 ? update_lane_fifo.pop_front() : -1;
@@ -187,20 +187,20 @@ index dff21c1..35c0339 100644
      end
      if (index >= ctx_out_total) begin
        fail($sformatf("ctx_out %0d: got %033h, the case expects no more beats", index, beat));
-@@ -1445,7 +1550,8 @@ module pyrrhotite_ec_tb;
-     WAIT_STREAM, CHECK_DRAINED, WORKLOAD_FIGURE, LATENCY_BEGIN, LATENCY_END, HOLD_THIRD_FRAME,
+@@ -1542,7 +1647,8 @@ module pyrrhotite_ec_tb;
      HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE, TEST_BEGIN,
      CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE, PAIRS_BEGIN, PAIRS_END, CORE_RESET_LIVE, WAIT_POINT,
--    CORE_RESET_TRANSFER, RING_RESET_TRANSFER, CONFIG_AFTER_RESET, BACKDOOR_PRELOAD
-+    CORE_RESET_TRANSFER, RING_RESET_TRANSFER, CONFIG_AFTER_RESET, BACKDOOR_PRELOAD,
+     CORE_RESET_TRANSFER, RING_RESET_TRANSFER, CONFIG_AFTER_RESET, BACKDOOR_PRELOAD, START_ABOVE,
+-    CORE_RESET_UPDATE
++    CORE_RESET_UPDATE,
 +    HOLD_AT, WAIT_CODING, RING_FRAME_MODE, CHECK_MERGING, ACCESS_BEGIN, ACCESS_END
    } command_t;
  
    // ring-to-core transfer, from the edge that samples ring_update to the ring's
-@@ -1854,6 +1960,105 @@ module pyrrhotite_ec_tb;
-     end
-   endfunction
- 
+@@ -1962,6 +2068,103 @@ module pyrrhotite_ec_tb;
+     add(CORE_RESET_UPDATE, 0, 0, default_config());
+     add(CORE_RESET_UPDATE, 1, 0, default_config());
+     add(CORE_RESET_UPDATE, 0, 0, without_lane(0));
 +  // Index of a lane's tile start, tile tile of its own frame frame
 +  function automatic int tile_index(int lane, int frame, int tile);
 +    logic [31:0] word;
@@ -298,13 +298,11 @@ index dff21c1..35c0339 100644
 +    add(FINISH);
 +    add(ACCESS_END);
 +    add(RING_PROGRAM, 0, 0, default_config());
-+  endfunction
-+
+   endfunction
+ 
    function automatic void plan_test(string name);
-     case (name)
-       "workload": begin
-@@ -1929,6 +2134,8 @@ module pyrrhotite_ec_tb;
-       "reset_both": plan_reset_both();
+@@ -2040,6 +2243,8 @@ module pyrrhotite_ec_tb;
+       "reset_core_update": plan_reset_core_update();
        "disable": plan_disable();
        "clock_gate": plan_clock_gate();
 +      "counts_off": plan_counts_off();
@@ -312,10 +310,10 @@ index dff21c1..35c0339 100644
        default: fail($sformatf("unknown test %s", name));
      endcase
    endfunction
-@@ -2135,6 +2342,42 @@ module pyrrhotite_ec_tb;
-           paired = 1'b0;
-           bool_timing_report();
+@@ -2252,6 +2457,42 @@ module pyrrhotite_ec_tb;
+           traffic_on = 1'b1;
          end
+         CORE_RESET_UPDATE: core_reset_update(value, a[0]);
 +        HOLD_AT: feed_limit[lane] = b < 0 ? NO_FEED_LIMIT : tile_index(lane, b / 4, b % 4);
 +        WAIT_CODING: begin
 +          b = tile_index(lane, b / 4, b % 4) + 2;
@@ -355,7 +353,7 @@ index dff21c1..35c0339 100644
          WAIT_LANE_DONE: begin
            while (rsp_done[lane] < rsp_total[lane] || bs_out_done[lane] < bs_out_total[lane] || ctx_out_done < ctx_out_total) begin
              step();
-@@ -2232,6 +2475,8 @@ module pyrrhotite_ec_tb;
+@@ -2349,6 +2590,8 @@ module pyrrhotite_ec_tb;
      ctx_in_end_cycle = 0;
      case_start_cycle = 0;
      ring_total = 0;

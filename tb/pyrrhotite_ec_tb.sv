@@ -31,6 +31,7 @@ module pyrrhotite_ec_tb;
   localparam logic [2:0] DECODE_BOOL = 3'd2;
   localparam logic [2:0] ENCODE_BOOL = 3'd3;
   localparam logic [2:0] ABOVE_READ = 3'd4;
+  localparam logic [2:0] ABOVE_WRITE = 3'd5;
   localparam logic [2:0] TILE_START = 3'd6;
   localparam logic [2:0] TILE_END = 3'd7;
 
@@ -545,7 +546,13 @@ module pyrrhotite_ec_tb;
     if (program_case) read_program(folder);
     preload_total = case_items(folder, "preload.txt", PRELOAD_DEPTH);
     if (preload_total > 0) read_preloads(folder);
+    clear_progress();
+    if (program_case && cycle_limit < cycle + CASE_WATCHDOG + case_budget()) begin
+      cycle_limit = cycle + CASE_WATCHDOG + case_budget();
+    end
+  endfunction
 
+  function automatic void clear_progress();
     for (int lane = 0; lane < LANES; lane++) begin
       req_done[lane] = 0;
       bs_in_done[lane] = 0;
@@ -569,9 +576,35 @@ module pyrrhotite_ec_tb;
     streaming_lane = -1;
     hold_lane = -1;
     case_start_cycle = cycle;
-    if (program_case && cycle_limit < cycle + CASE_WATCHDOG + case_budget()) begin
-      cycle_limit = cycle + CASE_WATCHDOG + case_budget();
+  endfunction
+
+  // Above-row field 1000 + n of lane n, written and read back, or read alone.
+  // The store keeps its fields through a core reset.
+  function automatic logic [31:0] above_word(logic [2:0] mode, int lane);
+    return {7'd0, mode, 13'(1000 + lane), 4'd0, above_value(lane)};
+  endfunction
+
+  function automatic logic [4:0] above_value(int lane);
+    return 5'(7 * lane + 3);
+  endfunction
+
+  function automatic void load_above(bit write);
+    case_name = write ? "above write and read" : "above read";
+    ring_total = 0;
+    ctx_in_total = 0;
+    ctx_out_total = 0;
+    program_case = 1'b0;
+    preload_total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      req_mem[lane * REQ_DEPTH] = above_word(ABOVE_WRITE, lane);
+      req_mem[lane * REQ_DEPTH + int'(write)] = above_word(ABOVE_READ, lane);
+      req_total[lane] = write ? 2 : 1;
+      rsp_mem[lane * REQ_DEPTH] = above_value(lane);
+      rsp_total[lane] = 1;
+      bs_in_total[lane] = 0;
+      bs_out_total[lane] = 0;
     end
+    clear_progress();
   endfunction
 
   function automatic bit case_complete();
@@ -1209,6 +1242,69 @@ module pyrrhotite_ec_tb;
     applied_config = expected;
   endtask
 
+  // A configuration committed while the core is in reset, and the chain then
+  // shifted on without a commit. The ring's request of the configuration
+  // committed before goes unanswered until the core's wait after the reset
+  // has passed, so the update is served after that handshake. The core must
+  // end up with the chain as it stood at ring_update.
+  localparam int UPDATE_RESET_CYCLES = 3200;
+  localparam int UPDATE_AT_CYCLE = 60;
+  localparam int UPDATE_SHIFT_RING_CYCLES = 17;
+  localparam int UPDATE_QUIET_RING_CYCLES = 800;
+  localparam int TAKE_CYCLES = 400;
+
+  task automatic core_reset_update(config_t update, bit twice);
+    config_t next;
+    longint reset_cycle;
+    longint offer_cycle;
+    realtime quiet_end;
+    logic [LANES-1:0] missing;
+    next = lanes_config(8'hff);
+    core_reset_assert();
+    reset_cycle = cycle;
+    step(UPDATE_AT_CYCLE);
+    ring_shift_config(update, CHAIN);
+    ring_pulse_update();
+    if (twice) begin
+      @(posedge ring_clk);
+      ring_pulse_update();
+    end
+    committed_config = update;
+    committed_valid = 1'b1;
+
+    // the next configuration's tile setups and enables, its mode byte never shifted
+    repeat (UPDATE_SHIFT_RING_CYCLES - 1) @(posedge ring_clk);
+    ring_shift_config(next >> 8, CHAIN - 1);
+    quiet_end = $realtime + UPDATE_QUIET_RING_CYCLES * RING_PERIOD_NS;
+    step();
+    core_reset_release(int'(reset_cycle + UPDATE_RESET_CYCLES + 1 - cycle));
+
+    // the core's wait for the ring and 16 ring cycles more
+    offer_cycle = release_cycle + 2 + SETTLE_CYCLES + longint'(16.0 * RING_PERIOD_NS / period_ns);
+    while (cycle < offer_cycle) step();
+    load_above(1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      refuse[lane] = !update[8 + lane];
+      refuse_reported[lane] = 1'b0;
+    end
+    traffic_on = 1'b1;
+    step(TAKE_CYCLES);
+    missing = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (update[8 + lane] && req_done[lane] < req_total[lane]) missing[lane] = 1'b1;
+      refuse[lane] = 1'b0;
+    end
+    $display("core reset of %0d cycles, ring_updates in it %0d, reads offered %0d cycles after it",
+             release_cycle - reset_cycle, twice ? 2 : 1, offer_cycle - release_cycle - 2);
+    if (missing != '0) fail($sformatf("lanes %b took no above-row read in %0d cycles", missing, TAKE_CYCLES));
+
+    // Every lane is enabled once the ring has been quiet long enough, so that
+    // a lane that refused its read returns it.
+    while ($realtime < quiet_end) step();
+    ring_program(default_config());
+    finish_case();
+  endtask
+
   // case replay
   function automatic longint case_budget();
     longint longest;
@@ -1445,7 +1541,8 @@ module pyrrhotite_ec_tb;
     WAIT_STREAM, CHECK_DRAINED, WORKLOAD_FIGURE, LATENCY_BEGIN, LATENCY_END, HOLD_THIRD_FRAME,
     HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE, TEST_BEGIN,
     CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE, PAIRS_BEGIN, PAIRS_END, CORE_RESET_LIVE, WAIT_POINT,
-    CORE_RESET_TRANSFER, RING_RESET_TRANSFER, CONFIG_AFTER_RESET, BACKDOOR_PRELOAD
+    CORE_RESET_TRANSFER, RING_RESET_TRANSFER, CONFIG_AFTER_RESET, BACKDOOR_PRELOAD, START_ABOVE,
+    CORE_RESET_UPDATE
   } command_t;
 
   // ring-to-core transfer, from the edge that samples ring_update to the ring's
@@ -1854,6 +1951,19 @@ module pyrrhotite_ec_tb;
     end
   endfunction
 
+  // Above-row reads after core resets in which a configuration was committed
+  // and the chain then shifted on: the same configuration as before, given
+  // once and twice, and one that disables lane 0
+  function automatic void plan_reset_core_update();
+    add(SHAPE, 100, 100);
+    add(RING_PROGRAM, 0, 0, default_config());
+    add(START_ABOVE, 1);
+    add(FINISH);
+    add(CORE_RESET_UPDATE, 0, 0, default_config());
+    add(CORE_RESET_UPDATE, 1, 0, default_config());
+    add(CORE_RESET_UPDATE, 0, 0, without_lane(0));
+  endfunction
+
   function automatic void plan_test(string name);
     case (name)
       "workload": begin
@@ -1927,6 +2037,7 @@ module pyrrhotite_ec_tb;
       "reset_min": plan_reset_min();
       "reset_ring": plan_reset_ring();
       "reset_both": plan_reset_both();
+      "reset_core_update": plan_reset_core_update();
       "disable": plan_disable();
       "clock_gate": plan_clock_gate();
       default: fail($sformatf("unknown test %s", name));
@@ -2135,6 +2246,12 @@ module pyrrhotite_ec_tb;
           paired = 1'b0;
           bool_timing_report();
         end
+        START_ABOVE: begin
+          load_above(a[0]);
+          step();
+          traffic_on = 1'b1;
+        end
+        CORE_RESET_UPDATE: core_reset_update(value, a[0]);
         WAIT_LANE_DONE: begin
           while (rsp_done[lane] < rsp_total[lane] || bs_out_done[lane] < bs_out_total[lane] || ctx_out_done < ctx_out_total) begin
             step();
