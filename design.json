@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=latency,bool_timing",
       "+test=av1_slots",
-      "+test=tiles",
+      "+test=tiles,frame_order",
       "+test=vp9_merge,count_near",
       "+test=vp9_tiles",
       "+test=above",

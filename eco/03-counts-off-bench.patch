@@ -28,7 +28,7 @@ index 7360770..57a2802 100644
      if (enrolled >= MACROS) begin
        $error("sram_backdoor: more than %0d macros", MACROS);
 diff --git a/tb/pyrrhotite_ec_tb.sv b/tb/pyrrhotite_ec_tb.sv
-index 3b9d78e..6999a2f 100644
+index 5aa43d7..132f75c 100644
 --- a/tb/pyrrhotite_ec_tb.sv
 +++ b/tb/pyrrhotite_ec_tb.sv
 @@ -16,6 +16,7 @@ module pyrrhotite_ec_tb;
@@ -84,7 +84,7 @@ index 3b9d78e..6999a2f 100644
      ctx_in_total = case_items(folder, "ctx_in.hex", CTX_DEPTH);
      if (ctx_in_total > 0) $readmemh({folder, "/ctx_in.hex"}, ctx_in_mem, 0, ctx_in_total - 1);
      ctx_out_total = case_items(folder, "ctx_out.hex", CTX_DEPTH);
-@@ -627,6 +650,86 @@ module pyrrhotite_ec_tb;
+@@ -680,6 +703,86 @@ module pyrrhotite_ec_tb;
                     ctx_out_done, ctx_out_total));
    endfunction
  
@@ -171,7 +171,7 @@ index 3b9d78e..6999a2f 100644
    // request fields
    function automatic logic [2:0] word_mode(logic [31:0] word);
      return word[24:22];
-@@ -680,6 +783,7 @@ module pyrrhotite_ec_tb;
+@@ -733,6 +836,7 @@ module pyrrhotite_ec_tb;
      logic [31:0] word;
      int slot;
      word = request_word(lane);
@@ -179,7 +179,7 @@ index 3b9d78e..6999a2f 100644
      if (word_mode(word) == TILE_START) begin
        lane_vp9[lane] = applied_config[0];
        tile_start_cycle[lane] = cycle;
-@@ -782,6 +886,7 @@ module pyrrhotite_ec_tb;
+@@ -835,6 +939,7 @@ module pyrrhotite_ec_tb;
      index = ctx_out_done;
      if (index % CONTEXT_BEATS == 0) begin
        streaming_lane = update_lane_fifo.size() > 0 ? update_lane_fifo.pop_front() : -1;
@@ -187,17 +187,17 @@ index 3b9d78e..6999a2f 100644
      end
      if (index >= ctx_out_total) begin
        fail($sformatf("ctx_out %0d: got %033h, the case expects no more beats", index, beat));
-@@ -1542,7 +1647,8 @@ module pyrrhotite_ec_tb;
+@@ -1595,7 +1700,8 @@ module pyrrhotite_ec_tb;
      HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE, TEST_BEGIN,
      CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE, PAIRS_BEGIN, PAIRS_END, CORE_RESET_LIVE, WAIT_POINT,
      CORE_RESET_TRANSFER, RING_RESET_TRANSFER, CONFIG_AFTER_RESET, BACKDOOR_PRELOAD, START_ABOVE,
--    CORE_RESET_UPDATE
-+    CORE_RESET_UPDATE,
+-    CORE_RESET_UPDATE, JOIN, RESUME, FIRST_TAKEN, HELD_UNTIL_LOADED
++    CORE_RESET_UPDATE, JOIN, RESUME, FIRST_TAKEN, HELD_UNTIL_LOADED,
 +    HOLD_AT, WAIT_CODING, RING_FRAME_MODE, CHECK_MERGING, ACCESS_BEGIN, ACCESS_END
    } command_t;
  
    // ring-to-core transfer, from the edge that samples ring_update to the ring's
-@@ -1962,6 +2068,103 @@ module pyrrhotite_ec_tb;
+@@ -2015,6 +2121,103 @@ module pyrrhotite_ec_tb;
      add(CORE_RESET_UPDATE, 0, 0, default_config());
      add(CORE_RESET_UPDATE, 1, 0, default_config());
      add(CORE_RESET_UPDATE, 0, 0, without_lane(0));
@@ -300,8 +300,8 @@ index 3b9d78e..6999a2f 100644
 +    add(RING_PROGRAM, 0, 0, default_config());
    endfunction
  
-   function automatic void plan_test(string name);
-@@ -2040,6 +2243,8 @@ module pyrrhotite_ec_tb;
+   // Two frames whose first tile starts wait while the engine takes the first
+@@ -2130,6 +2333,8 @@ module pyrrhotite_ec_tb;
        "reset_core_update": plan_reset_core_update();
        "disable": plan_disable();
        "clock_gate": plan_clock_gate();
@@ -310,7 +310,7 @@ index 3b9d78e..6999a2f 100644
        default: fail($sformatf("unknown test %s", name));
      endcase
    endfunction
-@@ -2252,6 +2457,42 @@ module pyrrhotite_ec_tb;
+@@ -2353,6 +2558,42 @@ module pyrrhotite_ec_tb;
            traffic_on = 1'b1;
          end
          CORE_RESET_UPDATE: core_reset_update(value, a[0]);
@@ -353,7 +353,7 @@ index 3b9d78e..6999a2f 100644
          WAIT_LANE_DONE: begin
            while (rsp_done[lane] < rsp_total[lane] || bs_out_done[lane] < bs_out_total[lane] || ctx_out_done < ctx_out_total) begin
              step();
-@@ -2349,6 +2590,8 @@ module pyrrhotite_ec_tb;
+@@ -2468,6 +2709,8 @@ module pyrrhotite_ec_tb;
      ctx_in_end_cycle = 0;
      case_start_cycle = 0;
      ring_total = 0;

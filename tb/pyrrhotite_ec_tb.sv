@@ -578,6 +578,59 @@ module pyrrhotite_ec_tb;
     case_start_cycle = cycle;
   endfunction
 
+  // A second single-frame case joins the one loaded, on lanes that it leaves
+  // idle. Its context follows in ctx_in, so its frame must come second.
+  function automatic void join_case(string name);
+    string folder;
+    string file;
+    int base;
+    int beats;
+    int requests;
+    int results;
+    int words_in;
+    int words_out;
+    folder = {cases_root, "/", name};
+    read_counts(folder);
+    if (case_items(folder, "ring.hex", RING_DEPTH) > 0 || case_items(folder, "program.txt", PROGRAM_DEPTH) > 0 ||
+        case_items(folder, "preload.txt", PRELOAD_DEPTH) > 0 || program_case) begin
+      fail($sformatf("case %s cannot join case %s: a ring setting, program or preload", name, case_name));
+      return;
+    end
+    beats = case_items(folder, "ctx_in.hex", CTX_DEPTH - ctx_in_total);
+    if (beats > 0) $readmemh({folder, "/ctx_in.hex"}, ctx_in_mem, ctx_in_total, ctx_in_total + beats - 1);
+    ctx_in_total += beats;
+    beats = case_items(folder, "ctx_out.hex", CTX_DEPTH - ctx_out_total);
+    if (beats > 0) $readmemh({folder, "/ctx_out.hex"}, ctx_out_mem, ctx_out_total, ctx_out_total + beats - 1);
+    ctx_out_total += beats;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      file = $sformatf("lane%0d_", lane);
+      requests = case_items(folder, {file, "req.hex"}, REQ_DEPTH);
+      results = case_items(folder, {file, "rsp.hex"}, REQ_DEPTH);
+      words_in = case_items(folder, {file, "bsin.hex"}, WORD_DEPTH);
+      words_out = case_items(folder, {file, "bsout.hex"}, WORD_DEPTH);
+      if (requests == 0) continue;
+      if (req_total[lane] > 0) begin
+        fail($sformatf("lane %0d has requests in case %s and in case %s", lane, case_name, name));
+        continue;
+      end
+      file = {folder, "/", file};
+      base = lane * REQ_DEPTH;
+      req_total[lane] = requests;
+      $readmemh({file, "req.hex"}, req_mem, base, base + requests - 1);
+      rsp_total[lane] = results;
+      if (results > 0) $readmemh({file, "rsp.hex"}, rsp_mem, base, base + results - 1);
+      base = lane * WORD_DEPTH;
+      bs_in_total[lane] = words_in;
+      if (words_in > 0) $readmemh({file, "bsin.hex"}, bs_in_mem, base, base + words_in - 1);
+      bs_out_total[lane] = words_out;
+      if (words_out > 0) $readmemh({file, "bsout.hex"}, bs_out_mem, base, base + words_out - 1);
+      mark_starve_points(lane);
+    end
+    case_name = {case_name, "+", name};
+    ctx_in_end_cycle = 0;
+  endfunction
+
   // Above-row field 1000 + n of lane n, written and read back, or read alone.
   // The store keeps its fields through a core reset.
   function automatic logic [31:0] above_word(logic [2:0] mode, int lane);
@@ -1542,7 +1595,7 @@ module pyrrhotite_ec_tb;
     HOLD_CHECK, CONFIG_WINDOW, PAUSE_AT, WAIT_PAUSED, WAIT_BEATS, RING_PROGRAM_CASE, TEST_BEGIN,
     CLOCK_EXPECT, HOLD_OUTPUTS, WAIT_HELD, WAIT_LANE_DONE, PAIRS_BEGIN, PAIRS_END, CORE_RESET_LIVE, WAIT_POINT,
     CORE_RESET_TRANSFER, RING_RESET_TRANSFER, CONFIG_AFTER_RESET, BACKDOOR_PRELOAD, START_ABOVE,
-    CORE_RESET_UPDATE
+    CORE_RESET_UPDATE, JOIN, RESUME, FIRST_TAKEN, HELD_UNTIL_LOADED
   } command_t;
 
   // ring-to-core transfer, from the edge that samples ring_update to the ring's
@@ -1964,6 +2017,42 @@ module pyrrhotite_ec_tb;
     add(CORE_RESET_UPDATE, 0, 0, without_lane(0));
   endfunction
 
+  // Two frames whose first tile starts wait while the engine takes the first
+  // context. The oldest begins the frame, and lanes outside its mask keep
+  // their tile starts for the next frame, whose context comes second.
+  function automatic void plan_frame_order();
+    add(SHAPE, 100, 100);
+
+    // lanes 2 and 3 two cycles ahead of lanes 0 and 1
+    add(START, 0, 0, 0, "order_upper");
+    add(JOIN, 0, 0, 0, "order_lower");
+    add(PAUSE, 0);
+    add(PAUSE, 1);
+    add(STEP, 2);
+    add(RESUME, 0);
+    add(RESUME, 1);
+    add(STEP, 2);
+    add(FIRST_TAKEN, 4'b1100, 2);
+    add(FIRST_TAKEN, 4'b0011, 4);
+    add(HELD_UNTIL_LOADED, 4'b0011);
+    add(FINISH);
+
+    // Lanes 1 and 2 at the same edge, where the lower lane counts as older,
+    // then lane 0 joins lane 1's frame and lane 3 waits with lane 2.
+    add(START, 0, 0, 0, "order_lower");
+    add(JOIN, 0, 0, 0, "order_upper");
+    add(PAUSE, 0);
+    add(PAUSE, 3);
+    add(STEP, 2);
+    add(RESUME, 0);
+    add(RESUME, 3);
+    add(STEP, 2);
+    add(FIRST_TAKEN, 4'b0110, 2);
+    add(FIRST_TAKEN, 4'b1001, 4);
+    add(HELD_UNTIL_LOADED, 4'b1100);
+    add(FINISH);
+  endfunction
+
   function automatic void plan_test(string name);
     case (name)
       "workload": begin
@@ -2010,6 +2099,7 @@ module pyrrhotite_ec_tb;
         add_run("tiles");
         add(SHAPE, 100, 100);
       end
+      "frame_order": plan_frame_order();
       "vp9_tiles": begin
         add(START, 0, 0, 0, "vp9_tiles");
         add(HOLD_THIRD_FRAME);
@@ -2246,6 +2336,17 @@ module pyrrhotite_ec_tb;
           paired = 1'b0;
           bool_timing_report();
         end
+        JOIN: join_case(name);
+        RESUME: feed_limit[lane] = NO_FEED_LIMIT;
+        FIRST_TAKEN: begin
+          for (int other = 0; other < LANES; other++) begin
+            if (a[other] && tile_start_cycle[other] != case_start_cycle + b) begin
+              fail($sformatf("lane %0d took its first tile start %0d cycles into the case, the test places it at %0d",
+                             other, tile_start_cycle[other] - case_start_cycle, b));
+            end
+          end
+        end
+        HELD_UNTIL_LOADED: held_until_loaded(a);
         START_ABOVE: begin
           load_above(a[0]);
           step();
@@ -2260,6 +2361,24 @@ module pyrrhotite_ec_tb;
         end
         default: fail($sformatf("unknown plan step %0d", command));
       endcase
+    end
+  endtask
+
+  // Lanes held for the next frame give no result and no word before its
+  // context, the last in the case, has been taken.
+  task automatic held_until_loaded(logic [LANES-1:0] lanes);
+    logic [LANES-1:0] early;
+    early = '0;
+    while (ctx_in_done < ctx_in_total) begin
+      step();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lanes[lane] && !early[lane] && (rsp_done[lane] > 0 || bs_out_done[lane] > 0)) begin
+          early[lane] = 1'b1;
+          fail($sformatf("lane %0d gave %0d results and %0d words with %0d of %0d context beats taken, before its frame's context",
+                         lane, rsp_done[lane], bs_out_done[lane], ctx_in_done, ctx_in_total));
+        end
+      end
+      if (overdue("the next frame's context was never taken")) return;
     end
   endtask
 
