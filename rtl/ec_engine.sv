@@ -27,6 +27,7 @@ module ec_engine #(
   input  logic [LANES*LANES-1:0] ts_mask,
   input  logic [LANES-1:0]       ts_vp9,
   output logic [LANES-1:0]       ts_ready,
+  input  logic [LANES-1:0]       ts_first_taken,
 
   output logic                   bc_valid,
   output logic [8:0]             bc_row,
@@ -94,6 +95,9 @@ module ec_engine #(
   logic [LANES-1:0]  update_tile;
   logic [LANES-1:0]  update_pending;
   logic [LANES-1:0]  load_done_q;
+  logic [LANES-1:0]  first_waiting;
+  logic [LANES-1:0]  first_older [LANES];
+  logic [LANES-1:0]  first_gone;
 
   // Broadcast pass
   logic [LANES-1:0]  waiting;
@@ -296,14 +300,41 @@ module ec_engine #(
     end
   end
 
+  // First tile starts by age
+
+  // Each lane flags a first tile start a cycle after taking it on req, well
+  // before it can reach admission. first_older[n] holds the lanes whose
+  // waiting first tile starts were taken before lane n's, and lower lanes
+  // count as earlier at the same edge.
+  assign first_gone = ts_take & ts_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_waiting <= '0;
+      for (int n = 0; n < LANES; n++) begin
+        first_older[n] <= '0;
+      end
+    end else begin
+      first_waiting <= (first_waiting | ts_first_taken) & ~first_gone;
+      for (int n = 0; n < LANES; n++) begin
+        if (ts_first_taken[n]) begin
+          first_older[n] <= (first_waiting | (ts_first_taken & LANES'((1 << n) - 1))) & ~first_gone;
+        end else begin
+          first_older[n] <= first_older[n] & ~first_gone;
+        end
+      end
+    end
+  end
+
   // Tile start and tile end admission
 
   // A ready pulse is raised one cycle after the request is seen. In LOADED
-  // only one group of first tiles is admitted, so a second group cannot slip
-  // in under the rules of the frame that the first group starts.
+  // only the oldest waiting first tile start is admitted, and it begins the
+  // frame with its own mask. Younger ones wait, inside the mask for the
+  // frame to run, outside it for the next frame.
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
-      ts_admit[n] = ((frame_state == LOADED) && ts_first[n] && (ts_ready_q == '0))
+      ts_admit[n] = ((frame_state == LOADED) && ts_first[n] && (ts_ready_q == '0) && (first_older[n] == '0))
                  || ((frame_state == FRAME) && frame_mask[n] && !lane_done[n] && !update_pending[n]);
     end
   end

@@ -40,6 +40,7 @@ module ec_lane #(
   output logic [LANES-1:0]  ts_mask,
   output logic              ts_vp9,
   input  logic              ts_ready,
+  output logic              ts_first_taken,
   input  logic              bc_valid,
   input  logic [8:0]        bc_row,
   input  logic [255:0]      bc_data,
@@ -646,6 +647,15 @@ module ec_lane #(
       start_hold <= 1'b1;
     end else if ((state == START_CODER) && coder_tb_ready) begin
       start_hold <= 1'b0;
+    end
+  end
+
+  // A first tile start taken on req, a cycle later, for the engine's order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ts_first_taken <= 1'b0;
+    end else begin
+      ts_first_taken <= push && (req_mode == MODE_TILE_START) && req_symbol[0];
     end
   end
 

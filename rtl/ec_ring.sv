@@ -1,9 +1,9 @@
 // Configuration ring on ring_clk and the ring side of the crossing.
-// Bytes shift through a chain of LANES + 2 registers. An update is remembered
-// in a pending flag and copied into the committed registers once no handshake
-// is running, and the copy is offered to the core with a four-phase request.
-// The committed registers change only at that copy, so they are stable while
-// the core samples them.
+// Bytes shift through a chain of LANES + 2 registers. An update registers the
+// chain as it stands after its edge and sets a pending flag, and that copy
+// moves into the committed registers once no handshake is running, to be
+// offered to the core with a four-phase request. The committed registers
+// change only at that move, so they are stable while the core samples them.
 module ec_ring #(
   parameter int LANES = 4
 ) (
@@ -30,6 +30,8 @@ module ec_ring #(
 
   state_t                state;
   logic [8*STAGES-1:0]   chain;
+  logic [8*STAGES-1:0]   chain_next;
+  logic [8*STAGES-1:0]   updated;
   logic                  pending;
   logic                  committed_valid;
   logic                  ack_sync;
@@ -53,11 +55,24 @@ module ec_ring #(
   );
 
   // Shift chain
+  assign chain_next = ring_shift ? {chain[8*STAGES-9:0], ring_in} : chain;
+
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       chain <= '0;
-    end else if (ring_shift) begin
-      chain <= {chain[8*STAGES-9:0], ring_in};
+    end else begin
+      chain <= chain_next;
+    end
+  end
+
+  // The chain at its update, held until the handshake can take it. A later
+  // update replaces it, so the last one committed is the one applied, and
+  // the chain is free to shift again at once.
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      updated <= '0;
+    end else if (ring_update) begin
+      updated <= chain_next;
     end
   end
 
@@ -71,7 +86,7 @@ module ec_ring #(
   // Committed registers, deliberately outside the ring reset
   always_ff @(posedge ring_clk) begin
     if (copy) begin
-      committed <= chain;
+      committed <= updated;
     end
   end
 

@@ -128,6 +128,7 @@ module pyrrhotite_ec #(
   logic [LANES*LANES-1:0]   ts_mask;
   logic [LANES-1:0]         ts_vp9;
   logic [LANES-1:0]         ts_ready;
+  logic [LANES-1:0]         ts_first_taken;
   logic                     bc_valid;
   logic [8:0]               bc_row;
   logic [255:0]             bc_data;
@@ -163,6 +164,7 @@ module pyrrhotite_ec #(
     .ts_mask       (ts_mask),
     .ts_vp9        (ts_vp9),
     .ts_ready      (ts_ready),
+    .ts_first_taken (ts_first_taken),
     .bc_valid      (bc_valid),
     .bc_row        (bc_row),
     .bc_data       (bc_data),
@@ -225,6 +227,7 @@ module pyrrhotite_ec #(
       .ts_mask        (ts_mask[LANES*n +: LANES]),
       .ts_vp9         (ts_vp9[n]),
       .ts_ready       (ts_ready[n]),
+      .ts_first_taken (ts_first_taken[n]),
       .bc_valid       (bc_valid),
       .bc_row         (bc_row),
       .bc_data        (bc_data),
