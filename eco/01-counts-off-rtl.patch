@@ -13,10 +13,10 @@ index 3c0c54c..3f5834b 100644
        cfg_tile_setup <= committed[16 +: 8*LANES];
      end else if (!req_sync && cfg_ack) begin
 diff --git a/rtl/ec_engine.sv b/rtl/ec_engine.sv
-index b90b07c..71d9236 100644
+index 36c0ba0..24786bf 100644
 --- a/rtl/ec_engine.sv
 +++ b/rtl/ec_engine.sv
-@@ -33,6 +33,7 @@ module ec_engine #(
+@@ -34,6 +34,7 @@ module ec_engine #(
    output logic [255:0]           bc_data,
    output logic [LANES-1:0]       bc_take,
    output logic [LANES-1:0]       load_done,
@@ -24,7 +24,7 @@ index b90b07c..71d9236 100644
  
    input  logic [LANES-1:0]       te_valid,
    input  logic [LANES-1:0]       te_last,
-@@ -250,6 +251,12 @@ module ec_engine #(
+@@ -254,6 +255,12 @@ module ec_engine #(
          frame_vp9  <= begin_vp9;
          frame_mode <= cfg_mode;
        end
@@ -37,7 +37,7 @@ index b90b07c..71d9236 100644
        if (frame_state == FINISH && frame_next == EMPTY) begin
          lane_done  <= '0;
          frame_mask <= '0;
-@@ -648,6 +655,8 @@ module ec_engine #(
+@@ -679,6 +686,8 @@ module ec_engine #(
    // valid to keep it known from reset on.
    assign ctx_out_last  = out_valid && out_last;
  
@@ -47,10 +47,10 @@ index b90b07c..71d9236 100644
  
    assign count_row     = (merge_row[8:4] == 5'b11111);
 diff --git a/rtl/ec_lane.sv b/rtl/ec_lane.sv
-index d5ebba3..5c2fe55 100644
+index 160d577..73e1074 100644
 --- a/rtl/ec_lane.sv
 +++ b/rtl/ec_lane.sv
-@@ -45,6 +45,7 @@ module ec_lane #(
+@@ -46,6 +46,7 @@ module ec_lane #(
    input  logic [255:0]      bc_data,
    input  logic              bc_take,
    input  logic              load_done,
@@ -58,7 +58,7 @@ index d5ebba3..5c2fe55 100644
    output logic              te_valid,
    output logic              te_last,
    output logic              te_update,
-@@ -98,6 +99,7 @@ module ec_lane #(
+@@ -99,6 +100,7 @@ module ec_lane #(
  
    state_t      state;
    logic        vp9;
@@ -66,7 +66,7 @@ index d5ebba3..5c2fe55 100644
    logic        no_adapt;
    logic        encode_tile;
    logic        first_tile;
-@@ -238,11 +240,19 @@ module ec_lane #(
+@@ -239,11 +241,19 @@ module ec_lane #(
      end
    end
  
@@ -86,7 +86,7 @@ index d5ebba3..5c2fe55 100644
    end
  
    // Forwarding compare in S0. The op now in S3 leaves S4 as this op reads
-@@ -575,6 +585,7 @@ module ec_lane #(
+@@ -576,6 +586,7 @@ module ec_lane #(
      if (!rst_n) begin
        state       <= IDLE;
        vp9         <= 1'b0;
@@ -94,7 +94,7 @@ index d5ebba3..5c2fe55 100644
        no_adapt    <= 1'b0;
        encode_tile <= 1'b0;
        first_tile  <= 1'b0;
-@@ -606,6 +617,10 @@ module ec_lane #(
+@@ -607,6 +618,10 @@ module ec_lane #(
            end
          end
          START_LOAD: begin
@@ -106,10 +106,10 @@ index d5ebba3..5c2fe55 100644
              load_seen <= 1'b1;
            end
 diff --git a/rtl/pyrrhotite_ec.sv b/rtl/pyrrhotite_ec.sv
-index 2184e30..1d3bb55 100644
+index 2f1c7a9..603fa44 100644
 --- a/rtl/pyrrhotite_ec.sv
 +++ b/rtl/pyrrhotite_ec.sv
-@@ -133,6 +133,7 @@ module pyrrhotite_ec #(
+@@ -134,6 +134,7 @@ module pyrrhotite_ec #(
    logic [255:0]             bc_data;
    logic [LANES-1:0]         bc_take;
    logic [LANES-1:0]         load_done;
@@ -117,7 +117,7 @@ index 2184e30..1d3bb55 100644
    logic [LANES-1:0]         te_valid;
    logic [LANES-1:0]         te_last;
    logic [LANES-1:0]         te_update;
-@@ -168,6 +169,7 @@ module pyrrhotite_ec #(
+@@ -170,6 +171,7 @@ module pyrrhotite_ec #(
      .bc_data       (bc_data),
      .bc_take       (bc_take),
      .load_done     (load_done),
@@ -125,7 +125,7 @@ index 2184e30..1d3bb55 100644
      .te_valid      (te_valid),
      .te_last       (te_last),
      .te_update     (te_update),
-@@ -230,6 +232,7 @@ module pyrrhotite_ec #(
+@@ -233,6 +235,7 @@ module pyrrhotite_ec #(
        .bc_data        (bc_data),
        .bc_take        (bc_take[n]),
        .load_done      (load_done[n]),
