@@ -614,15 +614,22 @@ SIGNOFF_SCRIPTS := signoff-gate signoff-floorplan signoff-cells signoff-scan xst
 RELEASE_BUILT := $(BUILD)/lib $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) \
 	$(IR_DIR) $(BUILD)/scan_sim_final $(BUILD)/signoff/scripts
 
+# The ECO stage runs beside the base's sign-off run, and the base's scripts
+# beside the ECO's run, so that only one sign-off run is active at a time.
 signoff:
 	rm -rf $(RELEASE_BUILT) $(ECO_DIR)
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory final views || status=1; \
 	if [ $$status -eq 0 ]; then \
+		mkdir -p $(BUILD)/signoff; \
+		$(MAKE) --no-print-directory eco-gate > $(BUILD)/signoff/eco_stage.log 2>&1 & eco_stage=$$!; \
 		$(MAKE) --no-print-directory signoff-run || status=1; \
-		$(MAKE) --no-print-directory signoff-scripts || status=1; \
-		$(MAKE) --no-print-directory power-split || status=1; \
+		wait $$eco_stage || { echo "FAIL ECO stage, see $(BUILD)/signoff/eco_stage.log"; tail -n 20 $(BUILD)/signoff/eco_stage.log; }; \
+		{ $(MAKE) --no-print-directory signoff-scripts && $(MAKE) --no-print-directory power-split; } \
+			> $(BUILD)/signoff/base_scripts.log 2>&1 & base_scripts=$$!; \
 		$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+		wait $$base_scripts || status=1; \
+		cat $(BUILD)/signoff/base_scripts.log; \
 	fi; \
 	echo "stage times:"; cat $(BUILD)/*/*.time 2>/dev/null | sed 's/^/  /'; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) after $$(( $$(date +%s) - start )) s"; \
