@@ -288,6 +288,7 @@ while {1} {
 # beside the ring, get two groups within the reach of their centroid.
 set region_limit [expr {23.0 * $dbu}]
 set region_sums [dict create]
+set region_registers [dict create]
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
@@ -303,6 +304,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [$inst getLocation] x y
+    dict lappend region_registers $region [list $x $y]
     if {![dict exists $region_sums $region]} {
         dict set region_sums $region {0 0 0}
     }
@@ -328,6 +330,23 @@ dict for {region sums} $region_sums {
         incr region_groups
         set name [format "spare_c%02d" $region_groups]
         set centre [place_group $name $x $y]
+        # A region in two clusters can have its centroid over a macro, so
+        # the registers nearest to it are tried next.
+        if {$centre eq {}} {
+            set nearest [lsort -real -index 0 [lmap place [dict get $region_registers $region] {
+                lassign $place rx ry
+                list [expr {hypot($rx - $x, $ry - $y)}] $rx $ry
+            }]]
+            foreach entry [lrange $nearest 0 9] {
+                lassign $entry distance rx ry
+                set centre [place_group $name $rx $ry]
+                if {$centre ne {}} {
+                    puts [format "spares: %s placed beside a register %.1f um from the centroid of %s" \
+                              $name [expr {$distance / double($dbu)}] $region]
+                    break
+                }
+            }
+        }
         if {$centre eq {}} {
             error "spares: no group fits near $region"
         }
