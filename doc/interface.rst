@@ -359,13 +359,14 @@ bytes, the first in bits 63:56.
 Decode. The lane takes words on ``bs_in`` as its coder needs them. The word
 with ``bs_in_last`` ends the tile, and ``bs_in_bytes`` gives its valid bytes
 from the top (0 means 8). ``bs_in_bytes`` is ignored on other words. The
-decoder reads zero bits after the last valid byte. The lane never takes a word
-past a last word before its next decode tile has started, and at a tile end it
-drops any words of the tile that it has not used, up to and including the last
-one. AV1 decoding follows the AV1 Bitstream and Decoding Process
-Specification, section 8.2. For VP9 the lane performs ``init_bool`` and reads
-the marker bool itself (VP9 Bitstream and Decoding Process Specification,
-section 9.2).
+decoder reads zero bits after the last valid byte. The lane takes no word
+before its decode tile has started, after a reset as well as after an earlier
+tile, and none past a last word before its next decode tile has started. At a
+tile end it drops any words of the tile that it has not used, up to and
+including the last one. AV1 decoding follows the AV1 Bitstream and Decoding
+Process Specification, section 8.2. For VP9 the lane performs ``init_bool``
+and reads the marker bool itself (VP9 Bitstream and Decoding Process
+Specification, section 9.2).
 
 Encode. The lane emits words on ``bs_out`` as they fill. At a tile end the
 coder terminates the stream and the lane emits the last word with
@@ -374,7 +375,10 @@ last valid byte are zero. The AV1 termination is that of the reference
 encoder's ``od_ec_enc_done``, and carries are resolved with a count of pending
 0xFF bytes. A VP9 tile starts with the marker bool 0 and ends with 32 zero
 bools at probability 128, as the reference encoder's ``vpx_stop_encode``
-does. An empty encode tile still emits its terminating bytes.
+does. Note that the lane does not append the zero byte that
+``vpx_stop_encode`` adds after a last byte of the form 110xxxxx, so such a
+tile ends on that byte. An empty encode tile still emits its terminating
+bytes.
 
 Frame context
 -------------
@@ -384,8 +388,12 @@ Beat ``2r`` carries bits 127:0 of row ``r`` and beat ``2r+1`` bits 255:128.
 
 ``ctx_in`` takes exactly 1024 beats and has no last flag. The block raises
 ``ctx_in_ready`` only while its frame context is empty, which is after a reset
-and after each frame has ended (its VP9 merge or AV1 context-update stream
-done). The DMA may offer the next context at any time, and the beats wait.
+and after each frame has ended. A frame has ended once the engine has read
+the last row of its VP9 merge or AV1 context-update stream, or at once when an
+AV1 frame has no context-update tile. Up to five beats of the stream can then
+still wait on ``ctx_out``, so the next context may start to load before they
+are taken. The DMA may offer the next context at any time, and the beats
+wait.
 
 ``ctx_out`` carries streams of 1024 beats, with ``ctx_out_last`` on beat 1023
 only. There are two kinds.
@@ -484,12 +492,16 @@ core applies a configuration as follows.
 * Codec mode and tile setup take effect for a lane at its next tile start.
 * The mode byte takes effect for the next frame, at its first tile start.
 * An enable takes effect at once.
-* A disable takes effect in the first cycle in which the lane is idle, takes
-  no request, and has no engine work pending: no load pass or tile handshake,
-  no AV1 context-update tile whose final-CDF stream has not ended, and no VP9
-  frame that it takes part in whose merge is not done. From then on the lane holds ``req_ready`` and
-  ``bs_in_ready`` low, and it resumes where it stopped when it is enabled
-  again.
+* A disable takes effect in the first cycle in which the lane is idle
+  (nothing queued or in flight, and no result or word waiting for ``rsp`` or
+  ``bs_out``), takes no request, and has no engine work pending: no load pass
+  or tile handshake, no AV1 context-update tile whose rows the engine has not
+  yet read, and no VP9 frame that it takes part in whose merge is not done.
+  From then on the lane holds ``req_ready`` and ``bs_in_ready`` low, and it
+  resumes where it stopped when it is enabled again. A lane can be disabled
+  between the requests of an open encode tile. Bytes of that tile that wait
+  for later symbols stay in the lane while it is disabled, and the tile goes
+  on with them after the enable.
 
 The committed configuration cannot be read back. ``ring_out`` only shows the
 chain.
@@ -550,13 +562,18 @@ Resets
 Each reset acts on its own domain only. If a reset is first sampled low at
 edge ``e`` and first sampled high again at edge ``f``, the logic of its domain
 takes the reset at the edges ``e+2`` to ``f+1``. No port of that domain
-transfers at the edges ``e+3`` to ``f+1``. A transfer at edge ``e``, ``e+1`` or
-``e+2`` may still be taken, and it is lost with the reset. From edge ``f+2``
-on, the ports follow their normal rules, and an offer in the first cycle after
-the reset is taken as soon as ready is high. The design may raise a ready at
-any edge from ``f+2`` on. The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4
-``ring_clk`` cycles for ``ring_rst_n``, and ``ring_rst_n`` must be asserted at
-power-up no later than ``rst_n`` is released.
+transfers at the edges ``e+3`` to ``f+1``. A transfer at edge ``e`` or
+``e+1`` may still be taken, and it is lost with the reset. A lane's ready and
+valid outputs (``req_ready``, ``rsp_valid``, ``bs_in_ready`` and
+``bs_out_valid``) are low from edge ``e+2``, so a result or word still waiting
+then is withdrawn without a transfer. The shared ports may still transfer at
+edge ``e+2`` (``ctx_out`` keeps a waiting beat up to that edge), and such a
+transfer is lost as well. From edge ``f+2`` on, the ports follow their normal
+rules, and an offer in the first cycle after the reset is taken as soon as
+ready is high. The design may raise a ready at any edge from ``f+2`` on. The
+minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles
+for ``ring_rst_n``, and ``ring_rst_n`` must be asserted at power-up no later
+than ``rst_n`` is released.
 
 .. list-table::
    :header-rows: 1

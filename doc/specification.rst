@@ -603,7 +603,8 @@ Context-update stream (AV1)
   At the end of the tile flagged as the context-update tile, the engine reads
   that lane's 512 rows back and streams them on ``ctx_out`` as 1024 beats,
   rows as stored and counts included, with ``ctx_out_last`` on the last beat.
-  The lane's next tile start waits until the stream is done.
+  The lane's next tile start waits until the engine has read the lane's rows,
+  and not for the last beats to leave on ``ctx_out``.
 
 Frame-end merge (VP9)
   When every lane of the frame has ended a tile flagged last of frame, the
@@ -639,15 +640,20 @@ The engine orders the DMA and the lanes with a frame state machine.
        for the next frame
      - every lane of the mask has ended a tile flagged last of frame
    * - END
-     - VP9: merge and stream. AV1: any context-update stream runs to its end
-     - the stream is finished (at once for an AV1 frame without one)
+     - VP9: merge and stream. AV1: any context-update stream runs until the
+       engine has read the lane's rows
+     - the engine has read the stream's last row (at once for an AV1 frame
+       without one)
 
 END returns to EMPTY. Because ``ctx_in_ready`` is low from the frame's first
-tile start until its merge or stream is complete, the DMA can never replace
-the context under tiles that still need it, and a new frame's tile start never
-sees half a context. Because the merge waits for every lane of the mask, a
-lane that starts late still loads the frame's own probabilities and its
-counts are part of the merge. The engine latches the configuration's mode
+tile start until the engine has read the last row of its merge or stream, the
+DMA can never replace the context under tiles that still need it, and a new
+frame's tile start never sees half a context. The last beats need not have
+left by then. Up to five of them (four in the output buffer and one in the
+output register) can still wait on ``ctx_out`` while the next context loads,
+because the load writes only the frame macros. Because the merge waits for
+every lane of the mask, a lane that starts late still loads the frame's own
+probabilities and its counts are part of the merge. The engine latches the configuration's mode
 byte when it accepts the frame's first tile start and uses that copy for the
 frame's merge.
 
@@ -813,16 +819,24 @@ A coding lane is not disturbed by a new configuration. It keeps the codec mode
 and tile setup that it latched at its tile start and takes the new ones at its
 next tile start. The engine keeps the mode byte it latched for the current
 frame. Enabling a lane takes effect at once. A disable takes effect in the
-first cycle in which the lane is idle (nothing queued, in the pipeline, in the
-packer, loading or being read by the engine), takes no request, and the engine
-holds no work for it. Engine work covers a load pass or tile handshake in
-progress, an AV1 context-update tile from its start until its final-CDF stream
-has ended, and a VP9 frame that the lane takes part in until the frame's merge
-is done, because the engine reads the lane's rows and counts then. So a lane
-disabled between two tiles of a VP9 frame stays enabled to the end of that
-frame. Until then the lane works normally. A disabled lane holds ``req_ready`` and
-``bs_in_ready`` low, and its clock is stopped with its state kept, so after a
-new enable it continues where it stopped.
+first cycle in which the lane is idle (nothing queued or in the pipeline, no
+result waiting for ``rsp`` and no word waiting for ``bs_out``, not loading and
+not being read by the engine), takes no request, and the engine holds no work
+for it. Engine work covers a load pass or tile handshake in progress, an AV1
+context-update tile from its start until the engine has read the lane's rows
+for its final-CDF stream, and a VP9 frame that the lane takes part in until
+the frame's merge is done, because the engine reads the lane's rows and counts
+then. So a lane disabled between two tiles of a VP9 frame stays enabled to the
+end of that frame. Until then the lane works normally. A disabled lane holds
+``req_ready`` and ``bs_in_ready`` low, and its clock is stopped with its state
+kept, so after a new enable it continues where it stopped.
+
+A lane can also be disabled between the requests of an open encode tile. Its
+coder may then hold bytes that wait for later symbols, in the carry unit (the
+newest byte and its run of 0xFF bytes, which a carry can still reach) or in
+the packer's current word, which leaves only with a later byte or at the tile
+end. They stay in the lane while it is disabled, and the tile goes on with
+them after the enable.
 
 Clocks and clock gating
 -----------------------
