@@ -481,13 +481,23 @@ byte last, and then raises ``ring_update`` for one cycle.
 After a reset the core uses its defaults: AV1, all lanes enabled, tile setup 0
 and mode bits 0.
 
-``ring_update`` commits the chain. The ring copies the chain into its
+``ring_update`` commits the chain. At the ``ring_clk`` edge at which it is
+high, the ring takes the chain as it stands after that edge into a held copy,
+so a byte shifted in at the same edge is part of it. Software may shift the
+chain again from the next ring cycle. The ring moves the held copy into its
 committed registers at the first ring cycle with no handshake running and
-hands the copy to the core. While the core is out of reset the copy takes
-place within 16 ``ring_clk`` cycles of ``ring_update``, and software must not
-shift the chain in that time. A second ``ring_update`` during a handshake is
-served after it, so the configuration committed last is the one applied. The
-core applies a configuration as follows.
+hands them to the core. While the core is out of reset this happens, and the
+configuration is applied, within 16 ``ring_clk`` cycles of ``ring_update``.
+A later ``ring_update`` replaces the held copy, so the configuration
+committed last is the one applied, and one given during a handshake is served
+after it.
+
+An update given while ``rst_n`` is low is applied after the core's reset and
+its wait, whatever is shifted into the chain meanwhile. The core first takes
+the committed registers again, as after any core reset, and then the held
+update.
+
+The core applies a configuration as follows.
 
 * Codec mode and tile setup take effect for a lane at its next tile start.
 * The mode byte takes effect for the next frame, at its first tile start.
@@ -599,11 +609,13 @@ than ``rst_n`` is released.
      - unaffected
      - unaffected
      - in reset: shifts and updates ignored, ``ring_out`` 0 from edge
-       ``e+3``. After it: chain 0, nothing pending, committed-valid clear
+       ``e+3``. After it: chain and held copy 0, nothing pending,
+       committed-valid clear
    * - applied configuration
      - defaults
      - defaults, then the committed configuration again within 16
-       ``ring_clk`` cycles if one was committed since the last ring reset
+       ``ring_clk`` cycles if one was committed since the last ring reset,
+       and then any update given during the reset
      - kept
 
 After both resets the core keeps its defaults until the next ``ring_update``.

@@ -706,10 +706,15 @@ reads bit 6 in the base, so synthesis keeps none of the registers below.
      - Clock
      - Loads
      - Reset
+   * - held copy, bit 6
+     - ``u_ring``
+     - ``ring_clk``
+     - at a ``ring_update``, from the chain
+     - ring reset, to 0
    * - ``committed[6]``
      - ``u_ring``
      - ``ring_clk``
-     - at the ring's copy of the chain
+     - when the ring moves its held copy in
      - none, as for the other committed bits
    * - ``cfg_mode[6]``
      - ``u_config``
@@ -785,13 +790,17 @@ frame, and which VP9 classes adapt at frame end), R1 (lane enables) and
 R(2+n) (tile setup of lane ``n``, ``disable_cdf_update``). The bit map and the
 shift order are in the interface specification.
 
-``ring_update`` sets a pending flag. When no handshake is running, the ring
-copies the chain into its committed registers, sets committed-valid and raises
-its request one ring cycle later. The committed registers change only at that
-copy, so they are stable for the whole handshake, and the core can take them
-as one bus. The crossing is a four-phase handshake. Each control goes through a
-two-flop synchronizer (``sync_2ff``), and there is no other path between the
-clocks.
+At the edge at which ``ring_update`` is high, the ring loads a held copy of
+the chain as it stands after that edge, a byte shifted in at the same edge
+included, and sets a pending flag. The chain is free again from the next ring
+cycle, so software can shift the next configuration while the last one is
+still on its way to the core. When no handshake is running, the ring moves the
+held copy into its committed registers, clears the pending flag, sets
+committed-valid and raises its request one ring cycle later. The committed
+registers change only at that move, so they are stable for the whole
+handshake, and the core can take them as one bus. The crossing is a
+four-phase handshake. Each control goes through a two-flop synchronizer
+(``sync_2ff``), and there is no other path between the clocks.
 
 1. The ring raises its request.
 2. The core sees the synchronized request, captures the committed bus into its
@@ -800,15 +809,29 @@ clocks.
 4. The core sees the request low and drops its acknowledge. The ring starts a
    new handshake only after it has seen the acknowledge low.
 
-A second ``ring_update`` during a handshake stays pending and is served by the
-next one, so the last configuration shifted in is the one applied. The core
-drives a config-wanted level from its reset until it has taken a
-configuration. The ring answers it with a request of the committed registers,
-but only while committed-valid is set. A ring reset clears the chain, the
+A later ``ring_update`` replaces the held copy before it has moved, so the
+configuration committed last is the one applied. One given during a
+handshake stays pending and is served by the next handshake. The core drives
+a config-wanted level from its reset until it has taken a configuration. The
+ring answers it with a request of the committed registers, but only while
+committed-valid is set. A ring reset clears the chain, the held copy, the
 pending flag, committed-valid and the request, but not the committed
 registers. At power-up the committed registers hold random values, and
 committed-valid keeps the core on its defaults until software has committed a
 first configuration.
+
+A core reset leaves the held copy and the pending flag alone. An update given
+while ``rst_n`` is low is applied after the core's reset and its 63-cycle wait
+(section Resets), whatever is shifted into the chain meanwhile. The core first
+takes the committed registers again, through config-wanted, and then the held
+update in a second handshake.
+
+The chain, the held copy and the committed registers have ``8 * (LANES + 2)``
+flops each in the RTL, 48 at ``LANES`` = 4. Synthesis keeps the whole chain,
+which ``ring_out`` shows, but of the held copy and the committed registers only
+the bits that the core reads: R0 bits 5:0, the ``LANES`` enables and bit 0 of
+each tile setup, which is 14 bits each at ``LANES`` = 4. ECO 2 adds bit 6 to
+both.
 
 The core defaults are AV1, all lanes enabled, tile setup 0 and mode bits 0.
 
@@ -913,11 +936,12 @@ synchronous reset.
 
 A core reset alone clears the lanes, the engine and the applied
 configuration, which returns to the defaults. The ring keeps running, keeps
-its committed registers and committed-valid, and answers the core's
-config-wanted level, so the committed configuration is applied again without
-software. A ring reset alone clears the chain, the pending flag,
-committed-valid and the request. The core keeps the configuration it applied
-last and the lanes keep coding. With both resets the core stays on its
+its committed registers, committed-valid and any update that it holds, and
+answers the core's config-wanted level, so the committed configuration is
+applied again without software, followed by an update held or given during
+the core reset. A ring reset alone clears the chain, the held copy, the
+pending flag, committed-valid and the request. The core keeps the
+configuration it applied last and the lanes keep coding. With both resets the core stays on its
 defaults until the next ``ring_update``. No port accepts a transfer while the
 logic behind it is in reset (the interface specification gives the cycles).
 
@@ -943,8 +967,9 @@ counted from the first one that samples it low.
    * - 1, 2
      - the low level passes the two stages of the ring reset pipeline
    * - 3
-     - the chain, pending flag, committed-valid, request and the ring's
-       synchronizers of acknowledge and config-wanted take their reset values
+     - the chain, held copy, pending flag, committed-valid, request and the
+       ring's synchronizers of acknowledge and config-wanted take their reset
+       values
    * - 4
      - the core has seen the request fall through its two synchronizer flops
        and cleared its acknowledge one ``clk`` edge later, within 3 ns of edge
