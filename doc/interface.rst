@@ -306,8 +306,14 @@ value in the merged context is never used.
 
 A tile start's codec is the applied codec mode at the moment the lane takes
 the tile start. The tile's lane mask names every lane that codes a tile of
-the frame. The engine takes the mask of the frame's first accepted tile start,
-and the masks in later first tiles of the same frame are ignored.
+the frame. A frame is begun by the oldest first tile start that is not yet
+part of a frame, in the order of the ``req`` handshakes that took them, and
+first tile starts taken at the same edge count in lane order, lowest lane
+first. The engine takes the mask of that tile start. A later first tile start
+from a lane in the mask joins the frame, and its own mask is ignored. One from
+a lane outside the mask waits for the next frame, where it again takes its
+turn by age. The order holds however long the requests ahead of each first
+tile start in its lane take.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -670,6 +676,13 @@ fixed below, or the order is free and every order gives the same results.
      - held until the frame has ended and the next context is loaded. The same
        holds for a lane that has ended its last tile, or is not in the
        frame's mask, while the frame runs
+   * - first tile starts of two frames waiting together
+     - the one taken first on ``req`` begins the next frame, even if the other
+       reaches the engine earlier. A first tile start from a lane outside the
+       frame's mask is held for the frame after it
+   * - first tile starts taken on ``req`` at the same edge
+     - they count in lane order, lowest lane first, so the lowest lane's mask
+       is the frame's when no older first tile start waits
    * - lanes ending their last tiles in the same cycle
      - order free
    * - ``rsp_ready``, ``bs_out_ready`` or ``ctx_out_ready`` held low

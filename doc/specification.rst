@@ -631,13 +631,16 @@ The engine orders the DMA and the lanes with a frame state machine.
        context, tile starts are held
      - the last beat is written
    * - LOADED
-     - tile starts are admitted, ``ctx_in_ready`` is low
-     - the first tile start of the frame is accepted, its lane mask becomes
-       the frame's lanes
+     - ``ctx_in_ready`` is low. Only the oldest waiting first tile start is
+       admitted, once it reaches the engine, and younger ones are held even
+       if they reach the engine earlier
+     - the oldest first tile start is accepted and begins the frame, its lane
+       mask becomes the frame's lanes
    * - FRAME
-     - the frame's lanes code their tiles, a tile start from a lane that has
-       already ended its last tile, or from a lane outside the mask, is held
-       for the next frame
+     - the frame's lanes code their tiles. A first tile start from a lane of
+       the mask joins the frame and its own mask is ignored. A tile start
+       from a lane that has already ended its last tile, or from a lane
+       outside the mask, is held for the next frame
      - every lane of the mask has ended a tile flagged last of frame
    * - END
      - VP9: merge and stream. AV1: any context-update stream runs until the
@@ -653,9 +656,26 @@ left by then. Up to five of them (four in the output buffer and one in the
 output register) can still wait on ``ctx_out`` while the next context loads,
 because the load writes only the frame macros. Because the merge waits for
 every lane of the mask, a lane that starts late still loads the frame's own
-probabilities and its counts are part of the merge. The engine latches the configuration's mode
-byte when it accepts the frame's first tile start and uses that copy for the
-frame's merge.
+probabilities and its counts are part of the merge. The engine latches the
+configuration's mode byte when it accepts the tile start that begins the frame
+and uses that copy for the frame's merge.
+
+The engine keeps the order in which the lanes took their first tile starts on
+``req``, and first tile starts taken at the same edge count in lane order,
+lowest lane first. A first tile start waits from that handshake until the
+engine accepts it. It reaches the engine only once the requests ahead of it in
+its lane are done, so a younger one can arrive first, and it is then held. A
+first tile start from a lane outside the frame's mask is held for the next
+frame, whether it arrived before the frame began or while the frame runs, and
+it then takes its turn by age again. The syntax engine cannot see when a frame
+begins, but it sets the order of the frames, and so their masks, by the order
+of its ``req`` handshakes.
+
+As an example, lane 2 takes a first tile start with mask 1100 (lanes 2 and 3)
+at edge 10, and lane 0 one with mask 0011 at edge 12. Lane 2 still has symbols
+queued, so lane 0's tile start reaches the engine first, and it is held. Lane
+2's tile start then begins the frame with lanes 2 and 3, lane 3's first tile
+start joins it whenever it comes, and lane 0's begins the next frame.
 
 VP9 merge
 ~~~~~~~~~
