@@ -603,7 +603,8 @@ Context-update stream (AV1)
   At the end of the tile flagged as the context-update tile, the engine reads
   that lane's 512 rows back and streams them on ``ctx_out`` as 1024 beats,
   rows as stored and counts included, with ``ctx_out_last`` on the last beat.
-  The lane's next tile start waits until the stream is done.
+  The lane's next tile start waits until the engine has read the lane's rows,
+  and not for the last beats to leave on ``ctx_out``.
 
 Frame-end merge (VP9)
   When every lane of the frame has ended a tile flagged last of frame, the
@@ -630,26 +631,51 @@ The engine orders the DMA and the lanes with a frame state machine.
        context, tile starts are held
      - the last beat is written
    * - LOADED
-     - tile starts are admitted, ``ctx_in_ready`` is low
-     - the first tile start of the frame is accepted, its lane mask becomes
-       the frame's lanes
+     - ``ctx_in_ready`` is low. Only the oldest waiting first tile start is
+       admitted, once it reaches the engine, and younger ones are held even
+       if they reach the engine earlier
+     - the oldest first tile start is accepted and begins the frame, its lane
+       mask becomes the frame's lanes
    * - FRAME
-     - the frame's lanes code their tiles, a tile start from a lane that has
-       already ended its last tile, or from a lane outside the mask, is held
-       for the next frame
+     - the frame's lanes code their tiles. A first tile start from a lane of
+       the mask joins the frame and its own mask is ignored. A tile start
+       from a lane that has already ended its last tile, or from a lane
+       outside the mask, is held for the next frame
      - every lane of the mask has ended a tile flagged last of frame
    * - END
-     - VP9: merge and stream. AV1: any context-update stream runs to its end
-     - the stream is finished (at once for an AV1 frame without one)
+     - VP9: merge and stream. AV1: any context-update stream runs until the
+       engine has read the lane's rows
+     - the engine has read the stream's last row (at once for an AV1 frame
+       without one)
 
 END returns to EMPTY. Because ``ctx_in_ready`` is low from the frame's first
-tile start until its merge or stream is complete, the DMA can never replace
-the context under tiles that still need it, and a new frame's tile start never
-sees half a context. Because the merge waits for every lane of the mask, a
-lane that starts late still loads the frame's own probabilities and its
-counts are part of the merge. The engine latches the configuration's mode
-byte when it accepts the frame's first tile start and uses that copy for the
-frame's merge.
+tile start until the engine has read the last row of its merge or stream, the
+DMA can never replace the context under tiles that still need it, and a new
+frame's tile start never sees half a context. The last beats need not have
+left by then. Up to five of them (four in the output buffer and one in the
+output register) can still wait on ``ctx_out`` while the next context loads,
+because the load writes only the frame macros. Because the merge waits for
+every lane of the mask, a lane that starts late still loads the frame's own
+probabilities and its counts are part of the merge. The engine latches the
+configuration's mode byte when it accepts the tile start that begins the frame
+and uses that copy for the frame's merge.
+
+The engine keeps the order in which the lanes took their first tile starts on
+``req``, and first tile starts taken at the same edge count in lane order,
+lowest lane first. A first tile start waits from that handshake until the
+engine accepts it. It reaches the engine only once the requests ahead of it in
+its lane are done, so a younger one can arrive first, and it is then held. A
+first tile start from a lane outside the frame's mask is held for the next
+frame, whether it arrived before the frame began or while the frame runs, and
+it then takes its turn by age again. The syntax engine cannot see when a frame
+begins, but it sets the order of the frames, and so their masks, by the order
+of its ``req`` handshakes.
+
+As an example, lane 2 takes a first tile start with mask 1100 (lanes 2 and 3)
+at edge 10, and lane 0 one with mask 0011 at edge 12. Lane 2 still has symbols
+queued, so lane 0's tile start reaches the engine first, and it is held. Lane
+2's tile start then begins the frame with lanes 2 and 3, lane 3's first tile
+start joins it whenever it comes, and lane 0's begins the next frame.
 
 VP9 merge
 ~~~~~~~~~
@@ -700,10 +726,15 @@ reads bit 6 in the base, so synthesis keeps none of the registers below.
      - Clock
      - Loads
      - Reset
+   * - held copy, bit 6
+     - ``u_ring``
+     - ``ring_clk``
+     - at a ``ring_update``, from the chain
+     - ring reset, to 0
    * - ``committed[6]``
      - ``u_ring``
      - ``ring_clk``
-     - at the ring's copy of the chain
+     - when the ring moves its held copy in
      - none, as for the other committed bits
    * - ``cfg_mode[6]``
      - ``u_config``
@@ -779,13 +810,17 @@ frame, and which VP9 classes adapt at frame end), R1 (lane enables) and
 R(2+n) (tile setup of lane ``n``, ``disable_cdf_update``). The bit map and the
 shift order are in the interface specification.
 
-``ring_update`` sets a pending flag. When no handshake is running, the ring
-copies the chain into its committed registers, sets committed-valid and raises
-its request one ring cycle later. The committed registers change only at that
-copy, so they are stable for the whole handshake, and the core can take them
-as one bus. The crossing is a four-phase handshake. Each control goes through a
-two-flop synchronizer (``sync_2ff``), and there is no other path between the
-clocks.
+At the edge at which ``ring_update`` is high, the ring loads a held copy of
+the chain as it stands after that edge, a byte shifted in at the same edge
+included, and sets a pending flag. The chain is free again from the next ring
+cycle, so software can shift the next configuration while the last one is
+still on its way to the core. When no handshake is running, the ring moves the
+held copy into its committed registers, clears the pending flag, sets
+committed-valid and raises its request one ring cycle later. The committed
+registers change only at that move, so they are stable for the whole
+handshake, and the core can take them as one bus. The crossing is a
+four-phase handshake. Each control goes through a two-flop synchronizer
+(``sync_2ff``), and there is no other path between the clocks.
 
 1. The ring raises its request.
 2. The core sees the synchronized request, captures the committed bus into its
@@ -794,15 +829,29 @@ clocks.
 4. The core sees the request low and drops its acknowledge. The ring starts a
    new handshake only after it has seen the acknowledge low.
 
-A second ``ring_update`` during a handshake stays pending and is served by the
-next one, so the last configuration shifted in is the one applied. The core
-drives a config-wanted level from its reset until it has taken a
-configuration. The ring answers it with a request of the committed registers,
-but only while committed-valid is set. A ring reset clears the chain, the
+A later ``ring_update`` replaces the held copy before it has moved, so the
+configuration committed last is the one applied. One given during a
+handshake stays pending and is served by the next handshake. The core drives
+a config-wanted level from its reset until it has taken a configuration. The
+ring answers it with a request of the committed registers, but only while
+committed-valid is set. A ring reset clears the chain, the held copy, the
 pending flag, committed-valid and the request, but not the committed
 registers. At power-up the committed registers hold random values, and
 committed-valid keeps the core on its defaults until software has committed a
 first configuration.
+
+A core reset leaves the held copy and the pending flag alone. An update given
+while ``rst_n`` is low is applied after the core's reset and its 63-cycle wait
+(section Resets), whatever is shifted into the chain meanwhile. The core first
+takes the committed registers again, through config-wanted, and then the held
+update in a second handshake.
+
+The chain, the held copy and the committed registers have ``8 * (LANES + 2)``
+flops each in the RTL, 48 at ``LANES`` = 4. Synthesis keeps the whole chain,
+which ``ring_out`` shows, but of the held copy and the committed registers only
+the bits that the core reads: R0 bits 5:0, the ``LANES`` enables and bit 0 of
+each tile setup, which is 14 bits each at ``LANES`` = 4. ECO 2 adds bit 6 to
+both.
 
 The core defaults are AV1, all lanes enabled, tile setup 0 and mode bits 0.
 
@@ -813,16 +862,24 @@ A coding lane is not disturbed by a new configuration. It keeps the codec mode
 and tile setup that it latched at its tile start and takes the new ones at its
 next tile start. The engine keeps the mode byte it latched for the current
 frame. Enabling a lane takes effect at once. A disable takes effect in the
-first cycle in which the lane is idle (nothing queued, in the pipeline, in the
-packer, loading or being read by the engine), takes no request, and the engine
-holds no work for it. Engine work covers a load pass or tile handshake in
-progress, an AV1 context-update tile from its start until its final-CDF stream
-has ended, and a VP9 frame that the lane takes part in until the frame's merge
-is done, because the engine reads the lane's rows and counts then. So a lane
-disabled between two tiles of a VP9 frame stays enabled to the end of that
-frame. Until then the lane works normally. A disabled lane holds ``req_ready`` and
-``bs_in_ready`` low, and its clock is stopped with its state kept, so after a
-new enable it continues where it stopped.
+first cycle in which the lane is idle (nothing queued or in the pipeline, no
+result waiting for ``rsp`` and no word waiting for ``bs_out``, not loading and
+not being read by the engine), takes no request, and the engine holds no work
+for it. Engine work covers a load pass or tile handshake in progress, an AV1
+context-update tile from its start until the engine has read the lane's rows
+for its final-CDF stream, and a VP9 frame that the lane takes part in until
+the frame's merge is done, because the engine reads the lane's rows and counts
+then. So a lane disabled between two tiles of a VP9 frame stays enabled to the
+end of that frame. Until then the lane works normally. A disabled lane holds
+``req_ready`` and ``bs_in_ready`` low, and its clock is stopped with its state
+kept, so after a new enable it continues where it stopped.
+
+A lane can also be disabled between the requests of an open encode tile. Its
+coder may then hold bytes that wait for later symbols, in the carry unit (the
+newest byte and its run of 0xFF bytes, which a carry can still reach) or in
+the packer's current word, which leaves only with a later byte or at the tile
+end. They stay in the lane while it is disabled, and the tile goes on with
+them after the enable.
 
 Clocks and clock gating
 -----------------------
@@ -899,11 +956,12 @@ synchronous reset.
 
 A core reset alone clears the lanes, the engine and the applied
 configuration, which returns to the defaults. The ring keeps running, keeps
-its committed registers and committed-valid, and answers the core's
-config-wanted level, so the committed configuration is applied again without
-software. A ring reset alone clears the chain, the pending flag,
-committed-valid and the request. The core keeps the configuration it applied
-last and the lanes keep coding. With both resets the core stays on its
+its committed registers, committed-valid and any update that it holds, and
+answers the core's config-wanted level, so the committed configuration is
+applied again without software, followed by an update held or given during
+the core reset. A ring reset alone clears the chain, the held copy, the
+pending flag, committed-valid and the request. The core keeps the
+configuration it applied last and the lanes keep coding. With both resets the core stays on its
 defaults until the next ``ring_update``. No port accepts a transfer while the
 logic behind it is in reset (the interface specification gives the cycles).
 
@@ -929,8 +987,9 @@ counted from the first one that samples it low.
    * - 1, 2
      - the low level passes the two stages of the ring reset pipeline
    * - 3
-     - the chain, pending flag, committed-valid, request and the ring's
-       synchronizers of acknowledge and config-wanted take their reset values
+     - the chain, held copy, pending flag, committed-valid, request and the
+       ring's synchronizers of acknowledge and config-wanted take their reset
+       values
    * - 4
      - the core has seen the request fall through its two synchronizer flops
        and cleared its acknowledge one ``clk`` edge later, within 3 ns of edge
