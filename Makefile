@@ -449,11 +449,14 @@ ECO_CONFIG := signoff/$(TOP)_eco2.toml
 eco-reset-random eco-lane-clocks: eco-%: eco-source
 	$(ECO_BENCH_MAKE) $*
 
-# The ECO's function: model tests on the patched copy (the spare report's
-# test belongs to the layout and stays with the base), the sign-off's
+# The ECO's function: model tests on the patched copy (the tests of the flow's
+# scripts stay with the base, since the copy holds no flow/), the sign-off's
 # function checks on it, and the bench runs that the sign-off list cannot hold
+FLOW_TESTS := test_spare_report.py test_macro_lead.py
+ECO_TESTS = cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests $(addprefix --ignore=tests/,$(FLOW_TESTS))
+
 eco-function: eco-source
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests --ignore=tests/test_spare_report.py
+	$(ECO_TESTS)
 	signoff run $(ECO_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco2-function
 	$(MAKE) --no-print-directory eco-reset-random eco-lane-clocks
 
@@ -576,7 +579,7 @@ ci-lanes: ci-release ci-eco-function ci-eco
 # ECO 2: its function checks beside the base's, and its stage on the base
 # that the flow lane routes, once the patched copy is synthesized
 ci-eco-function:
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests --ignore=tests/test_spare_report.py
+	$(ECO_TESTS)
 	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
 		--out $(BUILD)/signoff/eco2-function
 	$(MAKE) -j 1 eco-reset-random eco-lane-clocks

@@ -2,10 +2,10 @@
 """Clock lead of every SRAM over the registers that feed it, and the slack at its clock gate's enable."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
-from gate import read_pending
 from hold_sort import simple_table
 
 UNCERTAINTY_PS = 10.0
@@ -13,6 +13,16 @@ NUMBERS = ("clock_early", "clock_late", "feed_early", "feed_late", "lead_in", "c
            "input_slack", "input_slack_unbuffered", "clock_to_output_min", "input_wire_min", "input_path_min",
            "input_hold", "input_credit", "read_slack", "read_clock_to_output", "read_path_min", "read_hold",
            "read_credit", "gate_setup", "gate_hold")
+ABOVE = "lead_in above the window"
+
+# The row macro_lead in signoff/pending begins with its figures, which stand as
+# bounds, and the cause follows, as in
+#   macro_lead  4 of 42 macros lead their feeding registers by more than 112 ps at SS, largest 130.9 ps (lane 3); ...
+# Only leads above the window at that corner stay open, no more of them and
+# none larger. Every other fault fails.
+ROW = re.compile(r"(\d+) of (\d+) macros lead their feeding registers by more than (\d+(?:\.\d+)?) ps "
+                 r"at (\w+), largest (\d+(?:\.\d+)?) ps\b")
+ROW_FORM = "N of M macros lead their feeding registers by more than BOUND ps at CORNER, largest LEAD ps"
 
 
 def read_corner(path):
@@ -63,6 +73,80 @@ def largest(rows, column):
     return max(values) if values else None
 
 
+def lead_faults(corners, macros, lead_min, lead_max):
+    """(kind, corner, name, value) of every miss, value in ps or None."""
+    faults = []
+    for corner, rows in corners.items():
+        for macro in macros:
+            row = rows[macro]
+            lead = row["lead_in"]
+            if lead is None:
+                faults.append(("no feeding register", corner, macro, None))
+            elif lead > lead_max:
+                faults.append((ABOVE, corner, macro, lead))
+            elif lead < lead_min:
+                faults.append(("lead_in below the window", corner, macro, lead))
+            if row["gate"] == "-":
+                faults.append(("no clock gate at the clock pin", corner, macro, None))
+                continue
+            for column, check in (("gate_setup", "setup"), ("gate_hold", "hold")):
+                if row[column] is None or row[column] < 0:
+                    faults.append((f"clock gate enable {check} slack negative", corner, f"{row['gate']}/ENA",
+                                   row[column]))
+    return faults
+
+
+def pending_row(path):
+    """Text of the row macro_lead after its key, or None where the list has no such row."""
+    if not Path(path).is_file():
+        raise SystemExit(f"macro_lead: {path} is missing")
+    rows = [line.split(None, 1) for line in Path(path).read_text().splitlines()
+            if line.strip() and not line.startswith("#")]
+    texts = [words[1] if len(words) > 1 else "" for words in rows if words[0] == "macro_lead"]
+    if len(texts) > 1:
+        raise SystemExit(f"macro_lead: {path} lists macro_lead {len(texts)} times")
+    return texts[0] if texts else None
+
+
+def within(value, bound):
+    # Compare at the precision of the row's figure, so that a row renewed from
+    # the report's rounded figures holds the layout it was taken from.
+    places = len(bound.partition(".")[2])
+    return round(value, places) <= float(bound)
+
+
+def judge(faults, corners, count, lead_max, row):
+    """Verdict, whether it fails, and notes on the row, for the faults and the pending row (None if unlisted)."""
+    if row is None:
+        return ("FAIL", True, []) if faults else ("pass", False, [])
+    if not faults:
+        return "FAIL (listed in pending, but it passes: remove the row)", True, []
+
+    match = ROW.match(row)
+    if not match:
+        return "FAIL (pending row not understood)", True, [f"the row must begin '{ROW_FORM}'"]
+    listed, total, bound, corner, largest = match.groups()
+    notes = []
+    if int(total) != count or float(bound) != lead_max or corner not in corners:
+        notes.append(f"the row counts {total} macros above {bound} ps at {corner}, the check has {count} macros "
+                     f"above {lead_max:g} ps at {', '.join(corners)}")
+    above = [fault for fault in faults if fault[0] == ABOVE and fault[1] == corner]
+    others = [fault for fault in faults if fault[0] != ABOVE or fault[1] != corner]
+    if len(above) > int(listed):
+        notes.append(f"{len(above)} macros above {bound} ps at {corner}, the row lists {listed}")
+    worst = max((fault[3] for fault in above), default=None)
+    if worst is not None and not within(worst, largest):
+        name = next(fault[2] for fault in above if fault[3] == worst)
+        notes.append(f"{name} leads by {worst:.1f} ps at {corner}, the row allows up to {largest} ps")
+    if others:
+        notes.append(f"{len(others)} {'fault' if len(others) == 1 else 'faults'} that the row does not cover, "
+                     f"such as {others[0][0]} ({others[0][1]} {others[0][2]})")
+    if notes:
+        return "FAIL", True, notes
+    return "pending", False, [f"{len(above)} of {count} macros above {bound} ps at {corner}, largest "
+                              f"{worst:.1f} ps, within the row's {listed} and {largest} ps"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sessions", required=True, help="folder of the corners' rows")
@@ -81,7 +165,6 @@ def main():
             raise SystemExit(f"macro_lead: {corner} holds other macros than {args.corners[0]}")
 
     sections = []
-    faults = []
     for corner, rows in corners.items():
         table = []
         for macro in macros:
@@ -95,17 +178,6 @@ def main():
             table.append([macro.removesuffix(".u_macro"), ps(lead), ps(row["lead_out"]), ps(row["input_slack"]),
                           ps(row["input_slack_unbuffered"]), ps(row["read_slack"]), ps(lower), ps(upper),
                           "yes" if gate else "none", ps(row["gate_setup"]), ps(row["gate_hold"])])
-            if lead is None:
-                faults.append(("no feeding register", f"{corner} {macro}"))
-            elif not args.lead_min <= lead <= args.lead_max:
-                faults.append(("lead_in outside the window", f"{corner} {macro} {lead:+.1f} ps"))
-            if not gate:
-                faults.append(("no clock gate at the clock pin", f"{corner} {macro}"))
-            else:
-                for column, check in (("gate_setup", "setup"), ("gate_hold", "hold")):
-                    if row[column] is None or row[column] < 0:
-                        faults.append((f"clock gate enable {check} slack negative",
-                                       f"{corner} {row['gate']}/ENA {ps(row[column])} ps"))
         header = ["macro", "lead_in", "lead_out", "input hold", "unbuffered", "read hold", "lead from",
                   "lead to", "clock gate", "ENA setup", "ENA hold"]
         sections.append(f"Macro clock lead at {corner} in ps (lead from and lead to: the lead_in at which the "
@@ -143,23 +215,18 @@ def main():
     print(report)
     print()
 
-    pending = read_pending(args.pending)
-    passed = not faults
+    faults = lead_faults(corners, macros, args.lead_min, args.lead_max)
+    row = pending_row(args.pending)
+    verdict, failed, notes = judge(faults, corners, len(macros), args.lead_max, row)
     kinds = {}
-    for kind, text in faults:
-        kinds.setdefault(kind, []).append(text)
+    for kind, corner, name, value in faults:
+        kinds.setdefault(kind, []).append(f"{corner} {name}" + ("" if value is None else f" {value:+.1f} ps"))
     for kind, texts in kinds.items():
         print(f"  {kind}: {len(texts)}, such as {texts[0]}")
+    for note in notes:
+        print(f"  {note}")
     text = (f"{len(macros)} macros at {', '.join(corners)}, lead_in in [{args.lead_min:g}, {args.lead_max:g}] ps "
             f"and clock gate enables met: {len(faults)} {'fault' if len(faults) == 1 else 'faults'}")
-    if passed and "macro_lead" in pending:
-        verdict, failed = "FAIL (listed in pending, but it passes: remove the row)", True
-    elif passed:
-        verdict, failed = "pass", False
-    elif "macro_lead" in pending:
-        verdict, failed = "pending", False
-    else:
-        verdict, failed = "FAIL", True
     print(f"{'macro_lead':26s} {verdict:10s} {text}")
     print("macro_lead: FAIL" if failed else "macro_lead: PASS")
     return 1 if failed else 0
