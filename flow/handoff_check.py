@@ -28,6 +28,14 @@ MACROS = ("fakeram_256x64", "fakeram7_256x256")
 # could decide a hold check at the parent.
 TOLERANCE_PS = 5.0
 
+# An open row of arcs in signoff/pending begins with its figures, which stand
+# as bounds, and the cause follows, as in
+#   handoff_arcs_SS  7 of 132 arcs beyond 5 ps, all pessimistic, up to 18.2 ps (rsp_ready[2] hold); ...
+# No more pessimistic arcs and none larger stay open, and an optimistic arc
+# beyond the tolerance always fails.
+ARCS_ROW = re.compile(r"(\d+) of (\d+) arcs beyond (\d+(?:\.\d+)?) ps, all pessimistic, up to (\d+(?:\.\d+)?) ps\b")
+ARCS_ROW_FORM = "N of M arcs beyond TOLERANCE ps, all pessimistic, up to LARGEST ps"
+
 # A handful of ports per interface, spread over the lanes and the buses
 ARC_PORTS = [
     ("request", ["req_valid[0]", "req_addr[18]", "req_mode[7]", "req_symbol[19]"]),
@@ -53,11 +61,9 @@ class Report:
     def __init__(self):
         self.lines = []
         self.failed = []
-        self.details = {}
 
     def check(self, name, passed, detail):
         self.lines.append(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
-        self.details[name] = detail
         if not passed:
             self.failed.append(name)
         print(self.lines[-1], flush=True)
@@ -494,6 +500,109 @@ def step_check(report, name, text, step, allowed=()):
     return not found
 
 
+# arcs and open rows
+
+def optimistic(arc, difference):
+    """Whether a model arc that differs from the routed block by difference (model less routed) hides a miss."""
+    # The parent passes a path that it should fail where the model asks for a
+    # smaller setup or hold time at an input, or gives an earlier maximum arrival
+    # at an output (difference below zero), and where it gives a later minimum
+    # arrival at an output (difference above zero), which hides a hold miss.
+    return difference > 0 if arc.startswith("clock_to_output_min") else difference < 0
+
+
+def arc_text(row):
+    return f"{row[2]} {row[3]} model {row[4]:.2f} routed {row[5]:.2f}"
+
+
+def check_arcs(report, corner, rows, tolerance):
+    """rows: (corner, interface, port, arc, model, routed, difference, router) in ps."""
+    worst = max((abs(row[6]) for row in rows), default=0.0)
+    over = [row for row in rows if abs(row[6]) > tolerance]
+    report.check(f"arcs_{corner}", not over,
+                 f"{len(rows)} arcs, largest difference {worst:.2f} ps (tolerance {tolerance} ps)"
+                 if not over else f"{len(over)} arcs beyond {tolerance} ps, such as {arc_text(over[0])}")
+
+
+def read_pending(path, key):
+    """{check: text} of the rows whose name is KEY followed by the check's."""
+    pending = {}
+    if path and Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words and words[0].startswith(key):
+                pending[words[0][len(key):]] = " ".join(words[1:])
+    return pending
+
+
+def within(value, bound):
+    # Compare at the precision of the row's figure, so that a row renewed from
+    # the report's rounded figures holds the layout it was taken from.
+    places = len(bound.partition(".")[2])
+    return round(value, places) <= float(bound)
+
+
+def row_faults(rows, row, tolerance):
+    """What one corner's arcs show beyond the row that lists their miss."""
+    match = ARCS_ROW.match(row)
+    if not match:
+        return [f"the row must begin '{ARCS_ROW_FORM}'"]
+    listed, total, beyond, largest = match.groups()
+    faults = []
+    if int(total) != len(rows) or float(beyond) != tolerance:
+        faults.append(f"the row is written for {total} arcs and {beyond} ps, the check measures {len(rows)} arcs "
+                      f"against {tolerance:g} ps")
+    over = [arc for arc in rows if abs(arc[6]) > tolerance]
+    hiding = [arc for arc in over if optimistic(arc[3], arc[6])]
+    kept = [arc for arc in over if not optimistic(arc[3], arc[6])]
+    if hiding:
+        faults.append(f"{len(hiding)} optimistic arcs beyond {tolerance:g} ps, such as {arc_text(hiding[0])}")
+    if len(kept) > int(listed):
+        faults.append(f"{len(kept)} pessimistic arcs beyond {tolerance:g} ps, the row lists {listed}")
+    if kept:
+        worst = max(kept, key=lambda arc: abs(arc[6]))
+        if not within(abs(worst[6]), largest):
+            faults.append(f"pessimistic by {abs(worst[6]):.2f} ps ({arc_text(worst)}), the row allows up to "
+                          f"{largest} ps")
+    return faults
+
+
+def settle_pending(report, pending, arcs, tolerance):
+    """Keep open each failed check whose row covers its miss, fail the other rows, and return the open checks."""
+    names = {line.split()[1].rstrip(":") for line in report.lines}
+    missed = set(report.failed)
+    open_items = []
+    for name in report.failed:
+        if name not in pending:
+            continue
+        # Only a measured arc miss can stay open, and a check that could not run fails.
+        faults = row_faults(arcs[name], pending[name], tolerance) if name in arcs \
+            else ["only a measured arc miss can stay open"]
+        if not faults:
+            open_items.append(name)
+        for fault in faults:
+            report.lines.append(f"FAIL  pending_{name}: {fault}")
+            print(report.lines[-1])
+    report.failed = [name for name in report.failed if name not in open_items]
+    for name in sorted(set(pending) - missed):
+        report.lines.append(f"FAIL  pending_{name}: listed in signoff/pending but "
+                            f"{'passes: remove the row' if name in names else 'no such check'}")
+        report.failed.append(f"pending_{name}")
+        print(report.lines[-1])
+    for name in open_items:
+        over = [arc for arc in arcs[name] if abs(arc[6]) > tolerance]
+        report.lines.append(f"OPEN  {name}: listed in signoff/pending, {len(over)} pessimistic arcs beyond "
+                            f"{tolerance:g} ps, up to {max(abs(arc[6]) for arc in over):.2f} ps")
+        print(report.lines[-1])
+    return open_items
+
+
+def verdict_of(report, open_items):
+    if report.failed:
+        return f"FAIL ({', '.join(report.failed)})"
+    return f"OPEN ({', '.join(open_items)})" if open_items else "PASS"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", default="build/handoff")
@@ -520,6 +629,7 @@ def main():
     report_path = Path(args.report) if args.report else handoff / "check.rpt"
     report = Report()
     tables = []
+    arcs = {}
     try:
         views = view_paths(args)
         platform = Path(args.platform)
@@ -738,7 +848,6 @@ def main():
                         order.append((port, arc))
                     measured.setdefault((port, arc), {})[side] = float(value)
             else:
-                worst = 0.0
                 rows = []
                 interfaces = {name: interface for interface, name, _, _ in arc_ports}
                 for name, arc in order:
@@ -748,17 +857,13 @@ def main():
                     if args.router and "router" not in values:
                         raise CheckError(f"arc {arc} of {name} at {corner} was not measured by the router")
                     difference = values["model"] - values["routed"]
-                    worst = max(worst, abs(difference))
                     rows.append((corner, interfaces[name], name, arc, values["model"], values["routed"], difference,
                                  values.get("router")))
                 if len(rows) != 4 * len(arc_ports):
                     raise CheckError(f"{len(rows)} arcs measured at {corner}, {4 * len(arc_ports)} expected")
                 tables += rows
-                over = [row for row in rows if abs(row[6]) > args.tolerance]
-                report.check(f"arcs_{corner}", not over,
-                             f"{len(rows)} arcs, largest difference {worst:.2f} ps (tolerance {args.tolerance} ps)"
-                             if not over else f"{len(over)} arcs beyond {args.tolerance} ps, such as "
-                             f"{over[0][2]} {over[0][3]} model {over[0][4]:.2f} routed {over[0][5]:.2f}")
+                arcs[f"arcs_{corner}"] = rows
+                check_arcs(report, corner, rows, args.tolerance)
                 if args.router:
                     own = [(row, row[4] - row[7]) for row in rows]
                     own_worst = max(abs(difference) for _, difference in own)
@@ -773,43 +878,9 @@ def main():
         detail = getattr(error, "stderr", None) or str(error)
         report.check("check_ran", False, detail.strip())
 
-    # A miss that signoff/pending lists under KEY followed by NAME stays printed and
-    # open; a listed check that passes fails, so that its row is removed.
-    # A row of arcs begins with the number of arcs that it lists, and more
-    # misses than that fail.
-    pending = {}
-    if args.pending and Path(args.pending).exists():
-        for line in Path(args.pending).read_text().splitlines():
-            words = line.split()
-            if words and words[0].startswith(args.pending_key):
-                pending[words[0][len(args.pending_key):]] = " ".join(words[1:])
-    names = {line.split()[1].rstrip(":") for line in report.lines}
-    # Only a measured miss can stay open; a check that could not run fails.
-    open_items = []
-    for name in report.failed:
-        found = re.match(r"(\d+) arcs beyond", report.details.get(name, ""))
-        listed = re.match(r"(\d+) of \d+ arcs", pending.get(name, ""))
-        if name not in pending or not found:
-            continue
-        if listed and int(found.group(1)) <= int(listed.group(1)):
-            open_items.append(name)
-        else:
-            report.lines.append(f"FAIL  pending_{name}: {found.group(1)} arcs miss, and signoff/pending lists "
-                                f"{listed.group(1) if listed else 'no count'}")
-            print(report.lines[-1])
-    missed = set(report.failed)
-    report.failed = [name for name in report.failed if name not in open_items]
-    for name in sorted(set(pending) - missed):
-        report.lines.append(f"FAIL  pending_{name}: listed in signoff/pending but "
-                            f"{'passes: remove the row' if name in names else 'no such check'}")
-        report.failed.append(f"pending_{name}")
-        print(report.lines[-1])
-    for name in open_items:
-        report.lines.append(f"OPEN  {name}: listed in signoff/pending")
-        print(report.lines[-1])
-    verdict = "PASS" if not report.failed else f"FAIL ({', '.join(report.failed)})"
-    if open_items and not report.failed:
-        verdict = f"OPEN ({', '.join(open_items)})"
+    pending = read_pending(args.pending, args.pending_key)
+    open_items = settle_pending(report, pending, arcs, args.tolerance)
+    verdict = verdict_of(report, open_items)
     tool_versions = []
     for tool in ("openroad", "sta"):
         try:
@@ -824,10 +895,7 @@ def main():
         lines.append(f"{header[0]:6} {header[1]:14} {header[2]:18} {header[3]:26} {header[4]:>8} {header[5]:>8} "
                      f"{header[6]:>10} {header[7]:>8}  {header[8]}")
         for corner, interface, name, arc, model, routed, difference, router in tables:
-            # A later minimum arrival at an output is the optimistic side, as is a
-            # shorter setup, hold or maximum arrival.
-            optimistic = difference > 0 if arc.startswith("clock_to_output_min") else difference < 0
-            side = "" if abs(difference) < 0.005 else "optimistic" if optimistic else "pessimistic"
+            side = "" if abs(difference) < 0.005 else "optimistic" if optimistic(arc, difference) else "pessimistic"
             mark = " *" if abs(difference) > args.tolerance else ""
             router_text = f"{router:8.2f}" if router is not None else f"{'-':>8}"
             lines.append(f"{corner:6} {interface:14} {name:18} {arc:26} {model:8.2f} {routed:8.2f} "
