@@ -8,6 +8,9 @@ import pytest
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 SCRIPT = REPOSITORY / "flow" / "macro_lead.py"
+sys.path.insert(0, str(REPOSITORY / "flow"))
+
+import macro_lead  # noqa: E402
 COLUMNS = ["macro", "clock_early", "clock_late", "feed_registers", "feed_other", "feed_early", "feed_late", "lead_in",
            "capture_registers", "capture_other", "capture_late", "lead_out", "input_slack", "input_slack_unbuffered",
            "clock_to_output_min", "input_wire_min", "input_path_min", "input_hold", "input_credit", "read_slack",
@@ -128,3 +131,11 @@ def test_row_not_matching_the_check_fails(tmp_path, row):
 def test_row_listed_twice_fails(tmp_path):
     status, verdict, lines = run_check(tmp_path, ROW + ROW)
     assert status == 1
+
+
+def test_committed_row_is_understood():
+    row = macro_lead.pending_row(REPOSITORY / "signoff" / "pending")
+    if row is not None:
+        match = macro_lead.ROW.match(row)
+        assert match, row
+        assert float(match.group(3)) == 112

@@ -80,6 +80,8 @@ Release 1.2's sign-off has no open item. `signoff/pending` also lists the projec
 - `macro_lead`: four of the 42 SRAMs lead their feeding registers by more than the window's 112 ps at SS (up to 130.9 ps, lane 3), after three aims (run 018). Every lead at FF lies in the window and no macro input has a hold buffer; above the bound only a macro's read paths may need hold buffers, which the routed repair adds.
 - `handoff_arcs_SS`, `handoff_arcs_TT`, `handoff_arcs_FF`: the hand-off check finds 7, 4 and 3 of the 132 timing-model arcs per corner more than 5 ps from the routed block's own timing, up to 18.2 ps, all pessimistic, because the router that writes the model shortens a multi-input gate's minimum delay where its inputs can switch together and the sign-off's timer does not; the router's own timing agrees with the model within 4.6 ps.
 
+These rows begin with their figures in a fixed form (count, bound and largest value), which `flow/macro_lead.py` and `flow/handoff_check.py` read as bounds. More misses or a larger one than a row states fail, as do an optimistic model arc and every fault that the row does not name, so a new layout's figures must be written into the start of its row before the check can stay open.
+
 Hold inside the block can read 4 to 6 ps worse in flat timing at the parent than alone, and the worst hold is +6.7 ps, so the parent must time the context interface flat (`doc/integration.rst`).
 
 ## Building and testing
