@@ -154,10 +154,13 @@ lanes and the engine, loses any open tile, pending result and context stream,
 empties the frame context and returns the core to its defaults. If software
 has committed a configuration since the last ring reset, the ring applies it
 again within 16 ``ring_clk`` cycles, and traffic that depends on it must wait
-that long. ``ring_rst_n`` alone clears the ring's chain, its pending update
-and its committed-valid flag, while the core keeps the configuration it
-applied last and the lanes keep coding. A transfer in the first three edges
-of a reset may still be taken and is then lost. The ports of the domain
+that long. ``ring_rst_n`` alone clears the ring's chain, its held update, its pending
+flag and its committed-valid flag, while the core keeps the configuration it
+applied last and the lanes keep coding. A ``ring_update`` given during a core
+reset is applied after it. A transfer at the first two edges of a reset may
+still be taken and is then lost. A lane's ready and valid outputs are low
+from the third edge, and only the shared context ports can still transfer
+there. The ports of the domain
 follow their normal rules again from the second edge after the first one
 that samples the reset high.
 

@@ -499,9 +499,9 @@ committed last is the one applied, and one given during a handshake is served
 after it.
 
 An update given while ``rst_n`` is low is applied after the core's reset and
-its wait, whatever is shifted into the chain meanwhile. The core first takes
-the committed registers again, as after any core reset, and then the held
-update.
+its wait, whatever is shifted into the chain meanwhile. If the ring has
+already begun to hand the core the configuration committed before, as after
+any core reset, the held update follows that handshake.
 
 The core applies a configuration as follows.
 
@@ -621,7 +621,7 @@ than ``rst_n`` is released.
      - defaults
      - defaults, then the committed configuration again within 16
        ``ring_clk`` cycles if one was committed since the last ring reset,
-       and then any update given during the reset
+       and any update given during the reset after it
      - kept
 
 After both resets the core keeps its defaults until the next ``ring_update``.

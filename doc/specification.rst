@@ -842,9 +842,10 @@ first configuration.
 
 A core reset leaves the held copy and the pending flag alone. An update given
 while ``rst_n`` is low is applied after the core's reset and its 63-cycle wait
-(section Resets), whatever is shifted into the chain meanwhile. The core first
-takes the committed registers again, through config-wanted, and then the held
-update in a second handshake.
+(section Resets), whatever is shifted into the chain meanwhile. Where the
+ring has already answered config-wanted with the committed registers, the
+held update follows in a second handshake. Where the update comes first, the
+ring moves it at once and the core takes it alone.
 
 The chain, the held copy and the committed registers have ``8 * (LANES + 2)``
 flops each in the RTL, 48 at ``LANES`` = 4. Synthesis keeps the whole chain,
