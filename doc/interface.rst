@@ -310,7 +310,8 @@ the frame. A frame is begun by the oldest first tile start that is not yet
 part of a frame, in the order of the ``req`` handshakes that took them, and
 first tile starts taken at the same edge count in lane order, lowest lane
 first. The engine takes the mask of that tile start. A later first tile start
-from a lane in the mask joins the frame, and its own mask is ignored. One from
+from a lane in the mask that has not yet ended its last tile of the frame
+joins the frame, and its own mask is ignored. One from
 a lane outside the mask waits for the next frame, where it again takes its
 turn by age. The order holds however long the requests ahead of each first
 tile start in its lane take.

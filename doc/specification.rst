@@ -671,6 +671,13 @@ it then takes its turn by age again. The syntax engine cannot see when a frame
 begins, but it sets the order of the frames, and so their masks, by the order
 of its ``req`` handshakes.
 
+Each lane flags a first tile start to the engine one cycle after its ``req``
+handshake, and the engine's age registers take the flag at the next edge. A
+tile start always passes through the lane's request queue (the queue's
+bypass serves only symbol and above-row requests), so it reaches the engine
+no earlier than that edge, and the order is in place when it is judged.
+That margin is exactly one cycle, so a tile start must never take the bypass.
+
 As an example, lane 2 takes a first tile start with mask 1100 (lanes 2 and 3)
 at edge 10, and lane 0 one with mask 0011 at edge 12. Lane 2 still has symbols
 queued, so lane 0's tile start reaches the engine first, and it is held. Lane

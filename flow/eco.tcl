@@ -88,7 +88,11 @@ proc eco_move {name pin net_name} {
     if {$iterm eq "NULL"} {
         error "eco: $name has no pin $pin"
     }
+    # a reused spare is held once its edit is done
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     eco_connect $iterm [eco_net $net_name]
+    $inst setDoNotTouch $held
 }
 
 source $reports/edits.tcl
