@@ -449,11 +449,14 @@ ECO_CONFIG := signoff/$(TOP)_eco2.toml
 eco-reset-random eco-lane-clocks: eco-%: eco-source
 	$(ECO_BENCH_MAKE) $*
 
-# The ECO's function: model tests on the patched copy (the spare report's
-# test belongs to the layout and stays with the base), the sign-off's
+# The ECO's function: model tests on the patched copy (the tests of the flow's
+# scripts stay with the base, since the copy holds no flow/), the sign-off's
 # function checks on it, and the bench runs that the sign-off list cannot hold
+FLOW_TESTS := test_spare_report.py test_macro_lead.py test_handoff_pending.py
+ECO_TESTS = cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests $(addprefix --ignore=tests/,$(FLOW_TESTS))
+
 eco-function: eco-source
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests --ignore=tests/test_spare_report.py
+	$(ECO_TESTS)
 	signoff run $(ECO_CONFIG) -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/eco2-function
 	$(MAKE) --no-print-directory eco-reset-random eco-lane-clocks
 
@@ -576,7 +579,7 @@ ci-lanes: ci-release ci-eco-function ci-eco
 # ECO 2: its function checks beside the base's, and its stage on the base
 # that the flow lane routes, once the patched copy is synthesized
 ci-eco-function:
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests --ignore=tests/test_spare_report.py
+	$(ECO_TESTS)
 	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_JOBS) --only lock,design,bench,mutants,coverage \
 		--out $(BUILD)/signoff/eco2-function
 	$(MAKE) -j 1 eco-reset-random eco-lane-clocks
@@ -614,15 +617,22 @@ SIGNOFF_SCRIPTS := signoff-gate signoff-floorplan signoff-cells signoff-scan xst
 RELEASE_BUILT := $(BUILD)/lib $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) \
 	$(IR_DIR) $(BUILD)/scan_sim_final $(BUILD)/signoff/scripts
 
+# The ECO stage runs beside the base's sign-off run, and the base's scripts
+# beside the ECO's run, so that only one sign-off run is active at a time.
 signoff:
 	rm -rf $(RELEASE_BUILT) $(ECO_DIR)
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory final views || status=1; \
 	if [ $$status -eq 0 ]; then \
+		mkdir -p $(BUILD)/signoff; \
+		$(MAKE) --no-print-directory eco-gate > $(BUILD)/signoff/eco_stage.log 2>&1 & eco_stage=$$!; \
 		$(MAKE) --no-print-directory signoff-run || status=1; \
-		$(MAKE) --no-print-directory signoff-scripts || status=1; \
-		$(MAKE) --no-print-directory power-split || status=1; \
+		wait $$eco_stage || { echo "FAIL ECO stage, see $(BUILD)/signoff/eco_stage.log"; tail -n 20 $(BUILD)/signoff/eco_stage.log; }; \
+		{ $(MAKE) --no-print-directory signoff-scripts && $(MAKE) --no-print-directory power-split; } \
+			> $(BUILD)/signoff/base_scripts.log 2>&1 & base_scripts=$$!; \
 		$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+		wait $$base_scripts || status=1; \
+		cat $(BUILD)/signoff/base_scripts.log; \
 	fi; \
 	echo "stage times:"; cat $(BUILD)/*/*.time 2>/dev/null | sed 's/^/  /'; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) after $$(( $$(date +%s) - start )) s"; \
