@@ -28,7 +28,7 @@ index 7360770..57a2802 100644
      if (enrolled >= MACROS) begin
        $error("sram_backdoor: more than %0d macros", MACROS);
 diff --git a/tb/pyrrhotite_ec_tb.sv b/tb/pyrrhotite_ec_tb.sv
-index 5aa43d7..132f75c 100644
+index 5aa43d7..c368c9e 100644
 --- a/tb/pyrrhotite_ec_tb.sv
 +++ b/tb/pyrrhotite_ec_tb.sv
 @@ -16,6 +16,7 @@ module pyrrhotite_ec_tb;
@@ -197,10 +197,10 @@ index 5aa43d7..132f75c 100644
    } command_t;
  
    // ring-to-core transfer, from the edge that samples ring_update to the ring's
-@@ -2015,6 +2121,103 @@ module pyrrhotite_ec_tb;
-     add(CORE_RESET_UPDATE, 0, 0, default_config());
-     add(CORE_RESET_UPDATE, 1, 0, default_config());
-     add(CORE_RESET_UPDATE, 0, 0, without_lane(0));
+@@ -2053,6 +2159,105 @@ module pyrrhotite_ec_tb;
+     add(FINISH);
+   endfunction
+ 
 +  // Index of a lane's tile start, tile tile of its own frame frame
 +  function automatic int tile_index(int lane, int frame, int tile);
 +    logic [31:0] word;
@@ -298,10 +298,12 @@ index 5aa43d7..132f75c 100644
 +    add(FINISH);
 +    add(ACCESS_END);
 +    add(RING_PROGRAM, 0, 0, default_config());
-   endfunction
- 
-   // Two frames whose first tile starts wait while the engine takes the first
-@@ -2130,6 +2333,8 @@ module pyrrhotite_ec_tb;
++  endfunction
++
+   function automatic void plan_test(string name);
+     case (name)
+       "workload": begin
+@@ -2130,6 +2335,8 @@ module pyrrhotite_ec_tb;
        "reset_core_update": plan_reset_core_update();
        "disable": plan_disable();
        "clock_gate": plan_clock_gate();
@@ -310,7 +312,7 @@ index 5aa43d7..132f75c 100644
        default: fail($sformatf("unknown test %s", name));
      endcase
    endfunction
-@@ -2353,6 +2558,42 @@ module pyrrhotite_ec_tb;
+@@ -2353,6 +2560,42 @@ module pyrrhotite_ec_tb;
            traffic_on = 1'b1;
          end
          CORE_RESET_UPDATE: core_reset_update(value, a[0]);
@@ -353,7 +355,7 @@ index 5aa43d7..132f75c 100644
          WAIT_LANE_DONE: begin
            while (rsp_done[lane] < rsp_total[lane] || bs_out_done[lane] < bs_out_total[lane] || ctx_out_done < ctx_out_total) begin
              step();
-@@ -2468,6 +2709,8 @@ module pyrrhotite_ec_tb;
+@@ -2468,6 +2711,8 @@ module pyrrhotite_ec_tb;
      ctx_in_end_cycle = 0;
      case_start_cycle = 0;
      ring_total = 0;
