@@ -95,7 +95,8 @@ testbench run (``+test=``) or flow run that shows it.
        and a ring reset clears the committed registers while the core still
        sees the request.
      - high
-     - A pending flag for ``ring_update``, the request raised a cycle after
+     - A pending flag for ``ring_update`` with the chain held as it stood at
+       the update (R13-6), the request raised a cycle after
        the copy, committed registers outside the ring reset, the whole bus
        captured under the synchronized request, and a config-wanted level
        from the core.
@@ -460,6 +461,45 @@ and interface of the built design.
        control registers (specification, section Spare cells).
      - ``make spare-check`` on the routed DEF in CI, which fails on a
        layout with a group removed (its test).
+
+Two faults of release 1.2's function were found by testing after that
+reading and are mended in the base of release 1.3. A reviewer who had no
+part in the mend then worked both rules through the RTL cycle by cycle and
+in directed simulation, and found the documents' order of events for an
+update during a core reset wrong in one case, which is corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-6
+     - A configuration committed while ``rst_n`` is low waits out the reset
+       and is then copied from the chain as it stands, so a following
+       configuration shifted in meanwhile (all but its mode byte) gives every
+       lane disabled and its enable byte as the mode byte.
+     - high
+     - The ring registers the chain at the ``ring_update`` edge into a held
+       copy and commits that copy when no handshake runs (specification,
+       section Configuration ring).
+     - ``reset_core_update``, joined to the run
+       ``reset_ring,reset_handshake``; it fails on release 1.2's RTL.
+   * - R13-7
+     - Lanes 2 and 3 take frame 0's first tile starts (mask 1100) and lanes 0
+       and 1 frame 1's (mask 0011) two cycles later, before frame 0's context
+       is loaded. The engine admits all four at once, lanes 0 and 1 code
+       frame 1 with frame 0's context, and the frame's lanes become 1111.
+     - high
+     - The engine keeps the order in which the lanes took their first tile
+       starts on ``req`` (lowest lane first at one edge) and admits only the
+       oldest in LOADED. Its mask becomes the frame's lanes, and others wait
+       (specification, section Frame ordering).
+     - ``frame_order``, joined to the run ``tiles``; it fails on release
+       1.2's RTL.
 
 Surviving mutants
 -----------------
