@@ -19,6 +19,12 @@ CLOCK_WEIGHT = 4
 # before the net gets a buffer of its own there
 TAP_REACH = 15000
 
+# A net deep behind registers arrives late, so its wire is dearer: every
+# LEVEL_SCALE gate levels ahead of it count its length once more. A patch on a
+# register's reset and load logic (12 levels) missed setup by 111 ps when the
+# new gate sat by its new input's flop instead of by the late base net.
+LEVEL_SCALE = 4.0
+
 SPARE = re.compile(r"^spare_(\w+?)_([a-z]+)(\d+)$")
 POSITION = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -150,12 +156,17 @@ def main():
         pin_places[move["new_net"]].append(cells[inst][1:3])
         moved_away[move["old_net"]].append(cells[inst][1:3])
 
+    levels = patch.get("levels")
+    if levels is None:
+        fail("the patch gives no gate levels of its nets")
+
     def cost(place, pins, skip):
         total = 0.0
         for pin, net in pins.items():
             if pin in skip or net not in pin_places or not pin_places[net]:
                 continue
-            total += min(math.hypot(place[0] - x, place[1] - y) for x, y in pin_places[net])
+            weight = 1.0 + levels.get(net, 0) / LEVEL_SCALE
+            total += weight * min(math.hypot(place[0] - x, place[1] - y) for x, y in pin_places[net])
         return total
 
     # Order: registers first (their clock leaf pins fix them), then cells

@@ -1115,6 +1115,16 @@ def write_outputs(args, out, patch, changed, new_registers, restructured, rounds
     lines += [""] + table(["new register", "instance"], [[rtl_name(name), name] for name in new_registers])
     (out / "cones.rpt").write_text("\n".join(lines) + "\n")
 
+    # gate levels behind every net that the patch touches, for the assignment
+    touched = set()
+    for cell in patch.cells:
+        touched.update(cell["pins"].values())
+    for register in patch.registers:
+        touched.update((register["D"], register["QN"]))
+    for move in patch.moves:
+        touched.update((move["old_net"], move["new_net"]))
+    levels = {net: routed.depth(net) for net in sorted(touched) if net in routed.driver}
+
     document = {
         "base": args.base,
         "patched": args.patched,
@@ -1124,6 +1134,7 @@ def write_outputs(args, out, patch, changed, new_registers, restructured, rounds
         "moves": patch.moves,
         "nets": patch.nets,
         "changed_endpoints": changed,
+        "levels": levels,
         "check": check,
     }
     (out / "patch.json").write_text(json.dumps(document, indent=1) + "\n")
