@@ -760,14 +760,15 @@ reads bit 6 in the base, so synthesis keeps none of the registers below.
      - in every cycle of ``START_LOAD`` of a first tile
      - core reset, to 0
 
-The core's ``cfg_mode`` takes bits 5:2 as 0 when committed bit 6 is set, so
-the engine's frame copy of a counts-off byte enables no class. Every field of
-the merge then finds its class disabled and takes ``{cur, cur}``, which is the
-path that a disabled class already takes, so the merge itself does not change.
-It still gathers the lanes' counts, which are all zero. The mask sits at the
-core's capture of the committed bus, a crossing from the ring that the
-timing does not constrain, and away from the frame-begin logic, whose paths
-have little slack.
+When the ring moves a held copy with bit 6 set into its committed registers,
+it commits bits 5:2 as 0, so the core's ``cfg_mode`` and the engine's frame
+copy of a counts-off byte enable no class. Every field of the merge then
+finds its class disabled and takes ``{cur, cur}``, which is the path that a
+disabled class already takes, so the merge itself does not change. It still
+gathers the lanes' counts, which are all zero. The mask sits on the ring's
+move, a ``ring_clk`` path with most of a 10 ns period, and not at the core's
+capture, where ``cfg_mode``'s load and reset logic follows the core reset's
+buffer tree with too little slack for a spare gate and its wire.
 
 The engine's bit 6 follows ``cfg_mode[6]`` while the engine waits for a
 frame (state ``LOADED``) and holds from the frame's first accepted tile start

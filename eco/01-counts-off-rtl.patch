@@ -1,17 +1,3 @@
-diff --git a/rtl/ec_config.sv b/rtl/ec_config.sv
-index 3c0c54c..3f5834b 100644
---- a/rtl/ec_config.sv
-+++ b/rtl/ec_config.sv
-@@ -59,7 +59,8 @@ module ec_config #(
-     end else if (req_sync && !cfg_ack && settled) begin
-       cfg_ack        <= 1'b1;
-       cfg_wanted     <= 1'b0;
--      cfg_mode       <= committed[7:0];
-+      // A counts-off mode byte adapts no class at the frame's merge
-+      cfg_mode       <= {committed[7:6], committed[5:2] & {4{!committed[6]}}, committed[1:0]};
-       enable_target  <= committed[8 +: LANES];
-       cfg_tile_setup <= committed[16 +: 8*LANES];
-     end else if (!req_sync && cfg_ack) begin
 diff --git a/rtl/ec_engine.sv b/rtl/ec_engine.sv
 index 36c0ba0..24786bf 100644
 --- a/rtl/ec_engine.sv
@@ -105,6 +91,20 @@ index 160d577..73e1074 100644
            if (load_done) begin
              load_seen <= 1'b1;
            end
+diff --git a/rtl/ec_ring.sv b/rtl/ec_ring.sv
+index c115463..dd0211e 100644
+--- a/rtl/ec_ring.sv
++++ b/rtl/ec_ring.sv
+@@ -86,7 +86,8 @@ module ec_ring #(
+   // Committed registers, deliberately outside the ring reset
+   always_ff @(posedge ring_clk) begin
+     if (copy) begin
+-      committed <= updated;
++      // A counts-off mode byte commits with no class to adapt at the merge
++      committed <= {updated[8*STAGES-1:6], updated[5:2] & {4{!updated[6]}}, updated[1:0]};
+     end
+   end
+ 
 diff --git a/rtl/pyrrhotite_ec.sv b/rtl/pyrrhotite_ec.sv
 index 2f1c7a9..603fa44 100644
 --- a/rtl/pyrrhotite_ec.sv

@@ -15,7 +15,7 @@ MUTANTS = {
     "update_ungated": [
         ("ec_lane.sv", "stage[1].update <= stage[0].adapt;", "stage[1].update <= stage[0].update;")],
     "merge_unmasked": [
-        ("ec_config.sv", "committed[5:2] & {4{!committed[6]}}", "committed[5:2]")],
+        ("ec_ring.sv", "updated[5:2] & {4{!updated[6]}}", "updated[5:2]")],
     # the engine's bit follows the applied byte through the frame as well
     "engine_bit_unheld": [
         ("ec_engine.sv", "if (frame_state == LOADED) begin\n        frame_mode[6] <= cfg_mode[6];",
