@@ -23,6 +23,11 @@ ABOVE = "lead_in above the window"
 ROW = re.compile(r"(\d+) of (\d+) macros lead their feeding registers by more than (\d+(?:\.\d+)?) ps "
                  r"at (\w+), largest (\d+(?:\.\d+)?) ps\b")
 ROW_FORM = "N of M macros lead their feeding registers by more than BOUND ps at CORNER, largest LEAD ps"
+# A row may go on to name leads under the window at one corner, as in
+#   ...; 1 of 42 by less than 27 ps at FF, least 26.9 ps (lane 2); ...
+# and those stay open too, no more of them and none smaller.
+BELOW = "lead_in below the window"
+ROW_BELOW = re.compile(r"; (\d+) of (\d+) by less than (\d+(?:\.\d+)?) ps at (\w+), least (\d+(?:\.\d+)?) ps\b")
 
 
 def read_corner(path):
@@ -85,7 +90,7 @@ def lead_faults(corners, macros, lead_min, lead_max):
             elif lead > lead_max:
                 faults.append((ABOVE, corner, macro, lead))
             elif lead < lead_min:
-                faults.append(("lead_in below the window", corner, macro, lead))
+                faults.append((BELOW, corner, macro, lead))
             if row["gate"] == "-":
                 faults.append(("no clock gate at the clock pin", corner, macro, None))
                 continue
@@ -115,7 +120,12 @@ def within(value, bound):
     return round(value, places) <= float(bound)
 
 
-def judge(faults, corners, count, lead_max, row):
+def at_least(value, bound):
+    places = len(bound.partition(".")[2])
+    return round(value, places) >= float(bound)
+
+
+def judge(faults, corners, count, lead_max, row, lead_min=27.0):
     """Verdict, whether it fails, and notes on the row, for the faults and the pending row (None if unlisted)."""
     if row is None:
         return ("FAIL", True, []) if faults else ("pass", False, [])
@@ -131,7 +141,21 @@ def judge(faults, corners, count, lead_max, row):
         notes.append(f"the row counts {total} macros above {bound} ps at {corner}, the check has {count} macros "
                      f"above {lead_max:g} ps at {', '.join(corners)}")
     above = [fault for fault in faults if fault[0] == ABOVE and fault[1] == corner]
-    others = [fault for fault in faults if fault[0] != ABOVE or fault[1] != corner]
+    below_row = ROW_BELOW.search(row)
+    below = []
+    if below_row:
+        low_listed, low_total, low_bound, low_corner, least = below_row.groups()
+        if int(low_total) != count or float(low_bound) != lead_min or low_corner not in corners:
+            notes.append(f"the row counts {low_total} macros below {low_bound} ps at {low_corner}, the check has "
+                         f"{count} macros below {lead_min:g} ps at {', '.join(corners)}")
+        below = [fault for fault in faults if fault[0] == BELOW and fault[1] == low_corner]
+        if len(below) > int(low_listed):
+            notes.append(f"{len(below)} macros below {low_bound} ps at {low_corner}, the row lists {low_listed}")
+        lowest = min((fault[3] for fault in below), default=None)
+        if lowest is not None and not at_least(lowest, least):
+            name = next(fault[2] for fault in below if fault[3] == lowest)
+            notes.append(f"{name} leads by {lowest:.1f} ps at {low_corner}, the row allows down to {least} ps")
+    others = [fault for fault in faults if fault not in above and fault not in below]
     if len(above) > int(listed):
         notes.append(f"{len(above)} macros above {bound} ps at {corner}, the row lists {listed}")
     worst = max((fault[3] for fault in above), default=None)
@@ -143,8 +167,14 @@ def judge(faults, corners, count, lead_max, row):
                      f"such as {others[0][0]} ({others[0][1]} {others[0][2]})")
     if notes:
         return "FAIL", True, notes
-    return "pending", False, [f"{len(above)} of {count} macros above {bound} ps at {corner}, largest "
-                              f"{worst:.1f} ps, within the row's {listed} and {largest} ps"]
+    text = [f"{len(above)} of {count} macros above {bound} ps at {corner}"
+            + (f", largest {worst:.1f} ps" if worst is not None else "")
+            + f", within the row's {listed} and {largest} ps"]
+    if below:
+        text.append(f"{len(below)} below {below_row.group(3)} ps at {below_row.group(4)}, least "
+                    f"{min(fault[3] for fault in below):.1f} ps, within the row's {below_row.group(1)} and "
+                    f"{below_row.group(5)} ps")
+    return "pending", False, text
 
 
 def main():
@@ -217,7 +247,7 @@ def main():
 
     faults = lead_faults(corners, macros, args.lead_min, args.lead_max)
     row = pending_row(args.pending)
-    verdict, failed, notes = judge(faults, corners, len(macros), args.lead_max, row)
+    verdict, failed, notes = judge(faults, corners, len(macros), args.lead_max, row, args.lead_min)
     kinds = {}
     for kind, corner, name, value in faults:
         kinds.setdefault(kind, []).append(f"{corner} {name}" + ("" if value is None else f" {value:+.1f} ps"))

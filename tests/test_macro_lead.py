@@ -128,6 +128,27 @@ def test_row_not_matching_the_check_fails(tmp_path, row):
     assert lines[-1] == "macro_lead: FAIL"
 
 
+ROW_BELOW = ROW.replace("largest 130.9 ps (lane 5);", "largest 130.9 ps (lane 5); 1 of 6 by less than 27 ps at FF, "
+                        "least 26.9 ps (lane 0);")
+
+
+def test_listed_lead_below_stays_pending(tmp_path):
+    status, verdict, lines = run_check(tmp_path, ROW_BELOW, {("FF", 0): {"lead_in": "26.940"}})
+    assert status == 0, "\n".join(lines)
+    assert verdict.split()[1] == "pending"
+
+
+@pytest.mark.parametrize("changes, reason", [
+    ({("FF", 0): {"lead_in": "26.800"}}, "leads by 26.8 ps at FF, the row allows down to 26.9 ps"),
+    ({("FF", 0): {"lead_in": "26.900"}, ("FF", 1): {"lead_in": "26.950"}}, "2 macros below 27 ps at FF, the row lists 1"),
+    ({("SS", 0): {"lead_in": "26.950"}}, "lead_in below the window (SS"),
+], ids=["smaller_lead", "more_macros", "other_corner"])
+def test_lead_below_beyond_the_row_fails(tmp_path, changes, reason):
+    status, verdict, lines = run_check(tmp_path, ROW_BELOW, changes)
+    assert status == 1, "\n".join(lines)
+    assert any(reason in line for line in lines), "\n".join(lines)
+
+
 def test_row_listed_twice_fails(tmp_path):
     status, verdict, lines = run_check(tmp_path, ROW + ROW)
     assert status == 1
