@@ -169,8 +169,8 @@ def main():
             total += weight * min(math.hypot(place[0] - x, place[1] - y) for x, y in pin_places[net])
         return total
 
-    # Order: registers first (their clock leaf pins fix them), then cells
-    # with the most pins on nets whose places are known.
+    # Order: cells and registers with a pin on a net whose place is known,
+    # the latest logic first, then by the number of such pins.
     # Clock leaves: a new flop may take any leaf net of its register's gated
     # branch, the one whose sinks lie nearest, so that its clock wire stays
     # short (a leaf 20 um off gave a 69 ps clock edge at TT, run 023).
@@ -220,17 +220,31 @@ def main():
     report = []
     remaining = list(items)
     while remaining:
-        remaining.sort(key=lambda item: -sum(1 for net in item[2].values() if pin_places.get(net)))
+        # Cells that can be placed come first, the latest logic among them
+        # ahead, so that it takes the spares nearest its nets.
+        def order(item):
+            placed = [net for net in item[2].values() if pin_places.get(net)]
+            latest = max((levels.get(net, 0) for net in placed), default=0)
+            return (not placed, -latest, -len(placed))
+
+        remaining.sort(key=order)
         kind, name, pins, register = remaining.pop(0)
         free = {spare: place for spare, place in spares.get(kind, {}).items() if spare not in used}
         if not free:
             fail(f"no free spare of kind {kind} for {name}")
         skip = {"SE", "SI"}
         if register is not None:
+            # A new register's next state comes from the logic of the one it
+            # is clocked like, so it sits by that register, the more so the
+            # later its data arrives.
+            sibling = cells[database_inst(register["clock_like_instance"])][1:3]
+            sibling_weight = 1.0 + levels.get(register["D"], 0) / LEVEL_SCALE
+
             def flop_cost(spare):
                 place = free[spare][:2]
                 leaf = min(register["clock_leaves"], key=lambda net: (cost(place, {"CLK": net}, skip), net))
-                return (CLOCK_WEIGHT * cost(place, {"CLK": leaf}, skip) + cost(place, pins, skip), spare, leaf)
+                near = sibling_weight * math.hypot(place[0] - sibling[0], place[1] - sibling[1])
+                return (CLOCK_WEIGHT * cost(place, {"CLK": leaf}, skip) + cost(place, pins, skip) + near, spare, leaf)
             choice = min(flop_cost(spare) for spare in free)
             best = choice[1]
             register["clock_net"] = choice[2]

@@ -6,9 +6,9 @@ start = "build/final/pyrrhotite_ec.def"
 keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "ECO 2 is a metal-only change on the base's routed database: spares are reused in place and only the touched nets are routed"
 
-# u_ring.committed[6] is spare_c05_flop0 and u_config.cfg_mode[6] is spare_c05_flop1
+# u_ring.committed[6] is spare_r01c02_flop1 and u_config.cfg_mode[6] is spare_r02c02_flop1
 [[crossing]]
 scheme = "qualified"
-from = ["spare_c05_flop0"]
-to = ["spare_c05_flop1", "u_config.cfg_mode"]
+from = ["spare_r01c02_flop1"]
+to = ["spare_r02c02_flop1", "u_config.cfg_mode"]
 reason = "committed bit 6 on a reused spare flop changes only at the ring's copy, like the other committed bits, and the core captures it and masks bits 5:2 with it only on its synchronised request"
