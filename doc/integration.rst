@@ -224,30 +224,40 @@ The power and the static drop above are estimates for the same reason.
 Changes in release 1.3
 ----------------------
 
-Release 1.3 is in progress and not signed off. It has two layouts. The base
-is release 1.2's design with spare cells in its layout; ECO 2 is the base's
+Release 1.3 has two layouts. The base is release 1.2's design with two
+function faults mended and spare cells in its layout; ECO 2 is the base's
 routed layout with R0 bit 6 given a meaning, made in metal and vias alone.
-What the parent will see change from release 1.2:
+What the parent sees change from release 1.2:
 
-* Unchanged at the edge. The ports, pins, pin order and outline of both
-  layouts are release 1.2's by construction: the spares sit in the core, and
-  the ECO keeps the base's ports, pins, pin order and outline, which its
-  sign-off checks under [frozen] (run 023). ``make lef-compare`` against
-  release 1.2's abstract has not been run on release 1.3 yet.
-* Spare cells. The core holds 84 groups of 16 spare cells (1,344 cells,
+* Unchanged at the edge. The ports and their budgets are release 1.2's. The
+  base's floorplan has release 1.2's outline polygon and all 1,002 pins with
+  the same layers, shapes and places (its DEF's DIEAREA and PINS sections
+  equal those of a floorplan built from commit 107d1e0, run 027). The ECO
+  keeps the base's ports, pins, pin order and outline, which its sign-off
+  checks under [frozen].
+* A ``ring_update`` is now committed as the chain stood at that edge. The
+  chain may be shifted again from the next ring cycle, and an update given
+  while ``rst_n`` is low is applied after the core's reset, whatever is
+  shifted meanwhile. Software that waited 16 ring cycles after each update,
+  as release 1.2 required, sees no change.
+* Frames begin in the order of the first tile starts' ``req`` handshakes
+  (``doc/interface.rst``, sections Requests and Ordering and shared
+  resources). A syntax engine that sends the next frame's first tile starts
+  before the current frame has begun now gets each frame on its own lanes;
+  release 1.2 could merge the two frames.
+* Spare cells. The core holds 85 groups of 16 spare cells (1,360 cells,
   named ``spare_<group>_<kind><n>``), every input tied low and every output
-  open. They draw leakage only, and take 2.7% of the cell area. They are in
-  no scan chain and on no clock tree, so scan and the clock tree are as in
-  release 1.2.
+  open. They draw leakage only. They are in no scan chain and on no clock
+  tree.
 * The new bit (ECO 2 layout only). R0 bit 6 becomes "VP9 counts off"
   (``doc/interface.rst``, section VP9 counts off (ECO 2)). Software that
   writes it as 0, as release 1.2 requires, sees no change. With it set for
   a VP9 frame the block writes back no CDF row and accesses no count macro
   for VP9 bools, so the frame's power drops, and the frame context comes back
   with the probabilities that the header set.
-* ECO 2's scan chains. Its seven new flops join the chains of their own
+* ECO 2's scan chains. Its eight new flops join the chains of their own
   clock, so four ``clk`` chains grow by one flop, chain 8 by two and the
-  ``ring_clk`` chain by one; a tester's pattern set must take the ECO
+  ``ring_clk`` chain by two; a tester's pattern set must take the ECO
   layout's chain file (``build/eco/place/scan_chains.txt``).
 
 Changes in release 1.2
