@@ -89,5 +89,6 @@ sign-off's lock, design, bench (16 of 16), coverage and mutants (2 of 2),
 ``eco-reset-random`` at eight seeds and ``eco-lane-clocks``; 1333 symbols per
 1000 cycles and 5 cycles of decode latency.
 
-Not run here: the hand-made mutants (``make eco-mutants``) on the moved
-mask, and any whole sign-off, which is run 027.
+``make eco-mutants`` on the same copy caught all seven hand-made mutants,
+``merge_unmasked`` (the mask at the ring's move left out) among them, in
+about 15 minutes. No whole sign-off was run here; that is run 027.
