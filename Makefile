@@ -619,20 +619,25 @@ RELEASE_BUILT := $(BUILD)/lib $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_D
 
 # The ECO stage runs beside the base's sign-off run, and the base's scripts
 # beside the ECO's run, so that only one sign-off run is active at a time.
+# The ECO's scripts wait for the base's, because both makes would check the
+# same stage stamps.
 signoff:
 	rm -rf $(RELEASE_BUILT) $(ECO_DIR)
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory final views || status=1; \
 	if [ $$status -eq 0 ]; then \
 		mkdir -p $(BUILD)/signoff; \
+		eco_status=0; \
 		$(MAKE) --no-print-directory eco-gate > $(BUILD)/signoff/eco_stage.log 2>&1 & eco_stage=$$!; \
 		$(MAKE) --no-print-directory signoff-run || status=1; \
-		wait $$eco_stage || { echo "FAIL ECO stage, see $(BUILD)/signoff/eco_stage.log"; tail -n 20 $(BUILD)/signoff/eco_stage.log; }; \
+		wait $$eco_stage || { eco_status=1; status=1; echo "FAIL ECO stage, see $(BUILD)/signoff/eco_stage.log"; \
+			tail -n 20 $(BUILD)/signoff/eco_stage.log; }; \
 		{ $(MAKE) --no-print-directory signoff-scripts && $(MAKE) --no-print-directory power-split; } \
 			> $(BUILD)/signoff/base_scripts.log 2>&1 & base_scripts=$$!; \
-		$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+		if [ $$eco_status -eq 0 ]; then $(MAKE) --no-print-directory signoff-eco2-run || status=1; fi; \
 		wait $$base_scripts || status=1; \
 		cat $(BUILD)/signoff/base_scripts.log; \
+		if [ $$eco_status -eq 0 ]; then $(MAKE) --no-print-directory signoff-eco2-scripts || status=1; fi; \
 	fi; \
 	echo "stage times:"; cat $(BUILD)/*/*.time 2>/dev/null | sed 's/^/  /'; \
 	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL ) after $$(( $$(date +%s) - start )) s"; \
@@ -671,18 +676,26 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco2
 ECO_SIGNOFF_LOG := $(BUILD)/signoff/$(TOP)_eco2.log
 ECO_SIGNOFF_ARGS ?=
 
-.PHONY: signoff-eco2
+.PHONY: signoff-eco2 signoff-eco2-run signoff-eco2-scripts
 
 signoff-eco2:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-gate || status=1; \
 	if [ $$status -eq 0 ]; then \
-		$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
-			SIGNOFF_LOG=$(ECO_SIGNOFF_LOG) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
-		$(ECO_MAKE) signoff-scripts SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_LOG=$(ECO_SIGNOFF_LOG) SPARE_ARGS=--eco \
-			EQUIV_RENAME=$(ECO_ROUTE_DIR)/equiv_map.txt || status=1; \
-		$(PYTHON) flow/power_split.py $(ECO_SIGNOFF_DIR) | tee $(BUILD)/signoff/power_split_eco2.txt || status=1; \
+		$(MAKE) --no-print-directory signoff-eco2-run || status=1; \
+		$(MAKE) --no-print-directory signoff-eco2-scripts || status=1; \
 	fi; \
+	exit $$status
+
+signoff-eco2-run:
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+		SIGNOFF_LOG=$(ECO_SIGNOFF_LOG) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)"
+
+signoff-eco2-scripts:
+	@status=0; \
+	$(ECO_MAKE) signoff-scripts SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_LOG=$(ECO_SIGNOFF_LOG) SPARE_ARGS=--eco \
+		EQUIV_RENAME=$(ECO_ROUTE_DIR)/equiv_map.txt || status=1; \
+	$(PYTHON) flow/power_split.py $(ECO_SIGNOFF_DIR) | tee $(BUILD)/signoff/power_split_eco2.txt || status=1; \
 	exit $$status
 
 signoff-gate:
