@@ -255,6 +255,11 @@ What the parent sees change from release 1.2:
   a VP9 frame the block writes back no CDF row and accesses no count macro
   for VP9 bools, so the frame's power drops, and the frame context comes back
   with the probabilities that the header set.
+* Timing model. In both layouts the model's setup arcs of
+  ``bs_in_valid[1]`` are 8.1 and 8.4 ps looser at SS (5.4 and 5.5 ps at TT)
+  than the routed block timed by OpenSTA, and the hand-off check fails on
+  them (run 027). Time that port from the netlist and SPEF, or keep 9 ps of
+  margin on it. The model's other arcs are within 5 ps or pessimistic.
 * ECO 2's scan chains. Its eight new flops join the chains of their own
   clock, so four ``clk`` chains grow by one flop, chain 8 by two and the
   ``ring_clk`` chain by two; a tester's pattern set must take the ECO
