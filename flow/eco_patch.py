@@ -715,12 +715,42 @@ class Patch:
                     values[pins[pin]] = function(inputs, MASK)
         return values
 
+    def scan_only(self, name, limit=64):
+        """Whether a gate's outputs reach scan pins and scan ports alone, as a
+        hold buffer on a chain does."""
+        routed = self.routed
+        stack = [name]
+        seen = set()
+        while stack:
+            top = stack.pop()
+            if top in seen:
+                continue
+            seen.add(top)
+            if len(seen) > limit:
+                return False
+            master, pins = routed.instances[top]
+            for pin, out in pins.items():
+                if not routed.output(master, pin):
+                    continue
+                for load, load_pin in routed.loads.get(out, []):
+                    if load == "port":
+                        if not load_pin.startswith("scan_out"):
+                            return False
+                    elif routed.combinational(load):
+                        stack.append(load)
+                    elif load_pin not in ("SI", "SE"):
+                        return False
+        return True
+
     def move(self, net, new, skip):
-        """Every load of a net but scan pins and the new gates onto another net."""
+        """Every load of a net but scan pins, the gates that only feed scan
+        pins, and the new gates onto another net. A chain's hold buffers
+        stay on the old net, or the chain would shift through the patch."""
         routed = self.routed
         kept = []
         for name, pin in routed.loads[net]:
-            if name in skip or (pin in ("SI", "SE") and not routed.combinational(name)) or name == "port":
+            if name in skip or (pin in ("SI", "SE") and not routed.combinational(name)) or name == "port" \
+                    or (routed.combinational(name) and self.scan_only(name)):
                 kept.append((name, pin))
                 continue
             routed.instances[name][1][pin] = new
