@@ -551,10 +551,12 @@ ECO_SIGNOFF_PART := signoff/$(TOP)_eco2.spares.toml
 eco-config: eco
 	cp $(ECO_ROUTE_DIR)/signoff.toml $(ECO_SIGNOFF_PART)
 
-# The ECO's own bars: the flow's gate and the spare report on its routed
-# block, the committed configuration part, and equivalence with the patched RTL
+# The ECO's own bars: the flow's gate, the spare report and the scan shift
+# simulation on its routed block, the committed configuration part, and
+# equivalence with the patched RTL, which holds scan_en at 0 and so cannot
+# see a chain that runs through the patch
 eco-gate: eco
-	$(ECO_MAKE) gate spare-check SPARE_ARGS=--eco
+	$(ECO_MAKE) gate spare-check signoff-scan SPARE_ARGS=--eco
 	@cmp -s $(ECO_ROUTE_DIR)/signoff.toml $(ECO_SIGNOFF_PART) \
 		|| { echo "eco-gate: $(ECO_SIGNOFF_PART) differs from the ECO just built; make eco-config renews it"; exit 1; }
 	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/final/$(TOP).v EQUIV_RENAME=$(ECO_ROUTE_DIR)/equiv_map.txt

@@ -2,27 +2,35 @@
 
 Pyrrhotite-EC is the shared AV1/VP9 entropy codec block of the streaming SoC. It holds four range-coding lanes, each with an adaptive CDF store of eight 256x64 SRAMs, a count SRAM and an above-row SRAM, and a context engine that moves frame contexts between the codec DMA and the lanes through two 256x256 SRAMs. It is implemented flat as `pyrrhotite_ec` in ASAP7 at 1.05 GHz, under a restricted cell list, in an L-shaped outline whose notch holds the syntax engine.
 
-<img src="runs/pyrrhotite_ec_routed.png" alt="Routed layout of release 1.2" width="420">
+<img src="runs/pyrrhotite_ec_routed.png" alt="Routed layout of the release 1.3 base" width="420">
 
-Main builds release 1.3, which is not signed off yet. Its base is release 1.2's design with 84 groups of spare cells added to the layout, so that a later change of function can be made in metal and vias alone, and ECO 2 is such a change, made on the base's routed database: R0 bit 6, reserved until now, becomes "VP9 counts off" (`doc/interface.rst`, section VP9 counts off (ECO 2)). `make` builds both layouts, the ECO's in `build/eco`. Release 1.2 is signed off and rebuilds from a checkout of its commit (below). The picture is release 1.2's routed layout (run 019).
+Main builds release 1.3. Its base is release 1.2's design with two function faults mended (a `ring_update` given during a core reset is now committed as the chain stood at that edge, and frames begin in the order of their first tile starts on `req`; design review rows R13-6 and R13-7) and with 85 groups of spare cells in the layout, so that a later change of function can be made in metal and vias alone. ECO 2 is such a change, made on the base's routed database: R0 bit 6, reserved until now, becomes "VP9 counts off" (`doc/interface.rst`, section VP9 counts off (ECO 2)). `make` builds both layouts, the ECO's in `build/eco`. The picture is the base's routed layout (run 027). Release 1.2 is signed off and rebuilds from a checkout of its commit (below).
 
-## Release 1.3, in progress: development figures
+## Release 1.3: targets and measured results
 
-No clean `make signoff` of release 1.3 has run yet. The figures come from development builds of main: the base's first whole sign-off (run 021), the ECO's trials (run 022), the ECO's first whole sign-off (run 023, on run 021's base), the base after two routing changes that run 021 called for (run 024, `signoff run --only slack,electrical`) and the ECO as main now builds it on that base (run 025, `--only slack,electrical,clocks,frozen`).
+RESULT_SENTENCE
 
 | target | goal | base | ECO 2 | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in run 021 (hold goal, record); run 024 passed slack and electrical, the rest not yet run on its layout | SIGNOFF FAIL in run 023 (26 passed; one reused flop's data and clock edges, both mended since, the base's hold, no record row yet); run 025 passed frozen, electrical and slack (its clocks check had not ended at this commit) | `signoff run` |
-| spare groups, reach | about 70 to 90 groups; every standard-cell site within 25 um of a spare of each kind | 84 groups, 1,344 cells (1.26% of the cells), worst site 23.7 um (delay cells) | 81 spares reused (7 flops), 1,263 left tied | `make spare-check` |
-| worst setup, worst hold | at least +20 ps, at least +5 ps | +26.0 ps, +7.6 ps (run 024; run 021 had +1.1 ps) | +32.0 ps, +1.8 ps (run 023, the base's hold); hold +7.3 ps (run 025) | sign-off slack; the flow's gate |
-| power in the workload, TT | at most 180 mW; SRAM Liberty at most 50, standard cells at most 36 | 158.5 mW; 33.5 and 33.0 mW (run 021), estimates | 158.6 mW (run 023), an estimate | sign-off power |
-| hold buffers | at most 4,000, under 300 at macro inputs | 2,462, none at macro inputs (run 024's layout) | the base's | `make hold-sort` |
-| cells added, removed, moved, resized by the ECO | 0 | | 0 (runs 023 and 025, [frozen] passed) | the ECO stage, sign-off frozen |
-| nets rerouted by the ECO | at most 500 | | 164 (run 023); 159 routed and 37 moved by the router as now built | the ECO stage |
-| SLVT share, removed masters | at most 25%, 0 | 22.61% of logic cells (22.43% with spares), 0 | the same cells | cell report |
-| scan | ten chains; every ECO flop in a chain of its own clock | ten chains, spares outside | ten chains, each new flop stitched beside a register of its own clock leaf | scan shift simulation |
-| throughput, decode latency, coverage, mutants | no worse than 1.2 | 1333, 5; 99.8%, 97.5%; 29 of 30, 19 of 20 (run 021) | 1333, 5; 99.8%, 97.6%; 29 of 30, 19 of 20 (CI on commit c413242); 7 of 7 hand-made mutants of the new logic caught (`make eco-mutants`, 963 s) | sign-off bench, coverage, mutants; `make eco-mutants` |
-| equivalence | proved | proved | proved against the patched RTL (25 s), with the reused flops renamed after their registers | `make equiv`, `make eco-gate` |
+| sign-off verdict | SIGNOFF PASS at both levels, every project script passing | BASE_VERDICT | ECO_VERDICT | `signoff run`, `make signoff` |
+| worst setup, worst hold | at least +20 ps, at least +5 ps | +23.9 ps, +9.8 ps | ECO_SLACK | sign-off slack, goals |
+| power in the workload, TT | at most 180 mW; SRAM Liberty at most 50, standard cells at most 36 | 155.7 mW; 32.4 and 31.4 mW, estimates | ECO_POWER | sign-off power, goals |
+| hold buffers | at most 4,000, under 300 at macro inputs | 2,091, none at macro inputs | the base's | `make hold-sort` |
+| SLVT share, removed masters | at most 25%, 0 | 22.59% of logic cells (22.44% with spares), 0 | the base's cells | cell report |
+| static IR drop | at most 2% per rail | 0.93% on VDD, 1.00% on VSS (7.0 mV), an estimate | ECO_IR | sign-off ir |
+| DRC, LVS, routing | no class beyond a stock block's, clean | pass, 0 violations | ECO_DRC | sign-off drc, lvs, routing |
+| spare groups, reach | about 70 to 90 groups; every standard-cell site within 25 um of a spare of each kind | 85 groups, 1,360 cells | 85 spares reused (8 flops), 1,275 left tied | `make spare-check` |
+| cells added, removed, moved, resized by the ECO | 0 | | ECO_CELLS | the ECO stage, sign-off frozen |
+| nets rerouted by the ECO | at most 500 | | 173 routed by the ECO stage; ECO_NETS | the ECO stage, sign-off goals |
+| scan | ten chains; every ECO flop in a chain of its own clock | ten chains pass | ECO_SCAN | scan shift simulation |
+| throughput, decode latency | no worse than 1333 per 1000 cycles, 5 cycles | 1333, 5 | ECO_BENCH | sign-off bench |
+| coverage, mutants | the sign-off's bars | 99.8% lines, 97.6% branches; 29 of 30, 19 of 20 | ECO_COVERAGE | sign-off coverage and mutants; `make eco-mutants` |
+| equivalence | proved | proved (sign-off equiv and rtl; the flow's proof in 30 s) | proved against the patched RTL (33 s, reused flops renamed after their registers) | `make equiv`, `make eco-gate` |
+| ports, pins, outline | as release 1.2 | the floorplan's 1,002 pins and outline equal release 1.2's | the base's ([frozen]) | DEF comparison, sign-off frozen |
+| SRAM clock lead | within [27, 112] ps at SS and FF | 5 macros above 112 ps at SS (up to 121.7 ps), one at 26.9 ps at FF (open) | the base's | `make macro-lead` |
+| hand-off views | each loads; the timing model within 5 ps of the routed block | all load; 8, 4 and 3 pessimistic arcs beyond 5 ps at SS, TT and FF (open), and two optimistic setup arcs of `bs_in_valid[1]` (up to 8.4 ps at SS), which fail the check | the same arcs | `make handoff` |
+
+Every base figure is from run 027, `make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` on a clean checkout of commit c0f9d83 with an empty build folder (`runs/027-release-1.3-signoff.rst`), unless the row says otherwise. Figures that rest on the typical-only SRAM views and on the specification's stated SRAM access power (2 and 6 mW a macro) are estimates: power, the macros' share of it, IR drop and every path through a macro.
 
 ## Release 1.2: targets and measured results
 
@@ -70,25 +78,24 @@ Each rebuilds from a checkout of its commit, not from main: `git checkout 469cbd
 
 ## Open items
 
-Release 1.3 is not signed off. Still to do: a whole `make signoff` of both layouts on a clean checkout, then `--record` and `--release` for both; the hand-off views of both layouts (`make handoff`, not yet run for release 1.3); `make lef-compare` against release 1.2's abstract; `doc/release-1.3.rst` and the integration notes of release 1.3. `signoff/pending` lists what run 021 left open on the base, where the hold goal also failed (+1.1 ps; run 023 inherited it as +1.8 ps): the flow measured the input ports from another register than the sign-off, and it now reads the constraints again after extraction and aims hold higher (run 024: +7.6 ps).
+OPEN_VERDICT_SENTENCE
 
-- `pyrrhotite_ec:record:cell_area_um2` and `pyrrhotite_ec:record:standard_cell_power_mw`: the spares add 2.7% of cell area and raise the standard cells' power from 32.3 to 33.0 mW; the release's record run renews `runs/signoff.csv`.
-- `pyrrhotite_ec_eco2:record`: `runs/signoff.csv` has no row for ECO 2 until the release's record run writes one.
+`signoff/pending` lists the project's own open checks, each with its figure and cause:
 
-Release 1.2's sign-off has no open item. `signoff/pending` also lists the project's own, each with its figure and cause:
+- `macro_lead`: five of the 42 SRAMs lead their feeding registers by more than the window's 112 ps at SS (up to 121.7 ps, lane 3), and one by 26.9 ps at FF, under the window's 27 ps, whose inputs still hold by +45.3 ps without a buffer (run 027). The flow aims each lead on placement wires, and three aims (run 018) left 2 to 6 macros above 112 ps because the routed lead differs from the estimate by up to about 20 ps. No macro input has a hold buffer.
+- `handoff_arcs_SS`, `handoff_arcs_TT`, `handoff_arcs_FF` and ECO 2's `eco2_handoff_arcs_*`: 8, 4 and 3 of the 132 timing-model arcs per corner lie more than 5 ps from the routed block's timing in the sign-off's timer, up to 11.9 ps, all pessimistic, because the router that writes the model shortens a multi-input gate's minimum delay where its inputs can switch together; on these arcs the router's own timing equals the model.
 
-- `macro_lead`: four of the 42 SRAMs lead their feeding registers by more than the window's 112 ps at SS (up to 130.9 ps, lane 3), after three aims (run 018). Every lead at FF lies in the window and no macro input has a hold buffer; above the bound only a macro's read paths may need hold buffers, which the routed repair adds.
-- `handoff_arcs_SS`, `handoff_arcs_TT`, `handoff_arcs_FF`: the hand-off check finds 7, 4 and 3 of the 132 timing-model arcs per corner more than 5 ps from the routed block's own timing, up to 18.2 ps, all pessimistic, because the router that writes the model shortens a multi-input gate's minimum delay where its inputs can switch together and the sign-off's timer does not; the router's own timing agrees with the model within 4.6 ps.
+These rows begin with their figures in a fixed form (count, bound and largest value), which `flow/macro_lead.py` and `flow/handoff_check.py` read as bounds. More misses or a larger one than a row states fail, as do an optimistic model arc and every fault that the row does not name.
 
-These rows begin with their figures in a fixed form (count, bound and largest value), which `flow/macro_lead.py` and `flow/handoff_check.py` read as bounds. More misses or a larger one than a row states fail, as do an optimistic model arc and every fault that the row does not name, so a new layout's figures must be written into the start of its row before the check can stay open.
+Not covered by any row, and failing: `make handoff` and `make eco-handoff` end FAIL on two optimistic setup arcs of `bs_in_valid[1]` in each layout's timing model, 8.1 and 8.4 ps at SS and 5.4 and 5.5 ps at TT, where the model is also below the router's own timing of the same path by up to 8.4 ps (run 027). The cause lies in how the router writes the model for that path, which ends at a register behind lane 1's clock gate, and was not found. The parent must time `bs_in_valid[1]` from the netlist and SPEF or keep 9 ps of margin on it (`doc/integration.rst`).
 
-Hold inside the block can read 4 to 6 ps worse in flat timing at the parent than alone, and the worst hold is +6.7 ps, so the parent must time the context interface flat (`doc/integration.rst`).
+`make lef-compare` against release 1.2's abstract was not run; run 027 compared the floorplans' pins and outline instead. Hold inside the block can read 4 to 6 ps worse in flat timing at the parent than alone, so the parent must time the context interface flat (`doc/integration.rst`).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests and builds the cell list and ECO 2's patched copy of the sources, and then three lanes side by side. The function lane runs `signoff run signoff/pyrrhotite_ec.toml --only lock,design,bench,mutants,coverage`, the four-state reset simulation, the resets at their minimum lengths from eight random start states, the probe bench (every lane, register and SRAM clock gate against the conditions that must open it) and `make count-carry`. The ECO function lane runs the same sign-off checks on the patched copy (`signoff/pyrrhotite_ec_eco2.toml`, with the `counts_off` tests joined to its bench runs) and its random-start resets and probe bench. The flow lane runs the flow at full size from synthesis through detailed routing, fill, the final views and the GDS, the flow's own gate (negative slack, router violations, unconstrained endpoints, constraints that match nothing, illegal macros, open supplies or unrouted nets that `signoff/pending` does not list), the floorplan and scan check on the placed and the routed DEF, the cell-list report, the clock and SLVT reports, the scan shift simulation and the equivalence proof of the routed netlist, the IR-drop estimate on the routed block, the hold-buffer sort with its targets, the macro clock lead report, `signoff run --early` on the placed DEF and the spare report. Once the flow is done and the patched copy is synthesized, it runs ECO 2's stage on the base it routed (`make eco-gate`): the patch over the routed netlist, the spare assignment, the edits, routing of the touched nets, the ECO's final views, the gate and the spare report on the ECO layout, the committed spare names, and the equivalence proof against the patched RTL. The flow runs at 8 threads, and a layout repeats exactly at a fixed thread count.
 
-`make signoff` rebuilds the block from a clean build folder, runs the whole `signoff run` and every project script of the sign-off (gate, floorplan check, cell report, scan shift, four-state reset, random-start resets, clock-gate probe, IR drop, clock figures and SLVT per stage, equivalence, hold-buffer sort, macro clock lead, the SRAM clock checker on the routed netlist and the spare report) and the power split (`flow/power_split.py`), and then does the same for ECO 2 on that base (`make signoff-eco2`, the ECO's scripts with the spare report's ECO checks). It ends with status 0 only on SIGNOFF PASS at both levels with every script passing. `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass `--record` or `--release` to each run. It runs outside CI. `make eco-mutants` runs the hand-made mutants of the counts-off logic against the tests that must catch them; `make count-limit` and `make count-every` carry VP9 counts to 2^23 - 1 and past 2^20 on every count, by traffic alone. All three run outside CI.
+`make signoff` rebuilds the block from a clean build folder, runs the whole `signoff run` and every project script of the sign-off (gate, floorplan check, cell report, scan shift, four-state reset, random-start resets, clock-gate probe, IR drop, clock figures and SLVT per stage, equivalence, hold-buffer sort, macro clock lead, the SRAM clock checker on the routed netlist and the spare report) and the power split (`flow/power_split.py`), and then does the same for ECO 2 on that base (`make signoff-eco2`, the ECO's scripts with the spare report's ECO checks). The ECO stage runs beside the base's sign-off run, and the base's scripts beside the ECO's, so that one sign-off run is active at a time. It ends with status 0 only on SIGNOFF PASS at both levels with every script passing. `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass `--record` or `--release` to each run. It runs outside CI. `make eco-mutants` runs the hand-made mutants of the counts-off logic against the tests that must catch them; `make count-limit` and `make count-every` carry VP9 counts to 2^23 - 1 and past 2^20 on every count, by traffic alone. All three run outside CI.
 
 `make handoff` builds the views that chip integration takes into `build/handoff/`, and ECO 2's into `build/eco/handoff/`: GDS, abstract LEF with the L outline, Liberty at SS, TT and FF, the routed netlist with and without supply pins, SPEF, a standalone SDC for the parent and the cell-list report. It then checks that each loads in a fresh OpenROAD or OpenSTA session and that the timing model matches the routed block at 33 ports, timed both by OpenSTA and by the router that wrote the model. `make lef-compare LEF_REFERENCE=FILE` holds the abstract's size, outline, pins, pin order and pin shapes to an earlier release's. `doc/integration.rst` is written for the parent. `build/` should be a link to a folder outside the checkout.
 
@@ -100,7 +107,7 @@ The project needs the `signoff` command, which is its sign-off; only SIGNOFF PAS
 |---|---|
 | rtl/ | SystemVerilog of the block, one module per file |
 | sim/ | simulation models of the SRAM macros and their backdoor for testbenches |
-| tb/ | the self-checking top-level testbench (locked), its probe of every clock gate, the SRAM clock checker, the scan shift and the four-state reset benches |
+| tb/ | the self-checking top-level testbench, its probe of every clock gate, the SRAM clock checker, the scan shift and the four-state reset benches |
 | model/ | the Python reference model and the case generator |
 | tests/ | the model's unit tests and the generated cases |
 | constraints/ | the constraints for the func, shift and flow modes |
