@@ -518,8 +518,8 @@ reason = "ECO 2 is a metal-only change on the base's routed database: spares are
 [[crossing]]
 scheme = "qualified"
 from = ["{spare_of[ring_bits[0]]}"]
-to = ["{spare_of[core_bits[0]]}", "u_config.cfg_mode"]
-reason = "committed bit 6 on a reused spare flop changes only at the ring's copy, like the other committed bits, and the core captures it and masks bits 5:2 with it only on its synchronised request"
+to = ["{spare_of[core_bits[0]]}"]
+reason = "committed bit 6 on a reused spare flop changes only at the ring's move into its committed registers, like the other committed bits, and the core's copy of it, another reused flop, captures it only on its synchronised request"
 """)
 
     lines = ["kind    new cell                          spare                    master                       x um     y um   pin wire um"]

@@ -10,5 +10,5 @@ reason = "ECO 2 is a metal-only change on the base's routed database: spares are
 [[crossing]]
 scheme = "qualified"
 from = ["spare_r01c02_flop1"]
-to = ["spare_r02c02_flop1", "u_config.cfg_mode"]
-reason = "committed bit 6 on a reused spare flop changes only at the ring's copy, like the other committed bits, and the core captures it and masks bits 5:2 with it only on its synchronised request"
+to = ["spare_r02c02_flop1"]
+reason = "committed bit 6 on a reused spare flop changes only at the ring's move into its committed registers, like the other committed bits, and the core's copy of it, another reused flop, captures it only on its synchronised request"
