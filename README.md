@@ -8,29 +8,29 @@ Main builds release 1.3. Its base is release 1.2's design with two function faul
 
 ## Release 1.3: targets and measured results
 
-RESULT_SENTENCE
+The base of release 1.3 is signed off: SIGNOFF PASS (run 028's base run, on the layout of run 027, a clean `make signoff` of commit c0f9d83) with every project script passing. ECO 2 is not signed off yet: its whole sign-off (run 028) had passed 20 checks and failed none when this landed, with the rest still running, and every ECO script passed on its layout. The ECO is metal-only on the base ([frozen] passed: no cell added, removed, moved or resized).
 
 | target | goal | base | ECO 2 | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at both levels, every project script passing | BASE_VERDICT | ECO_VERDICT | `signoff run`, `make signoff` |
-| worst setup, worst hold | at least +20 ps, at least +5 ps | +23.9 ps, +9.8 ps | ECO_SLACK | sign-off slack, goals |
-| power in the workload, TT | at most 180 mW; SRAM Liberty at most 50, standard cells at most 36 | 155.7 mW; 32.4 and 31.4 mW, estimates | ECO_POWER | sign-off power, goals |
+| sign-off verdict | SIGNOFF PASS at both levels, every project script passing | SIGNOFF PASS, 29 passed, record 19 of 19 (run 028's base run on commit ede927b); every project script passed (run 027) | not ended at landing: run 028 had passed 20 checks (lock, size, structure, design, bench, crossings, equiv, coverage, frozen, placement, grid, lvs, power, electrical, parasitics, slack, corners, ir, macros, rtl) and failed none; exceptions, clocks, constrained, sdc, gatesim, routing, mutants, drc, goals, record were still running. Every ECO script passed on its layout | `signoff run`, `make signoff` |
+| worst setup, worst hold | at least +20 ps, at least +5 ps | +23.9 ps, +9.8 ps | slack passed at sign-off (36 of 36, run 028); +22.9 ps, +6.7 ps in the router's own timing | sign-off slack, goals |
+| power in the workload, TT | at most 180 mW; SRAM Liberty at most 50, standard cells at most 36 | 155.7 mW; 32.4 and 31.4 mW, estimates | sign-off power passed (run 028); its figure comes at the run's end | sign-off power, goals |
 | hold buffers | at most 4,000, under 300 at macro inputs | 2,091, none at macro inputs | the base's | `make hold-sort` |
 | SLVT share, removed masters | at most 25%, 0 | 22.59% of logic cells (22.44% with spares), 0 | the base's cells | cell report |
-| static IR drop | at most 2% per rail | 0.93% on VDD, 1.00% on VSS (7.0 mV), an estimate | ECO_IR | sign-off ir |
-| DRC, LVS, routing | no class beyond a stock block's, clean | pass, 0 violations | ECO_DRC | sign-off drc, lvs, routing |
+| static IR drop | at most 2% per rail | 0.93% on VDD, 1.00% on VSS (7.0 mV), an estimate | sign-off ir passed (run 028); the estimate script 1.04% and 0.99% | sign-off ir |
+| DRC, LVS, routing | no class beyond a stock block's, clean | pass, 0 violations | LVS passed (run 028); DRC and routing had not ended at landing | sign-off drc, lvs, routing |
 | spare groups, reach | about 70 to 90 groups; every standard-cell site within 25 um of a spare of each kind | 85 groups, 1,360 cells | 85 spares reused (8 flops), 1,275 left tied | `make spare-check` |
-| cells added, removed, moved, resized by the ECO | 0 | | ECO_CELLS | the ECO stage, sign-off frozen |
-| nets rerouted by the ECO | at most 500 | | 173 routed by the ECO stage; ECO_NETS | the ECO stage, sign-off goals |
-| scan | ten chains; every ECO flop in a chain of its own clock | ten chains pass | ECO_SCAN | scan shift simulation |
-| throughput, decode latency | no worse than 1333 per 1000 cycles, 5 cycles | 1333, 5 | ECO_BENCH | sign-off bench |
-| coverage, mutants | the sign-off's bars | 99.8% lines, 97.6% branches; 29 of 30, 19 of 20 | ECO_COVERAGE | sign-off coverage and mutants; `make eco-mutants` |
+| cells added, removed, moved, resized by the ECO | 0 | | 0 of each (the ECO stage; sign-off frozen passed 6 of 6 in run 028) | the ECO stage, sign-off frozen |
+| nets rerouted by the ECO | at most 500 | | 173 routed by the ECO stage; the sign-off's goal had not been judged at landing | the ECO stage, sign-off goals |
+| scan | ten chains; every ECO flop in a chain of its own clock | ten chains pass | ten chains pass; the eight new flops joined chains 1, 2, 5 and 6 (one each), 8 (two) and the `ring_clk` chain 9 (two) | scan shift simulation |
+| throughput, decode latency | no worse than 1333 per 1000 cycles, 5 cycles | 1333, 5 | 1333, 5 (`make eco-function`, run 026); sign-off bench passed 16 of 16 (run 028) | sign-off bench |
+| coverage, mutants | the sign-off's bars | 99.8% lines, 97.6% branches; 29 of 30, 19 of 20 | sign-off coverage passed (run 028), mutants 2 of 2 in `make eco-function`; 7 of 7 hand-made mutants of the new logic caught (`make eco-mutants`) | sign-off coverage and mutants; `make eco-mutants` |
 | equivalence | proved | proved (sign-off equiv and rtl; the flow's proof in 30 s) | proved against the patched RTL (33 s, reused flops renamed after their registers) | `make equiv`, `make eco-gate` |
 | ports, pins, outline | as release 1.2 | the floorplan's 1,002 pins and outline equal release 1.2's | the base's ([frozen]) | DEF comparison, sign-off frozen |
 | SRAM clock lead | within [27, 112] ps at SS and FF | 5 macros above 112 ps at SS (up to 121.7 ps), one at 26.9 ps at FF (open) | the base's | `make macro-lead` |
 | hand-off views | each loads; the timing model within 5 ps of the routed block | all load; 8, 4 and 3 pessimistic arcs beyond 5 ps at SS, TT and FF (open), and two optimistic setup arcs of `bs_in_valid[1]` (up to 8.4 ps at SS), which fail the check | the same arcs | `make handoff` |
 
-Every base figure is from run 027, `make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` on a clean checkout of commit c0f9d83 with an empty build folder (`runs/027-release-1.3-signoff.rst`), unless the row says otherwise. Figures that rest on the typical-only SRAM views and on the specification's stated SRAM access power (2 and 6 mW a macro) are estimates: power, the macros' share of it, IR drop and every path through a macro.
+Every base figure is from run 027, `make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` on a clean checkout of commit c0f9d83 with an empty build folder, and ECO 2's from run 028, its whole sign-off (`make signoff-eco2-run ECO_SIGNOFF_ARGS=--record`) on a clean checkout of commit 67e11a6 over run 027's base, with the ECO stage rebuilt there (`runs/027-release-1.3-signoff.rst`), unless the row says otherwise. Figures that rest on the typical-only SRAM views and on the specification's stated SRAM access power (2 and 6 mW a macro) are estimates: power, the macros' share of it, IR drop and every path through a macro.
 
 ## Release 1.2: targets and measured results
 
@@ -78,7 +78,7 @@ Each rebuilds from a checkout of its commit, not from main: `git checkout 469cbd
 
 ## Open items
 
-OPEN_VERDICT_SENTENCE
+ECO 2's whole sign-off (run 028) had not ended at landing, so release 1.3 is not signed off at the ECO level. It must be run to its end (`make signoff-eco2 ECO_SIGNOFF_ARGS=--record` on the base's build, or `make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` from a clean checkout), and its record rows then go into `runs/signoff.csv`. The base is signed off.
 
 `signoff/pending` lists the project's own open checks, each with its figure and cause:
 
