@@ -49,7 +49,7 @@ the ring's held copy of bit 6 is new as well.
 =====  =====================================================  ==============  ==========================================
 trial  change                                                 router setup    outcome
 =====  =====================================================  ==============  ==========================================
-026a   as on the release 1.2 base                             none            the edit stopped (ODB-0370): a new flop
+026a   as on the release 1.2 base                             none            the edit stopped on a held cell: a new flop
                                                                               stitched after another reused flop of one
                                                                               group, whose hold was already set again
 026b   a move on a reused spare lifts its hold for the edit   -111.1 ps       ``cfg_mode[5]``: the mask of bits 5:2 at
