@@ -25,7 +25,7 @@ The base of release 1.3 is signed off: SIGNOFF PASS (run 028's base run, on the 
 | scan | ten chains; every ECO flop in a chain of its own clock | ten chains pass | ten chains pass; the eight new flops joined chains 1, 2, 5 and 6 (one each), 8 (two) and the `ring_clk` chain 9 (two) | scan shift simulation |
 | throughput, decode latency | no worse than 1333 per 1000 cycles, 5 cycles | 1333, 5 | 1333, 5 (`make eco-function`, run 026); sign-off bench passed 16 of 16 (run 028) | sign-off bench |
 | coverage, mutants | the sign-off's bars | 99.8% lines, 97.6% branches; 29 of 30, 19 of 20 | sign-off coverage passed (run 028), mutants 2 of 2 in `make eco-function`; 7 of 7 hand-made mutants of the new logic caught (`make eco-mutants`) | sign-off coverage and mutants; `make eco-mutants` |
-| equivalence | proved | proved (sign-off equiv and rtl; the flow's proof in 30 s) | proved against the patched RTL (33 s, reused flops renamed after their registers) | `make equiv`, `make eco-gate` |
+| equivalence | proved | proved (sign-off equiv and rtl; the flow's proof in 30 s) | proved against the patched RTL (39 s in run 028, reused flops renamed after their registers) | `make equiv`, `make eco-gate` |
 | ports, pins, outline | as release 1.2 | the floorplan's 1,002 pins and outline equal release 1.2's | the base's ([frozen]) | DEF comparison, sign-off frozen |
 | SRAM clock lead | within [27, 112] ps at SS and FF | 5 macros above 112 ps at SS (up to 121.7 ps), one at 26.9 ps at FF (open) | the base's | `make macro-lead` |
 | hand-off views | each loads; the timing model within 5 ps of the routed block | all load; 8, 4 and 3 pessimistic arcs beyond 5 ps at SS, TT and FF (open), and two optimistic setup arcs of `bs_in_valid[1]` (up to 8.4 ps at SS), which fail the check | the same arcs | `make handoff` |
