@@ -157,15 +157,19 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DIR)/$(TOP).def --lef $(KIT_LEFS) --gds $(CELL_GDS) \
 		--tech $(PLATFORM)/KLayout/asap7.lyt --empty fakeram_256x64 fakeram7_256x256 --top $(TOP) --out $@
 
-# timing views of the routed block, one session per corner
+# timing views of the routed block, one session per corner: the model as
+# written, the block's own timing at its input ports, and the model with
+# every setup or hold table that lay below that timing raised to it
 VIEW_CORNERS := SS TT FF
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(TOP)_$(corner).lib)
 
 views: $(VIEWS)
 
 $(FINAL_DIR)/$(TOP)_%.lib: export CORNER = $*
-$(FINAL_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).def flow/views.tcl
+$(FINAL_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).def flow/views.tcl flow/model_calibrate.py
 	$(call pnr_run,flow/views.tcl,$(FINAL_DIR)/views_$*.log)
+	$(PYTHON) flow/model_calibrate.py $(FINAL_DIR)/$(TOP)_$*_model.lib $(FINAL_DIR)/$(TOP)_$*_ports.tsv \
+		--out $@ --report $(FINAL_DIR)/model_calibrate_$*.rpt
 
 # static IR drop of the routed block at the typical corner
 IR_DIR := $(BUILD)/ir
