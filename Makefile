@@ -456,7 +456,7 @@ eco-reset-random eco-lane-clocks: eco-%: eco-source
 # The ECO's function: model tests on the patched copy (the tests of the flow's
 # scripts stay with the base, since the copy holds no flow/), the sign-off's
 # function checks on it, and the bench runs that the sign-off list cannot hold
-FLOW_TESTS := test_spare_report.py test_macro_lead.py test_handoff_pending.py
+FLOW_TESTS := test_spare_report.py test_macro_lead.py test_handoff_pending.py test_model_calibrate.py
 ECO_TESTS = cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests $(addprefix --ignore=tests/,$(FLOW_TESTS))
 
 eco-function: eco-source
