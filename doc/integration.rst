@@ -26,7 +26,9 @@ GDS                    routed layout with the standard cells merged in. The
 abstract LEF           outline, pins and supply straps. Every layer the block
                        occupies is blocked over its whole area
 Liberty SS, TT, FF     timing model of the routed block per corner, from its
-                       extracted wires, without input drivers
+                       extracted wires, without input drivers; each setup
+                       or hold table that lay below the block's own timing
+                       at zero slew is raised to it
 netlist                the routed netlist, without and with supply pins
 SPEF                   the block's extracted parasitics
 parent SDC             standalone constraints for the parent with the
@@ -229,12 +231,11 @@ function faults mended and spare cells in its layout; ECO 2 is the base's
 routed layout with R0 bit 6 given a meaning, made in metal and vias alone.
 What the parent sees change from release 1.2:
 
-* Unchanged at the edge. The ports and their budgets are release 1.2's. The
-  base's floorplan has release 1.2's outline polygon and all 1,002 pins with
-  the same layers, shapes and places (its DEF's DIEAREA and PINS sections
-  equal those of a floorplan built from commit 107d1e0, run 027). The ECO
-  keeps the base's ports, pins, pin order and outline, which its sign-off
-  checks under [frozen].
+* Unchanged at the edge. The ports and their budgets are release 1.2's.
+  Both layouts' abstracts equal release 1.2's, built from commit 107d1e0, in
+  size, L outline, all 1,002 pins, pin order and pin shapes (``make
+  lef-compare``, run 029). The ECO keeps the base's ports, pins, pin order
+  and outline, which its sign-off checks under [frozen].
 * A ``ring_update`` is now committed as the chain stood at that edge. The
   chain may be shifted again from the next ring cycle, and an update given
   while ``rst_n`` is low is applied after the core's reset, whatever is
@@ -255,11 +256,16 @@ What the parent sees change from release 1.2:
   a VP9 frame the block writes back no CDF row and accesses no count macro
   for VP9 bools, so the frame's power drops, and the frame context comes back
   with the probabilities that the header set.
-* Timing model. In both layouts the model's setup arcs of
-  ``bs_in_valid[1]`` are 8.1 and 8.4 ps looser at SS (5.4 and 5.5 ps at TT)
-  than the routed block timed by OpenSTA, and the hand-off check fails on
-  them (run 027). Time that port from the netlist and SPEF, or keep 9 ps of
-  margin on it. The model's other arcs are within 5 ps or pessimistic.
+* Timing model. The model as written put the setup of lane 0 and 1's
+  bitstream inputs (``bs_in_valid``, ``bs_in_last``, ``bs_in_bytes``), whose
+  paths run through the bit input's byte counter, up to 8.9 ps below the
+  routed block's own timing at SS (6.7 ps at TT, 4.9 ps at FF; run 029).
+  The views now raise every setup or hold table that lies below the block's
+  own timing at the model's nominal point (zero slew at the ports) by the
+  difference, and lower none: 22, 32 and 23 of 2,168 tables at SS, TT and
+  FF, all of them setup arcs. The report of each corner lists them
+  (``build/final/model_calibrate_<corner>.rpt``). Against OpenSTA the
+  model's remaining differences beyond 5 ps are pessimistic hold arcs.
 * ECO 2's scan chains. Its eight new flops join the chains of their own
   clock, so four ``clk`` chains grow by one flop, chain 8 by two and the
   ``ring_clk`` chain by two; a tester's pattern set must take the ECO

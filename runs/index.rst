@@ -81,9 +81,13 @@ Run  Stage reached         WNS (ps)      TNS (ns)    Hold (ps)  Overflow    DRC 
      (base FAIL: stale
      record rows), ECO 2
      stage (scan broken)
-028  sign-off of ECO 2     sign-off      0           sign-off   none        running   the base's  71,831
-     rebuilt, and the      slack passed              slack
-     base again            (36 of 36)                passed
+028  sign-off of ECO 2     sign-off      0           sign-off   none        not       the base's  71,831
+     rebuilt (not ended),  slack passed              slack                  ended
+     and the base again    (36 of 36)                passed
+029  clean sign-off of     +23.9 base,   0           +9.8 base  not kept    0 router  105,718     71,831
+     1.3, both levels      +25.0 ECO 2               +10.0 ECO              0 deck
+     (PASS), calibrated
+     views
 ===  ====================  ============  ==========  =========  ==========  ========  ==========  ======================
 
-Records: ``001-first-placement.rst``, ``003-placed-setup-repair.rst``, ``004-first-route-and-signoff.rst``, ``005-routed-signoff.rst`` (runs 005 and 006), ``007-clean-signoff-and-v1-cause.rst``, ``008-m2-rails-and-margins.rst`` (with the route-stage trials 008a to 008d), ``009-first-signoff-pass.rst`` (runs 009 and 010), ``011-release.rst``, ``012-current-command.rst``, ``013-eco1-first-trial.rst``, ``014-eco1-second-attempt.rst``, ``015-eco1-third-attempt.rst`` (with the trials 015a to 015i), ``016-release-1.1-signoff.rst``, ``017-hold-sort-release-1.1.rst``, ``018-gated-clocks-and-hold.rst`` (with the steps 018a to 018m) ``019-release-1.2-record.rst`` (with run 020, the release run), ``021-spare-cells.rst``, ``022-eco2-attempts.rst`` (trials 022a to 022f), ``023-eco2-first-signoff.rst`` (with runs 024 and 025), ``026-mended-base-and-eco2.rst`` (trials 026a to 026f) and ``027-release-1.3-signoff.rst`` (with run 028). ``signoff.csv`` holds the base's figures of run 027 for release 1.3; ECO 2's rows come with the record of its whole sign-off; those of run 019 for release 1.2 are in its history (commit 107d1e0), and those of runs 009 and 015 for releases 1.0 and 1.1 are in its history (commit bd343fd). Run 002 is the flow as continuous integration runs it, on a clean checkout of commit 5076db5 (86,453 synthesized cells, static drop 1.04% on VDD and 0.82% on VSS, SLVT 14.7%, no removed master). It decided nothing new and has no record of its own. Runs 007, 009, 011, 012, 016, 019 and 027 are ``make signoff`` on clean checkouts of commits c84b0b7, 8392591, 469cbd5, e923a76, 6a93282, 24a8177 and c0f9d83; run 016 also built the ECO on release 1.0's routed block. Its ECO figures ([frozen] and goals): 3,603 cells added, 1,750 removed, 513 resized, 53 moved, 12,606 nets rerouted, ports, pins, outline, placement and clock tree otherwise unchanged. In run 016 both layouts' figures lie within 2% of ``signoff.csv`` (record passed), so the file was not renewed.
+Records: ``001-first-placement.rst``, ``003-placed-setup-repair.rst``, ``004-first-route-and-signoff.rst``, ``005-routed-signoff.rst`` (runs 005 and 006), ``007-clean-signoff-and-v1-cause.rst``, ``008-m2-rails-and-margins.rst`` (with the route-stage trials 008a to 008d), ``009-first-signoff-pass.rst`` (runs 009 and 010), ``011-release.rst``, ``012-current-command.rst``, ``013-eco1-first-trial.rst``, ``014-eco1-second-attempt.rst``, ``015-eco1-third-attempt.rst`` (with the trials 015a to 015i), ``016-release-1.1-signoff.rst``, ``017-hold-sort-release-1.1.rst``, ``018-gated-clocks-and-hold.rst`` (with the steps 018a to 018m) ``019-release-1.2-record.rst`` (with run 020, the release run), ``021-spare-cells.rst``, ``022-eco2-attempts.rst`` (trials 022a to 022f), ``023-eco2-first-signoff.rst`` (with runs 024 and 025), ``026-mended-base-and-eco2.rst`` (trials 026a to 026f) ``027-release-1.3-signoff.rst`` (with run 028) and ``029-release-1.3-whole-signoff.rst``. ``signoff.csv`` holds the base's figures of run 027 and ECO 2's of run 029 for release 1.3; those of run 019 for release 1.2 are in its history (commit 107d1e0), and those of runs 009 and 015 for releases 1.0 and 1.1 are in its history (commit bd343fd). Run 002 is the flow as continuous integration runs it, on a clean checkout of commit 5076db5 (86,453 synthesized cells, static drop 1.04% on VDD and 0.82% on VSS, SLVT 14.7%, no removed master). It decided nothing new and has no record of its own. Runs 007, 009, 011, 012, 016, 019, 027 and 029 are ``make signoff`` on clean checkouts of commits c84b0b7, 8392591, 469cbd5, e923a76, 6a93282, 24a8177, c0f9d83 and b510a62; run 016 also built the ECO on release 1.0's routed block. Its ECO figures ([frozen] and goals): 3,603 cells added, 1,750 removed, 513 resized, 53 moved, 12,606 nets rerouted, ports, pins, outline, placement and clock tree otherwise unchanged. In run 016 both layouts' figures lie within 2% of ``signoff.csv`` (record passed), so the file was not renewed.

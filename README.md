@@ -8,29 +8,29 @@ Main builds release 1.3. Its base is release 1.2's design with two function faul
 
 ## Release 1.3: targets and measured results
 
-The base of release 1.3 is signed off: SIGNOFF PASS (run 028's base run, on the layout of run 027, a clean `make signoff` of commit c0f9d83) with every project script passing. ECO 2 is not signed off yet: its whole sign-off (run 028) had passed 20 checks and failed none when this landed, with the rest still running, and every ECO script passed on its layout. The ECO is metal-only on the base ([frozen] passed: no cell added, removed, moved or resized).
+Release 1.3 is signed off at both levels. Run 029, `make signoff ECO_SIGNOFF_ARGS=--record` on a clean checkout of commit b510a62 with an empty build folder, gave SIGNOFF PASS for the base (29 passed, record 19 of 19 against run 027's figures) and for ECO 2 (29 passed), with every project script passing on both layouts (`make signoff: PASS after 15548 s`). Its base layout is byte for byte run 027's. The base also passed under the release bars (`signoff run --release` on run 029's build: SIGNOFF PASS, 29 passed); ECO 2 was not run under them. The ECO is metal-only on the base ([frozen] passed: no cell added, removed, moved or resized).
 
 | target | goal | base | ECO 2 | source |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS at both levels, every project script passing | SIGNOFF PASS, 29 passed, record 19 of 19 (run 028's base run on commit ede927b); every project script passed (run 027) | not ended at landing: run 028 had passed 20 checks (lock, size, structure, design, bench, crossings, equiv, coverage, frozen, placement, grid, lvs, power, electrical, parasitics, slack, corners, ir, macros, rtl) and failed none; exceptions, clocks, constrained, sdc, gatesim, routing, mutants, drc, goals, record were still running. Every ECO script passed on its layout | `signoff run`, `make signoff` |
-| worst setup, worst hold | at least +20 ps, at least +5 ps | +23.9 ps, +9.8 ps | slack passed at sign-off (36 of 36, run 028); +22.9 ps, +6.7 ps in the router's own timing | sign-off slack, goals |
-| power in the workload, TT | at most 180 mW; SRAM Liberty at most 50, standard cells at most 36 | 155.7 mW; 32.4 and 31.4 mW, estimates | sign-off power passed (run 028); its figure comes at the run's end | sign-off power, goals |
+| sign-off verdict | SIGNOFF PASS at both levels, every project script passing | SIGNOFF PASS, 29 passed, record 19 of 19 (runs 028 and 029); every project script passed | SIGNOFF PASS, 29 passed (run 029); every ECO script passed | `signoff run`, `make signoff` |
+| worst setup, worst hold | at least +20 ps, at least +5 ps | +23.9 ps, +9.8 ps | +25.0 ps, +10.0 ps | sign-off slack, goals |
+| power in the workload, TT | at most 180 mW; SRAM Liberty at most 50, standard cells at most 36 | 155.7 mW; 32.4 and 31.4 mW, estimates | 155.8 mW; 32.4 and 31.4 mW, estimates | sign-off power, goals |
 | hold buffers | at most 4,000, under 300 at macro inputs | 2,091, none at macro inputs | the base's | `make hold-sort` |
 | SLVT share, removed masters | at most 25%, 0 | 22.59% of logic cells (22.44% with spares), 0 | the base's cells | cell report |
-| static IR drop | at most 2% per rail | 0.93% on VDD, 1.00% on VSS (7.0 mV), an estimate | sign-off ir passed (run 028); the estimate script 1.04% and 0.99% | sign-off ir |
-| DRC, LVS, routing | no class beyond a stock block's, clean | pass, 0 violations | LVS passed (run 028); DRC and routing had not ended at landing | sign-off drc, lvs, routing |
+| static IR drop | at most 2% per rail | 0.93% on VDD, 1.00% on VSS (7.0 mV), an estimate | 1.00% on the worse rail (7.0 mV), an estimate; the estimate script 1.04% and 0.99% | sign-off ir |
+| DRC, LVS, routing | no class beyond a stock block's, clean | pass, 0 violations | pass, 0 violations | sign-off drc, lvs, routing |
 | spare groups, reach | about 70 to 90 groups; every standard-cell site within 25 um of a spare of each kind | 85 groups, 1,360 cells | 85 spares reused (8 flops), 1,275 left tied | `make spare-check` |
-| cells added, removed, moved, resized by the ECO | 0 | | 0 of each (the ECO stage; sign-off frozen passed 6 of 6 in run 028) | the ECO stage, sign-off frozen |
-| nets rerouted by the ECO | at most 500 | | 173 routed by the ECO stage; the sign-off's goal had not been judged at landing | the ECO stage, sign-off goals |
+| cells added, removed, moved, resized by the ECO | 0 | | 0 of each (the ECO stage and the sign-off's goals; frozen 6 of 6) | the ECO stage, sign-off frozen and goals |
+| nets rerouted by the ECO | at most 500 | | 186 in the sign-off's count; 173 routed by the ECO stage | the ECO stage, sign-off goals |
 | scan | ten chains; every ECO flop in a chain of its own clock | ten chains pass | ten chains pass; the eight new flops joined chains 1, 2, 5 and 6 (one each), 8 (two) and the `ring_clk` chain 9 (two) | scan shift simulation |
-| throughput, decode latency | no worse than 1333 per 1000 cycles, 5 cycles | 1333, 5 | 1333, 5 (`make eco-function`, run 026); sign-off bench passed 16 of 16 (run 028) | sign-off bench |
-| coverage, mutants | the sign-off's bars | 99.8% lines, 97.6% branches; 29 of 30, 19 of 20 | sign-off coverage passed (run 028), mutants 2 of 2 in `make eco-function`; 7 of 7 hand-made mutants of the new logic caught (`make eco-mutants`) | sign-off coverage and mutants; `make eco-mutants` |
-| equivalence | proved | proved (sign-off equiv and rtl; the flow's proof in 30 s) | proved against the patched RTL (39 s in run 028, reused flops renamed after their registers) | `make equiv`, `make eco-gate` |
-| ports, pins, outline | as release 1.2 | the floorplan's 1,002 pins and outline equal release 1.2's | the base's ([frozen]) | DEF comparison, sign-off frozen |
+| throughput, decode latency | no worse than 1333 per 1000 cycles, 5 cycles | 1333, 5 | 1333, 5 | sign-off bench |
+| coverage, mutants | the sign-off's bars | 99.8% lines, 97.6% branches; 29 of 30, 19 of 20 | 99.8%, 97.6%; 29 of 30, 19 of 20; 7 of 7 hand-made mutants of the new logic caught (`make eco-mutants`, run 027) | sign-off coverage and mutants; `make eco-mutants` |
+| equivalence | proved | proved (sign-off equiv and rtl; the flow's proof in 30 s) | proved against the patched RTL (sign-off equiv and rtl; the flow's proof in 32 s, reused flops renamed after their registers) | `make equiv`, `make eco-gate` |
+| ports, pins, outline | as release 1.2 | equal to release 1.2's abstract: size, L outline, 1,002 pins, pin order and shapes (run 029) | equal to release 1.2's abstract (run 029); the base's under [frozen] | `make lef-compare`, sign-off frozen |
 | SRAM clock lead | within [27, 112] ps at SS and FF | 5 macros above 112 ps at SS (up to 121.7 ps), one at 26.9 ps at FF (open) | the base's | `make macro-lead` |
-| hand-off views | each loads; the timing model within 5 ps of the routed block | all load; 8, 4 and 3 pessimistic arcs beyond 5 ps at SS, TT and FF (open), and two optimistic setup arcs of `bs_in_valid[1]` (up to 8.4 ps at SS), which fail the check | the same arcs | `make handoff` |
+| hand-off views | each loads; the timing model within 5 ps of the routed block | all load; 8, 4 and 3 pessimistic hold arcs beyond 5 ps at SS, TT and FF (open); no optimistic arc, after 22, 32 and 23 setup tables were raised to the block's own timing (run 029) | the same | `make handoff` |
 
-Every base figure is from run 027, `make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` on a clean checkout of commit c0f9d83 with an empty build folder, and ECO 2's from run 028, its whole sign-off (`make signoff-eco2-run ECO_SIGNOFF_ARGS=--record`) on a clean checkout of commit 67e11a6 over run 027's base, with the ECO stage rebuilt there (`runs/027-release-1.3-signoff.rst`), unless the row says otherwise. Figures that rest on the typical-only SRAM views and on the specification's stated SRAM access power (2 and 6 mW a macro) are estimates: power, the macros' share of it, IR drop and every path through a macro.
+Every base figure is from run 027 (`make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` on a clean checkout of commit c0f9d83, `runs/027-release-1.3-signoff.rst`), which run 029 repeats on the same layout to the last digit, and every ECO 2 figure from run 029 (`runs/029-release-1.3-whole-signoff.rst`), unless the row says otherwise. `doc/release-1.3.rst` has the release notes. Figures that rest on the typical-only SRAM views and on the specification's stated SRAM access power (2 and 6 mW a macro) are estimates: power, the macros' share of it, IR drop and every path through a macro.
 
 ## Release 1.2: targets and measured results
 
@@ -78,8 +78,6 @@ Each rebuilds from a checkout of its commit, not from main: `git checkout 469cbd
 
 ## Open items
 
-ECO 2's whole sign-off (run 028) had not ended at landing, so release 1.3 is not signed off at the ECO level. It must be run to its end (`make signoff-eco2 ECO_SIGNOFF_ARGS=--record` on the base's build, or `make signoff SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record` from a clean checkout), and its record rows then go into `runs/signoff.csv`. The base is signed off.
-
 `signoff/pending` lists the project's own open checks, each with its figure and cause:
 
 - `macro_lead`: five of the 42 SRAMs lead their feeding registers by more than the window's 112 ps at SS (up to 121.7 ps, lane 3), and one by 26.9 ps at FF, under the window's 27 ps, whose inputs still hold by +45.3 ps without a buffer (run 027). The flow aims each lead on placement wires, and three aims (run 018) left 2 to 6 macros above 112 ps because the routed lead differs from the estimate by up to about 20 ps. No macro input has a hold buffer.
@@ -87,9 +85,9 @@ ECO 2's whole sign-off (run 028) had not ended at landing, so release 1.3 is not
 
 These rows begin with their figures in a fixed form (count, bound and largest value), which `flow/macro_lead.py` and `flow/handoff_check.py` read as bounds. More misses or a larger one than a row states fail, as do an optimistic model arc and every fault that the row does not name.
 
-Not covered by any row, and failing: `make handoff` and `make eco-handoff` end FAIL on two optimistic setup arcs of `bs_in_valid[1]` in each layout's timing model, 8.1 and 8.4 ps at SS and 5.4 and 5.5 ps at TT, where the model is also below the router's own timing of the same path by up to 8.4 ps (run 027). The cause lies in how the router writes the model for that path, which ends at a register behind lane 1's clock gate, and was not found. The parent must time `bs_in_valid[1]` from the netlist and SPEF or keep 9 ps of margin on it (`doc/integration.rst`).
+The router writes timing models whose setup and hold values at zero slew are not always its own timing of the same path: on release 1.3's layout the setup of lane 0 and 1's bitstream inputs came out up to 8.9 ps below it at SS, on paths through full adders (run 029). The views therefore raise each setup or hold table that lies below the block's own timing, timed at every input port in the same session, to that timing (`flow/model_calibrate.py`); the hand-off check then finds no optimistic arc in either layout. The cause inside the model writer was not found; `tools/README.rst` says what was seen.
 
-`make lef-compare` against release 1.2's abstract was not run; run 027 compared the floorplans' pins and outline instead. Hold inside the block can read 4 to 6 ps worse in flat timing at the parent than alone, so the parent must time the context interface flat (`doc/integration.rst`).
+Hold inside the block can read 4 to 6 ps worse in flat timing at the parent than alone, so the parent must time the context interface flat (`doc/integration.rst`).
 
 ## Building and testing
 
@@ -97,7 +95,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's unit t
 
 `make signoff` rebuilds the block from a clean build folder, runs the whole `signoff run` and every project script of the sign-off (gate, floorplan check, cell report, scan shift, four-state reset, random-start resets, clock-gate probe, IR drop, clock figures and SLVT per stage, equivalence, hold-buffer sort, macro clock lead, the SRAM clock checker on the routed netlist and the spare report) and the power split (`flow/power_split.py`), and then does the same for ECO 2 on that base (`make signoff-eco2`, the ECO's scripts with the spare report's ECO checks). The ECO stage runs beside the base's sign-off run, and the base's scripts beside the ECO's, so that one sign-off run is active at a time. It ends with status 0 only on SIGNOFF PASS at both levels with every script passing. `SIGNOFF_ARGS` and `ECO_SIGNOFF_ARGS` pass `--record` or `--release` to each run. It runs outside CI. `make eco-mutants` runs the hand-made mutants of the counts-off logic against the tests that must catch them; `make count-limit` and `make count-every` carry VP9 counts to 2^23 - 1 and past 2^20 on every count, by traffic alone. All three run outside CI.
 
-`make handoff` builds the views that chip integration takes into `build/handoff/`, and ECO 2's into `build/eco/handoff/`: GDS, abstract LEF with the L outline, Liberty at SS, TT and FF, the routed netlist with and without supply pins, SPEF, a standalone SDC for the parent and the cell-list report. It then checks that each loads in a fresh OpenROAD or OpenSTA session and that the timing model matches the routed block at 33 ports, timed both by OpenSTA and by the router that wrote the model. `make lef-compare LEF_REFERENCE=FILE` holds the abstract's size, outline, pins, pin order and pin shapes to an earlier release's. `doc/integration.rst` is written for the parent. `build/` should be a link to a folder outside the checkout.
+`make handoff` builds the views that chip integration takes into `build/handoff/`, and ECO 2's into `build/eco/handoff/`: GDS, abstract LEF with the L outline, Liberty at SS, TT and FF, the routed netlist with and without supply pins, SPEF, a standalone SDC for the parent and the cell-list report. Each corner's timing model is written with the block's own timing at every input port, and each setup or hold table that lies below that timing is raised to it (`build/final/model_calibrate_<corner>.rpt`). The target then checks that each view loads in a fresh OpenROAD or OpenSTA session and that the timing model matches the routed block at 33 ports, timed both by OpenSTA and by the router that wrote the model. `make lef-compare LEF_REFERENCE=FILE` holds the abstract's size, outline, pins, pin order and pin shapes to an earlier release's. `doc/integration.rst` is written for the parent. `build/` should be a link to a folder outside the checkout.
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS counts as signed off. It also needs Verilator, OpenROAD, KLayout's Python module, Python 3 with pytest and the ASAP7 platform of OpenROAD-flow-scripts. The tools that synthesize, place and route, simulate and prove the design, and which step each runs, are described in `tools/README.rst`.
 
